@@ -1,0 +1,123 @@
+Purine-KVQ design review
+========================
+
+The plan was reviewed twice by reading, against the requirements, before design work. Each row below is a
+fault that a reviewer showed with a concrete case, the fix now in the specification, and the test or run that
+covers it. Rows R1 to R10 come from the first review and R11 to R16 from the second. Test names are runs of the
+testbench (``+test=NAME``) unless marked as a layout run or a model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A two-beat landing buffer holds each read credit for a 9 to 12 cycle loop, so a lane takes 2 beats per
+       9 to 12 cycles against the 2 per 8 it needs; the blocked head beat stalls every lane and a page takes
+       304 to 400 cycles.
+     - serious
+     - Landing buffer with a credit per beat; see R16 for its depth. The loop length is stated in
+       doc/plan.rst.
+     - ``workload`` (``cycles_per_page``, assertion that RREADY never falls in steady state)
+   * - R2
+     - Pin registers at the top plus registers on both sides of the partition edge give six stages from lookup
+       request to response against four.
+     - serious
+     - Control's west boundary flops are the pin registers; the top has buffers only. Capture, compare,
+       resolve, output.
+     - ``lookups`` (latency assertion on every response); placed timing of the lookup paths
+   * - R3
+     - With a toggle handshake, a reset of one domain makes the crossing repeat the last access, for example
+       a second push of the same descriptor.
+     - serious
+     - A reset of either domain resets both sides of the crossing; four-phase handshake for register
+       accesses, posted asynchronous FIFO for pushes, ERROR while the core is in reset.
+     - ``reset_fabric``, ``reset_core``, ``reset_both``
+   * - R4
+     - If the reader count were written in resolve, the ECO's one-cycle commit hold would miss a lookup that
+       resolves as hit after the commit read the count as 0.
+     - serious
+     - The count and the retry decision are written at the end of compare.
+     - model ``kvq_pipeline`` (all revisions); ``lookups`` (``commit_race``); the ECO's equivalence proof
+   * - R5
+     - A DECERR on every write burst still counted towards the page, which was committed although never
+       written; with ``rst_n`` alone, stale responses counted for the next page.
+     - serious
+     - R and B errors mark the entry; the page retires without a commit, is logged, and raises ``ahb_irq``.
+       ``rst_n`` also resets the controller's side of both managers.
+     - ``errors``
+   * - R6
+     - The lane quantized against the unrounded ratio while control stored the rounded E4M3 scale, so a
+       constant channel decoded 5% low with no feedback to correct it.
+     - serious
+     - The lane captures the old scales and forms the stored scale and its reciprocal exactly as control
+       does.
+     - ``mixed`` (reference model check at E4M3 rounding boundaries and at saturation)
+   * - R7
+     - At the count's maximum the next lookup answered miss, read the page uncounted, and the page could be
+       reclaimed under it.
+     - moderate
+     - That lookup answers retry and is not counted.
+     - model ``kvq_messages``; ``lookups``
+   * - R8
+     - Descriptor pushes through the handshake cost about 20 ns each, too slow for eight macros on one
+       fabric master.
+     - moderate
+     - Posted asynchronous descriptor FIFO; a push costs two data phases.
+     - ``workload`` (``FIGURE push_cycles``)
+   * - R9
+     - One wide M6-free band left a 256x128 SRAM fed by M5 straps alone, with a drop of 5.6% against 2%.
+     - serious
+     - The reserved third of M6 is spread over the height in bands of at most 8 um between strap pairs.
+     - layout runs (the partitions' IR drop; band widths in the floorplan check)
+   * - R10
+     - With WREADY only in a pin register, the manager learns a cycle late that a beat went, and either sends
+       it twice or loses it.
+     - moderate
+     - A ready input may drive the load enable of the output registers that it qualifies in the same cycle.
+     - ``backpressure`` (AXI protocol checker under random ready); placed timing of the ready paths
+   * - R11
+     - In the base revision a lookup for a page whose commit is offered but not yet accepted answered hit and
+       was counted; the entry was then freed with a reader still counted.
+     - serious
+     - The base answers retry, uncounted, to a lookup for a page whose commit has issued or is issuing in the
+       cycle of its compare. The control ECO changes retry to miss and adds the one-cycle hold.
+     - model ``kvq_pipeline`` (the plan's base as a counterexample); ``lookups`` (``commit_race``)
+   * - R12
+     - A saturated channel added its error to the residual every token without bound, an 8-bit residual
+       wrapped, and the residual carried over into the lane's next page.
+     - serious
+     - The residual is clamped to half a step before write-back and is zero for token 0 of every page; its
+       width (7 bits, in 1/128 of a step) follows from that bound.
+     - ``mixed`` (``residual_saturation``)
+   * - R13
+     - A full descriptor queue with a young head held HREADYOUT low; software could not write NOW or a
+       threshold to let the head go, and the bus never recovered.
+     - serious
+     - A push with no room answers ERROR and is discarded; QUEUE_FREE gives the room left; HREADYOUT never
+       waits for a page's age.
+     - ``queue_full``
+   * - R14
+     - With every flop reset synchronously, ``hrst_n`` alone cleared the crossing's address and data while the
+       core was capturing them, so a wrong register could be written.
+     - serious
+     - The crossing's address and data flops are not reset, and they, the request and the FIFO write pointer
+       are held until the core side has seen the reset.
+     - ``reset_fabric`` (``hrst_n`` in each cycle of a register write)
+   * - R15
+     - A core reset emptied the tracker while engines still held hits, so a page could be committed and
+       reused under a reader, and a late release could remove another engine's count.
+     - serious
+     - ``rst_n`` also resets the engines' lookup clients and page-table client, which abandon every hit and
+       outstanding lookup (doc/integration.rst).
+     - ``reset_core`` (engines reset with the core)
+   * - R16
+     - Four landing slots cover a 9-cycle credit loop, not 12: with two-beat bursts a lane's third burst
+       finds no credit, RREADY falls and a page takes 299 cycles.
+     - serious
+     - Six landing slots with six credits per lane.
+     - ``workload`` (``staging_credits`` assertion, ``cycles_per_page``)

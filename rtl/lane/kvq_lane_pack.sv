@@ -1,0 +1,173 @@
+// Packer and drain: codes into packed page words, and packed pages out on the write stream.
+module kvq_lane_pack
+  import kvq_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
+
+  // requantizer
+  input  logic                                 claim,
+  input  logic                                 claim_buffer,
+  output logic [1:0]                           buffer_free,
+  input  logic                                 code_valid,
+  input  logic                                 code_buffer,
+  input  logic                                 code_format,
+  input  logic                                 code_last,
+  input  logic [7:0]                           code_index,
+  input  logic [LANE_CHANNELS-1:0][3:0]        codes,
+
+  // packed buffers
+  output logic [1:0]                           memory_enable,
+  output logic [1:0]                           memory_write,
+  output logic [1:0][7:0]                      memory_address,
+  output logic [STREAM_W-1:0]                  memory_write_data,
+  input  logic [1:0][STREAM_W-1:0]             memory_read_data,
+
+  // write stream
+  input  logic                                 stream_credit,
+  output logic                                 stream_valid,
+  output logic [STREAM_W-1:0]                  stream_data
+);
+
+  localparam int INT4_WORDS = TOKENS * CHANNELS * 4 / STREAM_W;
+  localparam int INT2_WORDS = TOKENS * CHANNELS * 2 / STREAM_W;
+  localparam int CREDITS    = 16;
+
+  // PACK
+  // INT2 takes two groups a word: the even group fills the low half and waits.
+  logic [STREAM_W/2-1:0] int2_codes;
+  logic [STREAM_W/2-1:0] int2_low;
+  logic                  pack_write;
+  logic [7:0]            pack_address;
+
+  always_comb begin
+    for (int c = 0; c < LANE_CHANNELS; c++) begin
+      int2_codes[2*c +: 2] = codes[c][1:0];
+    end
+  end
+
+  assign pack_write   = code_valid && (code_format == FMT_INT4 || code_index[0]);
+  assign pack_address = code_format == FMT_INT4 ? code_index : {1'b0, code_index[7:1]};
+
+  always_ff @(posedge clk) begin
+    if (code_valid && code_format == FMT_INT2 && !code_index[0]) begin
+      int2_low <= int2_codes;
+    end
+  end
+
+  assign memory_write_data = code_format == FMT_INT4 ? codes : {int2_codes, int2_low};
+
+  // BUFFER STATE
+  logic [1:0] writing;
+  logic [1:0] full;
+  logic [1:0] buffer_format;
+  logic       drain_active;
+  logic       drain_buffer;
+  logic       drain_next;
+  logic [7:0] drain_count;
+  logic [7:0] drain_last;
+  logic [4:0] credits;
+  logic       drain_start;
+  logic       drain_read;
+  logic [8:0] drain_remaining;
+
+  assign drain_start     = !drain_active && full[drain_next];
+  assign drain_read      = drain_active && credits != 5'd0;
+  assign drain_remaining = {1'b0, drain_last} - {1'b0, drain_count} + 9'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writing      <= 2'b00;
+      full         <= 2'b00;
+      drain_active <= 1'b0;
+      drain_next   <= 1'b0;
+      credits      <= 5'(CREDITS);
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (claim && claim_buffer == 1'(b)) begin
+          writing[b] <= 1'b1;
+        end else if (code_valid && code_last && code_buffer == 1'(b)) begin
+          writing[b] <= 1'b0;
+        end
+
+        if (code_valid && code_last && code_buffer == 1'(b)) begin
+          full[b] <= 1'b1;
+        end else if (drain_start && drain_next == 1'(b)) begin
+          full[b] <= 1'b0;
+        end
+      end
+
+      if (drain_start) begin
+        drain_active <= 1'b1;
+        drain_next   <= ~drain_next;
+      end else if (drain_read && drain_count == drain_last) begin
+        drain_active <= 1'b0;
+      end
+
+      credits <= credits + 5'(stream_credit) - 5'(drain_read);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (code_valid && code_last) begin
+      buffer_format[code_buffer] <= code_format;
+    end
+
+    if (drain_start) begin
+      drain_buffer <= drain_next;
+      drain_count  <= 8'd0;
+      drain_last   <= buffer_format[drain_next] == FMT_INT2 ? 8'(INT2_WORDS - 1) : 8'(INT4_WORDS - 1);
+    end else if (drain_read) begin
+      drain_count <= drain_count + 8'd1;
+    end
+  end
+
+  // A buffer is free for the next page while the drain still has up to four words to
+  // read with credits in hand, because the first packed word is written four cycles
+  // after the requantizer starts.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buffer_free[b] = !writing[b] && !full[b] &&
+                       (!(drain_active && drain_buffer == 1'(b)) ||
+                        (drain_remaining <= 9'd4 && {4'd0, credits} >= drain_remaining));
+    end
+  end
+
+  // MEMORY PORTS
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      memory_write[b]   = pack_write && code_buffer == 1'(b);
+      memory_enable[b]  = memory_write[b] || (drain_read && drain_buffer == 1'(b));
+      memory_address[b] = memory_write[b] ? pack_address : drain_count;
+    end
+  end
+
+  // STREAM OUTPUT
+  logic read_1;
+  logic buffer_1;
+  logic stream_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_1       <= 1'b0;
+      stream_valid <= 1'b0;
+    end else begin
+      read_1       <= drain_read;
+      stream_valid <= read_1;
+    end
+    buffer_1 <= drain_buffer;
+  end
+
+  kvq_clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (read_1),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clock)
+  );
+
+  always_ff @(posedge stream_clock) begin
+    stream_data <= memory_read_data[buffer_1];
+  end
+
+endmodule

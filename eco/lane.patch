@@ -1,6 +1,6 @@
 --- a/rtl/lane/kvq_lane_requant.sv
 +++ b/rtl/lane/kvq_lane_requant.sv
-@@ -205,10 +205,14 @@
+@@ -222,10 +222,14 @@
      end
    end
  

@@ -2,7 +2,7 @@
 package kvq_pkg;
 
   // LANE SIZING
-  localparam int LANE_CHANNELS = 16;                 // channels requantized per lane cycle (8 to 16)
+  localparam int LANE_CHANNELS = 8;                  // channels requantized per lane cycle (8 to 16)
   localparam int LANES         = 4;
   localparam int CHANNELS      = 128;
   localparam int TOKENS        = 32;

@@ -25,6 +25,8 @@ module kvq_lane
 );
 
   localparam int FORMAT_QUEUE = PAGES_PER_LANE;
+  localparam int STEP_W       = $clog2(CHANNELS * 2 / LANE_CHANNELS);   // scale steps of a page
+  localparam int INDEX_W      = $clog2(TOKENS * GROUPS);                // lane cycles of a page
 
   assign scan_out = '0;
 
@@ -88,7 +90,7 @@ module kvq_lane
   logic                      word_valid;
   logic                      word_buffer;
   logic [7:0]                word_address;
-  logic [8*LANE_CHANNELS-1:0] word_data;
+  logic [127:0]              word_data;
 
   kvq_lane_stage u_stage (
     .clk          (clk),
@@ -112,7 +114,7 @@ module kvq_lane
   logic [1:0]                      scale_pending;
   logic [1:0][3:0]                 final_groups;
   logic                            maxima_array;
-  logic [3:0]                      maxima_half;
+  logic [STEP_W-1:0]               maxima_step;
   logic                            maxima_done;
   logic [LANE_CHANNELS/2-1:0][7:0] maxima_data;
 
@@ -128,7 +130,7 @@ module kvq_lane
     .scale_pending  (scale_pending),
     .final_groups   (final_groups),
     .scale_array    (maxima_array),
-    .scale_half     (maxima_half),
+    .scale_step     (maxima_step),
     .scale_done     (maxima_done),
     .scale_data     (maxima_data),
     .report_request (report_request),
@@ -141,7 +143,7 @@ module kvq_lane
   logic                                 gain_taken;
   logic                                 gain_ready;
   logic                                 gain_format;
-  logic [2:0]                           gain_group;
+  logic [$clog2(GROUPS)-1:0]            gain_group;
   logic [LANE_CHANNELS-1:0][18:0]       gain;
 
   kvq_lane_scale u_scale (
@@ -157,7 +159,7 @@ module kvq_lane
     .maxima_pending (scale_pending),
     .maxima_final   (final_groups),
     .maxima_array   (maxima_array),
-    .maxima_half    (maxima_half),
+    .maxima_step    (maxima_step),
     .maxima_data    (maxima_data),
     .maxima_done    (maxima_done),
     .gain_release   (gain_release),
@@ -175,14 +177,14 @@ module kvq_lane
   logic                                 read_enable;
   logic                                 read_buffer;
   logic [7:0]                           read_address;
-  logic [1:0][8*LANE_CHANNELS-1:0]      read_data;
+  logic [1:0][127:0]                    read_data;
   logic                                 buffer_credit;
   logic                                 buffer_done;
   logic                                 code_valid;
   logic                                 code_buffer;
   logic                                 code_format;
   logic                                 code_last;
-  logic [7:0]                           code_index;
+  logic [INDEX_W-1:0]                   code_index;
   logic [LANE_CHANNELS-1:0][3:0]        codes;
 
   kvq_lane_requant u_requant (

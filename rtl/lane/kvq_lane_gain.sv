@@ -1,4 +1,4 @@
-// Requantization gain of one channel, round(2^16 * old / new), two cycles after the scales.
+// Requantization gain of one channel, round(2^16 * old / new), three cycles after the scales.
 module kvq_lane_gain (
   input  logic        clk,
   input  logic [6:0]  old_scale,
@@ -85,19 +85,20 @@ module kvq_lane_gain (
   end
 
   // STAGE 3: ALIGN, ROUND AND SATURATE
+  // The gain is registered here because the gain array loads it into every step's entry.
   logic [31:0] quotient;
   logic [19:0] rounded;
 
-  always_comb begin
-    quotient = product_2 >> shift_2;
-    rounded  = {1'b0, quotient[19:1]} + 20'(quotient[0]);
+  assign quotient = product_2 >> shift_2;
+  assign rounded  = {1'b0, quotient[19:1]} + 20'(quotient[0]);
 
+  always_ff @(posedge clk) begin
     if (zero_2) begin
-      gain = 19'd0;
+      gain <= 19'd0;
     end else if (saturate_2 || quotient[31:20] != 12'd0 || rounded[19]) begin
-      gain = GAIN_MAX;
+      gain <= GAIN_MAX;
     end else begin
-      gain = rounded[18:0];
+      gain <= rounded[18:0];
     end
   end
 

@@ -10,14 +10,14 @@ module kvq_lane_maxima
   input  logic                                 word_valid,
   input  logic                                 word_array,
   input  logic [7:0]                           word_address,
-  input  logic [8*LANE_CHANNELS-1:0]           word_data,
+  input  logic [127:0]                         word_data,
   output logic [1:0]                           array_free,
 
   // scale step
   output logic [1:0]                           scale_pending,
   output logic [1:0][3:0]                      final_groups,
   input  logic                                 scale_array,
-  input  logic [3:0]                           scale_half,
+  input  logic [$clog2(CHANNELS*2/LANE_CHANNELS)-1:0] scale_step,
   input  logic                                 scale_done,
   output logic [LANE_CHANNELS/2-1:0][7:0]      scale_data,
 
@@ -27,20 +27,26 @@ module kvq_lane_maxima
   output logic [MAXIMA_W-1:0]                  report_data
 );
 
-  localparam int REPORT_WORDS = CHANNELS * 8 / MAXIMA_W;
+  localparam int REPORT_WORDS   = CHANNELS * 8 / MAXIMA_W;
+  localparam int WORD_CHANNELS  = 16;
+  localparam int WORD_GROUPS    = CHANNELS / WORD_CHANNELS;
+  localparam int UNITS          = LANE_CHANNELS / 2;
+  localparam int STEP_W         = $clog2(CHANNELS / UNITS);
+  localparam int PART_W         = $clog2(WORD_CHANNELS / UNITS);
 
-  logic [LANE_CHANNELS-1:0][7:0] maxima [2][GROUPS];
+  logic [WORD_CHANNELS-1:0][7:0] maxima [2][WORD_GROUPS];
 
   // PORTS
   // Each array has a group port for the stager, which the report uses while the
-  // stager works on the other array, and the scale step has a half-group port on both
+  // stager works on the other array, and the scale step has a port of its own on both
   // arrays, because it starts on a page while the stager still finishes its last token.
   logic [4:0]                    word_token;
   logic [2:0]                    word_group;
   logic [2:0]                    report_group;
   logic                          report_active;
   logic                          report_array;
-  logic [LANE_CHANNELS-1:0][7:0] group_data [2];
+  logic [WORD_CHANNELS-1:0][7:0] group_data [2];
+  logic [WORD_CHANNELS-1:0][7:0] step_group;
 
   assign word_token = word_address[7:3];
   assign word_group = word_address[2:0];
@@ -51,17 +57,18 @@ module kvq_lane_maxima
     end
   end
 
-  assign scale_data = maxima[scale_array][scale_half[3:1]][LANE_CHANNELS/2*scale_half[0] +: LANE_CHANNELS/2];
+  assign step_group = maxima[scale_array][scale_step[STEP_W-1:PART_W]];
+  assign scale_data = step_group[UNITS*scale_step[PART_W-1:0] +: UNITS];
 
   // UPDATE
-  logic [LANE_CHANNELS-1:0][7:0] magnitude;
-  logic [LANE_CHANNELS-1:0][7:0] current;
-  logic [LANE_CHANNELS-1:0][7:0] updated;
+  logic [WORD_CHANNELS-1:0][7:0] magnitude;
+  logic [WORD_CHANNELS-1:0][7:0] current;
+  logic [WORD_CHANNELS-1:0][7:0] updated;
 
   // |-128| is 128, which still fits eight bits
   always_comb begin
     current = group_data[word_array];
-    for (int c = 0; c < LANE_CHANNELS; c++) begin
+    for (int c = 0; c < WORD_CHANNELS; c++) begin
       magnitude[c] = word_data[8*c+7] ? 8'(-word_data[8*c +: 8]) : word_data[8*c +: 8];
       if (word_token == 5'd0 || magnitude[c] > current[c]) begin
         updated[c] = magnitude[c];
@@ -73,9 +80,9 @@ module kvq_lane_maxima
 
   // arrays, one clock gate a group
   for (genvar a = 0; a < 2; a++) begin : g_array
-    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    for (genvar g = 0; g < WORD_GROUPS; g++) begin : g_group
       logic                          group_clock;
-      logic [LANE_CHANNELS-1:0][7:0] stored;
+      logic [WORD_CHANNELS-1:0][7:0] stored;
 
       kvq_clock_gate u_gate (
         .clk         (clk),
@@ -130,10 +137,10 @@ module kvq_lane_maxima
   logic [2:0]                    requests;
   logic [4:0]                    report_word;
   logic                          report_start;
-  logic [LANE_CHANNELS-1:0][7:0] report_group_data;
+  logic [WORD_CHANNELS-1:0][7:0] report_group_data;
   logic                          report_clock;
 
-  assign report_start      = !report_active && requests != 3'd0 && need_report[report_array] && final_groups[report_array] == 4'(GROUPS);
+  assign report_start      = !report_active && requests != 3'd0 && need_report[report_array] && final_groups[report_array] == 4'(WORD_GROUPS);
   assign report_finish     = report_active && report_word == 5'(REPORT_WORDS - 1);
   assign report_group      = report_word[4:2];
   assign report_group_data = group_data[report_array];

@@ -14,7 +14,7 @@ module kvq_lane_pack
   input  logic                                 code_buffer,
   input  logic                                 code_format,
   input  logic                                 code_last,
-  input  logic [7:0]                           code_index,
+  input  logic [$clog2(TOKENS*GROUPS)-1:0]     code_index,
   input  logic [LANE_CHANNELS-1:0][3:0]        codes,
 
   // packed buffers
@@ -33,30 +33,59 @@ module kvq_lane_pack
   localparam int INT4_WORDS = TOKENS * CHANNELS * 4 / STREAM_W;
   localparam int INT2_WORDS = TOKENS * CHANNELS * 2 / STREAM_W;
   localparam int CREDITS    = 16;
+  localparam int INT4_W     = 4 * LANE_CHANNELS;
+  localparam int INT2_W     = 2 * LANE_CHANNELS;
+  localparam int INT4_PARTS = STREAM_W / INT4_W;   // lane cycles a packed word takes
+  localparam int INT2_PARTS = STREAM_W / INT2_W;
 
   // PACK
-  // INT2 takes two groups a word: the even group fills the low half and waits.
-  logic [STREAM_W/2-1:0] int2_codes;
-  logic [STREAM_W/2-1:0] int2_low;
-  logic                  pack_write;
-  logic [7:0]            pack_address;
+  // A packed word collects the codes of consecutive lane cycles. All parts but the last
+  // wait in the held register, in pieces of INT2 width, and the last part goes to
+  // memory together with them.
+  logic [INT4_W-1:0]                    int4_codes;
+  logic [INT2_W-1:0]                    int2_codes;
+  logic [INT2_PARTS-2:0][INT2_W-1:0]    held;
+  logic [STREAM_W-1:0]                  int4_word;
+  logic [STREAM_W-1:0]                  int2_word;
+  logic [1:0]                           part;
+  logic                                 pack_write;
+  logic [7:0]                           pack_address;
 
   always_comb begin
     for (int c = 0; c < LANE_CHANNELS; c++) begin
+      int4_codes[4*c +: 4] = codes[c];
       int2_codes[2*c +: 2] = codes[c][1:0];
     end
   end
 
-  assign pack_write   = code_valid && (code_format == FMT_INT4 || code_index[0]);
-  assign pack_address = code_format == FMT_INT4 ? code_index : {1'b0, code_index[7:1]};
+  assign part         = code_format == FMT_INT4 ? 2'(code_index % INT4_PARTS) : 2'(code_index % INT2_PARTS);
+  assign pack_write   = code_valid && part == (code_format == FMT_INT4 ? 2'(INT4_PARTS - 1) : 2'(INT2_PARTS - 1));
+  assign pack_address = code_format == FMT_INT4 ? 8'(code_index / INT4_PARTS) : 8'(code_index / INT2_PARTS);
 
   always_ff @(posedge clk) begin
-    if (code_valid && code_format == FMT_INT2 && !code_index[0]) begin
-      int2_low <= int2_codes;
+    if (code_valid) begin
+      for (int k = 0; k < INT2_PARTS - 1; k++) begin
+        if (code_format == FMT_INT4 && k < 2 * (INT4_PARTS - 1) && part == 2'(k / 2)) begin
+          held[k] <= int4_codes[INT2_W*(k%2) +: INT2_W];
+        end
+        if (code_format == FMT_INT2 && part == 2'(k)) begin
+          held[k] <= int2_codes;
+        end
+      end
     end
   end
 
-  assign memory_write_data = code_format == FMT_INT4 ? codes : {int2_codes, int2_low};
+  always_comb begin
+    int4_word = '0;
+    for (int k = 0; k < 2 * (INT4_PARTS - 1); k++) begin
+      int4_word[INT2_W*k +: INT2_W] = held[k];
+    end
+    int4_word[STREAM_W-INT4_W +: INT4_W] = int4_codes;
+  end
+
+  assign int2_word = {int2_codes, held};
+
+  assign memory_write_data = code_format == FMT_INT4 ? int4_word : int2_word;
 
   // BUFFER STATE
   logic [1:0] writing;
@@ -125,7 +154,7 @@ module kvq_lane_pack
 
   // A buffer is free for the next page while the drain still has up to four words to
   // read with credits in hand, because the first packed word is written four cycles
-  // after the requantizer starts.
+  // or more after the requantizer starts.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       buffer_free[b] = !writing[b] && !full[b] &&

@@ -1,4 +1,4 @@
-// Requantizer: sixteen channels a cycle, token by token, with a carried residual per channel.
+// Requantizer: LANE_CHANNELS channels a cycle, token by token, with a carried residual per channel.
 module kvq_lane_requant
   import kvq_pkg::*;
 (
@@ -11,7 +11,7 @@ module kvq_lane_requant
   input  logic                                 gain_format,
   output logic                                 gain_taken,
   output logic                                 gain_release,   // the gains may be overwritten from the next cycle
-  output logic [2:0]                           gain_group,
+  output logic [$clog2(GROUPS)-1:0]            gain_group,
   input  logic [LANE_CHANNELS-1:0][18:0]       gain,
 
   // packed buffers
@@ -23,7 +23,7 @@ module kvq_lane_requant
   output logic                                 read_enable,
   output logic                                 read_buffer,
   output logic [7:0]                           read_address,
-  input  logic [1:0][8*LANE_CHANNELS-1:0]      read_data,
+  input  logic [1:0][127:0]                    read_data,
   output logic                                 buffer_credit,  // ahead of the last read, see below
   output logic                                 buffer_done,    // the buffer may be written from the next cycle
 
@@ -32,60 +32,64 @@ module kvq_lane_requant
   output logic                                 code_buffer,
   output logic                                 code_format,
   output logic                                 code_last,
-  output logic [7:0]                           code_index,
+  output logic [$clog2(TOKENS*GROUPS)-1:0]     code_index,
   output logic [LANE_CHANNELS-1:0][3:0]        codes
 );
 
-  localparam int WORDS = TOKENS * GROUPS;
+  localparam int PAGE_CYCLES = TOKENS * GROUPS;
+  localparam int INDEX_W     = $clog2(PAGE_CYCLES);
+  localparam int GROUP_W     = $clog2(GROUPS);
+  localparam int WORD_SLICES = 128 / (8 * LANE_CHANNELS);   // lane cycles an INT8 word serves
 
-  // The last token reads the gains of group g at cycle 249 + g of the page, and the
-  // scale unit writes a half six cycles after it issues it. The next page's gains may
-  // therefore issue from cycle 243, one cycle after this index releases them.
-  localparam logic [7:0] GAIN_RELEASE_INDEX = 8'd242;
+  // The last token reads the gains of group g in the cycle after index
+  // (TOKENS - 1) * GROUPS + g, and the scale unit writes a step seven cycles after it
+  // issues it, lowest group first. The next page's steps may therefore issue from six
+  // cycles before the last token, one cycle after this index releases them.
+  localparam logic [INDEX_W-1:0] GAIN_RELEASE_INDEX = INDEX_W'((TOKENS - 1) * GROUPS - 7);
 
   // The stager writes a freed buffer one cycle after it sees it free, so the buffer is
   // handed over one index early and its first write follows the last read directly.
-  localparam logic [7:0] BUFFER_DONE_INDEX = 8'(WORDS - 2);
+  localparam logic [INDEX_W-1:0] BUFFER_DONE_INDEX = INDEX_W'(PAGE_CYCLES - 2);
 
   // The INT8 credit leaves 16 cycles before the buffer is free, to cover the top's
   // credit loop. Beats that arrive early wait in the landing buffer.
-  localparam logic [7:0] BUFFER_CREDIT_INDEX = 8'(WORDS - 1 - 16);
+  localparam logic [INDEX_W-1:0] BUFFER_CREDIT_INDEX = INDEX_W'(PAGE_CYCLES - 1 - 16);
 
   // (x * R + 2^8) / 2^9 plus the 64 of the code rounding, in one constant
   localparam logic signed [27:0] PRODUCT_BIAS = 28'sd33024;
   localparam int                 STAGES       = 3;
 
   typedef struct packed {
-    logic       valid;
-    logic       buffer;
-    logic       format;
-    logic [7:0] index;
+    logic               valid;
+    logic               buffer;
+    logic               format;
+    logic [INDEX_W-1:0] index;
   } control_t;
 
   // ISSUE
-  logic       running;
-  logic [7:0] issue_index;
-  logic       page;
-  logic       page_format;
-  logic       start;
-  logic       issue;
-  logic [7:0] index;
+  logic               running;
+  logic [INDEX_W-1:0] issue_index;
+  logic               page;
+  logic               page_format;
+  logic               start;
+  logic               issue;
+  logic [INDEX_W-1:0] index;
 
   assign start = !running && gain_ready && output_free[page];
   assign issue = running || start;
-  assign index = running ? issue_index : 8'd0;
+  assign index = running ? issue_index : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running     <= 1'b0;
-      issue_index <= 8'd0;
+      issue_index <= '0;
       page        <= 1'b0;
     end else if (start) begin
       running     <= 1'b1;
-      issue_index <= 8'd1;
+      issue_index <= INDEX_W'(1);
     end else if (running) begin
-      issue_index <= issue_index + 8'd1;
-      if (issue_index == 8'(WORDS - 1)) begin
+      issue_index <= issue_index + 1'b1;
+      if (issue_index == INDEX_W'(PAGE_CYCLES - 1)) begin
         running <= 1'b0;
         page    <= ~page;
       end
@@ -102,9 +106,7 @@ module kvq_lane_requant
   assign output_claim  = start;
   assign output_buffer = page;
 
-  assign read_enable   = issue;
   assign read_buffer   = page;
-  assign read_address  = index;
 
   assign gain_release  = issue && index == GAIN_RELEASE_INDEX;
   assign buffer_done   = issue && index == BUFFER_DONE_INDEX;
@@ -159,13 +161,28 @@ module kvq_lane_requant
   );
 
   // STAGE 1: READ WORD AND GAINS
+  logic [127:0]                   word_1;
+  logic [LANE_CHANNELS-1:0][7:0]  slice_1;
   logic [LANE_CHANNELS-1:0][7:0]  sample_2;
   logic [LANE_CHANNELS-1:0][18:0] gain_2;
 
-  assign gain_group = control[1].index[2:0];
+  assign word_1     = read_data[control[1].buffer];
+  assign gain_group = control[1].index[GROUP_W-1:0];
+
+  if (WORD_SLICES == 1) begin : g_whole_word
+    assign read_enable  = issue;
+    assign read_address = index;
+    assign slice_1      = word_1;
+  end else begin : g_half_word
+    // A word is read twice, once for each half. The kit's macro model does not promise to hold
+    // its output while idle, so the high half is not taken from an idle cycle.
+    assign read_enable  = issue;
+    assign read_address = index[INDEX_W-1:1];
+    assign slice_1      = control[1].index[0] ? word_1[127:64] : word_1[63:0];
+  end
 
   always_ff @(posedge stage_clock[2]) begin
-    sample_2 <= read_data[control[1].buffer];
+    sample_2 <= slice_1;
     gain_2   <= gain;
   end
 
@@ -193,7 +210,7 @@ module kvq_lane_requant
   logic signed [11:0]             level_max;
 
   always_ff @(posedge clk) begin
-    group_3 <= GROUPS'(1) << control[2].index[2:0];
+    group_3 <= GROUPS'(1) << control[2].index[GROUP_W-1:0];
   end
 
   always_comb begin
@@ -213,7 +230,7 @@ module kvq_lane_requant
   end
 
   // token 0 starts without a residual
-  assign first_token = control[3].index[7:3] == 5'd0;
+  assign first_token = control[3].index[INDEX_W-1:GROUP_W] == '0;
   assign level_max   = control[3].format == FMT_INT2 ? 12'sd1 : 12'sd7;
 
   always_comb begin
@@ -295,7 +312,7 @@ module kvq_lane_requant
     code_buffer <= control[3].buffer;
     code_format <= control[3].format;
     code_index  <= control[3].index;
-    code_last   <= control[3].index == 8'(WORDS - 1);
+    code_last   <= control[3].index == INDEX_W'(PAGE_CYCLES - 1);
   end
 
   always_ff @(posedge code_clock) begin

@@ -1,4 +1,4 @@
-// Scale and step unit: new scales and requantization gains of a page, eight channels a cycle.
+// Scale and step unit: new scales and requantization gains of a page, LANE_CHANNELS / 2 channels a cycle.
 module kvq_lane_scale
   import kvq_pkg::*;
 (
@@ -20,7 +20,7 @@ module kvq_lane_scale
   input  logic [1:0]                           maxima_pending,
   input  logic [1:0][3:0]                      maxima_final,   // groups of each array whose maxima are final
   output logic                                 maxima_array,
-  output logic [3:0]                           maxima_half,
+  output logic [$clog2(CHANNELS*2/LANE_CHANNELS)-1:0] maxima_step,
   input  logic [LANE_CHANNELS/2-1:0][7:0]      maxima_data,
   output logic                                 maxima_done,
 
@@ -29,12 +29,14 @@ module kvq_lane_scale
   input  logic                                 gain_taken,
   output logic                                 gain_ready,
   output logic                                 gain_format,
-  input  logic [2:0]                           gain_group,
+  input  logic [$clog2(GROUPS)-1:0]           gain_group,
   output logic [LANE_CHANNELS-1:0][18:0]       gain
 );
 
-  localparam int UNITS  = LANE_CHANNELS / 2;
-  localparam int HALVES = CHANNELS / UNITS;
+  localparam int UNITS          = LANE_CHANNELS / 2;
+  localparam int STEPS          = CHANNELS / UNITS;
+  localparam int STEP_W         = $clog2(STEPS);
+  localparam int PART_W         = $clog2(16 / UNITS);   // maxima words hold sixteen channels
 
   // OLD SCALES
   // A page's two scale beats are taken straight from the port register. They arrive
@@ -83,12 +85,12 @@ module kvq_lane_scale
   end
 
   // ISSUE
-  // A half's gains are written six cycles after it issues, and the requantizer reads
+  // A step's gains are written seven cycles after it issues, and the requantizer reads
   // group g of token 0 g + 1 cycles after it starts, so it may start in the cycle after
-  // half 14 issues.
-  logic       active;
-  logic [3:0] half;
-  logic       array;
+  // the last step but one issues.
+  logic              active;
+  logic [STEP_W-1:0] step;
+  logic              array;
   logic       page_format;
   logic       gain_free;
   logic       start;
@@ -98,16 +100,16 @@ module kvq_lane_scale
   logic       finish;
 
   assign start          = !active && gain_free && format_valid && maxima_pending[array];
-  assign group_final    = maxima_final[array] > {1'b0, half[3:1]};
-  assign scales_present = half[3] ? old_high_valid : old_low_valid;
+  assign group_final    = maxima_final[array] > 4'(step[STEP_W-1:PART_W]);
+  assign scales_present = step[STEP_W-1] ? old_high_valid : old_low_valid;
 
   assign issue  = (active || start) && group_final && scales_present;
-  assign finish = issue && half == 4'(HALVES - 1);
+  assign finish = issue && step == STEP_W'(STEPS - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active         <= 1'b0;
-      half           <= 4'd0;
+      step           <= '0;
       array          <= 1'b0;
       gain_free      <= 1'b1;
       gain_ready     <= 1'b0;
@@ -123,7 +125,7 @@ module kvq_lane_scale
       end
 
       if (issue) begin
-        half <= half + 4'd1;
+        step <= step + 1'b1;
       end
 
       if (start) begin
@@ -132,7 +134,7 @@ module kvq_lane_scale
         gain_free <= 1'b1;
       end
 
-      if (issue && half == 4'(HALVES - 2)) begin
+      if (issue && step == STEP_W'(STEPS - 2)) begin
         gain_ready <= 1'b1;
       end else if (gain_taken) begin
         gain_ready <= 1'b0;
@@ -166,15 +168,15 @@ module kvq_lane_scale
   assign gain_format  = page_format;
 
   assign maxima_array = array;
-  assign maxima_half  = half;
+  assign maxima_step  = step;
   assign maxima_done  = finish;
 
   // NEW SCALES AND GAINS
-  localparam int LATENCY = 6;
+  localparam int LATENCY = 7;
 
   logic                                 scale_clock;
   logic [LATENCY-1:0]                   valid_delay;
-  logic [LATENCY-1:0][3:0]              half_delay;
+  logic [LATENCY-1:0][STEP_W-1:0]       step_delay;
   logic [CHANNELS-1:0][6:0]             old_all;
   logic [UNITS-1:0][7:0]                amax_0;
   logic [UNITS-1:0][6:0]                old_0;
@@ -189,7 +191,7 @@ module kvq_lane_scale
     end else begin
       valid_delay <= {valid_delay[LATENCY-2:0], issue};
     end
-    half_delay <= {half_delay[LATENCY-2:0], half};
+    step_delay <= {step_delay[LATENCY-2:0], step};
   end
 
   kvq_clock_gate u_scale_gate (
@@ -203,7 +205,7 @@ module kvq_lane_scale
 
   always_ff @(posedge scale_clock) begin
     amax_0    <= maxima_data;
-    old_0     <= old_all[UNITS*half +: UNITS];
+    old_0     <= old_all[UNITS*step +: UNITS];
     format_0  <= start ? format : page_format;
     old_delay <= {old_delay[1:0], old_0};
   end
@@ -225,16 +227,16 @@ module kvq_lane_scale
     );
   end
 
-  // GAIN ARRAY, ONE CLOCK GATE A HALF GROUP
-  logic [UNITS-1:0][18:0] gain_array [HALVES];
+  // GAIN ARRAY, ONE CLOCK GATE A STEP
+  logic [UNITS-1:0][18:0] gain_array [STEPS];
 
-  for (genvar h = 0; h < HALVES; h++) begin : g_gain
+  for (genvar h = 0; h < STEPS; h++) begin : g_gain
     logic                   gain_clock;
     logic [UNITS-1:0][18:0] stored;
 
     kvq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (valid_delay[LATENCY-1] && half_delay[LATENCY-1] == 4'(h)),
+      .enable      (valid_delay[LATENCY-1] && step_delay[LATENCY-1] == STEP_W'(h)),
       .test_enable (scan_en),
       .gated_clk   (gain_clock)
     );

@@ -22,10 +22,10 @@ module kvq_lane_stage
   output logic                                 word_valid,
   output logic                                 word_buffer,
   output logic [7:0]                           word_address,   // token, group
-  output logic [8*LANE_CHANNELS-1:0]           word_data
+  output logic [127:0]                         word_data
 );
 
-  localparam int WORD_W         = 8 * LANE_CHANNELS;
+  localparam int WORD_W         = 128;
   localparam int WORDS_PER_BEAT = RDATA_W / WORD_W;
   localparam int BEATS          = TOKENS * CHANNELS * 8 / RDATA_W;
 

@@ -160,40 +160,49 @@ module kvq_tracker
   assign free_available = |(~in_flight);
   assign free_entry     = encode(free_select);
 
-  // COMMIT ISSUE
-  // A commit issues only into an empty page-table register, so pt_ready never reaches the lookup
-  // path. The entry whose commit issues in this cycle counts no lookup in compare.
+  // COMMIT AND FAILED-PAGE SELECTION
+  // Both act only while the page-table register is empty, so pt_ready reaches no lookup path and
+  // no retirement data. A failed page goes first and shares the entry multiplexer with the commit.
   logic [ENTRIES-1:0] commit_select;
+  logic [ENTRIES-1:0] fail_select;
+  logic [ENTRIES-1:0] page_select;
+  logic               fail_first;
   logic               commit_go;
+  logic               fail_go;
   logic               commit_accept;
   logic               pt_valid_q;
   logic [ENTRY_W-1:0] pt_entry_q;
   logic [STAMP_W-1:0] pt_birth_q;
-  logic [PAGE_W-1:0]  commit_src;
-  logic [PAGE_W-1:0]  commit_dst;
-  logic               commit_fmt;
-  logic [STAMP_W-1:0] commit_birth;
+  logic [PAGE_W-1:0]  select_src;
+  logic [PAGE_W-1:0]  select_dst;
+  logic               select_fmt;
+  logic [STAMP_W-1:0] select_birth;
 
   assign commit_select = lowest(commit_ready);
-  assign commit_go     = (|commit_ready) && !pt_valid_q;
-  assign commit_issue  = commit_select & {ENTRIES{commit_go}};
-  assign lookup_block  = commit_select & {ENTRIES{!pt_valid_q}};
-  assign commit_accept = pt_valid_q && pt_ready;
+  assign fail_select   = lowest(fail_ready);
+  assign fail_first    = (|fail_ready) && !pt_valid_q;
+  assign page_select   = fail_first ? fail_select : commit_select;
 
   always_comb begin
-    commit_src   = '0;
-    commit_dst   = '0;
-    commit_fmt   = 1'b0;
-    commit_birth = '0;
+    select_src   = '0;
+    select_dst   = '0;
+    select_fmt   = 1'b0;
+    select_birth = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      commit_src   = commit_src   | (entry_src[e]   & {PAGE_W{commit_select[e]}});
-      commit_dst   = commit_dst   | (entry_dst[e]   & {PAGE_W{commit_select[e]}});
-      commit_fmt   = commit_fmt   | (entry_fmt[e]   & commit_select[e]);
-      commit_birth = commit_birth | (entry_birth[e] & {STAMP_W{commit_select[e]}});
+      select_src   = select_src   | (entry_src[e]   & {PAGE_W{page_select[e]}});
+      select_dst   = select_dst   | (entry_dst[e]   & {PAGE_W{page_select[e]}});
+      select_fmt   = select_fmt   | (entry_fmt[e]   & page_select[e]);
+      select_birth = select_birth | (entry_birth[e] & {STAMP_W{page_select[e]}});
     end
   end
 
-  // PAGE-TABLE REGISTER
+  // COMMIT ISSUE
+  // The entry whose commit issues in this cycle counts no lookup in compare.
+  assign commit_go     = (|commit_ready) && !pt_valid_q && !(|fail_ready);
+  assign commit_issue  = commit_select & {ENTRIES{commit_go}};
+  assign lookup_block  = commit_issue;
+  assign commit_accept = pt_valid_q && pt_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pt_valid_q <= 1'b0;
@@ -206,10 +215,10 @@ module kvq_tracker
 
   always_ff @(posedge clk) begin
     if (commit_go) begin
-      pt_src_page <= commit_src;
-      pt_dst_page <= commit_dst;
-      pt_fmt      <= commit_fmt;
-      pt_birth_q  <= commit_birth;
+      pt_src_page <= select_src;
+      pt_dst_page <= select_dst;
+      pt_fmt      <= select_fmt;
+      pt_birth_q  <= select_birth;
       pt_entry_q  <= encode(commit_select);
     end
   end
@@ -217,28 +226,8 @@ module kvq_tracker
   assign pt_valid = pt_valid_q;
 
   // FAILED PAGES
-  // A failed page leaves while no lookup for it is in compare, because that lookup would be
-  // counted on a freed entry. It also waits for a cycle without a commit accept, since one entry
-  // retires a cycle.
-  logic [ENTRIES-1:0] fail_select;
-  logic               fail_go;
-  logic [PAGE_W-1:0]  fail_src;
-  logic [PAGE_W-1:0]  fail_dst;
-  logic [STAMP_W-1:0] fail_birth;
-
-  assign fail_select = lowest(fail_ready);
-  assign fail_go     = (|fail_ready) && !(|(fail_select & lookup_present)) && !commit_accept;
-
-  always_comb begin
-    fail_src   = '0;
-    fail_dst   = '0;
-    fail_birth = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      fail_src   = fail_src   | (entry_src[e]   & {PAGE_W{fail_select[e]}});
-      fail_dst   = fail_dst   | (entry_dst[e]   & {PAGE_W{fail_select[e]}});
-      fail_birth = fail_birth | (entry_birth[e] & {STAMP_W{fail_select[e]}});
-    end
-  end
+  // A failed page is held while a lookup for it is in compare, because that lookup is counted.
+  assign fail_go = fail_first && !(|(fail_select & lookup_present));
 
   // RETIREMENT
   for (genvar e = 0; e < ENTRIES; e++) begin : g_free
@@ -247,9 +236,9 @@ module kvq_tracker
 
   assign retire_valid  = commit_accept || fail_go;
   assign retire_failed = fail_go;
-  assign retire_src    = commit_accept ? pt_src_page : fail_src;
-  assign retire_dst    = commit_accept ? pt_dst_page : fail_dst;
-  assign retire_birth  = commit_accept ? pt_birth_q  : fail_birth;
+  assign retire_src    = pt_valid_q ? pt_src_page : select_src;
+  assign retire_dst    = pt_valid_q ? pt_dst_page : select_dst;
+  assign retire_birth  = pt_valid_q ? pt_birth_q  : select_birth;
 
   logic [5:0] in_use_q;
 

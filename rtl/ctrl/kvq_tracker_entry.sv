@@ -40,6 +40,8 @@ module kvq_tracker_entry
 );
 
   localparam int RANK_W = $clog2(PORTS + 1);
+  localparam int STEP_W = $clog2(2 * PORTS + 1);
+  localparam int ROOM_W = $clog2(PORTS);
 
   logic               valid_q;
   logic               done_q;
@@ -69,33 +71,56 @@ module kvq_tracker_entry
 
   // READER COUNT
   // Releases are applied first, then lookups in port order while the count is below its maximum.
+  // The match bits arrive late, so every test on the count is made from the register beforehand
+  // and the late logic only selects among the results.
+  logic [PORTS:0]                count_above;   // count_q > k
+  logic [PORTS-1:0]              count_room;    // count_q + k < COUNT_MAX
+  logic [2*PORTS:0][COUNT_W-1:0] count_step;    // count_q - PORTS + k
+
   always_comb begin
-    logic [RANK_W-1:0]  releases;
-    logic [RANK_W-1:0]  lookups;
-    logic [RANK_W-1:0]  counted;
-    logic [COUNT_W-1:0] remaining;
-    logic               room;
-
-    releases = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      answer_hit[p] = release_match[p] && count_q > COUNT_W'(releases);
-      releases      = releases + RANK_W'(release_match[p]);
+    for (int k = 0; k <= PORTS; k++) begin
+      count_above[k] = count_q > COUNT_W'(k);
     end
-    remaining = (COUNT_W'(releases) >= count_q) ? '0 : count_q - COUNT_W'(releases);
+    for (int k = 0; k < PORTS; k++) begin
+      count_room[k] = (COUNT_W + 1)'(count_q) + (COUNT_W + 1)'(k) < (COUNT_W + 1)'(COUNT_MAX);
+    end
+    for (int k = 0; k <= 2 * PORTS; k++) begin
+      count_step[k] = count_q + COUNT_W'(k) - COUNT_W'(PORTS);
+    end
+  end
 
-    lookups = '0;
-    counted = '0;
+  always_comb begin
+    logic [RANK_W-1:0] releases_ahead;
+    logic [RANK_W-1:0] lookups_ahead;
+    logic [RANK_W-1:0] releases;
+    logic [RANK_W-1:0] hits;
+    logic [RANK_W-1:0] counted;
+    logic              counts;
+
+    releases_ahead = '0;
+    hits           = '0;
     for (int p = 0; p < PORTS; p++) begin
-      room              = (COUNT_W + 1)'(remaining) + (COUNT_W + 1)'(lookups) < (COUNT_W + 1)'(COUNT_MAX);
+      answer_hit[p]  = release_match[p] && count_above[releases_ahead];
+      hits           = hits + RANK_W'(answer_hit[p]);
+      releases_ahead = releases_ahead + RANK_W'(release_match[p]);
+    end
+    releases = releases_ahead;
+
+    lookups_ahead = '0;
+    counted       = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      // with fewer lookups than releases ahead, a lookup always has room
+      counts = lookups_ahead < releases || count_room[ROOM_W'(lookups_ahead - releases)];
       answer_blocked[p] = lookup_match[p] && !count_enable;
-      answer_retry[p]   = lookup_match[p] && count_enable && !room;
-      if (lookup_match[p] && count_enable && room) begin
+      answer_retry[p]   = lookup_match[p] && count_enable && !counts;
+      if (lookup_match[p] && count_enable && counts) begin
         answer_hit[p] = 1'b1;
         counted       = counted + 1'b1;
       end
-      lookups = lookups + RANK_W'(lookup_match[p]);
+      lookups_ahead = lookups_ahead + RANK_W'(lookup_match[p]);
     end
-    count_next = remaining + COUNT_W'(counted);
+
+    count_next = count_step[STEP_W'(PORTS) + STEP_W'(counted) - STEP_W'(hits)];
   end
 
   // STATE

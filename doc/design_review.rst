@@ -29,20 +29,20 @@ testbench (``+test=NAME``) unless marked as a layout run or a model.
      - serious
      - Control's west boundary flops are the pin registers; the top has buffers only. Capture, compare,
        resolve, output.
-     - ``lookups`` (latency assertion on every response); placed timing of the lookup paths
+     - ``race`` (latency assertion on every response); placed timing of the lookup paths
    * - R3
      - With a toggle handshake, a reset of one domain makes the crossing repeat the last access, for example
        a second push of the same descriptor.
      - serious
      - A reset of either domain resets both sides of the crossing; four-phase handshake for register
        accesses, posted asynchronous FIFO for pushes, ERROR while the core is in reset.
-     - ``reset_fabric``, ``reset_core``, ``reset_both``
+     - ``fabric_reset``, ``core_reset``, ``both_resets``
    * - R4
      - If the reader count were written in resolve, the ECO's one-cycle commit hold would miss a lookup that
        resolves as hit after the commit read the count as 0.
      - serious
      - The count and the retry decision are written at the end of compare.
-     - model ``kvq_pipeline`` (all revisions); ``lookups`` (``commit_race``); the ECO's equivalence proof
+     - model ``kvq_pipeline`` (all revisions); ``race`` (``commit_race``); the ECO's equivalence proof
    * - R5
      - A DECERR on every write burst still counted towards the page, which was committed although never
        written; with ``rst_n`` alone, stale responses counted for the next page.
@@ -62,7 +62,7 @@ testbench (``+test=NAME``) unless marked as a layout run or a model.
        reclaimed under it.
      - moderate
      - That lookup answers retry and is not counted.
-     - model ``kvq_messages``; ``lookups``
+     - model ``kvq_messages``; ``race``
    * - R8
      - Descriptor pushes through the handshake cost about 20 ns each, too slow for eight macros on one
        fabric master.
@@ -86,7 +86,7 @@ testbench (``+test=NAME``) unless marked as a layout run or a model.
      - serious
      - The base answers retry, uncounted, to a lookup for a page whose commit has issued or is issuing in the
        cycle of its compare. The control ECO changes retry to miss and adds the one-cycle hold.
-     - model ``kvq_pipeline`` (the plan's base as a counterexample); ``lookups`` (``commit_race``)
+     - model ``kvq_pipeline`` (the plan's base as a counterexample); ``race`` (``commit_race``)
    * - R12
      - A saturated channel added its error to the residual every token without bound, an 8-bit residual
        wrapped, and the residual carried over into the lane's next page.
@@ -100,21 +100,21 @@ testbench (``+test=NAME``) unless marked as a layout run or a model.
      - serious
      - A push with no room answers ERROR and is discarded; QUEUE_FREE gives the room left; HREADYOUT never
        waits for a page's age.
-     - ``queue_full``
+     - ``queue``
    * - R14
      - With every flop reset synchronously, ``hrst_n`` alone cleared the crossing's address and data while the
        core was capturing them, so a wrong register could be written.
      - serious
      - The crossing's address and data flops are not reset, and they, the request and the FIFO write pointer
        are held until the core side has seen the reset.
-     - ``reset_fabric`` (``hrst_n`` in each cycle of a register write)
+     - ``fabric_reset`` (``hrst_n`` in each cycle of a register write)
    * - R15
      - A core reset emptied the tracker while engines still held hits, so a page could be committed and
        reused under a reader, and a late release could remove another engine's count.
      - serious
      - ``rst_n`` also resets the engines' lookup clients and page-table client, which abandon every hit and
        outstanding lookup (doc/integration.rst).
-     - ``reset_core`` (engines reset with the core)
+     - ``core_reset`` (engines reset with the core)
    * - R16
      - Four landing slots cover a 9-cycle credit loop, not 12: with two-beat bursts a lane's third burst
        finds no credit, RREADY falls and a page takes 299 cycles.

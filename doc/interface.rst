@@ -248,6 +248,12 @@ request every cycle.
      - miss
      - none
 
+A tracker entry allocated in a cycle answers lookups accepted at the edge that ends that cycle. A lookup whose
+compare falls in the cycle in which its page's commit is accepted still sees the commit as issued. A failed
+page is retired only once its count is 0 and no lookup for it is in compare. When several pages are ready, the
+lowest tracker entry commits first, and a commit is offered only while ``pt_valid`` is low, so commits leave at
+most every other cycle.
+
 Requests in one cycle for one page: the releases are applied first, then the lookups in port order 0 to 3,
 each counted while the count is below 15. With several releases on count ``c``, the first ``c`` in port order
 hit. A page with a counted reader never commits; a commit waits until its count is 0. In the control ECO
@@ -278,7 +284,7 @@ Page-table port (``pt_``)
 
 A page commits once all its B responses are in, its count is 0 and it has no error. The commit has issued
 from the cycle in which ``pt_valid`` rises; its tracker entry is freed at the edge that accepts it. The order of
-commits among pages that are ready together is not specified.
+commits among pages that are ready together is not part of the interface.
 
 AHB-Lite register slave (``ahb_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,7 +337,7 @@ Every register is 32 bits; unused bits read 0.
    * - 0x000
      - CAPABILITY
      - RO
-     - ``0x0020_0410``
+     - ``0x0020_0408``
      - [7:0] channels per lane cycle (``LANE_CHANNELS``), [15:8] lanes, [23:16] tracker entries
    * - 0x004
      - CONTROL
@@ -432,6 +438,13 @@ Resets
    * - both
      - the longer of the two
      - everything is cleared
+
+The fabric side sees a core reset through a synchronizer, so AHB-Lite transfers may still answer OKAY for up to
+3 ``hclk`` cycles after ``rst_n`` falls, and ERROR for up to 3 ``hclk`` cycles after it rises; after that an access
+waits until the register crossing runs again (about 14 ns). After ``hrst_n`` alone, an access waits up to about
+18 ns. A transfer that the master starts in the first cycles after ``hrst_n`` rises, while the slave's
+synchronized reset is still low, is held with wait states and then carried out, never dropped. A register write
+cut by ``hrst_n`` takes effect once with its own data or not at all.
 
 ``rst_n`` must also reset the lookup clients and the page-table client of the attention engines, which abandon
 every hit and every outstanding lookup before the reset ends (doc/integration.rst).

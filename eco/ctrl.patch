@@ -5,9 +5,9 @@
    localparam int ENTRY_W = $clog2(ENTRIES);
  
 -  // Answer to a lookup for a page whose commit has issued or is issuing.
--  localparam rsp_e BLOCKED_STATUS = RSP_RETRY;
+-  localparam kvq_pkg::rsp_e BLOCKED_STATUS = kvq_pkg::RSP_RETRY;
 +  // Answer to a lookup for a page whose commit has issued.
-+  localparam rsp_e BLOCKED_STATUS = RSP_MISS;
++  localparam kvq_pkg::rsp_e BLOCKED_STATUS = kvq_pkg::RSP_MISS;
  
    function automatic logic [ENTRIES-1:0] lowest (input logic [ENTRIES-1:0] request);
      logic [ENTRIES-1:0] grant;

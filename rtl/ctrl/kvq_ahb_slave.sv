@@ -246,6 +246,8 @@ module kvq_ahb_slave
   logic       phase_write;
   logic       phase_local;
   logic       phase_started;    // the crossing flops hold this transfer
+  logic       phase_error;      // the transfer gets ERROR once the slave runs again
+  logic       tail_transfer;    // the waiting transfer started while the synchronized reset was low
   logic [31:0] desc_lo;
 
   assign ahb_hreadyout = bus_state[1];
@@ -253,14 +255,31 @@ module kvq_ahb_slave
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      bus_state     <= BUS_IDLE;
       phase_started <= 1'b0;
       push_pending  <= 1'b0;
       lo_pending    <= 1'b0;
       desc_lo       <= '0;
+
+      // The synchronized reset releases a few cycles after the pin, so a transfer that the master
+      // starts in that tail is taken and held with wait states, not lost. A transfer that was waiting
+      // when the reset came is dropped, as the master abandons it.
+      if (bus_state == BUS_WAIT && tail_transfer) begin
+        bus_state <= BUS_WAIT;
+      end else if (accept) begin
+        bus_state     <= BUS_WAIT;
+        tail_transfer <= 1'b1;
+        phase_index   <= address_index;
+        phase_write   <= ahb_hwrite;
+        phase_local   <= address_local;
+        phase_error   <= address_error;
+      end else begin
+        bus_state     <= BUS_IDLE;
+        tail_transfer <= 1'b0;
+      end
     end else begin
-      push_pending <= 1'b0;
-      lo_pending   <= 1'b0;
+      push_pending  <= 1'b0;
+      lo_pending    <= 1'b0;
+      tail_transfer <= 1'b0;
 
       // data phases that complete at this edge
       if (lo_pending) begin
@@ -273,7 +292,7 @@ module kvq_ahb_slave
         end
 
         BUS_WAIT: begin
-          if (core_reset_sync || (phase_started && !cross_run)) begin
+          if (phase_error || core_reset_sync || (phase_started && !cross_run)) begin
             bus_state     <= BUS_ERROR_FIRST;
             phase_started <= 1'b0;
           end else if (!cross_run) begin
@@ -305,6 +324,7 @@ module kvq_ahb_slave
             phase_index   <= address_index;
             phase_write   <= ahb_hwrite;
             phase_local   <= address_local;
+            phase_error   <= 1'b0;
             phase_started <= 1'b0;
             if (address_error) begin
               bus_state <= BUS_ERROR_FIRST;

@@ -51,7 +51,7 @@ module kvq_tracker
   localparam int ENTRY_W = $clog2(ENTRIES);
 
   // Answer to a lookup for a page whose commit has issued or is issuing.
-  localparam rsp_e BLOCKED_STATUS = RSP_RETRY;
+  localparam kvq_pkg::rsp_e BLOCKED_STATUS = kvq_pkg::RSP_RETRY;
 
   function automatic logic [ENTRIES-1:0] lowest (input logic [ENTRIES-1:0] request);
     logic [ENTRIES-1:0] grant;

@@ -235,3 +235,112 @@ floorplan's wire lengths. SLVT cells stay at or below 28% of each level's cells.
 (inverting), stitched by location per partition and clock; no chain mixes clocks or ends on a synchronizer's
 first stage. Exceptions are limited to the register crossing, bounded by ``set_max_delay`` of one core period,
 and the reset synchronizers, each with its reason in the constraints.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+A partition port has a register on both sides, so its budget is what lies outside the partition: the far
+register's clock-to-output and the wire to the pin for an input, the wire and the far register's input
+buffer and setup for an output. We take these figures at the slow corner:
+
+- launch: 110 ps, a DFFHQNx2 into its output buffer (90 to 125 ps in the kit's tables) plus that buffer
+- capture: 40 ps, an input buffer and the flop's setup
+- wire: 0.6 ps per um, M4 to M6 with a BUFx4 repeater about every 75 um, vias and detours included
+- route: the horizontal distance along the row plus 40 um to reach the pin or the M6 band
+
+The row is laid out from west to east as follows (um from the west edge): pin strip 0 to 8, control 8 to 68,
+lane 0 80 to 150, lane 1 162 to 232, lane 2 244 to 314, lane 3 326 to 396 and the AXI strip 405 to 430. The
+halfway stage of the read bus stands in the channel between lanes 1 and 2, at about 238 um. The maxima
+merge register is allowed anywhere between control and the halfway stage. The lanes are identical, so each
+lane budget covers the copy with the longest route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - far end
+     - route (um)
+     - budget (ps)
+   * - lane
+     - ``rst_n`` in
+     - last reset distribution register, beside the lane
+     - 50
+     - 140
+   * - lane
+     - ``rb_*``, ``lj_*`` in
+     - halfway stage to lane 3
+     - 198
+     - 230
+   * - lane
+     - ``ws_credit`` in
+     - write manager in the AXI strip to lane 0
+     - 295
+     - 290
+   * - lane
+     - ``rb_credit``, ``ib_credit``, ``ws_valid``, ``ws_data`` out
+     - lane 0 to the AXI strip
+     - 295
+     - 220
+   * - lane
+     - ``mx_req`` in
+     - control to lane 3
+     - 298
+     - 290
+   * - lane
+     - ``mx_valid``, ``mx_data`` out
+     - lane 3 to the merge register next to control
+     - 298
+     - 220
+   * - control
+     - ``rst_n``, ``hrst_n`` in
+     - reset distribution register and fabric synchronizer, beside control
+     - 50
+     - 140
+   * - control
+     - ``rb_*``, ``mx_valid``, ``mx_data`` in
+     - halfway stage (or merge register there) to control
+     - 210
+     - 240
+   * - control
+     - ``mx_req`` out
+     - control to lane 3
+     - 298
+     - 220
+   * - control
+     - ``bd_*``, ``sc_credit`` in
+     - AXI strip to control
+     - 377
+     - 340
+   * - control
+     - ``job_*``, ``sc_valid``, ``sc_lane``, ``sc_data`` out
+     - control to the AXI strip
+     - 377
+     - 270
+   * - control
+     - ``lk*``, ``pt_*`` in and out
+     - the macro's 440 ps and the top's pin buffer
+     - 8
+     - 460
+   * - control
+     - ``ahb_*`` in and out (``hclk``)
+     - the macro's 1.0 ns and the top's pin buffer
+     - 8
+     - 1020
+   * - both
+     - ``scan_*``
+     - the top's scan budget (100 ps, or 3.0 ns in shift) and its buffer tree
+     - 330
+     - 300, 3200 in shift
+
+Every budget leaves the partition at least 520 ps of the 888 ps period after uncertainty, and the inside of a
+partition port is one buffer and one flop, so the partitions can meet them with room. At the top each path
+between two partitions is a single wire with its repeaters, and it is timed flat there. The top's own scan
+ports are budgeted at 100 ps in functional mode, where the tester holds them still.
+
+The register crossing in control and the reset synchronizers at the top are the only exceptions. Between
+``clk`` and ``hclk`` every path is bounded by one core period with ``set_max_delay -ignore_clock_latency``
+and has no hold check, because the four-phase handshake holds address and data stable until the
+acknowledge returns and every control bit passes a two-flop synchronizer. ``rst_n`` and ``hrst_n`` reach
+only the clear pins of their synchronizers, and their release is bounded the same way. ``scan_en`` is timed
+to ``clk`` and bounded the same way into control's ``hclk`` flops, since it is static outside shift.

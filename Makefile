@@ -1,0 +1,116 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDARY:
+
+include tools/tools.mk
+-include flow/flow.mk
+
+LEVELS     := kvq_lane kvq_ctrl kvq_top
+SIGNOFF    := signoff
+BUILD      ?= build
+
+# SOURCES
+# kvq_pkg first, then the other packages, then every module file of the level's folders.
+sources = rtl/kvq_pkg.sv $(filter %_pkg.sv,$(filter-out rtl/kvq_pkg.sv,$(sort $(1)))) \
+  $(filter-out %_pkg.sv,$(sort $(1)))
+COMMON_RTL := rtl/kvq_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+LANE_RTL   ?= $(sort $(wildcard rtl/lane/*.sv))
+# Control's scale engine uses the lane's E4M3 rounding module.
+CTRL_RTL   ?= $(sort $(wildcard rtl/ctrl/*.sv rtl/lane/kvq_e4m3_scale.sv))
+TOP_RTL    ?= $(sort $(wildcard rtl/top/*.sv))
+
+RTL_kvq_lane := $(call sources,$(COMMON_RTL) $(LANE_RTL))
+RTL_kvq_ctrl := $(call sources,$(COMMON_RTL) $(CTRL_RTL))
+RTL_kvq_top  := $(call sources,$(COMMON_RTL) $(LANE_RTL) $(CTRL_RTL) $(TOP_RTL))
+
+CLOCKS_kvq_lane := clk
+CLOCKS_kvq_ctrl := clk hclk
+CLOCKS_kvq_top  := clk hclk
+
+# The top builds only its own logic. A partition is read from its slow timing view once the layout flow has
+# written one, and is a black box until then. The equivalence proof always compares the partitions at their pins.
+PARTITION_VIEWS    := $(foreach part,kvq_lane kvq_ctrl,$(wildcard $(BUILD)/$(part)/abstract/$(part)_ss.lib))
+VIEWS_kvq_top      := $(PARTITION_VIEWS)
+BLACKBOXES_kvq_top := $(filter-out $(patsubst %_ss.lib,%,$(notdir $(PARTITION_VIEWS))),kvq_lane kvq_ctrl)
+BOXES_kvq_top      := kvq_lane kvq_ctrl
+
+# Threshold flavours offered to synthesis. SLVT stays out: on control it won 6 ps on the one path that
+# misses (pt_ready into the tracker's counts) and took 21% of the cells, against the bound of 28%.
+VTS_kvq_lane := R L
+VTS_kvq_ctrl := R L
+VTS_kvq_top  := R L
+vts_of = $(or $(SYNTH_VTS),$(VTS_$(1)))
+
+.PHONY: all synth equiv early bench model ci ci-steps help FORCE
+all: synth
+
+help:
+	@echo "synth-LEVEL equiv-LEVEL early-LEVEL bench-LEVEL for LEVEL in $(LEVELS)"
+	@echo "synth equiv early bench model ci"
+
+# CONTENT STAMPS
+# A stamp holds the SHA-256 of every input of a stage and the stage's settings. It is rewritten only when
+# that content changes, so a stage reruns on a changed input and not on a touched or freshly cloned one.
+define stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo "$(3)"; } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# SYNTHESIS
+synth: $(addprefix synth-,$(LEVELS))
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth/netlist.v
+
+$(BUILD)/%/synth/inputs.sha256: FORCE
+	$(call stamp,$@,$(RTL_$*) $(VIEWS_$*) constraints/$*.func.sdc $(SYNTH_FILES),$(SYNTH_SETTINGS) vts=$(call vts_of,$*) $(BLACKBOXES_$*))
+
+$(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth/inputs.sha256
+	@echo "synthesis of $*"
+	@printf '%s\n' $(RTL_$*) > $(BUILD)/$*/synth/files.f
+	@$(call synthesize,$*,$(BUILD)/$*/synth,$(BUILD)/$*/synth/files.f,constraints/$*.func.sdc,$(BLACKBOXES_$*),$(call vts_of,$*),$(VIEWS_$*))
+	@cat $(BUILD)/$*/synth/summary.txt
+
+# EQUIVALENCE
+# equiv-LEVEL proves the synthesized netlist and equiv-placed-LEVEL the scan-stitched netlist that the layout
+# flow writes after global placement. The stem of the two file rules is LEVEL/equiv or LEVEL/equiv_placed.
+equiv: $(addprefix equiv-,$(LEVELS))
+equiv-%: $(BUILD)/%/equiv/verdict.txt ;
+equiv-placed-%: $(BUILD)/%/equiv_placed/verdict.txt ;
+
+level_of = $(firstword $(subst /, ,$(1)))
+equiv_netlist = $(if $(filter %/equiv_placed,$(1)),$(PLACED_NETLIST_$(call level_of,$(1))),$(BUILD)/$(call level_of,$(1))/synth/netlist.v)
+
+.SECONDEXPANSION:
+$(BUILD)/%/proof_inputs.sha256: $$(call equiv_netlist,$$*) $(BUILD)/$$(call level_of,$$*)/synth/netlist.v FORCE
+	$(call stamp,$@,$(call equiv_netlist,$*) $(RTL_$(call level_of,$*)) $(EQUIV_FILES),$(EQUIV_SETTINGS))
+
+$(BUILD)/%/verdict.txt: $(BUILD)/%/proof_inputs.sha256
+	@echo "equivalence of $(call equiv_netlist,$*) with the RTL"
+	$(call prove_equal,$(call level_of,$*),$(call equiv_netlist,$*),$(BUILD)/$(call level_of,$*)/synth/files.f,$(BUILD)/$*/run,$(CLOCKS_$(call level_of,$*)),$(BOXES_$(call level_of,$*)),$(BUILD)/$(call level_of,$*)/synth/stages,$@)
+
+# SIGN-OFF CHECKS
+# The early check reads the placed DEF where the layout flow has written one, else the synthesized netlist.
+early: $(addprefix early-,$(LEVELS))
+early_input = $(or $(wildcard $(PLACED_DEF_$(1))),$(BUILD)/$(1)/synth/netlist.v)
+$(addprefix early-,$(LEVELS)): early-%: FORCE
+	@$(if $(wildcard $(PLACED_DEF_$*)),true,$(MAKE) --no-print-directory synth-$*)
+	$(SIGNOFF) run signoff/$*.toml --early $(call early_input,$*)
+
+bench: $(addprefix bench-,$(LEVELS))
+$(addprefix bench-,$(LEVELS)): bench-%: FORCE
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench
+
+# MODELS
+model:
+	$(MAKE) -C model
+
+# CONTINUOUS INTEGRATION
+# .ci/run takes these steps one by one and counts them.
+CI_STEPS := $(addprefix bench-,$(LEVELS)) place-kvq_lane equiv-placed-kvq_lane $(addprefix early-,$(LEVELS)) check-floorplan
+ci-steps:
+	@echo $(CI_STEPS)
+ci: $(CI_STEPS)
+
+FORCE:

@@ -1,0 +1,7 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
+synth-1,kvq_lane,synthesis,-0.105,-125.192,,,,10460,075de37
+synth-1,kvq_ctrl,synthesis,-0.059,-0.784,,,,7987,075de37+
+synth-1,kvq_top,synthesis,-0.142,-4.648,,,,3425,075de37
+synth-2,kvq_lane,synthesis,-0.076,-33.315,,,,9362,b0a4281
+synth-2,kvq_ctrl,synthesis,-0.059,-0.553,,,,7969,b0a4281+
+synth-2,kvq_top,synthesis,-0.142,-4.648,,,,3425,b0a4281

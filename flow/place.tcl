@@ -1,0 +1,139 @@
+set DESIGN_NAME $::env(DESIGN_NAME)
+set RESULTS_DIR $::env(RESULTS_DIR)
+source [file join [file dirname [info script]] settings $DESIGN_NAME.tcl]
+source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] geometry.tcl]
+
+read_db $RESULTS_DIR/scan.odb
+set failures {}
+
+# CONSTRAINTS
+# Constraints that match no object only warn while they are read, so their warnings are
+# collected and counted.
+if {[file exists $::env(SDC_FILE)]} {
+  tee -variable sdc_log [list read_sdc $::env(SDC_FILE)]
+  set unmatched [regexp -all -line {not found} $sdc_log]
+  if {$unmatched > 0} {
+    lappend failures "$unmatched constraints match nothing"
+  }
+} else {
+  puts "No $::env(SDC_FILE): clocks only"
+  create_clock -name clk -period 888 [get_ports clk]
+  if {[llength [get_ports -quiet hclk]] > 0} {
+    create_clock -name hclk -period 2000 [get_ports hclk]
+    set_clock_groups -asynchronous -group clk -group hclk
+  }
+  lappend failures "no constraints file"
+}
+source $PLATFORM_DIR/setRC.tcl
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# GLOBAL PLACEMENT
+global_placement -density $PLACE_DENSITY
+
+# SCAN STITCH
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_placement -incremental -density $PLACE_DENSITY
+
+# REPAIR
+# The scan enable reaches every scan flop and gets its buffer tree here, from the slew and
+# capacitance limits.
+estimate_parasitics -placement
+repair_design
+set enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+set chains_report [open $RESULTS_DIR/reports/scan_chains.rpt a]
+puts $chains_report "scan_en drives [llength [$enable_net getITerms]] pins directly"
+close $chains_report
+
+# DETAILED PLACEMENT
+detailed_placement
+set placement_log ""
+set placement_error [catch {tee -variable placement_log {check_placement -verbose}}]
+if {$placement_error || [regexp -nocase {violat|fail} $placement_log]} {
+  lappend failures "illegal placement"
+}
+
+# SUPPLIES
+global_connect
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "Unconnected supply [$inst getName]/[[$iterm getMTerm] getName]"
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  lappend failures "$floating unconnected supply pins"
+}
+foreach net {VDD VSS} {
+  if {[catch {tee -variable grid_log [list check_power_grid -net $net]}] || [regexp {nconnected} $grid_log]} {
+    lappend failures "$net grid is not connected"
+  }
+}
+
+# MACROS
+# Every macro lies in the die, on the manufacturing grid, in R0 or MY, and clear of the others.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set grid [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend failures "macro $name outside the die"
+  }
+  if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+    lappend failures "macro $name off the manufacturing grid"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend failures "macro $name in [$inst getOrient]"
+  }
+  foreach other $boxes {
+    lassign $other other_name x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      lappend failures "macros $name and $other_name overlap"
+    }
+  }
+  lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# CHECKPOINT
+write_db $RESULTS_DIR/place.odb
+write_def $RESULTS_DIR/place.def
+write_verilog $RESULTS_DIR/place.v
+report_floorplan $RESULTS_DIR/reports/place.rpt $MACRO_PLACE_HALO
+
+# REPORTS
+estimate_parasitics -placement
+set REPORTS_DIR $RESULTS_DIR/reports
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} > $REPORTS_DIR/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $REPORTS_DIR/place_hold.rpt
+report_wns > $REPORTS_DIR/place_summary.rpt
+report_tns >> $REPORTS_DIR/place_summary.rpt
+report_design_area >> $REPORTS_DIR/place_summary.rpt
+report_wns
+report_tns
+report_design_area
+
+tee -variable setup_log {check_setup -verbose}
+set setup_file [open $REPORTS_DIR/check_setup.rpt w]
+puts -nonewline $setup_file $setup_log
+close $setup_file
+if {[string trim $setup_log] ne ""} {
+  lappend failures "check_setup found gaps in the constraints"
+}
+
+foreach failure $failures {
+  puts "Place check failed: $failure"
+}
+if {[llength $failures] > 0} {
+  exit 1
+}

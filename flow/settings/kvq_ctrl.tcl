@@ -1,0 +1,35 @@
+source [file join [file dirname [info script]] partition.tcl]
+
+# FLOORPLAN
+set CORE_UTILIZATION 45
+set UTILIZATION_TOLERANCE 2.0
+# The outline is derived from the netlist's area until the first synthesis of control's RTL
+# freezes it here as {width height}.
+set DIE_AREA {}
+
+# MACROS
+# Master, edge, orientation, gap and where the column stands along the edge. The scale SRAMs
+# face the read bus and the scale stream on the east edge. The queue stands at the north end of
+# the west edge, beside the AHB-Lite pins that fill it, and leaves the middle of that edge to the
+# lookup pins and the tracker.
+set MACRO_COLUMNS {
+  {fakeram7_64x256 east R0 {} centre}
+  {fakeram_256x64  west MY {} north}
+}
+set ADDITIONAL_LEFS [list \
+  $::env(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+  $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef]
+set ADDITIONAL_LIBS [list \
+  $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib]
+
+# PINS
+set PIN_SIDES {
+  left   {ahb_* hclk hrst_n pt_* lk*}
+  right  {rb_* job_* bd_* mx_* sc_*}
+  bottom {rst_n scan_en scan_in* scan_out*}
+}
+set CLOCK_PINS {clk}
+
+# SCAN
+set SCAN_CHAINS {clk {0} hclk {1}}

@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] partition.tcl]
+
+# FLOORPLAN
+set CORE_UTILIZATION 47
+set UTILIZATION_TOLERANCE 2.0
+# The outline is derived from the netlist's area until the first synthesis of the lane's RTL
+# freezes it here as {width height}.
+set DIE_AREA {}
+
+# MACROS
+# Master, edge of the core, orientation, the gap between stacked macros (default two halos) and
+# where the column stands along the edge (default centre).
+# fakeram pins are on the master's west edge, so MY turns them east. The INT8 buffers stand
+# 8.64 um apart to let the maxima pins through between them.
+set MACRO_COLUMNS {
+  {fakeram_256x128 west MY 8.64}
+  {fakeram_256x64  east R0}
+}
+set ADDITIONAL_LEFS [list \
+  $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef]
+set ADDITIONAL_LIBS [list \
+  $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib]
+
+# PINS
+# Edge and port patterns. The read bus, job and write stream come from the east, the maxima go
+# west to control, and the clock enters at the centre of the south edge.
+set PIN_SIDES {
+  left   {mx_req mx_valid mx_data*}
+  right  {rb_valid rb_scale rb_data* rb_credit lj_valid lj_fmt ib_credit ws_valid ws_data* ws_credit}
+  bottom {rst_n scan_en scan_in* scan_out*}
+}
+set CLOCK_PINS {clk}
+
+# SCAN
+# Clock and the chain numbers (bits of scan_in and scan_out) that its flops are stitched into.
+set SCAN_CHAINS {clk {0 1}}

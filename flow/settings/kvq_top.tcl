@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set PARTITION_BUILD [file dirname $::env(RESULTS_DIR)]
+
+# FLOORPLAN
+# From west to east: the port buffer strip, control, the four lanes and the AXI strip, with the
+# bus channel under the row. Partition origins sit on the 1.728 um by 8.64 um grid where the rows
+# and every layer's tracks repeat.
+set PARTITION_ORDER {kvq_ctrl kvq_lane}
+set PARTITION_GRID 1.728
+set PORT_STRIP_WIDTH 8.64
+set CHANNEL_WIDTH 10.368
+set AXI_STRIP_WIDTH 25.0
+set BUS_CHANNEL_HEIGHT 8.64
+set NORTH_MARGIN 8.64
+set MACRO_PLACE_HALO 1.08
+set MACRO_COLUMNS {}
+set DIE_AREA {}
+set ADDITIONAL_LEFS {}
+set ADDITIONAL_LIBS {}
+foreach partition {kvq_lane kvq_ctrl} {
+  lappend ADDITIONAL_LEFS $PARTITION_BUILD/$partition/abstract/$partition.lef
+  lappend ADDITIONAL_LIBS $PARTITION_BUILD/$partition/abstract/${partition}_%CORNER%.lib
+}
+
+# ROUTING
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set IO_PLACER_H M4
+set IO_PLACER_V M5
+
+# POWER GRID
+set PDN_TCL pdn_top.tcl
+set PDN_RAIL_PITCH 0.54
+set PDN_M5_WIDTH 0.12
+set PDN_M5_SPACING 0.072
+set PDN_M5_PITCH 5.4
+set PDN_M5_OFFSET 0.3
+set PDN_M6_WIDTH 0.288
+set PDN_M6_SPACING 0.096
+set PDN_M7_WIDTH 0.544
+set PDN_M7_SPACING 0.128
+set PDN_M7_PITCH 10.8
+set PDN_M7_OFFSET 1.0
+# pdngen's V6 arrays stand 34 nm apart, where the rule deck asks for 45.
+set PDN_V6_CUT_PITCH {0.08 0.08}
+
+# PINS
+set PIN_SIDES {
+  left   {ahb_* hclk hrst_n pt_* lk*}
+  right  {axr_* axw_*}
+  bottom {rst_n scan_en scan_in* scan_out*}
+}
+set CLOCK_PINS {clk}
+
+# SCAN
+set SCAN_CHAINS {clk {10}}

@@ -17,8 +17,7 @@ sources = rtl/kvq_pkg.sv $(filter %_pkg.sv,$(filter-out rtl/kvq_pkg.sv,$(sort $(
   $(filter-out %_pkg.sv,$(sort $(1)))
 COMMON_RTL := rtl/kvq_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 LANE_RTL   ?= $(sort $(wildcard rtl/lane/*.sv))
-# Control's scale engine uses the lane's E4M3 rounding module.
-CTRL_RTL   ?= $(sort $(wildcard rtl/ctrl/*.sv rtl/lane/kvq_e4m3_scale.sv))
+CTRL_RTL   ?= $(sort $(wildcard rtl/ctrl/*.sv))
 TOP_RTL    ?= $(sort $(wildcard rtl/top/*.sv))
 
 RTL_kvq_lane := $(call sources,$(COMMON_RTL) $(LANE_RTL))

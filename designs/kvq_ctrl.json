@@ -6,7 +6,7 @@
     "rtl/common/kvq_sram_256x64.sv",
     "rtl/common/kvq_sram_64x256.sv",
     "rtl/common/kvq_sync.sv",
-    "rtl/lane/kvq_e4m3_scale.sv",
+    "rtl/common/kvq_e4m3_scale.sv",
     "rtl/ctrl/kvq_ahb_slave.sv",
     "rtl/ctrl/kvq_core_regs.sv",
     "rtl/ctrl/kvq_ctrl.sv",
@@ -84,7 +84,9 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=both_resets",
-      "+test=random_start"
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=mixed +seed=2",
+      "+test=race +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

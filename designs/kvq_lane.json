@@ -5,7 +5,7 @@
     "rtl/common/kvq_clock_gate.sv",
     "rtl/common/kvq_sram_256x128.sv",
     "rtl/common/kvq_sram_256x64.sv",
-    "rtl/lane/kvq_e4m3_scale.sv",
+    "rtl/common/kvq_e4m3_scale.sv",
     "rtl/lane/kvq_lane.sv",
     "rtl/lane/kvq_lane_gain.sv",
     "rtl/lane/kvq_lane_maxima.sv",
@@ -72,7 +72,9 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=both_resets",
-      "+test=random_start"
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=mixed +seed=2",
+      "+test=race +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

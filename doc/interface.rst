@@ -248,8 +248,9 @@ request every cycle.
      - miss
      - none
 
-A tracker entry allocated in a cycle answers lookups accepted at the edge that ends that cycle. A lookup whose
-compare falls in the cycle in which its page's commit is accepted still sees the commit as issued. A failed
+A tracker entry allocated in a cycle answers lookups accepted at the edge that ends that cycle. The entry is freed at
+the edge after the one that accepts the commit, so a lookup whose compare falls in the cycle after the
+acceptance still sees the commit as issued. A failed
 page is retired only once its count is 0 and no lookup for it is in compare. When several pages are ready, the
 lowest tracker entry commits first, and a commit is offered only while ``pt_valid`` is low, so commits leave at
 most every other cycle.

@@ -101,13 +101,18 @@ request into the capture register.
 - The lowest ready entry commits first. A commit is issuing in the cycle whose end raises ``pt_valid``. In the
   base, a lookup in compare in that cycle answers retry and is not counted. In the ECO, that commit is held
   instead and the lookup is counted, so the commit then waits for its release.
-- The entry is freed at the edge that accepts the commit. A lookup in compare during the accepting cycle still
-  sees the issued commit, and a lookup accepted at the accepting edge misses.
+- The entry is freed at the edge after the one that accepts the commit, so that ``pt_ready``, which arrives late
+  from the pin, drives only the page-table register and one flop. A lookup in compare during the accepting
+  cycle or the cycle after it still sees the issued commit, and a lookup accepted at the edge after the
+  accepting edge misses. The pipeline model frees the entry at the accepting edge; the extra cycle only
+  lengthens the time in which a lookup sees the issued commit, so it adds no new interleaving of counts and
+  commits, but it is not model-checked as written.
 - A release for a page whose commit has issued misses, because the count is then 0.
 - A failed page (read error or B error) is retired once done and at count 0. It is not retired on a read error
   alone, since a later done would then hit a reallocated entry. Until it retires, lookups hit and are counted.
 - A failed page goes ahead of a commit issue, only while ``pt_valid`` is low, and is held while a lookup for its
-  page is in compare. One entry retires a cycle, and ``retire_valid`` for a commit follows ``pt_ready``.
+  page is in compare. One entry retires a cycle, and ``retire_valid`` for a commit comes one cycle after ``pt_ready``, in a cycle
+  in which no failed page retires.
 - ``head_busy`` is registered and also counts an allocation of ``head_page`` in the same cycle.
 - ``lk_req_ready`` is a register, low during reset and in the first cycle after it.
 

@@ -19,16 +19,16 @@
    logic               fail_go;
    logic               commit_accept;
    logic               pt_valid_q;
-@@ -197,10 +198,12 @@
+@@ -199,10 +200,12 @@
    end
  
    // COMMIT ISSUE
 -  // The entry whose commit issues in this cycle counts no lookup in compare.
--  assign commit_go     = (|commit_ready) && !pt_valid_q && !(|fail_ready);
+-  assign commit_go     = (|commit_select) && !pt_valid_q && !(|fail_ready);
 +  // A commit is held for a cycle while a lookup for its page is in compare. That lookup is counted
 +  // at the end of the cycle, so the commit then waits for its release.
 +  assign commit_hold   = |(commit_select & lookup_present);
-+  assign commit_go     = (|commit_ready) && !pt_valid_q && !(|fail_ready) && !commit_hold;
++  assign commit_go     = (|commit_select) && !pt_valid_q && !(|fail_ready) && !commit_hold;
    assign commit_issue  = commit_select & {ENTRIES{commit_go}};
 -  assign lookup_block  = commit_issue;
 +  assign lookup_block  = '0;

@@ -44,6 +44,7 @@ module kvq_tb_tracker (
   int unsigned     count [int unsigned];
   int unsigned     unsettled [int unsigned];   // uncertain lookups still to answer
   logic            offer_valid [8];
+  logic            offer_ready [8];
   int unsigned     offer_page [8];
 
   initial begin
@@ -66,6 +67,10 @@ module kvq_tb_tracker (
     return offer_valid[accepted % 8] && offer_page[accepted % 8] == page;
   endfunction
 
+  function automatic bit taken_at(input longint unsigned accepted, input int unsigned page);
+    return offered_at(accepted, page) && offer_ready[accepted % 8];
+  endfunction
+
   function automatic int unsigned count_of(input int unsigned page);
     return count.exists(page) ? count[page] : 0;
   endfunction
@@ -76,7 +81,8 @@ module kvq_tb_tracker (
 
   // RESOLUTION
   // A request accepted at edge E is compared in the cycle after E, and its count is written at E+1. A commit
-  // offered at E+1, or rising at E+1 (issuing during the compare), answers retry in the base revision.
+  // offered at E+1, or rising at E+1 (issuing during the compare), answers retry in the base revision. The
+  // entry is freed at the edge after the one that accepts the commit, so a commit taken at E counts too.
   function automatic answer_t resolve(input request_t request);
     answer_t     answer;
     int unsigned page;
@@ -91,7 +97,7 @@ module kvq_tb_tracker (
     answer.page       = page;
     answer.uncertain  = 1'b0;
     answer.allowed    = MISS;
-    issued            = offered_at(request.accepted + 1, page);
+    issued            = offered_at(request.accepted + 1, page) || taken_at(request.accepted, page);
     issuing           = !issued && offered_at(request.accepted + 2, page);
 
     if (issued || issuing) begin
@@ -182,6 +188,7 @@ module kvq_tb_tracker (
     end else begin
       // COMMIT OFFERS
       offer_valid[cycle % 8] = pt_valid;
+      offer_ready[cycle % 8] = pt_ready;
       offer_page[cycle % 8]  = pt_src_page;
       if (pt_valid && pages.exists(pt_src_page) && pages[pt_src_page].offer_edge == 0)
         pages[pt_src_page].offer_edge = cycle;

@@ -2,9 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 # FLOORPLAN
 # Every partition has the same height and row origin, so that the reserved M6 bands and the
-# top's buses line up across the row. 181.44 um is a whole number of 8.64 um steps, where the
+# top's buses line up across the row. 250.56 um is a whole number of 8.64 um steps, where the
 # 0.27 um rows and the M2 to M7 tracks repeat.
-set DIE_HEIGHT 181.44
+set DIE_HEIGHT 250.56
 set MACRO_PLACE_HALO 2.16
 set MACRO_GRID_X 0.054
 set MACRO_GRID_Y 2.16

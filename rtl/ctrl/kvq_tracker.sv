@@ -177,10 +177,28 @@ module kvq_tracker
   logic [PAGE_W-1:0]  select_dst;
   logic               select_fmt;
   logic [STAMP_W-1:0] select_birth;
+  logic               accept_q;
+  logic [ENTRY_W-1:0] accept_entry_q;
 
-  assign commit_select = lowest(commit_ready);
-  assign fail_select   = lowest(fail_ready);
-  assign fail_first    = (|fail_ready) && !pt_valid_q;
+  // The priority pick among 32 entries is made a cycle ahead and registered, so that the issue
+  // and the page-table multiplexer start from flops. The candidate is taken only if it is still
+  // ready, which rechecks a count written at the end of the last compare.
+  logic [ENTRIES-1:0] commit_candidate_q;
+  logic [ENTRIES-1:0] fail_candidate_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_candidate_q <= '0;
+      fail_candidate_q   <= '0;
+    end else begin
+      commit_candidate_q <= lowest(commit_ready);
+      fail_candidate_q   <= lowest(fail_ready);
+    end
+  end
+
+  assign commit_select = commit_candidate_q & commit_ready;
+  assign fail_select   = fail_candidate_q & fail_ready;
+  assign fail_first    = (|fail_select) && !pt_valid_q && !accept_q;
   assign page_select   = fail_first ? fail_select : commit_select;
 
   always_comb begin
@@ -198,7 +216,7 @@ module kvq_tracker
 
   // COMMIT ISSUE
   // The entry whose commit issues in this cycle counts no lookup in compare.
-  assign commit_go     = (|commit_ready) && !pt_valid_q && !(|fail_ready);
+  assign commit_go     = (|commit_select) && !pt_valid_q && !(|fail_ready);
   assign commit_issue  = commit_select & {ENTRIES{commit_go}};
   assign lookup_block  = commit_issue;
   assign commit_accept = pt_valid_q && pt_ready;
@@ -230,15 +248,30 @@ module kvq_tracker
   assign fail_go = fail_first && !(|(fail_select & lookup_present));
 
   // RETIREMENT
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_free
-    assign entry_free[e] = (commit_accept && pt_entry_q == ENTRY_W'(e)) || (fail_go && fail_select[e]);
+  // An accepted commit frees its entry one cycle later, so pt_ready, which arrives late from the
+  // pin, drives only the page-table register and this flop. The entry stays issued meanwhile, and
+  // no failed page retires in that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_q <= 1'b0;
+    end else begin
+      accept_q <= commit_accept;
+    end
   end
 
-  assign retire_valid  = commit_accept || fail_go;
+  always_ff @(posedge clk) begin
+    accept_entry_q <= pt_entry_q;
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_free
+    assign entry_free[e] = (accept_q && accept_entry_q == ENTRY_W'(e)) || (fail_go && fail_select[e]);
+  end
+
+  assign retire_valid  = accept_q || fail_go;
   assign retire_failed = fail_go;
-  assign retire_src    = pt_valid_q ? pt_src_page : select_src;
-  assign retire_dst    = pt_valid_q ? pt_dst_page : select_dst;
-  assign retire_birth  = pt_valid_q ? pt_birth_q  : select_birth;
+  assign retire_src    = fail_go ? select_src   : pt_src_page;
+  assign retire_dst    = fail_go ? select_dst   : pt_dst_page;
+  assign retire_birth  = fail_go ? select_birth : pt_birth_q;
 
   logic [5:0] in_use_q;
 

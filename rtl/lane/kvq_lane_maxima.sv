@@ -45,6 +45,7 @@ module kvq_lane_maxima
   logic [2:0]                    report_group;
   logic                          report_active;
   logic                          report_array;
+  logic [1:0]                    report_reads;   // one-hot, report_active on that array
   logic [WORD_CHANNELS-1:0][7:0] group_data [2];
   logic [WORD_CHANNELS-1:0][7:0] step_group;
 
@@ -53,7 +54,7 @@ module kvq_lane_maxima
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
-      group_data[a] = maxima[a][report_active && report_array == 1'(a) ? report_group : word_group];
+      group_data[a] = maxima[a][report_reads[a] ? report_group : word_group];
     end
   end
 
@@ -151,15 +152,19 @@ module kvq_lane_maxima
       report_active <= 1'b0;
       report_word   <= 5'd0;
       report_array  <= 1'b0;
+      report_reads  <= 2'b00;
       report_valid  <= 1'b0;
     end else begin
       requests <= requests + 3'(report_request) - 3'(report_start);
 
+      // the group select is registered to keep the report state off the update path
       if (report_start) begin
         report_active <= 1'b1;
+        report_reads  <= report_array ? 2'b10 : 2'b01;
       end else if (report_finish) begin
         report_active <= 1'b0;
         report_array  <= ~report_array;
+        report_reads  <= 2'b00;
       end
 
       if (report_active) begin

@@ -80,8 +80,12 @@ module kvq_axi_write
     end
   end
 
+  // Bit 7 of every new scale is 0, and control's timing view has no arc to those pins, so the
+  // bits are taken as 0 here rather than from the partition.
+  localparam logic [STREAM_W-1:0] SCALE_BITS = {(STREAM_W / 8){8'h7F}};
+
   always_ff @(posedge clk) begin
-    in_data       <= {sc_data, ws_data};
+    in_data       <= {sc_data & SCALE_BITS, ws_data};
     in_scale_lane <= sc_lane;
   end
 

@@ -284,7 +284,7 @@ Page-table port (``pt_``)
      - 0 INT4, 1 INT2
 
 A page commits once all its B responses are in, its count is 0 and it has no error. The commit has issued
-from the cycle in which ``pt_valid`` rises; its tracker entry is freed at the edge that accepts it. The order of
+from the cycle in which ``pt_valid`` rises; its tracker entry is freed at the edge after the one that accepts it. The order of
 commits among pages that are ready together is not part of the interface.
 
 AHB-Lite register slave (``ahb_``)

@@ -46,6 +46,9 @@ set chains_report [open $RESULTS_DIR/reports/scan_chains.rpt a]
 puts $chains_report "scan_en drives [llength [$enable_net getITerms]] pins directly"
 close $chains_report
 
+# Setup repair keeps a few ps in hand for the wires of routing.
+repair_timing -setup -setup_margin 10
+
 # DETAILED PLACEMENT
 detailed_placement
 set placement_log ""

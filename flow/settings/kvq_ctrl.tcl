@@ -3,9 +3,10 @@ source [file join [file dirname [info script]] partition.tcl]
 # FLOORPLAN
 set CORE_UTILIZATION 45
 set UTILIZATION_TOLERANCE 2.0
-# The outline is derived from the netlist's area until the first synthesis of control's RTL
-# freezes it here as {width height}.
-set DIE_AREA {}
+# Outline frozen from the first synthesis of control's RTL. The derived width keeps a 10 um channel
+# between the macro columns, which left the cells at 43.5% of the free core. The two columns stand
+# at different heights, so the die is one grid step narrower than that, for about 45%.
+set DIE_AREA {67.392 250.56}
 
 # MACROS
 # Master, edge, orientation, gap and where the column stands along the edge. The scale SRAMs

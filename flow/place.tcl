@@ -36,6 +36,10 @@ global_placement -density $PLACE_DENSITY
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -incremental -density $PLACE_DENSITY
 
+if {[info exists SPARE_NEAR]} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # REPAIR
 # The scan enable reaches every scan flop and gets its buffer tree here, from the slew and
 # capacitance limits.

@@ -34,3 +34,17 @@ set CLOCK_PINS {clk}
 
 # SCAN
 set SCAN_CHAINS {clk {0} hclk {1}}
+
+# SPARES
+# Tied-off gates for the functional ECOs, placed about the cells that the ECO will change.
+set SPARE_NEAR {u_tracker.*}
+set SPARE_TIE_CELL TIELOx1_ASAP7_75t_R
+set SPARE_TIE_PIN L
+set SPARE_CELLS {
+  NAND2x1_ASAP7_75t_R 4
+  NOR2x1_ASAP7_75t_R 4
+  INVx1_ASAP7_75t_R 4
+  AO22x1_ASAP7_75t_R 4
+  OAI21x1_ASAP7_75t_R 4
+  BUFx2_ASAP7_75t_R 2
+}

@@ -3,9 +3,8 @@ source [file join [file dirname [info script]] partition.tcl]
 # FLOORPLAN
 set CORE_UTILIZATION 47
 set UTILIZATION_TOLERANCE 2.0
-# The outline is derived from the netlist's area until the first synthesis of the lane's RTL
-# freezes it here as {width height}.
-set DIE_AREA {}
+# Outline {width height}, fixed from the netlist at 8 channels a cycle and the starting utilization.
+set DIE_AREA {77.76 250.56}
 
 # MACROS
 # Master, edge of the core, orientation, the gap between stacked macros (default two halos) and
@@ -36,3 +35,17 @@ set CLOCK_PINS {clk}
 # SCAN
 # Clock and the chain numbers (bits of scan_in and scan_out) that its flops are stitched into.
 set SCAN_CHAINS {clk {0 1}}
+
+# SPARES
+# Tied-off gates for the functional ECOs, placed about the cells that the ECO will change.
+set SPARE_NEAR {u_requant.*}
+set SPARE_TIE_CELL TIELOx1_ASAP7_75t_R
+set SPARE_TIE_PIN L
+set SPARE_CELLS {
+  NAND2x1_ASAP7_75t_R 4
+  NOR2x1_ASAP7_75t_R 4
+  INVx1_ASAP7_75t_R 4
+  AO22x1_ASAP7_75t_R 4
+  OAI21x1_ASAP7_75t_R 4
+  BUFx2_ASAP7_75t_R 2
+}

@@ -5,3 +5,7 @@ synth-1,kvq_top,synthesis,-0.142,-4.648,,,,3425,075de37
 synth-2,kvq_lane,synthesis,-0.076,-33.315,,,,9362,b0a4281
 synth-2,kvq_ctrl,synthesis,-0.059,-0.553,,,,7969,b0a4281+
 synth-2,kvq_top,synthesis,-0.142,-4.648,,,,3425,b0a4281
+place-1,kvq_lane,placement,-0.181,-237.745,,,,10513,30658c1
+place-1,kvq_ctrl,placement,-0.499,-365.333,,,,8678,30658c1
+place-2,kvq_lane,placement,0.064,0.000,-0.006,,,10557,1bee236
+place-2,kvq_ctrl,placement,0.047,0.000,-0.010,,,8846,1bee236

@@ -97,9 +97,10 @@ $(addprefix early-,$(LEVELS)): early-%: FORCE
 	@$(if $(wildcard $(PLACED_DEF_$*)),true,$(MAKE) --no-print-directory synth-$*)
 	$(SIGNOFF) run signoff/$*.toml --early $(call early_input,$*)
 
+# The mutation check repeats the bench on each mutant, so it comes with the bench once the bench passes.
 bench: $(addprefix bench-,$(LEVELS))
 $(addprefix bench-,$(LEVELS)): bench-%: FORCE
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants
 
 # MODELS
 model:
@@ -107,7 +108,8 @@ model:
 
 # CONTINUOUS INTEGRATION
 # .ci/run takes these steps one by one and counts them.
-CI_STEPS := $(addprefix bench-,$(LEVELS)) place-kvq_lane equiv-placed-kvq_lane $(addprefix early-,$(LEVELS)) check-floorplan
+CI_STEPS := $(addprefix bench-,$(LEVELS)) place-kvq_lane equiv-placed-kvq_lane $(addprefix early-,$(LEVELS)) \
+  check-floorplan check-floorplan-tests
 ci-steps:
 	@echo $(CI_STEPS)
 ci: $(CI_STEPS)

@@ -1,0 +1,63 @@
+# Purine-KVQ
+
+Purine-KVQ is a KV-cache requantizer hard macro for a long-context inference accelerator, built in ASAP7 at
+1.125 GHz. It reads aged INT8 pages of 32 tokens by 128 channels over a 512-bit AXI4 read manager, finds each
+channel's absolute maximum, recomputes the E4M3 scales, requantizes with per-channel error feedback into INT4
+or INT2, writes the packed page and its scales over a 256-bit AXI4 write manager and commits the new
+descriptor on a page-table port. Four lookup ports let the attention engines keep reading the old page while
+its page is in flight. The macro is a top level (`kvq_top`) with four identical lane partitions (`kvq_lane`)
+and a control partition (`kvq_ctrl`), and 19 SRAMs.
+
+![Placed lane partition: INT8 page buffers on the west edge, packed buffers on the east, the reserved M6 bands across](runs/pictures/kvq_lane_place.png)
+
+The specification is [doc/plan.rst](doc/plan.rst) (data flow, budgets, floorplan, clocking) with
+[doc/interface.rst](doc/interface.rst) (ports, registers, arithmetic, resets). Integration requirements are in
+[doc/integration.rst](doc/integration.rst), the plan's review in [doc/design_review.rst](doc/design_review.rst),
+the protocol models in [doc/model.rst](doc/model.rst) and the testbench in
+[doc/verification.rst](doc/verification.rst). Run records are in [runs/](runs/).
+
+## Status
+
+The design is **not signed off**. The RTL, testbench and protocol models are complete, and both partitions
+are placed at full size on their floorplans with setup met at SS. The top's placement, the clock trees,
+routing, GDS and the full sign-off runs are open.
+
+| target (specification) | measured | run, commit |
+|---|---|---|
+| core clock 1.125 GHz (888 ps), SS with 5% OCV, 27 ps setup uncertainty | placed, ideal clocks: lane +63.9 ps, control +47.2 ps worst setup slack; top not yet placed | runs/placement-1.rst, 1bee236 |
+| hold at FF, 8 ps uncertainty | not yet judged (placed at SS with ideal clocks: lane -6.4 ps, control -10.0 ps on input ports) | runs/placement-1.rst, 1bee236 |
+| one page per 272 cycles per lane at 16 channels a cycle (`cycles_per_page x channels_per_cycle / 16`) | 521 cycles at 8 channels: 260.5 | testbench `+test=workload`, 30658c1 |
+| channels per lane cycle 8 to 16 | 8 (`LANE_CHANNELS`, nearest the 24,000-cell lane estimate) | runs/synthesis.rst |
+| cells: lane 24,000, control 20,000, top 10,000 (estimates) | synthesis 27,991, 30,982, 16,556; placed lane 31,562, control 36,279 | runs/synthesis.rst, runs/placement-1.rst |
+| starting utilization: lanes 47%, control 45% | 48.8%, 45.5% | runs/placement-1.rst, 1bee236 |
+| SLVT at most 28% of cells | lane 5.7%, control 21.1% | runs/placement-1.rst, 1bee236 |
+| partitions route to M6 with a third of M6 left to the top | 11 bands of 7.59 um, 83.52 of 250.56 um | `make check-floorplan-kvq_lane`, 1bee236 |
+| channels between partitions at most 12 um, die about 2:1 | open: top not yet placed | |
+| static IR drop 3% per rail (1% top, 2% partitions) | open: not yet analysed | |
+| ECOs: at most 150 cells added per partition | lane +89 cells by synthesis; control: the patch's own logic is 21 cells (separate syntheses differ by re-optimization, see runs/synthesis.rst) | eco/*.patch |
+
+Closed: the specification and interface, the review table R1 to R16 with their fixes, the Murphi models
+(`make model`), the full RTL, the self-checking testbench with its twelve runs passing, placement of both
+partitions with setup met at SS. Open: the top's placement, clock trees, routing, GDS, the full sign-off runs
+(listed in [signoff/pending](signoff/pending)), coverage, the ECO scripts.
+
+## Building and testing
+
+The test command is `make ci`; `.ci/run` runs its steps one by one and prints a count. It runs the sign-off
+command's lock, design, bench and mutation checks on every level, takes the lane through placement, proves
+that netlist equal to the RTL, runs the early sign-off on every level and the floorplan checks with their
+own tests.
+
+| target | what it does |
+|---|---|
+| `make synth-LEVEL` | synthesis of `kvq_lane`, `kvq_ctrl` or `kvq_top` into build/LEVEL/synth/ |
+| `make place-LEVEL` | floorplan, scan swap, placement and stitching into build/LEVEL/ |
+| `make equiv-LEVEL`, `make equiv-placed-kvq_lane` | equivalence of a netlist with the RTL |
+| `make early-LEVEL`, `make bench-LEVEL` | the sign-off command's early and bench checks |
+| `make model` | the Murphi models (needs the `rumur` package; not part of CI) |
+| `make check-floorplan-LEVEL` | utilization, channels, SLVT, pin sides, macro orientation, M6 bands, scan chains |
+
+Required tools: the machine's `signoff` command (the project's sign-off, configured in signoff/), the
+OpenROAD-compatible layout tools and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`,
+Verilator, Python 3 and Tcl. The synthesis, layout, simulation and equivalence programs, their versions and
+which step each runs are listed in [tools/README.rst](tools/README.rst).

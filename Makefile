@@ -6,6 +6,7 @@ SHELL := bash
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/route.mk
 
 LEVELS     := kvq_lane kvq_ctrl kvq_top
 SIGNOFF    := signoff

@@ -200,18 +200,50 @@ partitions are at most 12 um wide and hold the top's repeaters. A bus channel of
 of the partition row carries the write streams and the job and maxima links. The read bus runs west over the
 partitions in the third of M6 that each partition leaves free.
 
-At the M6 pitch of 64 nm a 180 um partition has 2812 horizontal M6 tracks. A third, 937 tracks, is left to the
-top in horizontal bands of at most 8 um between the partition's M6 strap pairs, so no cell or SRAM is more than
-a few um from a supply strap. The read bus (512 data bits and its tags) takes about 520 of those tracks over
-every lane and control.
+At the M6 pitch of 64 nm a 250.56 um partition has 3915 horizontal M6 tracks. A third, 1305 tracks, is left to
+the top in 11 horizontal bands of 7.59 um between the partition's M6 strap pairs, so no cell or SRAM is more
+than a few um from a supply strap. The read bus (512 data bits and its tags) takes about 520 of those tracks
+over every lane and control.
+
+The partitions are all 250.56 um tall (29 steps of 8.64 um, where the rows and the M2 to M7 tracks repeat),
+which puts the die near 2:1 with four lanes in a row. The outlines follow from the first synthesis at the
+starting utilization and are fixed in flow/settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - synthesized cells
+     - SRAM area (um2)
+     - pins west, east, south
+   * - lane
+     - 77.76 x 250.56
+     - 27,991
+     - 4,213
+     - 34 (maxima link), 584 (read bus, job, credits, write stream), 7 (clock, reset, scan)
+   * - control
+     - 67.392 x 250.56
+     - 30,982
+     - 3,814
+     - 260 (lookup, page-table, AHB-Lite), 678 (read bus, job, maxima, scale stream), 7
+
+The read credit loop is at most 12 cycles: the top's share is 4 (east register, halfway stage, lane port
+register, and the lane's credit register back through the top's capture register to the counter), which
+leaves 8 to the lane from its port register to its credit register. Six landing slots cover that loop at the
+lane's rate of one beat per 8 cycles at 8 channels a cycle (one per 4 at 16).
+
+At 8 channels a cycle the lane requantizes a page in 512 cycles and the scale step of the next page overlaps
+the end of the current one, so the gap between pages is about 9 cycles: the testbench's sustained workload
+measures 521 cycles a page, against 4096 / 8 + 16 = 528 allowed (544 by the goal's scaling).
 
 In a lane the two INT8 buffers stand one above the other against the west edge, mirrored so that their pins
 face east, and the two packed buffers stand against the east edge with their pins facing west. The
 requantizer and its arrays sit in the column between them. Control puts its two scale SRAMs against its east
 edge and its queue SRAM against its west edge, with the tracker close to the lookup pins.
 
-The outline of each level is fixed from the first synthesis at the starting utilization (lanes 47%, control 45%,
-standard cells over the core less macros and their halos).
+Utilization is the standard cells over the core less macros and their halos (lanes 47%, control 45% at the
+start).
 
 Clock tree and power
 --------------------

@@ -121,3 +121,18 @@ testbench (``+test=NAME``) unless marked as a layout run or a model.
      - serious
      - Six landing slots with six credits per lane.
      - ``workload`` (``staging_credits`` assertion, ``cycles_per_page``)
+   * - R17
+     - Found by the testbench: the fabric side's synchronized reset releases a few ``hclk`` cycles after
+       ``hrst_n`` rises, and a transfer started in that tail was answered OKAY with no effect (a write of NOW
+       was lost, a read returned a stale value).
+     - serious
+     - The slave takes a transfer whose address phase falls in that tail, holds it with wait states and
+       carries it out once the crossing runs.
+     - ``fabric_reset``, ``both_resets`` (an access in the first cycle after each reset)
+   * - R18
+     - Found by reading: at 8 channels a cycle the requantizer read each INT8 word once and took its high half
+       from the SRAM's output a cycle later, while the SRAM was idle. The kit's model of the macro makes its
+       output unknown when not enabled, so the design relied on behaviour that the macro does not promise.
+     - moderate
+     - Each word is read twice, once for each half.
+     - ``workload``, ``mixed`` (every committed page against the reference model)

@@ -94,18 +94,19 @@ module kvq_tracker
   logic [ENTRIES-1:0][STAMP_W-1:0] entry_birth;
 
   // LOOKUP CAPTURE
-  logic                         ready_q;
+  // One ready flop a port, so that each stands by its own pin.
+  logic [PORTS-1:0]             ready_q;
   logic [PORTS-1:0]             capture_valid;
   logic [PORTS-1:0]             capture_op;
   logic [PORTS-1:0][PAGE_W-1:0] capture_page;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q       <= 1'b0;
+      ready_q       <= '0;
       capture_valid <= '0;
     end else begin
-      ready_q       <= 1'b1;
-      capture_valid <= lk_req_valid & {PORTS{ready_q}};
+      ready_q       <= '1;
+      capture_valid <= lk_req_valid & ready_q;
     end
   end
 
@@ -114,7 +115,7 @@ module kvq_tracker
     capture_page <= lk_req_page;
   end
 
-  assign lk_req_ready = {PORTS{ready_q}};
+  assign lk_req_ready = ready_q;
 
   // ENTRIES
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry

@@ -12,6 +12,14 @@ set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n hrst_n}]
 # An asynchronous pin has no launching edge for a hold check.
 set_false_path -hold -from [get_ports {rst_n hrst_n}]
 
+# REGISTER CROSSING
+# Control also takes the core reset into a synchronizer of its hclk side, so the top's distribution
+# register reaches an hclk flop through control's rst_n pin. That crossing is bounded by one core
+# period, as inside control.
+set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -through [get_pins u_ctrl/rst_n] -to [get_clocks hclk]
+# clk and hclk are asynchronous, so the crossing has no edge pair for a hold check.
+set_false_path -hold -from [get_clocks clk] -through [get_pins u_ctrl/rst_n] -to [get_clocks hclk]
+
 # SCAN ENABLE
 # scan_en is timed to clk and also reaches control's hclk flops. It is static outside shift, so that
 # crossing is bounded by one core period rather than timed edge to edge.
@@ -34,6 +42,11 @@ set_load 10 [get_ports {lk*_req_ready lk*_rsp_valid lk*_rsp_status* pt_valid pt_
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
+
+# Resets, asynchronous at the pins: the delays only give each pin its clock, and the bound on
+# the synchronizers times the release.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$fabric 0 [get_ports hrst_n]
 
 # AXI4 read and write managers on the east edge
 set axi_inputs [get_ports {axr_arready axr_rvalid axr_rdata* axr_rresp* axr_rlast axw_awready axw_wready axw_bvalid axw_bresp*}]

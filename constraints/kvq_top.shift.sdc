@@ -33,6 +33,11 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
+# Resets, asynchronous at the pins: the delays only give each pin its clock, and the bound on
+# the synchronizers times the release.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$fabric 0 [get_ports hrst_n]
+
 set core_inputs [get_ports {axr_arready axr_rvalid axr_rdata* axr_rresp* axr_rlast axw_awready axw_wready axw_bvalid axw_bresp* lk*_req_valid lk*_req_op lk*_req_page* pt_ready}]
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs

@@ -69,8 +69,18 @@ if {[info exists PARTITION_ORDER]} {
     set x [expr {$x + [$master getWidth] / double($dbu) + $CHANNEL_WIDTH}]
     set row_height [expr {max($row_height, [$master getHeight] / double($dbu))}]
   }
-  set die_width [snap_up [expr {$x - $CHANNEL_WIDTH + $AXI_STRIP_WIDTH}] $PARTITION_GRID]
   set die_height [expr {$BUS_CHANNEL_HEIGHT + $row_height + $NORTH_MARGIN}]
+
+  # The AXI strip holds at least the axi unit's guide, and widens to the outline's aspect ratio.
+  source [file join [file dirname [info script]] units.tcl]
+  set labels [label_units $block $PLACE_UNITS $GUIDE_FANOUT_LIMIT $GUIDE_ROUNDS]
+  set axi_area [dict get [unit_areas $labels $dbu] axi]
+  set guide_width [axi_guide_width $axi_area [expr {$die_height - 2 * $CORE_MARGIN}]]
+  set row_width [expr {$x - $CHANNEL_WIDTH}]
+  set die_width [snap_up [expr {max($row_width + $MACRO_PLACE_HALO + $guide_width + $CORE_MARGIN, \
+    $ASPECT_RATIO * $die_height)}] $PARTITION_GRID]
+  puts [format "AXI strip: %.1f um2 of cells, guide %.2f um, strip %.2f um" $axi_area $guide_width \
+    [expr {$die_width - $row_width}]]
 } elseif {[llength $DIE_AREA] == 2} {
   lassign $DIE_AREA die_width die_height
 } else {

@@ -36,16 +36,16 @@ $(addprefix scan-,$(LAYOUT_LEVELS)): scan-%: $(BUILD)/%/scan.odb
 $(addprefix place-,$(LAYOUT_LEVELS)): place-%: $(BUILD)/%/place.odb
 $(addprefix picture-,$(LAYOUT_LEVELS)): picture-%: $(BUILD)/%/place.png
 $(addprefix abstract-,kvq_lane kvq_ctrl): abstract-%: $$(BUILD)/$$*/abstract/$$*.lef \
-  $$(BUILD)/$$*/abstract/$$*_ss.lib $$(BUILD)/$$*/abstract/$$*_ff.lib
+  $$(BUILD)/$$*/abstract/$$*_ss.lib $$(BUILD)/$$*/abstract/$$*_tt.lib $$(BUILD)/$$*/abstract/$$*_ff.lib
 
 # FLOORPLAN
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth/netlist.v flow/floorplan.tcl $$(call layout_settings,$$*)
 	$(call layout_step,$*,flow/floorplan.tcl,floorplan)
 $(BUILD)/%/floorplan.def: $(BUILD)/%/floorplan.odb ;
 
-# The top places the partitions by their abstracts.
+# The top places the partitions by their abstracts and sizes the AXI strip for its units.
 $(BUILD)/kvq_top/floorplan.odb: $(foreach part,kvq_lane kvq_ctrl,\
-  $(BUILD)/$(part)/abstract/$(part).lef $(BUILD)/$(part)/abstract/$(part)_ss.lib)
+  $(BUILD)/$(part)/abstract/$(part).lef $(BUILD)/$(part)/abstract/$(part)_ss.lib) flow/units.tcl
 
 # SCAN SWAP
 $(BUILD)/%/scan.odb: $(BUILD)/%/floorplan.odb flow/scan_swap.tcl
@@ -55,12 +55,15 @@ $(BUILD)/%/scan.def: $(BUILD)/%/scan.odb ;
 # PLACEMENT
 $(BUILD)/%/place.odb: $(BUILD)/%/scan.odb flow/place.tcl flow/scan_stitch.tcl constraints/%.func.sdc
 	$(call layout_step,$*,flow/place.tcl,place)
+
+# The top's units are held to their strips and channels by placement guides.
+$(BUILD)/kvq_top/place.odb: flow/guides_top.tcl flow/units.tcl
 $(BUILD)/%/place.def $(BUILD)/%/place.v: $(BUILD)/%/place.odb ;
 
 # PICTURE
 $(BUILD)/%/place.png: $(BUILD)/%/place.def flow/picture.tcl
 	@echo "picture of $*"
-	@DESIGN_NAME=$* PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	@DESIGN_NAME=$* RESULTS_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
 	@test -s $@ && echo $@
@@ -71,6 +74,8 @@ $(BUILD)/%/place.png: $(BUILD)/%/place.def flow/picture.tcl
 define abstract_rules
 $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib &: $(BUILD)/$(1)/place.odb flow/abstract.tcl
 	$$(call layout_step,$(1),flow/abstract.tcl,abstract_ss,CORNER=SS KVQ_VIEWS=1)
+$(BUILD)/$(1)/abstract/$(1)_tt.lib: $(BUILD)/$(1)/place.odb flow/abstract.tcl
+	$$(call layout_step,$(1),flow/abstract.tcl,abstract_tt,CORNER=TT KVQ_VIEWS=1)
 $(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/place.odb flow/abstract.tcl
 	$$(call layout_step,$(1),flow/abstract.tcl,abstract_ff,CORNER=FF KVQ_VIEWS=1)
 endef

@@ -29,6 +29,11 @@ source $PLATFORM_DIR/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
+# PLACEMENT GUIDES
+if {[info exists PLACE_GUIDES_TCL]} {
+  source [file join [file dirname [info script]] $PLACE_GUIDES_TCL]
+}
+
 # GLOBAL PLACEMENT
 global_placement -density $PLACE_DENSITY
 
@@ -54,6 +59,9 @@ close $chains_report
 repair_timing -setup -setup_margin 10
 
 # DETAILED PLACEMENT
+if {[info exists PLACE_GUIDES_TCL]} {
+  release_guides [ord::get_db_block] [dict keys $PLACE_UNITS]
+}
 detailed_placement
 set placement_log ""
 set placement_error [catch {tee -variable placement_log {check_placement -verbose}}]

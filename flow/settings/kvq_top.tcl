@@ -10,7 +10,6 @@ set PARTITION_ORDER {kvq_ctrl kvq_lane}
 set PARTITION_GRID 1.728
 set PORT_STRIP_WIDTH 8.64
 set CHANNEL_WIDTH 10.368
-set AXI_STRIP_WIDTH 30.24
 set BUS_CHANNEL_HEIGHT 8.64
 set NORTH_MARGIN 8.64
 set MACRO_PLACE_HALO 1.08
@@ -22,6 +21,38 @@ foreach partition {kvq_lane kvq_ctrl} {
   lappend ADDITIONAL_LEFS $PARTITION_BUILD/$partition/abstract/$partition.lef
   lappend ADDITIONAL_LIBS $PARTITION_BUILD/$partition/abstract/${partition}_%CORNER%.lib
 }
+
+# UNITS
+# Name patterns of the top's own units. The logic between their registers joins them by
+# connectivity (units.tcl).
+set PLACE_UNITS {
+  axi     {u_axi_write.* u_axi_read.* u_dispatch.*}
+  halfway {u_links.rb_* u_links.lj_*}
+  maxima  {u_links.mx_*}
+  reset   {u_reset.u_core_sync.* u_reset.trunk_n*}
+}
+set GUIDE_FANOUT_LIMIT 40
+set GUIDE_ROUNDS 6
+
+# AXI STRIP
+# The axi unit needs its cell area, grown by the scan swap and repair, at its own utilization.
+# The strip takes what the outline of about 2:1 leaves, if that is more, and the part west of
+# the unit's guide stays free for the repeaters and wires of the buses that turn west there.
+set AXI_STRIP_UTILIZATION 40
+set AXI_STRIP_GROWTH 1.5
+set ASPECT_RATIO 2.0
+
+# PLACEMENT GUIDES
+# The AXI managers, gather buffers and dispatcher stay in the AXI strip, and the core reset's
+# synchronizer and trunk in the bus channel at the centre of the row. The read bus's halfway
+# stage stands in the channel between lanes 1 and 2, and the maxima merge in the channel between
+# control and lane 0, whose maxima pins face each other across it.
+set PLACE_GUIDES_TCL guides_top.tcl
+set CHANNEL_GUIDES {
+  halfway {u_lane1 u_lane2}
+  maxima  {u_ctrl u_lane0}
+}
+set RESET_GUIDE_WIDTH 40.0
 
 # ROUTING
 set MIN_ROUTING_LAYER M2

@@ -9,3 +9,4 @@ place-1,kvq_lane,placement,-0.181,-237.745,,,,10513,30658c1
 place-1,kvq_ctrl,placement,-0.499,-365.333,,,,8678,30658c1
 place-2,kvq_lane,placement,0.064,0.000,-0.006,,,10557,1bee236
 place-2,kvq_ctrl,placement,0.047,0.000,-0.010,,,8846,1bee236
+place-3,kvq_top,placement,0.022,0.000,-0.007,,,101073,6193a43

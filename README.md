@@ -18,27 +18,27 @@ the protocol models in [doc/model.rst](doc/model.rst) and the testbench in
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench and protocol models are complete, and both partitions
-are placed at full size on their floorplans with setup met at SS. The top's placement, the clock trees,
-routing, GDS and the full sign-off runs are open.
+The design is **not signed off**. The RTL, testbench and protocol models are complete, and every level is
+placed at full size on its floorplan with setup met at SS (ideal clocks). The clock trees, routing, GDS and
+the whole sign-off runs are open.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| core clock 1.125 GHz (888 ps), SS with 5% OCV, 27 ps setup uncertainty | placed, ideal clocks: lane +63.9 ps, control +47.2 ps worst setup slack; top not yet placed | runs/placement-1.rst, 1bee236 |
-| hold at FF, 8 ps uncertainty | not yet judged (placed at SS with ideal clocks: lane -6.4 ps, control -10.0 ps on input ports) | runs/placement-1.rst, 1bee236 |
+| core clock 1.125 GHz (888 ps), SS with 5% OCV, 27 ps setup uncertainty | placed, ideal clocks, worst setup slack: lane +63.9 ps, control +47.7 ps, top's own paths +22.3 ps | runs/placement-1.rst (1bee236), runs/placement-2.rst (6193a43) |
+| hold at FF, 8 ps uncertainty | not yet judged; placed at SS with ideal clocks: lane -6.4 ps, control -9.9 ps, top -6.5 ps on input ports | runs/placement-1.rst, runs/placement-2.rst |
 | one page per 272 cycles per lane at 16 channels a cycle (`cycles_per_page x channels_per_cycle / 16`) | 521 cycles at 8 channels: 260.5 | testbench `+test=workload`, 30658c1 |
 | channels per lane cycle 8 to 16 | 8 (`LANE_CHANNELS`, nearest the 24,000-cell lane estimate) | runs/synthesis.rst |
 | cells: lane 24,000, control 20,000, top 10,000 (estimates) | synthesis 27,991, 30,982, 16,556; placed lane 31,562, control 36,279 | runs/synthesis.rst, runs/placement-1.rst |
-| starting utilization: lanes 47%, control 45% | 48.8%, 45.5% | runs/placement-1.rst, 1bee236 |
-| SLVT at most 28% of cells | lane 5.7%, control 21.1% | runs/placement-1.rst, 1bee236 |
+| starting utilization: lanes 47%, control 45% | 48.8%, 45.8% | runs/placement-1.rst (1bee236), 66c217e |
+| SLVT at most 28% of cells | lane 5.7%, control 21.1%, top 4.0% | runs/placement-1.rst, runs/placement-2.rst |
 | partitions route to M6 with a third of M6 left to the top | 11 bands of 7.59 um, 83.52 of 250.56 um | `make check-floorplan-kvq_lane`, 1bee236 |
-| channels between partitions at most 12 um, die about 2:1 | open: top not yet placed | |
+| channels between partitions at most 12 um, die about 2:1 | 10.368 um; 535.68 x 267.84 um (2.00:1) | runs/placement-2.rst, 6193a43 |
 | static IR drop 3% per rail (1% top, 2% partitions) | open: not yet analysed | |
 | ECOs: at most 150 cells added per partition | lane +89 cells by synthesis; control: the patch's own logic is 21 cells (separate syntheses differ by re-optimization, see runs/synthesis.rst) | eco/*.patch |
 
-Closed: the specification and interface, the review table R1 to R16 with their fixes, the Murphi models
+Closed: the specification and interface, the review table R1 to R18 with their fixes, the Murphi models
 (`make model`), the full RTL, the self-checking testbench with its twelve runs passing, placement of both
-partitions with setup met at SS. Open: the top's placement, clock trees, routing, GDS, the full sign-off runs
+partitions and the top with setup met at SS. Open: clock trees, routing, GDS, the whole sign-off runs
 (listed in [signoff/pending](signoff/pending)), coverage, the ECO scripts.
 
 ## Building and testing

@@ -94,7 +94,9 @@ Runs
      - R2, R4, R7, R11, commit_race
    * - ``backpressure``
      - random ready and valid gaps on every AXI channel and ``pt_ready``, AW or W held off for hundreds of
-       cycles, heavy lookups
+       cycles, heavy lookups; then 40 pages with ``pt_ready`` low until all 32 tracker entries hold finished
+       pages, where STATUS must read 32, QUEUE_FREE 248 and the last eight pages stay unread, before the held
+       pages commit together
      - R10
    * - ``errors``
      - SLVERR and DECERR on a data beat, the scale beat, one B, the last B and every B of a page, with good
@@ -103,8 +105,10 @@ Runs
    * - ``queue``
      - register reset values, read-only and unmapped addresses, byte and halfword sizes; 256 young pages
        fill the queue, three more pushes must answer ERROR at once, other registers stay reachable, and a
-       lower threshold drains all 256
-     - R13, queue_full
+       lower threshold drains all 256; then 12 pushes as DESC_LO and DESC_HI pairs with no idle cycle, with
+       ``clk`` stretched to 12 ns, so the descriptor FIFO fills and HREADYOUT must wait; the ninth page is young,
+       so the eight ahead of it must commit while it and the three behind stay unread until NOW moves
+     - R3, R13, queue_full
    * - ``core_reset``
      - ``rst_n`` while engines hold hits, accesses during the reset, then traffic again; ``rst_n`` on each
        edge of a register write and read and of a push, at the minimum length, with an access on the first
@@ -113,7 +117,8 @@ Runs
    * - ``fabric_reset``
      - ``hrst_n`` in mid-traffic (commits must go on), on each edge of a register write's crossing (the
        register holds the old or the new value) and of a push (a completed push is taken exactly once); an
-       access on the first cycle after ``hrst_n`` ends
+       access on the first cycle after ``hrst_n`` ends; QUEUE_FREE after each of seven pushes with the
+       scheduler stopped, and across a minimum-length ``hrst_n`` at 254, 251 and 254 behind a young head
      - R3, R14, fabric_reset_write
    * - ``both_resets``
      - both resets on each edge of a write with pages in flight, in three release orders; a write on the
@@ -138,3 +143,5 @@ Not covered
 - The order of commits and the lane rotation of reads are not checked, since the specification leaves them
   open; nor is which failed page is logged when two fail together.
 - Stray releases (more releases than hits) are never sent, because the integration rules forbid them.
+- The release time of the fabric reset synchronizer. Releasing it one ``hclk`` edge early only takes a wait
+  state off the first access after ``hrst_n``, and the specification bounds that wait only from above.

@@ -512,6 +512,36 @@ module kvq_tb;
     source = last_source;
   endtask
 
+  // One page for each birth stamp, pushed back to back in a single batch; sources come back in push order.
+  task automatic push_series(input int unsigned births [$], output int unsigned sources [$],
+                             output int unsigned most_waits);
+    logic [63:0]   descriptors [$];
+    ahb_response_e responses [$];
+    int unsigned   waits [$];
+    sources.delete();
+    foreach (births[index]) begin
+      int unsigned source;
+      int unsigned destination;
+      source      = next_source();
+      destination = 24'(destination_base + page_serial * 41);
+      fill_source(source, KIND_RANDOM, page_serial);
+      pages[source]             = new_page(source, destination, births[index]);
+      pages[source].formats     = age_format(births[index]);
+      frame_source[destination] = source;
+      last_source = source;
+      sources.push_back(source);
+      descriptors.push_back({16'(births[index]), 16'(destination >> 8), 8'(destination), 24'(source)});
+    end
+    u_ahb.push_series(descriptors, responses, waits);
+    most_waits = 0;
+    foreach (sources[index]) begin
+      if (responses[index] != AHB_OKAY)
+        fail($sformatf("push %0d of a back-to-back series (page %06h) answered %s", index, sources[index],
+                       responses[index].name()));
+      if (waits[index] > most_waits) most_waits = waits[index];
+    end
+  endtask
+
   // RESETS
   function automatic void drop_pages();
     foreach (pages[source]) begin
@@ -832,6 +862,8 @@ module kvq_tb;
 
   // RUN: BACK-PRESSURE
   task automatic run_backpressure();
+    int unsigned     first_serial;
+    longint unsigned deadline;
     pool_auto         = 1'b1;
     lookup_permille   = 250;
     hold_max          = 80;
@@ -856,6 +888,39 @@ module kvq_tb;
     repeat (600) @(posedge clk);
     w_ready_permille  = 1000;
     drain(30000);
+
+    // pt_ready held low until every tracker entry holds a page, then the ready pages commit together. Lookups
+    // are made rare here, because at the usual rate 40 pages in flight nearly always hold a counted reader.
+    pt_ready_permille = 0;
+    lookup_permille   = 40;
+    hold_max          = 20;
+    first_serial      = page_serial + 1;
+    for (int index = 0; index < 40; index++) push((index % 2 == 0) ? 16'h0000 : 16'h00C0, KIND_RANDOM);
+    deadline = cycle + 40000;
+    for (int serial = first_serial; serial < first_serial + kvq_pkg::ENTRIES; serial++) begin
+      int unsigned source;
+      source = 24'(source_base + serial * 37);
+      while (pages[source].responses != ((pages[source].formats == 2'b10) ? 18 : 34)) begin
+        if (cycle > deadline)
+          fail($sformatf("page %0d of 40 (%06h) never got its B responses with pt_ready low", serial - first_serial,
+                         source));
+        repeat (16) @(posedge clk);
+      end
+    end
+    repeat (200) @(posedge clk);
+    expect_register(STATUS, 32'(kvq_pkg::ENTRIES));
+    expect_register(QUEUE_FREE, 32'd256 - 40 + kvq_pkg::ENTRIES);
+    for (int serial = first_serial; serial < first_serial + 40; serial++) begin
+      int unsigned source;
+      bit          waiting;
+      source  = 24'(source_base + serial * 37);
+      waiting = serial >= first_serial + kvq_pkg::ENTRIES;
+      if (waiting != (pages[source].state == PAGE_QUEUED && pages[source].next_read == 0))
+        fail($sformatf("page %0d of 40 (%06h) is %s with the tracker full", serial - first_serial, source,
+                       pages[source].state.name()));
+    end
+    pt_ready_permille = 350;
+    drain(60000);
     expect_quiet(committed_pages());
   endtask
 
@@ -945,6 +1010,11 @@ module kvq_tb;
     logic [31:0]   value;
     int unsigned   cycles;
     int unsigned   first_extra;
+    int unsigned   births [$];
+    int unsigned   sources [$];
+    int unsigned   most_waits;
+    real           saved_period;
+    longint unsigned deadline;
 
     write_register(NOW, 32'hFFFF_FFFF);
     expect_register(NOW, 32'h0000_FFFF);
@@ -1007,6 +1077,40 @@ module kvq_tb;
       if (pages[source].state != PAGE_DROPPED || pages[source].next_read != 0)
         fail($sformatf("refused push of page %06h was read", source));
     end
+
+    // Back-to-back pushes against a slow core clock fill the descriptor FIFO. At the nominal clk the core
+    // drains the FIFO faster than the fabric fills it, so clk is stretched for the series; the crossing must
+    // hold at any ratio of the two clocks.
+    write_register(CONTROL, 32'h0);
+    set_ages(16'h0100, 16'h0010, 16'h8000);
+    for (int index = 0; index < 12; index++) births.push_back((index == 8) ? 16'h0100 : 16'h0000);
+    saved_period = period_ns;
+    period_ns    = 12.0;
+    repeat (2) @(posedge clk);
+    push_series(births, sources, most_waits);
+    period_ns = saved_period;
+    repeat (2) @(posedge clk);
+    if (most_waits == 0) fail("back-to-back pushes never met a full descriptor FIFO");
+    expect_register(QUEUE_FREE, 32'd244);
+
+    // Pages ahead of the young one leave in queue order, and it holds the head
+    write_register(CONTROL, 32'h1);
+    deadline = cycle + 30000;
+    for (int index = 0; index < 8; index++) begin
+      while (pages[sources[index]].state != PAGE_COMMITTED) begin
+        if (cycle > deadline) fail($sformatf("page %06h of the back-to-back series never committed", sources[index]));
+        @(posedge clk);
+      end
+    end
+    repeat (200) @(posedge clk);
+    for (int index = 8; index < 12; index++) begin
+      if (pages[sources[index]].state != PAGE_QUEUED || pages[sources[index]].next_read != 0)
+        fail($sformatf("page %06h was read while a younger head waited", sources[index]));
+    end
+    expect_register(QUEUE_FREE, 32'd252);
+    write_register(NOW, 16'h0200);
+    drain(20000);
+    expect_quiet(268);
   endtask
 
   // RUN: CORE RESET
@@ -1147,6 +1251,8 @@ module kvq_tb;
     logic [31:0]   old_value;
     logic [31:0]   new_value;
     ahb_response_e write_response;
+    int unsigned   expected_free;
+    longint unsigned deadline;
 
     pool_auto       = 1'b1;
     lookup_permille = 150;
@@ -1236,6 +1342,39 @@ module kvq_tb;
         expect_model_registers();
       end
     end
+
+    // QUEUE_FREE after each push and across hrst_n, with the scheduler stopped and then with a young head
+    write_register(CONTROL, 32'h0);
+    set_ages(16'h0100, 16'h0010, 16'hF000);
+    expected_free = 256;
+    for (int index = 0; index < 7; index++) begin
+      push((index < 5) ? 16'h0000 : 16'h0100, KIND_RANDOM);
+      expected_free--;
+      expect_register(QUEUE_FREE, expected_free);
+      if (index == 1 || index == 4) begin
+        pulse_fabric_reset();
+        expect_register(QUEUE_FREE, expected_free);
+      end
+    end
+    write_register(CONTROL, 32'h1);
+    expected_free = 254;
+    deadline      = cycle + 20000;
+    do begin
+      if (cycle > deadline) fail($sformatf("QUEUE_FREE stays %0d, not %0d, behind a young head", value, expected_free));
+      repeat (32) @(posedge clk);
+      read_register(QUEUE_FREE, value);
+    end while (value != expected_free);
+    pulse_fabric_reset();
+    expect_register(QUEUE_FREE, expected_free);
+    write_register(NOW, 16'h0200);
+    drain(20000);
+    expect_quiet(committed_pages());
+  endtask
+
+  task automatic pulse_fabric_reset();
+    assert_fabric_reset();
+    hold_reset();
+    release_fabric_reset();
   endtask
 
   // RUN: BOTH RESETS

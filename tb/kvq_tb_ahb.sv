@@ -193,4 +193,30 @@ module kvq_tb_ahb (
     cycles        = 2 + batch[0].waits + batch[1].waits;
   endtask
 
+  // DESC_LO and DESC_HI pairs in one batch, with no idle cycle between pushes. Each push reports the first
+  // response of its pair that is not OKAY, and the wait states of both data phases.
+  task automatic push_series(input logic [63:0] descriptors [$], output ahb_response_e responses [$],
+                             output int unsigned waits [$]);
+    transfer_t transfer;
+    batch.delete();
+    transfer.write = 1'b1;
+    transfer.size  = 3'd2;
+    foreach (descriptors[index]) begin
+      transfer.address = 12'h014;
+      transfer.data    = descriptors[index][31:0];
+      batch.push_back(transfer);
+      transfer.address = 12'h018;
+      transfer.data    = descriptors[index][63:32];
+      batch.push_back(transfer);
+    end
+    submit(1'b0);
+    responses.delete();
+    waits.delete();
+    foreach (descriptors[index]) begin
+      responses.push_back((batch[2 * index].response != AHB_OKAY) ? batch[2 * index].response :
+                          batch[2 * index + 1].response);
+      waits.push_back(batch[2 * index].waits + batch[2 * index + 1].waits);
+    end
+  endtask
+
 endmodule

@@ -28,8 +28,8 @@ Testbench
      - shared state: sparse memory, the record of every pushed page, agent settings
      -
    * - ``tb/kvq_tb_axi_mem.sv``
-     - AXI4 read and write slaves with random ready and valid gaps, error injection on chosen R beats and B
-       responses
+     - AXI4 read and write slaves with random ready and valid gaps, a hold on the second scale beat of a page,
+       error injection on chosen R beats and B responses
      - valid held until ready, payload stable, burst shape, alignment, WLAST, reads in row order of queued
        sources only, writes only into queued destination frames and each burst once, RREADY under RVALID in
        the workload's steady state
@@ -94,14 +94,20 @@ Runs
      - R2, R4, R7, R11, commit_race
    * - ``backpressure``
      - random ready and valid gaps on every AXI channel and ``pt_ready``, AW or W held off for hundreds of
-       cycles, heavy lookups; then 40 pages with ``pt_ready`` low until all 32 tracker entries hold finished
+       cycles, heavy lookups; eight INT2 and INT4 pages whose second scale beat comes 120 cycles after the
+       first, so that a lane's scale step reaches channel 64 before those old scales are in; then 40 pages
+       with ``pt_ready`` low until all 32 tracker entries hold finished
        pages, where STATUS must read 32, QUEUE_FREE 248 and the last eight pages stay unread, before the held
        pages commit together
      - R10
    * - ``errors``
      - SLVERR and DECERR on a data beat, the scale beat, one B, the last B and every B of a page, with good
-       pages between; ERR_STATUS, ERR_LO, ERR_HI, W1C clearing and ``ahb_irq`` with IRQ_ENABLE on and off
-     - R5
+       pages between; ERR_STATUS, ERR_LO, ERR_HI, W1C clearing and ``ahb_irq`` with IRQ_ENABLE on and off;
+       then 28 pages with ``pt_ready`` low, so that page ``k`` holds tracker entry ``k``, where pages 22 to 24
+       fail on a data beat and wait to retire together and the count of page 25 is driven to 15 with releases
+       beside lookups; ERR_LO and ERR_HI must name one of the failed pages, and 28 good pages then reuse the
+       same entries and must all commit
+     - R5, R7
    * - ``queue``
      - register reset values, read-only and unmapped addresses, byte and halfword sizes; 256 young pages
        fill the queue, three more pushes must answer ERROR at once, other registers stay reachable, and a
@@ -141,7 +147,7 @@ Not covered
 - Scan shift: ``scan_en`` and ``scan_in`` are held at 0.
 - The ECO revisions: the reference supports them, but no ECO RTL has been run.
 - The order of commits and the lane rotation of reads are not checked, since the specification leaves them
-  open; nor is which failed page is logged when two fail together.
+  open, nor which failed page is logged when several retire together (only that it is one of them).
 - Stray releases (more releases than hits) are never sent, because the integration rules forbid them.
 - The release time of the fabric reset synchronizer. Releasing it one ``hclk`` edge early only takes a wait
   state off the first access after ``hrst_n``, and the specification bounds that wait only from above.

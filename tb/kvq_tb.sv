@@ -779,18 +779,9 @@ module kvq_tb;
     end
   endtask
 
-  task automatic run_race();
-    int unsigned     page;
+  // 16 lookups of one page over four edges, one answered retry, then releases beside lookups
+  task automatic count_to_limit(input int unsigned page);
     longint unsigned start;
-    longint unsigned delay;
-    set_ages(16'h0100, 16'h0010, 16'h8000);
-    write_register(CONTROL, 32'h1);
-
-    // Reader count to its limit: 16 lookups over four edges, then releases beside lookups
-    hold_last_response = 1'b1;
-    release_edge       = 64'hFFFF_FFFF_FFFF;
-    push_held(0, page);
-    wait_active(page);
     start = cycle + 4;
     for (int step = 0; step < 4; step++) begin
       for (int port = 0; port < 4; port++) command(port, start + step, 1'b0, page, 600);
@@ -803,6 +794,21 @@ module kvq_tb;
     for (int port = 0; port < 4; port++) command(port, start + 22, 1'b0, page, 20);
     for (int port = 0; port < 4; port++) command(port, start + 23, 1'b1, page, 0);
     repeat (40) @(posedge clk);
+  endtask
+
+  task automatic run_race();
+    int unsigned     page;
+    longint unsigned start;
+    longint unsigned delay;
+    set_ages(16'h0100, 16'h0010, 16'h8000);
+    write_register(CONTROL, 32'h1);
+
+    // Reader count to its limit: 16 lookups over four edges, then releases beside lookups
+    hold_last_response = 1'b1;
+    release_edge       = 64'hFFFF_FFFF_FFFF;
+    push_held(0, page);
+    wait_active(page);
+    count_to_limit(page);
     release_edge = cycle;
     drain(8000);
 
@@ -888,6 +894,15 @@ module kvq_tb;
     repeat (600) @(posedge clk);
     w_ready_permille  = 1000;
     drain(30000);
+
+    // Second scale beat held back, so that a lane's scale step reaches the upper 64 channels before their
+    // old scales are in; the pages alternate between INT2 and INT4
+    lookup_permille = 40;
+    hold_max        = 20;
+    scale_gap       = 120;
+    for (int index = 0; index < 8; index++) push((index % 2 == 0) ? 16'h0000 : 16'h00C0, KIND_RANDOM);
+    drain(30000);
+    scale_gap = 0;
 
     // pt_ready held low until every tracker entry holds a page, then the ready pages commit together. Lookups
     // are made rare here, because at the usual rate 40 pages in flight nearly always hold a counted reader.
@@ -1001,7 +1016,66 @@ module kvq_tb;
     expect_irq(1'b0);
     for (int index = 0; index < 6; index++) push(0, KIND_RANDOM);
     drain(30000);
+
+    // Failures in a full tracker, then the same entries again with good pages
+    fill_tracker(1'b1);
+    fill_tracker(1'b0);
     expect_quiet(committed_pages());
+  endtask
+
+  // With pt_ready low and the tracker empty, page k of a batch takes tracker entry k and keeps it. Pages 22
+  // to 24 fail on a data beat and wait behind the offered commit, so they are ready to retire together;
+  // meanwhile the reader count of page 25 is taken to its limit. The entries are then reused by good pages.
+  task automatic fill_tracker(input bit failures);
+    int unsigned     sources [$];
+    logic [63:0]     failed [$];
+    logic [31:0]     low;
+    logic [31:0]     high;
+    logic [31:0]     logged_low;
+    logic [31:0]     logged_high;
+    longint unsigned deadline;
+    bit              known;
+    pt_ready_permille = 0;
+    lookup_permille   = 0;
+    for (int index = 0; index < 28; index++) begin
+      if (failures && index >= 22 && index <= 24) begin
+        error_page(8 * index - 160, -1, (index % 2 == 0) ? 2'b10 : 2'b11, low, high);
+        failed.push_back({high, low});
+      end else begin
+        push(0, KIND_RANDOM);
+      end
+      sources.push_back(last_source);
+    end
+
+    deadline = cycle + 40000;
+    foreach (sources[index]) begin
+      while (pages[sources[index]].responses != 34) begin
+        if (cycle > deadline) fail($sformatf("page %0d of 28 (%06h) never got its B responses with pt_ready low",
+                                             index, sources[index]));
+        repeat (16) @(posedge clk);
+      end
+    end
+    count_to_limit(sources[25]);
+    expect_register(STATUS, 32'd28);
+
+    pt_ready_permille = 1000;
+    lookup_permille   = 200;
+    drain(30000);
+    foreach (sources[index]) begin
+      if ((pages[sources[index]].state == PAGE_COMMITTED) == (failures && index >= 22 && index <= 24))
+        fail($sformatf("page %0d of 28 (%06h) ends %s", index, sources[index], pages[sources[index]].state.name()));
+    end
+    if (failures) begin
+      expect_register(ERR_STATUS, 32'h3);
+      read_register(ERR_LO, logged_low);
+      read_register(ERR_HI, logged_high);
+      known = 1'b0;
+      foreach (failed[index]) known |= failed[index] == {logged_high, logged_low};
+      if (!known) fail($sformatf("ERR_HI and ERR_LO read %08h %08h, the descriptor of no failed page", logged_high,
+                                 logged_low));
+      write_register(ERR_STATUS, 32'h3);
+    end
+    expect_register(ERR_STATUS, 32'h0);
   endtask
 
   // RUN: REGISTERS AND A FULL QUEUE

@@ -52,6 +52,7 @@ module kvq_tb_axi_mem (
   int unsigned     random_state;
   read_burst_t     read_queue [$];
   int unsigned     read_beat;
+  longint unsigned scale_edge;                 // edge that took the first scale beat of a page
   longint unsigned write_addresses [$];
   logic [255:0]    write_beats [$];
   int unsigned     write_beat;
@@ -70,6 +71,7 @@ module kvq_tb_axi_mem (
   initial begin
     random_state = 32'h5eed_0001;
     read_beat    = 0;
+    scale_edge   = 0;
     write_beat   = 0;
     ar_pending   = 1'b0;
     aw_pending   = 1'b0;
@@ -209,6 +211,7 @@ module kvq_tb_axi_mem (
           pages[source].fault_edge = cycle;
           if (pages[source].state == PAGE_ACTIVE) pages[source].state = PAGE_FAILED;
         end
+        if (read_queue[0].burst == 32 && read_beat == 0) scale_edge = cycle;
         read_beat++;
         if (read_beat == 2) begin
           void'(read_queue.pop_front());
@@ -217,7 +220,11 @@ module kvq_tb_axi_mem (
         r_next = 1'b1;
       end
       if (r_next) begin
-        if (read_queue.size() != 0 && read_queue[0].due <= cycle && chance(random_state, r_valid_permille)) begin
+        logic held_back;
+        held_back = read_queue.size() != 0 && read_queue[0].burst == 32 && read_beat == 1 &&
+                    cycle < scale_edge + scale_gap;
+        if (read_queue.size() != 0 && read_queue[0].due <= cycle && !held_back &&
+            chance(random_state, r_valid_permille)) begin
           int unsigned beat;
           int unsigned source;
           source = read_queue[0].source;

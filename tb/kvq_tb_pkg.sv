@@ -169,6 +169,7 @@ package kvq_tb_pkg;
   int unsigned w_ready_permille;
   int unsigned b_valid_permille;
   int unsigned r_latency;                  // edges from AR to the first R beat
+  int unsigned scale_gap;                  // edges the second scale beat of a page waits behind the first
   bit          hold_last_response;         // keep each page's last B until release_edge
   longint unsigned release_edge;
   bit          staging_window;             // RREADY must stay high under RVALID
@@ -207,6 +208,7 @@ package kvq_tb_pkg;
     w_ready_permille   = 1000;
     b_valid_permille   = 1000;
     r_latency          = 2;
+    scale_gap          = 0;
     hold_last_response = 1'b0;
     release_edge       = 0;
     staging_window     = 1'b0;

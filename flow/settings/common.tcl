@@ -11,3 +11,37 @@ set TAP_DISTANCE 25
 # PLACEMENT
 set PLACE_DENSITY 0.62
 set SYNC_FIRST_STAGE {*stage1*}
+
+# TIMING CORNERS
+# Setup is repaired at the slow corner and hold at the fast one, so the later stages load both.
+set TIMING_CORNERS {SS FF}
+set SETUP_CORNER SS
+set HOLD_CORNER FF
+
+# PORT BUFFERS
+set PORT_BUFFER BUFx4_ASAP7_75t_R
+
+# CLOCK TREE
+# M5 clock wires and a BUFx12 tree, which keeps the insertion delay near 300 ps.
+set CLOCK_WIRE_LAYER M5
+set CLOCK_MIN_LAYER M4
+set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_L
+set CTS_BUFFERS {BUFx12_ASAP7_75t_L}
+set CTS_MAX_SKEW 30
+# SRAM clock pins hang on the register tree this far ahead of the register leaves at the hold
+# corner, which covers the SRAMs' 50 ps input hold without delay buffers.
+set SRAM_CLOCK_PIN clk
+set SRAM_CLOCK_BUFFER BUFx4_ASAP7_75t_L
+set SRAM_CLOCK_LEAD 50
+set SETUP_MARGIN 10
+# Flat timing at the top reads hold inside a block up to 6 ps worse than the block alone.
+set HOLD_MARGIN 10
+
+# ROUTING
+# Setup miss at global route, in ps, beyond which detailed routing does not start
+set ROUTE_SETUP_LIMIT 20
+# Sign-off times each corner alone and picks the reference register of the port budgets again.
+# Its pick clocked up to 10 ps earlier than this flow's, and extraction took another 6 to 9 ps
+# of hold from the input paths, so those are repaired with 20 ps more in hand.
+set PORT_HOLD_MARGIN 20
+set FILL_CELLS {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -48,3 +48,8 @@ set SPARE_CELLS {
   OAI21x1_ASAP7_75t_R 4
   BUFx2_ASAP7_75t_R 2
 }
+
+# ROUTING
+# Control's read bus inputs already take hold buffers at the tree, and a further 20 ps on every
+# input took 2,900 more, which crowded the global route into a full reroute and missed setup.
+set PORT_HOLD_MARGIN 0

@@ -1,0 +1,220 @@
+set DESIGN_NAME $::env(DESIGN_NAME)
+set RESULTS_DIR $::env(RESULTS_DIR)
+set PLATFORM_DIR $::env(PLATFORM_DIR)
+set REPORTS_DIR $RESULTS_DIR/reports
+source [file join [file dirname [info script]] settings $DESIGN_NAME.tcl]
+
+# LIBRARIES
+read_lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $PLATFORM_DIR/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $ADDITIONAL_LEFS {
+  read_lef $lef
+}
+define_corners {*}[string tolower $TIMING_CORNERS]
+foreach corner $TIMING_CORNERS {
+  set scene [string tolower $corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach {kind release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+      read_liberty -corner $scene $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${corner}_nldm_$release
+    }
+  }
+  foreach lib $ADDITIONAL_LIBS {
+    read_liberty -corner $scene [string map [list %CORNER% $scene] $lib]
+  }
+}
+set_thread_count $::env(NUM_CORES)
+set setup_scene [string tolower $SETUP_CORNER]
+set hold_scene [string tolower $HOLD_CORNER]
+
+read_db $RESULTS_DIR/place.odb
+read_sdc $::env(SDC_FILE)
+source $PLATFORM_DIR/setRC.tcl
+set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_MIN_LAYER-$MAX_ROUTING_LAYER
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set block [ord::get_db_block]
+
+# PORT BUFFERS
+# Every partition port meets one buffer next to its pin, as the port budgets assume.
+buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well before the
+# registers. They are taken off the clock now and hung on the register tree once it stands.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm $SRAM_CLOCK_PIN]
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    lappend sram_clocks [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+
+# Midway between the early and late arrival of a rising clock edge at a pin.
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Nets of the tree from the clock's source through buffers alone, never behind a clock gate.
+proc buffered_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend nets {*}[buffered_nets [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+# Each SRAM gets a buffer at its clock pin, fed from the tree net whose arrival best gives the
+# lead. Distance from the net's driver counts 0.05 ps per um against a long feed. The choice is
+# taken again twice with the lead measured, since the feed and the buffer add their own delay.
+proc feed_cost {candidate target x y dbu} {
+  lassign $candidate net arrival net_x net_y
+  expr {abs($arrival - $target) + 0.05 * (abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}
+}
+
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [$db findMaster $SRAM_CLOCK_BUFFER]
+set hung {}
+foreach entry $sram_clocks {
+  lassign $entry iterm net_name
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set index [llength $hung]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  set feed [odb::dbNet_create $block sram_clock_$index]
+  $feed setSigType CLOCK
+  [$buffer findITerm Y] connect $feed
+  $iterm connect $feed
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  set candidates {}
+  foreach net [buffered_nets [$block findNet $net_name]] {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      lassign [lrange [[lindex [$net getBTerms] 0] getFirstPinLocation] 1 2] net_x net_y
+      set arrival 0.0
+    } else {
+      lassign [$driver getLocation] net_x net_y
+      set arrival [clock_arrival [get_pins [$driver getName]/Y] $hold_scene]
+    }
+    lappend candidates [list $net $arrival $net_x $net_y]
+  }
+  lappend hung [list $iterm $net_name $buffer $x $y $candidates]
+}
+
+set lead_report [open $REPORTS_DIR/cts_sram_clocks.rpt w]
+set corrections [dict create]
+for {set round 0} {$round < 3} {incr round} {
+  set leaves [dict create]
+  foreach net_name [lsort -unique [lmap entry $hung {lindex $entry 1}]] {
+    dict set leaves $net_name [mean_clock_arrival $net_name $hold_scene]
+  }
+  foreach entry $hung {
+    lassign $entry iterm net_name buffer x y candidates
+    set name [[$iterm getInst] getName]
+    set target [expr {[dict get $leaves $net_name] - $SRAM_CLOCK_LEAD}]
+    if {[dict exists $corrections $name]} {
+      set target [expr {$target - [dict get $corrections $name]}]
+    }
+    set best [lindex [lsort -real -index 0 [lmap candidate $candidates {
+      list [feed_cost $candidate $target $x $y $dbu] [lindex $candidate 0]
+    }]] 0 1]
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $best} {
+      $input disconnect
+      $input connect $best
+    }
+  }
+  estimate_parasitics -placement
+  foreach entry $hung {
+    lassign $entry iterm net_name buffer
+    set name [[$iterm getInst] getName]
+    set pin [get_pins $name/$SRAM_CLOCK_PIN]
+    set lead [expr {[dict get $leaves $net_name] - [clock_arrival $pin $hold_scene]}]
+    set shortfall [expr {$SRAM_CLOCK_LEAD - $lead}]
+    if {[dict exists $corrections $name]} {
+      set shortfall [expr {$shortfall + [dict get $corrections $name]}]
+    }
+    dict set corrections $name $shortfall
+    puts $lead_report [format "round %d %s from %s: lead %.1f ps at %s" $round $name \
+      [[[$buffer findITerm A] getNet] getName] $lead $hold_scene]
+  }
+}
+foreach entry $hung {
+  lassign $entry iterm net_name
+  set name [[$iterm getInst] getName]
+  set pin [get_pins $name/$SRAM_CLOCK_PIN]
+  set lead [expr {[mean_clock_arrival $net_name $setup_scene] - [clock_arrival $pin $setup_scene]}]
+  puts $lead_report [format "%s lead %.1f ps at %s" $name $lead $setup_scene]
+}
+close $lead_report
+
+# CONSTRAINTS AGAIN
+# Port budgets now count from the tree's mean arrival at the registers.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+global_connect
+
+# CHECKPOINT
+write_db $RESULTS_DIR/cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_cts -out_file $REPORTS_DIR/cts_tree.rpt
+report_clock_skew > $REPORTS_DIR/cts_skew.rpt
+report_clock_latency >> $REPORTS_DIR/cts_skew.rpt
+report_checks -path_delay max -scenes $setup_scene -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} > $REPORTS_DIR/cts_setup.rpt
+report_checks -path_delay min -scenes $hold_scene -group_path_count 5 -format full_clock_expanded \
+  > $REPORTS_DIR/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $REPORTS_DIR/cts_electrical.rpt
+report_check_types -scenes $setup_scene -max_delay > $REPORTS_DIR/cts_summary.rpt
+report_check_types -scenes $hold_scene -min_delay >> $REPORTS_DIR/cts_summary.rpt
+report_tns -max >> $REPORTS_DIR/cts_summary.rpt
+report_tns -min >> $REPORTS_DIR/cts_summary.rpt
+report_design_area >> $REPORTS_DIR/cts_summary.rpt
+report_wns -max
+report_tns -max
+report_wns -min
+report_tns -min
+report_design_area

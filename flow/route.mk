@@ -1,0 +1,59 @@
+# CLOCK TREE, ROUTING AND VIEWS
+ROUTE_THREADS  ?= 8
+PYTHON_EXE     ?= /opt/eda/bin/python
+ROUTED_LEVELS  := kvq_lane kvq_ctrl
+VIEW_CORNERS   := SS TT FF
+
+.PHONY: $(foreach stage,cts route gds views signoff picture-routed,$(addprefix $(stage)-,$(ROUTED_LEVELS)))
+
+$(addprefix cts-,$(ROUTED_LEVELS)): cts-%: $(BUILD)/%/cts.odb
+$(addprefix route-,$(ROUTED_LEVELS)): route-%: $(BUILD)/%/route.odb
+$(addprefix gds-,$(ROUTED_LEVELS)): gds-%: $(BUILD)/%/final.gds
+$(addprefix views-,$(ROUTED_LEVELS)): views-%: $$(BUILD)/$$*/abstract_routed/$$*.lef \
+  $$(foreach corner,ss tt ff,$$(BUILD)/$$*/abstract_routed/$$*_$$(corner).lib)
+
+# CLOCK TREE
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/cts.tcl $$(call layout_settings,$$*) constraints/%.func.sdc
+	$(call layout_step,$*,flow/cts.tcl,cts)
+
+# ROUTING
+# Global and detailed routing share one session. It takes ROUTE_THREADS cores, so route one level
+# at a time.
+$(BUILD)/%/route.odb $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/cts.odb flow/route.tcl
+	$(call layout_step,$*,flow/route.tcl,route,NUM_CORES=$(ROUTE_THREADS))
+
+# GDS
+MACROS_kvq_lane := fakeram_256x128 fakeram_256x64
+MACROS_kvq_ctrl := fakeram7_64x256 fakeram_256x64
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py
+	@echo "GDS of $*"
+	@$(PYTHON_EXE) flow/gds.py --def $< --gds $@ --platform $(PLATFORM_DIR) \
+	  $(addprefix --lef ,$(wildcard $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS_$*))))) \
+	  > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
+	@test -s $@ && echo $@
+
+# VIEWS OF THE ROUTED PARTITION
+# One session a corner, from extracted wires. They go beside the placement's views, which the top
+# reads until it is switched over.
+lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+define routed_view_rule
+$(BUILD)/$(1)/abstract_routed/$(1)_$(call lower,$(2)).lib: $(BUILD)/$(1)/route.odb flow/views.tcl
+	$$(call layout_step,$(1),flow/views.tcl,views_$(call lower,$(2)),CORNER=$(2) KVQ_VIEWS=1)
+endef
+$(foreach level,$(ROUTED_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call routed_view_rule,$(level),$(corner)))))
+$(foreach level,$(ROUTED_LEVELS),$(eval $(BUILD)/$(level)/abstract_routed/$(level).lef: \
+  $(BUILD)/$(level)/abstract_routed/$(level)_ss.lib ;))
+
+# SIGN-OFF
+$(addprefix signoff-,$(ROUTED_LEVELS)): signoff-%: FORCE
+	$(SIGNOFF) run signoff/$*.toml
+
+# PICTURE OF THE ROUTED PARTITION
+$(addprefix picture-routed-,$(ROUTED_LEVELS)): picture-routed-%: $(BUILD)/%/final.png
+$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.tcl
+	@echo "picture of routed $*"
+	@DESIGN_NAME=$* PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/$*/logs/picture_routed.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/logs/picture_routed.log; exit 1; }
+	@test -s $@ && echo $@

@@ -69,3 +69,26 @@ counts from the mean clock arrival (about 340 ps at SS) while the 888 ps bound i
 most of the bound is spent before the pin. That constraint is to be revised with its reason.
 
 Not run: control's and the top's whole sign-off, the top's clock tree and routing, flat timing.
+
+Recorded run
+------------
+
+With the stale rows gone, ``signoff run signoff/kvq_lane.toml --record`` (commit 7d8094a, the layout of
+4fdd04d) gave SIGNOFF PASS for the lane and wrote runs/signoff.csv. Excerpt of its summary:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4      PASS  slack        36 of 36     PASS  drc          3 of 3
+   PASS  structure    6 of 6      PASS  clocks       10 of 10     PASS  lvs          7 of 7
+   PASS  crossings    2 of 2      PASS  electrical   13 of 13     PASS  routing      5 of 5
+   PASS  equiv        6 of 6      PASS  corners      11 of 11     PASS  gatesim      24 of 24
+   PASS  rtl          7 of 7      PASS  sdc          20 of 20     PASS  coverage     3 of 3
+   PASS  power        3 of 3      PASS  ir           2 of 2       PASS  mutants      2 of 2
+   N/A   antenna      the kit has no antenna rules
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS kvq_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+   setup_slack_ns 0.0467   hold_slack_ns 0.0067   port_skew_ns 0.0189   clock_latency_ns 0.274
+   clock_slew_ps 32.5      ir_drop_pct 0.534      power_mw 35.7         placed_cells 35167
+
+The run took 29 minutes and about 7 GB, with the CI run beside it.

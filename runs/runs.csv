@@ -15,3 +15,4 @@ route-1,kvq_lane,detailed route,0.036,0.000,0.007,0,0,,4fdd04d
 signoff-2,kvq_lane,sign-off,0.047,0.000,0.007,0,0,18084,4fdd04d
 route-1,kvq_ctrl,global route,0.024,,0.005,0,,,4fdd04d
 route-2,kvq_ctrl,detailed route (stopped),,,,0,662,,4fdd04d
+signoff-3,kvq_lane,sign-off PASS,0.047,0.000,0.007,0,0,18084,7d8094a

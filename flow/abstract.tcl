@@ -4,16 +4,28 @@ set CORNER $::env(CORNER)
 source [file join [file dirname [info script]] settings $DESIGN_NAME.tcl]
 source [file join [file dirname [info script]] platform.tcl]
 
-read_db $RESULTS_DIR/place.odb
-read_sdc $::env(SDC_FILE)
-source $PLATFORM_DIR/setRC.tcl
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
-estimate_parasitics -placement
-file mkdir $RESULTS_DIR/abstract
+# Views of the placed partition come from placement parasitics, views of the routed one from its
+# extracted wires and propagated clocks.
+if {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) eq "route"} {
+  read_db $RESULTS_DIR/route.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  extract_parasitics -for_timing -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+  set views_dir $RESULTS_DIR/abstract_routed
+} else {
+  read_db $RESULTS_DIR/place.odb
+  read_sdc $::env(SDC_FILE)
+  source $PLATFORM_DIR/setRC.tcl
+  set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
+  estimate_parasitics -placement
+  set views_dir $RESULTS_DIR/abstract
+}
+file mkdir $views_dir
 
 # TIMING VIEW
 set corner [string tolower $CORNER]
-write_timing_model -library_name ${DESIGN_NAME}_$corner $RESULTS_DIR/abstract/${DESIGN_NAME}_$corner.lib
+write_timing_model -library_name ${DESIGN_NAME}_$corner $views_dir/${DESIGN_NAME}_$corner.lib
 
 # LAYOUT VIEW
 # Every occupied layer is closed over the whole block, except that M6 stays open in the reserved
@@ -38,7 +50,7 @@ if {$CORNER eq "SS"} {
   }
   lappend m6_rects [format "     RECT  0 %.3f %.3f %.3f ;" $start $width [expr {[$die yMax] / $dbu}]]
 
-  set lef $RESULTS_DIR/abstract/$DESIGN_NAME.lef
+  set lef $views_dir/$DESIGN_NAME.lef
   write_abstract_lef -bloat_occupied_layers $lef.full
   set in [open $lef.full]
   set text [read $in]

@@ -87,8 +87,8 @@ proc buffered_nets {net} {
 }
 
 # Each SRAM gets a buffer at its clock pin, fed from the tree net whose arrival best gives the
-# lead. Distance from the net's driver counts 0.05 ps per um against a long feed. The choice is
-# taken again twice with the lead measured, since the feed and the buffer add their own delay.
+# head start. Distance from the net's driver counts 0.05 ps per um against a long feed. The choice is
+# taken again twice with the head start measured, since the feed and the buffer add their own delay.
 proc feed_cost {candidate target x y dbu} {
   lassign $candidate net arrival net_x net_y
   expr {abs($arrival - $target) + 0.05 * (abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}

@@ -38,8 +38,8 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py
 # reads until it is switched over.
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 define routed_view_rule
-$(BUILD)/$(1)/abstract_routed/$(1)_$(call lower,$(2)).lib: $(BUILD)/$(1)/route.odb flow/views.tcl
-	$$(call layout_step,$(1),flow/views.tcl,views_$(call lower,$(2)),CORNER=$(2) KVQ_VIEWS=1)
+$(BUILD)/$(1)/abstract_routed/$(1)_$(call lower,$(2)).lib: $(BUILD)/$(1)/route.odb flow/abstract.tcl
+	$$(call layout_step,$(1),flow/abstract.tcl,views_$(call lower,$(2)),CORNER=$(2) KVQ_VIEWS=1 VIEW_STAGE=route)
 endef
 $(foreach level,$(ROUTED_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call routed_view_rule,$(level),$(corner)))))
 $(foreach level,$(ROUTED_LEVELS),$(eval $(BUILD)/$(level)/abstract_routed/$(level).lef: \

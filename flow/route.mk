@@ -13,13 +13,13 @@ $(addprefix views-,$(ROUTED_LEVELS)): views-%: $$(BUILD)/$$*/abstract_routed/$$*
   $$(foreach corner,ss tt ff,$$(BUILD)/$$*/abstract_routed/$$*_$$(corner).lib)
 
 # CLOCK TREE
-$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/cts.tcl $$(call layout_settings,$$*) constraints/%.func.sdc
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/cts.tcl flow/corners.tcl $$(call layout_settings,$$*) constraints/%.func.sdc
 	$(call layout_step,$*,flow/cts.tcl,cts)
 
 # ROUTING
 # Global and detailed routing share one session. It takes ROUTE_THREADS cores, so route one level
 # at a time.
-$(BUILD)/%/route.odb $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/cts.odb flow/route.tcl
+$(BUILD)/%/route.odb $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/cts.odb flow/route.tcl flow/corners.tcl
 	$(call layout_step,$*,flow/route.tcl,route,NUM_CORES=$(ROUTE_THREADS))
 
 # GDS

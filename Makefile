@@ -5,6 +5,7 @@ SHELL := bash
 .SECONDARY:
 
 include tools/tools.mk
+include tools/scan_shift.mk
 -include flow/flow.mk
 -include flow/route.mk
 
@@ -29,9 +30,9 @@ CLOCKS_kvq_lane := clk
 CLOCKS_kvq_ctrl := clk hclk
 CLOCKS_kvq_top  := clk hclk
 
-# The top builds only its own logic. A partition is read from its slow timing view once the layout flow has
-# written one, and is a black box until then. The equivalence proof always compares the partitions at their pins.
-PARTITION_VIEWS    := $(foreach part,kvq_lane kvq_ctrl,$(wildcard $(BUILD)/$(part)/abstract/$(part)_ss.lib))
+# The top builds only its own logic. A partition is read from the slow timing view of its routed layout once
+# the layout flow has written one, and is a black box until then. The equivalence proof always compares the partitions at their pins.
+PARTITION_VIEWS    := $(foreach part,kvq_lane kvq_ctrl,$(wildcard $(BUILD)/$(part)/abstract_routed/$(part)_ss.lib))
 VIEWS_kvq_top      := $(PARTITION_VIEWS)
 BLACKBOXES_kvq_top := $(filter-out $(patsubst %_ss.lib,%,$(notdir $(PARTITION_VIEWS))),kvq_lane kvq_ctrl)
 BOXES_kvq_top      := kvq_lane kvq_ctrl
@@ -43,7 +44,7 @@ VTS_kvq_ctrl := R L
 VTS_kvq_top  := R L
 vts_of = $(or $(SYNTH_VTS),$(VTS_$(1)))
 
-.PHONY: all synth equiv early bench model ci ci-steps help FORCE
+.PHONY: all synth equiv early bench model signoff ci ci-steps help FORCE
 all: synth
 
 help:
@@ -99,9 +100,17 @@ $(addprefix early-,$(LEVELS)): early-%: FORCE
 	$(SIGNOFF) run signoff/$*.toml --early $(call early_input,$*)
 
 # The mutation check repeats the bench on each mutant, so it comes with the bench once the bench passes.
+# Coverage joins them from the RTL freeze on.
 bench: $(addprefix bench-,$(LEVELS))
 $(addprefix bench-,$(LEVELS)): bench-%: FORCE
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage
+
+# SIGN-OFF OF EVERY LEVEL
+# Every level is rebuilt to GDS and signed off, the partitions ahead of the top, and then the project's
+# own checks run. Each goes on after a failure, and any failure fails the whole.
+SIGNOFF_STEPS := signoff-kvq_lane signoff-kvq_ctrl signoff-kvq_top scan-shift fourstate flat-timing
+signoff:
+	@status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
 
 # MODELS
 model:

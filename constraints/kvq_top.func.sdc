@@ -21,11 +21,13 @@ set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -through [get_pin
 set_false_path -hold -from [get_clocks clk] -through [get_pins u_ctrl/rst_n] -to [get_clocks hclk]
 
 # SCAN ENABLE
-# scan_en is timed to clk and also reaches control's hclk flops. It is static outside shift, so that
-# crossing is bounded by one core period rather than timed edge to edge.
-set_max_delay 888 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
+# scan_en is timed to hclk, so control's hclk flops take it in one fabric period. Timed to clk, the
+# top's clock latency of about 550 ps at SS left its one-period bound into those flops 148 ps short.
+# It also reaches the clk flops of every level. It is static outside shift, so that crossing is
+# bounded by one core period rather than timed edge to edge.
+set_max_delay 888 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]
 # clk and hclk are asynchronous, so the crossing has no edge pair for a hold check.
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk]
 
 # VARIATION
 set_timing_derate -early -cell_delay 0.95
@@ -74,13 +76,13 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Scan ports, static in functional mode; chain 9 is control's hclk chain
 set core_chains {0 1 2 3 4 5 6 7 8 10}
-set core_scan_inputs [get_ports [concat scan_en [lmap chain $core_chains { string cat scan_in\[$chain\] }]]]
+set core_scan_inputs [get_ports [lmap chain $core_chains { string cat scan_in\[$chain\] }]]
 set core_scan_outputs [get_ports [lmap chain $core_chains { string cat scan_out\[$chain\] }]]
 set_input_delay {*}$core -max 100 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 100 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$fabric -max 100 [get_ports {scan_in[9]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[9]}]
+set_input_delay {*}$fabric -max 100 [get_ports {scan_en scan_in[9]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_en scan_in[9]}]
 set_output_delay {*}$fabric -max 100 [get_ports {scan_out[9]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[9]}]

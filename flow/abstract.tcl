@@ -27,6 +27,17 @@ file mkdir $views_dir
 set corner [string tolower $CORNER]
 write_timing_model -library_name ${DESIGN_NAME}_$corner $views_dir/${DESIGN_NAME}_$corner.lib
 
+# CLOCK LATENCY
+# The routed partition's mean register arrival for each clock, in ps, from which the top hangs
+# the partition's clock pins ahead of its own registers.
+if {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) eq "route"} {
+  set out [open $views_dir/${DESIGN_NAME}_$corner.latency w]
+  foreach clock [all_clocks] {
+    puts $out [format "%s %.1f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+  }
+  close $out
+}
+
 # LAYOUT VIEW
 # Every occupied layer is closed over the whole block, except that M6 stays open in the reserved
 # bands, where the top routes its buses.

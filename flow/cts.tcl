@@ -21,9 +21,11 @@ buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the
 # registers. They are taken off the clock now and hung on the register tree once it stands.
+# A partition's clock pin stays on the tree, which balances it by the clock tree path of the
+# partition's view.
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $PARTITION_MASTERS} {
     continue
   }
   set iterm [$inst findITerm $SRAM_CLOCK_PIN]
@@ -72,8 +74,115 @@ proc feed_cost {candidate target x y dbu} {
   expr {abs($arrival - $target) + 0.05 * (abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}
 }
 
+# Tree nets from the clock's source, each with its driver's arrival and place.
+proc tree_candidates {root scene} {
+  set candidates {}
+  foreach net [buffered_nets $root] {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      lassign [lrange [[lindex [$net getBTerms] 0] getFirstPinLocation] 1 2] net_x net_y
+      set arrival 0.0
+    } else {
+      lassign [$driver getLocation] net_x net_y
+      set arrival [clock_arrival [get_pins [$driver getName]/Y] $scene]
+    }
+    lappend candidates [list $net $arrival $net_x $net_y]
+  }
+  return $candidates
+}
+
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+
+# GATED BRANCHES
+# The tree builder hangs each clock gate on a leaf net and builds the gate's own tree below it, so a
+# large gated branch reaches its registers well after the rest. Those registers then need hold
+# buffers on every input that is timed from the mean arrival. A gate whose registers arrive more
+# than GATE_LATE_LIMIT after the mean takes its clock from the tree net that makes up the difference.
+proc gated_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend pins {*}[gated_registers [[$inst findITerm Y] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(S?DFF|SDF)} $master]} {
+      lappend pins "[$inst getName]/CLK"
+    }
+  }
+  return $pins
+}
+
+proc branch_arrival {pins scene} {
+  set step [expr {max(1, [llength $pins] / 48)}]
+  set total 0.0
+  set count 0
+  for {set i 0} {$i < [llength $pins]} {incr i $step} {
+    set total [expr {$total + [clock_arrival [get_pins [lindex $pins $i]] $scene]}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+if {[info exists GATE_LATE_LIMIT]} {
+  set gate_report [open $REPORTS_DIR/cts_gates.rpt w]
+  foreach clock [all_clocks] {
+    set clock_net [get_full_name [lindex [get_property $clock sources] 0]]
+    set root [$block findNet $clock_net]
+    set gates {}
+    foreach net [buffered_nets $root] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          lappend gates [$iterm getInst]
+        }
+      }
+    }
+    if {[llength $gates] == 0} {
+      continue
+    }
+    set candidates [tree_candidates $root $hold_scene]
+    for {set round 0} {$round < 2} {incr round} {
+      set mean [mean_clock_arrival [get_name $clock] $hold_scene]
+      foreach gate $gates {
+        set pins [gated_registers [[$gate findITerm GCLK] getNet]]
+        if {[llength $pins] == 0} {
+          continue
+        }
+        set late [expr {[branch_arrival $pins $hold_scene] - $mean}]
+        set input [$gate findITerm CLK]
+        puts $gate_report [format "round %d %s: %d registers %.1f ps after the mean of %s, clock from %s" \
+          $round [$gate getName] [llength $pins] $late $clock_net [[$input getNet] getName]]
+        if {$late <= $GATE_LATE_LIMIT} {
+          continue
+        }
+        set target [expr {[clock_arrival [get_pins [$gate getName]/CLK] $hold_scene] - $late}]
+        lassign [$gate getLocation] x y
+        set best [lindex [lsort -real -index 0 [lmap candidate $candidates {
+          list [feed_cost $candidate $target $x $y $dbu] [lindex $candidate 0]
+        }]] 0 1]
+        if {[$input getNet] ne $best} {
+          $input disconnect
+          $input connect $best
+        }
+      }
+      estimate_parasitics -placement
+    }
+  }
+  close $gate_report
+}
+
+# SRAM CLOCK FEEDS
+# Each SRAM gets a buffer at its clock pin, fed from the tree net whose arrival best gives the
+# head start. The choice is taken again twice with the head start measured, since the feed and the
+# buffer add their own delay.
 set buffer_master [$db findMaster $SRAM_CLOCK_BUFFER]
 set hung {}
 foreach entry $sram_clocks {
@@ -89,25 +198,7 @@ foreach entry $sram_clocks {
   $iterm connect $feed
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-
-  set candidates {}
-  foreach net [buffered_nets [$block findNet $net_name]] {
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-      }
-    }
-    if {$driver eq ""} {
-      lassign [lrange [[lindex [$net getBTerms] 0] getFirstPinLocation] 1 2] net_x net_y
-      set arrival 0.0
-    } else {
-      lassign [$driver getLocation] net_x net_y
-      set arrival [clock_arrival [get_pins [$driver getName]/Y] $hold_scene]
-    }
-    lappend candidates [list $net $arrival $net_x $net_y]
-  }
-  lappend hung [list $iterm $net_name $buffer $x $y $candidates]
+  lappend hung [list $iterm $net_name $buffer $x $y [tree_candidates [$block findNet $net_name] $hold_scene]]
 }
 
 set lead_report [open $REPORTS_DIR/cts_sram_clocks.rpt w]
@@ -156,6 +247,30 @@ foreach entry $hung {
   puts $lead_report [format "%s lead %.1f ps at %s" $name $lead $setup_scene]
 }
 close $lead_report
+
+# PARTITION BALANCE
+# A partition's registers are clocked at its pin's arrival plus its own mean latency, which its
+# routed views recorded for each corner.
+if {[llength $PARTITION_MASTERS] > 0} {
+  set balance_report [open $REPORTS_DIR/cts_partitions.rpt w]
+  foreach scene [list $hold_scene $setup_scene] {
+    set mean [mean_clock_arrival clk $scene]
+    puts $balance_report [format "%s: top registers' mean arrival %.1f ps" $scene $mean]
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {$master ni $PARTITION_MASTERS} {
+        continue
+      }
+      set in [open $PARTITION_BUILD/$master/abstract_routed/${master}_$scene.latency]
+      set latency [lindex [regexp -inline -line {^clk (\S+)} [read $in]] 1]
+      close $in
+      set arrival [clock_arrival [get_pins [$inst getName]/clk] $scene]
+      puts $balance_report [format "%s: %s pin %.1f ps, own latency %.1f ps, registers %+.1f ps from the top's mean" \
+        $scene [$inst getName] $arrival $latency [expr {$arrival + $latency - $mean}]]
+    }
+  }
+  close $balance_report
+}
 
 # CONSTRAINTS AGAIN
 # Port budgets now count from the tree's mean arrival at the registers.

@@ -43,9 +43,9 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth/netlist.v flow/floorplan.tcl $$(call 
 	$(call layout_step,$*,flow/floorplan.tcl,floorplan)
 $(BUILD)/%/floorplan.def: $(BUILD)/%/floorplan.odb ;
 
-# The top places the partitions by their abstracts and sizes the AXI strip for its units.
-$(BUILD)/kvq_top/floorplan.odb: $(foreach part,kvq_lane kvq_ctrl,\
-  $(BUILD)/$(part)/abstract/$(part).lef $(BUILD)/$(part)/abstract/$(part)_ss.lib) flow/units.tcl
+# The top places the routed partitions by their views and sizes the AXI strip for its units.
+$(BUILD)/kvq_top/floorplan.odb: $(foreach part,kvq_lane kvq_ctrl,$(BUILD)/$(part)/abstract_routed/$(part).lef \
+  $(foreach corner,ss tt ff,$(BUILD)/$(part)/abstract_routed/$(part)_$(corner).lib)) flow/units.tcl
 
 # SCAN SWAP
 $(BUILD)/%/scan.odb: $(BUILD)/%/floorplan.odb flow/scan_swap.tcl

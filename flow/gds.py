@@ -10,6 +10,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--gds", required=True)
 parser.add_argument("--platform", required=True)
 parser.add_argument("--lef", action="append", default=[], help="macro LEF, once each")
+parser.add_argument("--macro-gds", action="append", default=[], help="a hardened partition's GDS, once each")
 args = parser.parse_args()
 
 # LAYER MAP AND READER SETTINGS
@@ -26,7 +27,8 @@ lefdef.lef_files = [os.path.join(args.platform, "lef", "asap7_tech_1x_201209.lef
 
 # Cells stay instances, with their layout taken from the kit's GDS. The SRAMs have none and
 # keep their LEF view, which sign-off reads as a black box.
-lefdef.macro_layout_files = sorted(glob.glob(os.path.join(args.platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
+lefdef.macro_layout_files = sorted(glob.glob(os.path.join(args.platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))) \
+    + [os.path.abspath(gds) for gds in args.macro_gds]
 
 # MERGE
 layout = db.Layout()

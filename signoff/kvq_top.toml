@@ -17,15 +17,15 @@ sdc = ["constraints/kvq_top.shift.sdc"]
 # HARDENED PARTITIONS
 [[macro]]
 name = "kvq_lane"
-lef = "build/kvq_lane/abstract/kvq_lane.lef"
+lef = "build/kvq_lane/abstract_routed/kvq_lane.lef"
 gds = "build/kvq_lane/final.gds"
-lib = { slow = "build/kvq_lane/abstract/kvq_lane_ss.lib", typical = "build/kvq_lane/abstract/kvq_lane_tt.lib", fast = "build/kvq_lane/abstract/kvq_lane_ff.lib" }
+lib = { slow = "build/kvq_lane/abstract_routed/kvq_lane_ss.lib", typical = "build/kvq_lane/abstract_routed/kvq_lane_tt.lib", fast = "build/kvq_lane/abstract_routed/kvq_lane_ff.lib" }
 
 [[macro]]
 name = "kvq_ctrl"
-lef = "build/kvq_ctrl/abstract/kvq_ctrl.lef"
+lef = "build/kvq_ctrl/abstract_routed/kvq_ctrl.lef"
 gds = "build/kvq_ctrl/final.gds"
-lib = { slow = "build/kvq_ctrl/abstract/kvq_ctrl_ss.lib", typical = "build/kvq_ctrl/abstract/kvq_ctrl_tt.lib", fast = "build/kvq_ctrl/abstract/kvq_ctrl_ff.lib" }
+lib = { slow = "build/kvq_ctrl/abstract_routed/kvq_ctrl_ss.lib", typical = "build/kvq_ctrl/abstract_routed/kvq_ctrl_tt.lib", fast = "build/kvq_ctrl/abstract_routed/kvq_ctrl_ff.lib" }
 
 # SRAMS INSIDE THE PARTITIONS
 # The kit's SRAM models OR a write into the old word, and fakeram7_64x256 ships none.

@@ -33,6 +33,7 @@ set CTS_MAX_SKEW 30
 set SRAM_CLOCK_PIN clk
 set SRAM_CLOCK_BUFFER BUFx4_ASAP7_75t_L
 set SRAM_CLOCK_LEAD 50
+set PARTITION_MASTERS {}
 set SETUP_MARGIN 10
 # Flat timing at the top reads hold inside a block up to 6 ps worse than the block alone.
 set HOLD_MARGIN 10

@@ -18,8 +18,8 @@ set DIE_AREA {}
 set ADDITIONAL_LEFS {}
 set ADDITIONAL_LIBS {}
 foreach partition {kvq_lane kvq_ctrl} {
-  lappend ADDITIONAL_LEFS $PARTITION_BUILD/$partition/abstract/$partition.lef
-  lappend ADDITIONAL_LIBS $PARTITION_BUILD/$partition/abstract/${partition}_%CORNER%.lib
+  lappend ADDITIONAL_LEFS $PARTITION_BUILD/$partition/abstract_routed/$partition.lef
+  lappend ADDITIONAL_LIBS $PARTITION_BUILD/$partition/abstract_routed/${partition}_%CORNER%.lib
 }
 
 # UNITS
@@ -86,3 +86,13 @@ set CLOCK_PINS {clk}
 
 # SCAN
 set SCAN_CHAINS {clk {10}}
+
+# CLOCK TREE
+# The partitions' clock pins are sinks of the top's tree, which the builder balances by the clock
+# tree path in each partition's view.
+set PARTITION_MASTERS {kvq_lane kvq_ctrl}
+
+# ROUTING
+# The top's worst paths at global route are the long repeated buses to the far lanes, 24 ps short,
+# which extraction of the detailed wires has so far won back in every partition.
+set ROUTE_SETUP_LIMIT 30

@@ -136,3 +136,19 @@ testbench (``+test=NAME``) unless marked as a layout run or a model.
      - moderate
      - Each word is read twice, once for each half.
      - ``workload``, ``mixed`` (every committed page against the reference model)
+   * - R19
+     - Found by the four-state simulation of control's netlist: the R17 hold kept the slave waiting whenever it
+       was waiting at the start of a reset with its tail flag set, so a power-up state of WAIT with the flag set
+       outlived a reset of any length (HREADYOUT low throughout) and then answered a two-cycle ERROR on an idle
+       bus. The RTL hid it, since an unknown condition takes the else branch there.
+     - serious
+     - The hold lasts at most 4 ``hclk`` cycles of the synchronized reset, counted by a shift register that the
+       reset fills with known values; the synchronizer's tail is 2 cycles.
+     - four-state simulation of control's and the top's netlists; ``fabric_reset``, ``both_resets``
+   * - R20
+     - Found by the four-state simulation of the top: WLAST had no reset and held its power-up value until the
+       first write beat. AXI4 ignores it while WVALID is low, but the macro's rule is that no control output is
+       unknown after reset.
+     - minor
+     - WLAST is reset low with WVALID.
+     - four-state simulation of the top

@@ -444,8 +444,10 @@ The fabric side sees a core reset through a synchronizer, so AHB-Lite transfers 
 3 ``hclk`` cycles after ``rst_n`` falls, and ERROR for up to 3 ``hclk`` cycles after it rises; after that an access
 waits until the register crossing runs again (about 14 ns). After ``hrst_n`` alone, an access waits up to about
 18 ns. A transfer that the master starts in the first cycles after ``hrst_n`` rises, while the slave's
-synchronized reset is still low, is held with wait states and then carried out, never dropped. A register write
-cut by ``hrst_n`` takes effect once with its own data or not at all.
+synchronized reset is still low, is held with wait states and then carried out, never dropped. The slave holds
+such a transfer for at most 4 ``hclk`` cycles of its synchronized reset (the synchronizer releases 2 cycles after
+the pin), so whatever state the slave powers up in, HREADYOUT is high and HRESP is OKAY by the end of a reset of
+the minimum length. A register write cut by ``hrst_n`` takes effect once with its own data or not at all.
 
 ``rst_n`` must also reset the lookup clients and the page-table client of the attention engines, which abandon
 every hit and every outstanding lookup before the reset ends (doc/integration.rst).

@@ -43,6 +43,7 @@ module kvq_ahb_slave
 );
 
   localparam int FIFO_DEPTH = 4;
+  localparam int TAIL_CYCLES = 4;    // the top's fabric reset synchronizer releases 2 hclk cycles after the pin
 
   localparam logic [3:0] INDEX_CAPABILITY = REG_CAPABILITY[5:2];
   localparam logic [3:0] INDEX_DESC_LO    = REG_DESC_LO[5:2];
@@ -247,7 +248,7 @@ module kvq_ahb_slave
   logic       phase_local;
   logic       phase_started;    // the crossing flops hold this transfer
   logic       phase_error;      // the transfer gets ERROR once the slave runs again
-  logic       tail_transfer;    // the waiting transfer started while the synchronized reset was low
+  logic [TAIL_CYCLES-1:0] tail_age;   // a one for each recent cycle in reset that took a transfer
   logic [31:0] desc_lo;
 
   assign ahb_hreadyout = bus_state[1];
@@ -262,24 +263,24 @@ module kvq_ahb_slave
 
       // The synchronized reset releases a few cycles after the pin, so a transfer that the master
       // starts in that tail is taken and held with wait states, not lost. A transfer that was waiting
-      // when the reset came is dropped, as the master abandons it.
-      if (bus_state == BUS_WAIT && tail_transfer) begin
+      // when the reset came is dropped, as the master abandons it. The hold lasts at most TAIL_CYCLES,
+      // longer than the tail, so no power-up state outlives the reset.
+      tail_age <= {tail_age[TAIL_CYCLES-2:0], accept};
+      if (bus_state == BUS_WAIT && tail_age != '0) begin
         bus_state <= BUS_WAIT;
       end else if (accept) begin
-        bus_state     <= BUS_WAIT;
-        tail_transfer <= 1'b1;
-        phase_index   <= address_index;
-        phase_write   <= ahb_hwrite;
-        phase_local   <= address_local;
-        phase_error   <= address_error;
+        bus_state   <= BUS_WAIT;
+        phase_index <= address_index;
+        phase_write <= ahb_hwrite;
+        phase_local <= address_local;
+        phase_error <= address_error;
       end else begin
-        bus_state     <= BUS_IDLE;
-        tail_transfer <= 1'b0;
+        bus_state <= BUS_IDLE;
       end
     end else begin
-      push_pending  <= 1'b0;
-      lo_pending    <= 1'b0;
-      tail_transfer <= 1'b0;
+      push_pending <= 1'b0;
+      lo_pending   <= 1'b0;
+      tail_age     <= '0;
 
       // data phases that complete at this edge
       if (lo_pending) begin

@@ -390,12 +390,14 @@ module kvq_axi_write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axw_wvalid <= 1'b0;
+      axw_wlast  <= 1'b0;
       w_beat     <= 1'b0;
       w_pointer  <= '0;
     end else if (w_free) begin
       axw_wvalid <= w_has;
       if (w_has) begin
-        w_beat <= !w_beat;
+        axw_wlast <= w_beat;
+        w_beat    <= !w_beat;
         if (w_beat) begin
           w_pointer <= w_pointer + 1'b1;
         end
@@ -406,7 +408,6 @@ module kvq_axi_write
   always_ff @(posedge clk) begin
     if (w_free && w_has) begin
       axw_wdata <= w_data;
-      axw_wlast <= w_beat;
     end
   end
 

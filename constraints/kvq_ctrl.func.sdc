@@ -6,8 +6,8 @@ set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
 # REGISTER CROSSING
 # Address and data cross from hclk to clk while the four-phase handshake holds them stable, and the
-# request, acknowledge and reset bits pass two-flop synchronizers. scan_en, timed to clk, also reaches the
-# hclk flops, and it is static outside shift. Every path between the two clocks is therefore bounded by
+# request, acknowledge and reset bits pass two-flop synchronizers. scan_en, timed to hclk, also reaches the
+# clk flops, and it is static outside shift. Every path between the two clocks is therefore bounded by
 # one core period rather than timed edge to edge.
 set_max_delay 888 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
@@ -78,11 +78,13 @@ set from_lanes [get_ports {mx_valid mx_data*}]
 set_input_delay {*}$core -max 240 $from_lanes
 set_input_delay {*}$core -min 0 $from_lanes
 
-# Scan ports through the top's buffer trees: chain 0 on clk, chain 1 on hclk
-set_input_delay {*}$core -max 300 [get_ports {scan_en scan_in[0]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[0]}]
-set_input_delay {*}$fabric -max 300 [get_ports {scan_in[1]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[1]}]
+# Scan ports through the top's buffer trees: chain 0 on clk, chain 1 on hclk. scan_en is timed to hclk,
+# as at the top: timed to clk, its bound into the hclk flops started after the core clock's latency of
+# up to 430 ps at SS and missed by 28 ps at global route.
+set_input_delay {*}$core -max 300 [get_ports {scan_in[0]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$fabric -max 300 [get_ports {scan_en scan_in[1]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_en scan_in[1]}]
 set_output_delay {*}$core -max 300 [get_ports {scan_out[0]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0]}]
 set_output_delay {*}$fabric -max 300 [get_ports {scan_out[1]}]

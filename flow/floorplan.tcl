@@ -177,19 +177,11 @@ foreach clock $CLOCK_PINS {
 }
 set ports [lmap bterm [$block getBTerms] {$bterm getName}]
 set sides {left west right east bottom south top north}
-set placed_apart {}
-if {[info exists PIN_REGIONS]} {
-  foreach {name side from to} $PIN_REGIONS {
-    set_io_pin_constraint -pin_names $name -region "$side:$from-$to"
-    lappend placed_apart $name
-  }
-}
 foreach {side patterns} $PIN_SIDES {
   set names {}
   foreach pattern $patterns {
     lappend names {*}[lsearch -all -inline -glob $ports $pattern]
   }
-  set names [lmap name $names {if {$name in $placed_apart} continue; set name}]
   set spans [edge_spans [dict get $sides $side] $macro_spans $core]
   foreach span $spans share [share_names $names $spans] {
     if {[llength $share] > 0} {

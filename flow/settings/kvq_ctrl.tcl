@@ -26,14 +26,10 @@ set ADDITIONAL_LIBS [list \
 
 # PINS
 set PIN_SIDES {
-  left   {ahb_* hclk hrst_n pt_* lk* scan_en}
+  left   {ahb_* hclk hrst_n pt_* lk*}
   right  {rb_* job_* bd_* mx_* sc_*}
-  bottom {rst_n scan_in* scan_out*}
+  bottom {rst_n scan_en scan_in* scan_out*}
 }
-# scan_en reaches the AHB-Lite slave's hclk flops under the one-period bound of the crossing, which
-# from the south edge left too little for its buffers (84 ps short at global route). It enters on the
-# west edge beside those flops instead.
-set PIN_REGIONS {scan_en left 215 235}
 set CLOCK_PINS {clk}
 
 # SCAN

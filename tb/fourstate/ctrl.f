@@ -1,0 +1,2 @@
+fourstate_pkg.sv
+fourstate_ctrl.sv

@@ -3,11 +3,14 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .SECONDARY:
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/fourstate.mk
 include tools/scan_shift.mk
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/flat.mk
 
 LEVELS     := kvq_lane kvq_ctrl kvq_top
 SIGNOFF    := signoff
@@ -108,7 +111,8 @@ $(addprefix bench-,$(LEVELS)): bench-%: FORCE
 # SIGN-OFF OF EVERY LEVEL
 # Every level is rebuilt to GDS and signed off, the partitions ahead of the top, and then the project's
 # own checks run. Each goes on after a failure, and any failure fails the whole.
-SIGNOFF_STEPS := signoff-kvq_lane signoff-kvq_ctrl signoff-kvq_top scan-shift fourstate flat-timing
+SIGNOFF_STEPS := signoff-kvq_lane signoff-kvq_ctrl signoff-kvq_top scan-shift fourstate \
+  $(addprefix fourstate-netlist-,$(LEVELS)) flat-timing
 signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
 

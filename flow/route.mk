@@ -59,7 +59,7 @@ $(addprefix signoff-,$(VIEW_LEVELS)): signoff-%: views-%
 $(addprefix picture-routed-,$(ROUTED_LEVELS)): picture-routed-%: $(BUILD)/%/final.png
 $(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.tcl
 	@echo "picture of routed $*"
-	@DESIGN_NAME=$* PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	@DESIGN_NAME=$* RESULTS_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(BUILD)/$*/logs/picture_routed.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/logs/picture_routed.log; exit 1; }
 	@test -s $@ && echo $@

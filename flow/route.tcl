@@ -78,7 +78,24 @@ if {$worst_slack < -$ROUTE_SETUP_LIMIT} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $REPORTS_DIR/route_drc.rpt -verbose 1
+# A call ends at the router's time limit even while its count still falls. A further call goes on
+# from the wires that the last one left, as long as each call lowers the count.
+proc violation_count {path} {
+  set in [open $path]
+  set count [regexp -all -line {^violation type:} [read $in]]
+  close $in
+  return $count
+}
+set violations -1
+for {set call 1} {$call <= $ROUTE_CALLS} {incr call} {
+  detailed_route -output_drc $REPORTS_DIR/route_drc.rpt -verbose 1
+  set count [violation_count $REPORTS_DIR/route_drc.rpt]
+  puts "detailed route call $call: $count violations"
+  if {$count == 0 || ($violations >= 0 && $count >= $violations)} {
+    break
+  }
+  set violations $count
+}
 
 # FILL AND SUPPLIES
 filler_placement $FILL_CELLS

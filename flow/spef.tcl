@@ -24,8 +24,25 @@ if {[info exists ::env(SPEF_STAGE)] && $::env(SPEF_STAGE) eq "place"} {
   file delete $SPEF_FILE.estimate
 } else {
   read_db $RESULTS_DIR/route.odb
-  extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-  write_spef $SPEF_FILE.part
+  # A layout that the router left with shorts or opens is extracted despite them, and its SPEF says
+  # so under the header line.
+  set faults ""
+  if {[catch {extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules} message]} {
+    puts "Extraction refused ($message); extracting despite the connection faults"
+    extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules -allow_connection_faults
+    set faults $message
+  }
+  write_spef $SPEF_FILE.written
+  set in [open $SPEF_FILE.written]
+  set out [open $SPEF_FILE.part w]
+  puts $out [gets $in]
+  if {$faults ne ""} {
+    puts $out "// extracted despite connection faults: $faults"
+  }
+  fcopy $in $out
+  close $in
+  close $out
+  file delete $SPEF_FILE.written
 }
 
 # Renamed only once written in full, so that an interrupted run leaves no SPEF behind.

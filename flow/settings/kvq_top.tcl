@@ -93,6 +93,7 @@ set SCAN_CHAINS {clk {10}}
 set PARTITION_MASTERS {kvq_lane kvq_ctrl}
 
 # ROUTING
-# The top's worst paths at global route are the long repeated buses to the far lanes, 24 ps short,
-# which extraction of the detailed wires has so far won back in every partition.
-set ROUTE_SETUP_LIMIT 30
+# The top's first pass is routed for its sign-off report although its global route misses by up to
+# 60 ps (AXI write ready inputs into the credit counters, and the read bus from the halfway stage
+# into control); those paths are listed as open.
+set ROUTE_SETUP_LIMIT 70

@@ -207,7 +207,8 @@ over every lane and control.
 
 The partitions are all 250.56 um tall (29 steps of 8.64 um, where the rows and the M2 to M7 tracks repeat),
 which puts the die near 2:1 with four lanes in a row. The outlines follow from the first synthesis at the
-starting utilization and are fixed in flow/settings:
+starting utilization, stay as they are at the RTL freeze, and are set in flow/settings. The top's outline
+follows from the partitions, the 10.368 um channels and the AXI strip sized for the 2:1 ratio:
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +228,11 @@ starting utilization and are fixed in flow/settings:
      - 30,982
      - 3,814
      - 260 (lookup, page-table, AHB-Lite), 678 (read bus, job, maxima, scale stream), 7
+   * - top
+     - 535.68 x 267.84
+     - 16,592 of its own
+     - none (the partitions')
+     - 260 (lookup, page-table, AHB-Lite), 890 (AXI4 read and write), 24 (clock, resets, scan)
 
 The read credit loop is at most 12 cycles: the top's share is 4 (east register, halfway stage, lane port
 register, and the lane's credit register back through the top's capture register to the counter), which

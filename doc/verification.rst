@@ -141,10 +141,37 @@ AXI protocol. A run that never reaches a directed case, or a page that never com
 The plusargs ``+eco_lane`` and ``+eco_ctrl`` (``+eco`` for both) switch the reference to the ECO revisions:
 the halved INT2 residual and the control ECO's answers.
 
+Four-state simulation
+---------------------
+
+A short bench for each level (``tb/fourstate/``) starts every register and memory unknown, drives every input
+to a known value, holds both resets for their minimum length (32 ``clk`` and 8 ``hclk`` cycles) and then checks
+in every cycle, in its own clock domain, that no control output is unknown or floating: the valid, ready,
+last and response outputs, status codes, HREADYOUT, HRESP and ``ahb_irq``. Payload under a valid (data,
+addresses, page numbers) and ``scan_out`` are not checked. The lane runs an INT4 and an INT2 page, control
+four register writes, a push, ten lookups and a commit, and the top 33 read and 34 write bursts and a commit.
+The same benches run on each level's netlist with the kit's cell models and no delays
+(``make fourstate-netlist-LEVEL``). ``make fourstate-test`` forces an unknown into the lane's landing count and
+passes only when the bench fails. A reset shorter than the minimum still leaves every output known, so it
+cannot serve as that failing case.
+
+Scan shift simulation
+---------------------
+
+``tb/scan/scan_chains.py`` traces every chain of a level's netlist (with the partitions' netlists under the
+top) from ``scan_in`` to ``scan_out`` through buffers, inverters and partition ports, and checks it against the
+layout's chain report. ``tb/scan/scan_shift_tb.sv`` then holds ``scan_en`` high, clocks ``clk`` and ``hclk`` at
+100 MHz and shifts 876 bits (random, alternating, walking one and walking zero) through every chain; each
+output must equal its input delayed by exactly the chain's length, inverted where the chain has an odd
+number of inversions, and nothing may be unknown once the chain is flushed. ``make scan-shift-test`` cuts one
+link and swaps two in copies of the lane's netlist and passes only when both fail. The simulation has no
+delays, so hold on the shift paths is left to timing, and no capture cycle is simulated.
+
 Not covered
 -----------
 
-- Scan shift: ``scan_en`` and ``scan_in`` are held at 0.
+- Scan shift in the testbench: ``scan_en`` and ``scan_in`` are held at 0 there; the scan shift simulation
+  covers the chains.
 - The ECO revisions: the reference supports them, but no ECO RTL has been run.
 - The order of commits and the lane rotation of reads are not checked, since the specification leaves them
   open, nor which failed page is logged when several retire together (only that it is one of them).

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] platform.tcl]
 # Views of the placed partition come from placement parasitics, views of the routed one from its
 # extracted wires and propagated clocks.
 if {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) eq "route"} {
-  read_db $RESULTS_DIR/route.odb
+  read_db $RESULTS_DIR/final.odb
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]

@@ -20,7 +20,7 @@ FLAT_STAMPS := $(FLAT_DIR)/stamps
 # One extraction serves every corner, since ASAP7 has a single rule set.
 $(addprefix spef-,$(LAYOUT_LEVELS)): spef-%: $(BUILD)/%/final.spef
 $(FLAT_STAMPS)/spef_%.sha256: FORCE
-	$(call stamp,$@,$(BUILD)/$*/route.odb flow/spef.tcl $(call layout_settings,$*),route)
+	$(call stamp,$@,$(BUILD)/$*/final.odb flow/spef.tcl $(call layout_settings,$*),route)
 $(BUILD)/%/final.spef: $(FLAT_STAMPS)/spef_%.sha256
 	$(call layout_step,$*,flow/spef.tcl,spef,SPEF_FILE=$@)
 

@@ -9,7 +9,7 @@ VIEW_CORNERS   := SS TT FF
   $(addprefix views-,$(VIEW_LEVELS))
 
 $(addprefix cts-,$(ROUTED_LEVELS)): cts-%: $(BUILD)/%/cts.odb
-$(addprefix route-,$(ROUTED_LEVELS)): route-%: $(BUILD)/%/route.odb
+$(addprefix route-,$(ROUTED_LEVELS)): route-%: $(BUILD)/%/final.odb
 $(addprefix gds-,$(ROUTED_LEVELS)): gds-%: $(BUILD)/%/final.gds
 $(addprefix views-,$(VIEW_LEVELS)): views-%: $$(BUILD)/$$*/abstract_routed/$$*.lef \
   $$(foreach corner,ss tt ff,$$(BUILD)/$$*/abstract_routed/$$*_$$(corner).lib)
@@ -21,8 +21,12 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/place.odb flow/cts.tcl flow/corners.tcl $$(call l
 # ROUTING
 # Global and detailed routing share one session. It takes ROUTE_THREADS cores, so route one level
 # at a time.
-$(BUILD)/%/route.odb $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/cts.odb flow/route.tcl flow/corners.tcl
+$(BUILD)/%/route.odb: $(BUILD)/%/cts.odb flow/route.tcl flow/corners.tcl
 	$(call layout_step,$*,flow/route.tcl,route,NUM_CORES=$(ROUTE_THREADS))
+
+# REPAIR ON THE ROUTED LAYOUT
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/route.odb flow/repair.tcl
+	$(call layout_step,$*,flow/repair.tcl,repair,NUM_CORES=$(ROUTE_THREADS))
 
 # GDS
 # A partition's SRAMs keep their LEF views. The top takes each partition's own GDS.
@@ -43,7 +47,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$(MACRO_GDS_$$*)
 # reads until it is switched over.
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 define routed_view_rule
-$(BUILD)/$(1)/abstract_routed/$(1)_$(call lower,$(2)).lib: $(BUILD)/$(1)/route.odb flow/abstract.tcl
+$(BUILD)/$(1)/abstract_routed/$(1)_$(call lower,$(2)).lib: $(BUILD)/$(1)/final.odb flow/abstract.tcl
 	$$(call layout_step,$(1),flow/abstract.tcl,views_$(call lower,$(2)),CORNER=$(2) KVQ_VIEWS=1 VIEW_STAGE=route)
 endef
 $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call routed_view_rule,$(level),$(corner)))))

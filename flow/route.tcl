@@ -106,10 +106,7 @@ if {[catch {tee -variable placement_log {check_placement -verbose}}] || [regexp 
 }
 
 # CHECKPOINT
-# The DEF is written before any extraction, which drops the router's patches.
 write_db $RESULTS_DIR/route.odb
-write_def $RESULTS_DIR/final.def
-write_verilog $RESULTS_DIR/final.v
 
 # REPORTS
 extract_parasitics -for_timing -ext_model_file $PLATFORM_DIR/rcx_patterns.rules

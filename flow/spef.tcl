@@ -23,7 +23,7 @@ if {[info exists ::env(SPEF_STAGE)] && $::env(SPEF_STAGE) eq "place"} {
   close $out
   file delete $SPEF_FILE.estimate
 } else {
-  read_db $RESULTS_DIR/route.odb
+  read_db $RESULTS_DIR/final.odb
   # A layout that the router left with shorts or opens is extracted despite them, and its SPEF says
   # so under the header line.
   set faults ""

@@ -42,6 +42,8 @@ set HOLD_MARGIN 10
 # Setup miss at global route, in ps, beyond which detailed routing does not start
 set ROUTE_SETUP_LIMIT 20
 set ROUTE_CALLS 3
+# Slew, capacitance and fanout repair on the extracted routed layout, with an ECO route
+set ELECTRICAL_REPAIR 0
 # Sign-off times each corner alone and picks the reference register of the port budgets again.
 # Its pick clocked up to 10 ps earlier than this flow's, and extraction took another 6 to 9 ps
 # of hold from the input paths, so those are repaired with 20 ps more in hand.

@@ -58,3 +58,6 @@ set SPARE_CELLS {
 # Control's read bus inputs already take hold buffers at the tree, and a further 20 ps on every
 # input took 2,900 more, which crowded the global route into a full reroute and missed setup.
 set PORT_HOLD_MARGIN 0
+# Detailed routing took ten read bus nets past the 0.32 ns slew limit at SS (worst 0.459 ns), which
+# the repair on global routes did not see.
+set ELECTRICAL_REPAIR 1

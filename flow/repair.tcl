@@ -1,0 +1,90 @@
+set DESIGN_NAME $::env(DESIGN_NAME)
+set RESULTS_DIR $::env(RESULTS_DIR)
+set PLATFORM_DIR $::env(PLATFORM_DIR)
+set REPORTS_DIR $RESULTS_DIR/reports
+source [file join [file dirname [info script]] settings $DESIGN_NAME.tcl]
+
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $RESULTS_DIR/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $PLATFORM_DIR/setRC.tcl
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_MIN_LAYER-$MAX_ROUTING_LAYER
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set block [ord::get_db_block]
+
+# EXTRACTION
+proc extract {} {
+  global PLATFORM_DIR
+  # A layout that the router left with shorts is extracted despite them.
+  if {[catch {extract_parasitics -for_timing -ext_model_file $PLATFORM_DIR/rcx_patterns.rules}]} {
+    extract_parasitics -for_timing -ext_model_file $PLATFORM_DIR/rcx_patterns.rules -allow_connection_faults
+  }
+}
+proc violators {path} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set out [open $path w]
+  puts $out $text
+  close $out
+  regexp -all {VIOLATED} $text
+}
+
+# REPAIR ON THE ROUTED LAYOUT
+# Detailed routing lengthens some nets beyond what the repair at global route saw. The limits are
+# repaired on the extracted wires, and only the nets whose pins changed are routed again. A round's
+# own routing can push another net over, so a second round follows where needed.
+extract
+set count [violators $REPORTS_DIR/repair_before.rpt]
+puts "Repair: $count limit violations before repair"
+for {set round 1} {$ELECTRICAL_REPAIR && $count > 0 && $round <= 2} {incr round} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set changed [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  if {[dict size $changed] > 0} {
+    detailed_route -output_drc $REPORTS_DIR/repair_drc.rpt -verbose 1
+  }
+  filler_placement $FILL_CELLS
+  global_connect
+  extract
+  set count [violators $REPORTS_DIR/repair_round$round.rpt]
+  puts "Repair round $round: [dict size $changed] nets routed again, $count limit violations left"
+}
+
+# CHECKPOINT
+write_db $RESULTS_DIR/final.odb
+write_def $RESULTS_DIR/final.def
+write_verilog $RESULTS_DIR/final.v
+
+# REPORTS
+report_checks -path_delay max -scenes $setup_scene -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} > $REPORTS_DIR/repair_setup.rpt
+report_checks -path_delay min -scenes $hold_scene -group_path_count 5 -format full_clock_expanded \
+  > $REPORTS_DIR/repair_hold.rpt
+report_wns -max
+report_wns -min

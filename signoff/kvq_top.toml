@@ -61,6 +61,14 @@ scheme = "reset"
 from = ["rst_n", "hrst_n"]
 reason = "asynchronous resets at the pins, each into its own two-flop synchronizer with asynchronous assertion and synchronous release"
 
+# Inside control the fabric half takes this reset only through its own two-flop synchronizer, which
+# control's own crossing check verifies; the inside of a hardened block is not judged here.
+[[crossing]]
+scheme = "other"
+from = ["u_reset.ctrl_leaf_n"]
+to = ["u_ctrl.rst_n"]
+reason = "control's leaf of the core reset distribution; control's hclk side takes it only through its own two-flop synchronizer"
+
 [[crossing]]
 scheme = "static"
 from = ["scan_en"]
@@ -71,3 +79,9 @@ reason = "scan enable, held at 0 in functional operation; the tester changes it 
 what = "constant_output"
 names = ["axr_arlen", "axr_arsize", "axr_arburst", "axw_awlen", "axw_awsize", "axw_awburst"]
 reason = "every burst is two beats of the full bus width, incrementing, as the AXI4 ports are specified"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["axr_rresp[0]", "axw_bresp[0]"]
+reason = "OKAY and EXOKAY both count as success and SLVERR and DECERR both as errors, so only bit 1 of RRESP and BRESP is read"

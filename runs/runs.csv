@@ -16,3 +16,13 @@ signoff-2,kvq_lane,sign-off,0.047,0.000,0.007,0,0,18084,4fdd04d
 route-1,kvq_ctrl,global route,0.024,,0.005,0,,,4fdd04d
 route-2,kvq_ctrl,detailed route (stopped),,,,0,662,,4fdd04d
 signoff-3,kvq_lane,sign-off PASS,0.047,0.000,0.007,0,0,18084,7d8094a
+route-3,kvq_ctrl,detailed route (database lost),0.000,0.000,0.000,0,0,,cce9b51
+route-4,kvq_ctrl,detailed route (stopped at the time limit),0.000,0.000,0.000,0,1022,,07020a0
+route-5,kvq_ctrl,detailed route (two calls),0.000,0.000,0.000,0,0,,44c1045
+signoff-5,kvq_ctrl,sign-off (slew only),0.042,0.000,0.008,0,0,15531,44c1045
+repair-1,kvq_ctrl,repair on the routed layout,0.000,0.000,0.000,0,0,,7f576a0
+route-3,kvq_top,detailed route (previous RTL),-0.007,-0.007,0.000,,17741,,cce9b51
+route-4,kvq_top,global route (setup gate),-0.059,-2.484,0.000,,,,c017112
+route-5,kvq_top,detailed route (three calls),-0.075,-10.255,0.006,,8701,,44c1045
+signoff-4,kvq_lane,sign-off PASS,0.047,0.000,0.007,0,0,18084,cce9b51
+flat-1,kvq_top,flat timing func SS / FF,-0.053,-95.535,0.006,,,,7f576a0

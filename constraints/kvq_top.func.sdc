@@ -12,14 +12,6 @@ set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n hrst_n}]
 # An asynchronous pin has no launching edge for a hold check.
 set_false_path -hold -from [get_ports {rst_n hrst_n}]
 
-# REGISTER CROSSING
-# Control also takes the core reset into a synchronizer of its hclk side, so the top's distribution
-# register reaches an hclk flop through control's rst_n pin. That crossing is bounded by one core
-# period, as inside control.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -through [get_pins u_ctrl/rst_n] -to [get_clocks hclk]
-# clk and hclk are asynchronous, so the crossing has no edge pair for a hold check.
-set_false_path -hold -from [get_clocks clk] -through [get_pins u_ctrl/rst_n] -to [get_clocks hclk]
-
 # SCAN ENABLE
 # scan_en is timed to hclk, so control's hclk flops take it in one fabric period. Timed to clk, the
 # top's clock latency of about 550 ps at SS left its one-period bound into those flops 148 ps short.

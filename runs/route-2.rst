@@ -144,8 +144,17 @@ commit 44c1045) found these, besides the pending rows that it no longer needed:
 The unread inputs and the crossing were then listed in signoff/kvq_top.toml (commit b7784cc), and the two
 exceptions through ``u_ctrl/rst_n`` dropped (commit 27524c3); the top's run was not repeated after those.
 
-The run had not finished its DRC after 100 minutes when this record was written, so the top has no result yet
-for drc, levels, goals and record from it; those stay in signoff/pending as not judged.
+The run ended after 116 minutes with SIGNOFF FAIL. Its DRC failed 9 of 12 rule items, most of them M4
+spacing (1,260 markers) at y = 260 to 267 um between x = 370 and 415 um, the crowded north margin. Levels was
+open because the top's GDS holds control's layout from before the repair stage, which control's own passing
+run did not judge. The other failures were pending rows that the run no longer needed.
+
+.. code-block:: text
+
+   OPEN  drc          3 of 12    rule/M4.S.2: 1260 of 'Min. horizontal spacing between M4 : 40nm' at (414.71, 267.08)
+   OPEN  levels       1 of 2     kvq_ctrl: no run of its own has judged this GDS
+   setup_slack_ns -0.0602   hold_slack_ns 0.0066   power_mw 166.05   synth_cells 16592
+   SIGNOFF FAIL kvq_top (not signed off)
 
 Not run in this pass: a repeat of the top's run after the configuration fixes, the ECO scripts, and the
 release run of ``make signoff`` from a clean checkout (its steps were run one by one as above).

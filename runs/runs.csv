@@ -26,3 +26,5 @@ route-4,kvq_top,global route (setup gate),-0.059,-2.484,0.000,,,,c017112
 route-5,kvq_top,detailed route (three calls),-0.075,-10.255,0.006,,8701,,44c1045
 signoff-4,kvq_lane,sign-off PASS,0.047,0.000,0.007,0,0,18084,cce9b51
 flat-1,kvq_top,flat timing func SS / FF,-0.053,-95.535,0.006,,,,7f576a0
+signoff-6,kvq_ctrl,sign-off PASS,0.042,0.000,0.007,0,0,15531,7f576a0
+signoff-7,kvq_top,sign-off FAIL,-0.060,-1.424,0.007,,8701,140020,44c1045

@@ -49,7 +49,7 @@ Closed: the specification and interface, the review table R1 to R20 with their f
 (`make model`), the full RTL and its freeze, the self-checking testbench with its twelve runs, coverage (over 98%
 of lines and branches at every level) and the mutation check in CI, routing and GDS of every level, the lane's
 sign-off, flat timing across the levels, the four-state simulation of every level's RTL and netlist, and the
-scan shift simulation of all 15 chains. Open: the top's routing congestion (8,701 router violations, 108 shorts in its GDS), its setup at SS
+scan shift simulation of all 15 chains. Open: the top's routing congestion (8,701 router violations, 108 shorts and 1,260 M4 spacing markers in its GDS), its setup at SS
 (-60.2 ps; -53.1 ps flat), the top's static drop in the channel between lanes 1 and 2, control's SLVT share, and
 the two ECO scripts. The next pass gives the partitions' read bus pins the heights of the M6 bands and spreads
 the halfway stage along its channel (runs/route-2.rst).

@@ -36,3 +36,8 @@ macro_mw.fakeram_256x64 = 2.5
 
 [limits]
 ir_drop_pct = 2.0                  # of the 3% per rail; the top takes 1%
+
+# Outline at RTL freeze: 67.392 x 250.56 um at the starting utilization of 45%
+[[goal]]
+figure = "die_area_um2"
+max = 16886

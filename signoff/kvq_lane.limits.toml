@@ -26,3 +26,8 @@ macro_mw.fakeram_256x64 = 2.5
 
 [limits]
 ir_drop_pct = 2.0                  # of the 3% per rail; the top takes 1%
+
+# Outline at RTL freeze: 77.76 x 250.56 um at the starting utilization of 47%
+[[goal]]
+figure = "die_area_um2"
+max = 19484

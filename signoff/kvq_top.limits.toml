@@ -97,3 +97,9 @@ ir_drop_pct = 1.0                  # of the 3% per rail; each partition takes 2%
 figure = "lane_page_cycles"
 value = "bench_cycles_per_page * bench_channels_per_cycle / 16"
 max = 272
+
+# Outline at RTL freeze: 535.68 x 267.84 um, the partitions in a row at their starting utilization,
+# 10.368 um channels and a 2:1 aspect ratio
+[[goal]]
+figure = "die_area_um2"
+max = 143477

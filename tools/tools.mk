@@ -12,6 +12,7 @@ SYNTH_FILES := tools/synth.tcl
 EQUIV_FILES := tools/eqcheck.yaml tools/remove_port.tcl
 SYNTH_SETTINGS = $(shell $(SYNTH) --version)
 EQUIV_SETTINGS = $(shell $(EQUIV) --version) budget=$(EQUIV_BUDGET_S)
+PNR_SETTINGS   = $(shell $(PNR) -version)
 
 # LIBRARIES
 FLOW_HOME ?= /opt/orfs/flow

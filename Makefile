@@ -16,6 +16,10 @@ LEVELS     := kvq_lane kvq_ctrl kvq_top
 SIGNOFF    := signoff
 BUILD      ?= build
 
+# Cores of a sign-off run, all of the machine's when empty
+SIGNOFF_THREADS ?=
+signoff_cores    = $(if $(SIGNOFF_THREADS),-j $(SIGNOFF_THREADS))
+
 # SOURCES
 # kvq_pkg first, then the other packages, then every module file of the level's folders.
 sources = rtl/kvq_pkg.sv $(filter %_pkg.sv,$(filter-out rtl/kvq_pkg.sv,$(sort $(1)))) \
@@ -47,7 +51,7 @@ VTS_kvq_ctrl := R L
 VTS_kvq_top  := R L
 vts_of = $(or $(SYNTH_VTS),$(VTS_$(1)))
 
-.PHONY: all synth equiv early bench model signoff ci ci-steps help FORCE
+.PHONY: all synth equiv early bench model signoff ci ci-steps ci-groups ci-thread-variables help FORCE
 all: synth
 
 help:
@@ -57,10 +61,18 @@ help:
 # CONTENT STAMPS
 # A stamp holds the SHA-256 of every input of a stage and the stage's settings. It is rewritten only when
 # that content changes, so a stage reruns on a changed input and not on a touched or freshly cloned one.
+# $(call stamp,STAMP,FILES,SETTINGS[,RECORD])
+# A layout stage removes its record when its session starts, and copies its stamp, with the stamp's
+# time, to the record once the session has finished. Inputs that match the record bring back the
+# stamp of that run. Any other content writes a new stamp, so a stage that failed or was killed, even
+# after it had written some of its files, runs again.
+# The lines also run under make -n, which then lists the stages whose own inputs changed. A dry run
+# hashes the files as they are and leaves out those that are missing.
+dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
 define stamp
-@mkdir -p $(dir $(1))
-@{ sha256sum $(2); echo "$(3)"; } > $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
++@mkdir -p $(dir $(1))
++@{ sha256sum $(2)$(if $(dry_run), 2> /dev/null || true); echo "$(3)"; } > $(1).new
++@$(if $(4),if cmp -s $(1).new $(4); then cp -p $(4) $(1); rm $(1).new; else mv $(1).new $(1); fi,if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi)
 endef
 
 # SYNTHESIS
@@ -100,13 +112,13 @@ early: $(addprefix early-,$(LEVELS))
 early_input = $(or $(wildcard $(PLACED_DEF_$(1))),$(BUILD)/$(1)/synth/netlist.v)
 $(addprefix early-,$(LEVELS)): early-%: FORCE
 	@$(if $(wildcard $(PLACED_DEF_$*)),true,$(MAKE) --no-print-directory synth-$*)
-	$(SIGNOFF) run signoff/$*.toml --early $(call early_input,$*)
+	$(SIGNOFF) run signoff/$*.toml $(signoff_cores) --early $(call early_input,$*)
 
 # The mutation check repeats the bench on each mutant, so it comes with the bench once the bench passes.
 # Coverage joins them from the RTL freeze on.
 bench: $(addprefix bench-,$(LEVELS))
 $(addprefix bench-,$(LEVELS)): bench-%: FORCE
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/$*.toml $(signoff_cores) --only lock,design,bench,mutants,coverage
 
 # SIGN-OFF OF EVERY LEVEL
 # Every level is rebuilt to GDS and signed off, the partitions ahead of the top, and then the project's
@@ -121,11 +133,28 @@ model:
 	$(MAKE) -C model
 
 # CONTINUOUS INTEGRATION
-# .ci/run takes these steps one by one and counts them.
+# .ci/run runs the groups side by side, each at its own thread count and its steps one after another,
+# and counts the steps. A bench waits mostly on single simulations and proofs, so the three share the
+# machine well. The lane's checks follow its placement, which they read. The thread counts add up to 15.
 CI_STEPS := $(addprefix bench-,$(LEVELS)) place-kvq_lane equiv-placed-kvq_lane $(addprefix early-,$(LEVELS)) \
   check-floorplan check-floorplan-tests
+CI_GROUPS    := top lane ctrl layout
+CI_top       := bench-kvq_top
+CI_lane      := bench-kvq_lane early-kvq_top
+CI_ctrl      := bench-kvq_ctrl
+CI_layout    := place-kvq_lane equiv-placed-kvq_lane check-floorplan early-kvq_lane early-kvq_ctrl check-floorplan-tests
+CI_THREADS_top    := 5
+CI_THREADS_lane   := 4
+CI_THREADS_ctrl   := 3
+CI_THREADS_layout := 3
+CI_THREAD_VARIABLES := SIGNOFF_THREADS TOOL_THREADS LAYOUT_THREADS ROUTE_THREADS
+
 ci-steps:
 	@echo $(CI_STEPS)
+ci-groups:
+	@$(foreach group,$(CI_GROUPS),echo "$(CI_THREADS_$(group)) $(CI_$(group))";)
+ci-thread-variables:
+	@echo $(CI_THREAD_VARIABLES)
 ci: $(CI_STEPS)
 
 FORCE:

@@ -10,19 +10,18 @@ FLAT_INSTANCES      := u_lane0=kvq_lane u_lane1=kvq_lane u_lane2=kvq_lane u_lane
 
 .PHONY: $(addprefix spef-,$(LAYOUT_LEVELS)) flat-timing $(addprefix flat-timing-,$(FLAT_RUNS)) flat-timing-test
 
-# LAYOUT RESULTS
-# Layouts are read through content stamps and are never prerequisites, so that a SPEF or a timing
-# run cannot start a layout step. The layout rules go by file times, and on a touched or freshly
-# laid tree they would route again from synthesis. A missing layout fails the stamp.
 FLAT_STAMPS := $(FLAT_DIR)/stamps
 
 # SPEF OF A ROUTED LEVEL
 # One extraction serves every corner, since ASAP7 has a single rule set.
 $(addprefix spef-,$(LAYOUT_LEVELS)): spef-%: $(BUILD)/%/final.spef
-$(FLAT_STAMPS)/spef_%.sha256: FORCE
-	$(call stamp,$@,$(BUILD)/$*/final.odb flow/spef.tcl $(call layout_settings,$*),route)
-$(BUILD)/%/final.spef: $(FLAT_STAMPS)/spef_%.sha256
-	$(call layout_step,$*,flow/spef.tcl,spef,SPEF_FILE=$@)
+spef_inputs = $(BUILD)/$(1)/final.odb flow/spef.tcl flow/platform.tcl $(call layout_settings,$(1)) $(call part_views,$(1))
+spef_variables = NUM_CORES=$(LAYOUT_THREADS)
+
+$(BUILD)/%/stamps/spef.sha256: $$(call spef_inputs,$$*) FORCE
+	$(call layout_stamp,$*,spef,$(call spef_inputs,$*),$(spef_variables))
+$(BUILD)/%/final.spef: $(BUILD)/%/stamps/spef.sha256
+	$(call layout_step,$*,flow/spef.tcl,spef,$(spef_variables),SPEF_FILE=$@)
 
 # INPUTS
 # A level is read from its routed netlist and SPEF. With FLAT_ALLOW_ESTIMATE=1 a level that is not
@@ -45,8 +44,8 @@ flat_env = FLAT_MODE=$(1) CORNER=$(2) FLAT_OUT=$(3) PLATFORM_DIR=$(PLATFORM_DIR)
   FLAT_NETLISTS='$(FLAT_NETLISTS)' FLAT_SPEFS='$(FLAT_SPEFS)' \
   FLAT_SDC_FILES='constraints/kvq_top.$(1).sdc constraints/kvq_top.flat.sdc' FLAT_ALLOW_ESTIMATE=$(FLAT_ALLOW_ESTIMATE)
 
-$(FLAT_STAMPS)/estimate_%.sha256: FORCE
-	$(call stamp,$@,$(BUILD)/$*/place.odb flow/spef.tcl $(call layout_settings,$*),place)
+$(FLAT_STAMPS)/estimate_%.sha256: $(BUILD)/%/place.odb FORCE
+	$(call stamp,$@,$(BUILD)/$*/place.odb flow/spef.tcl flow/platform.tcl $(call layout_settings,$*) $(call part_views,$*),place)
 $(FLAT_DIR)/estimate/%.spef: $(FLAT_STAMPS)/estimate_%.sha256
 	@mkdir -p $(FLAT_DIR)/logs
 	@echo "placement estimate of $*"
@@ -64,7 +63,7 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $$(FLAT_DIR)/$$(subst -,_
 flat_mode = $(firstword $(subst _, ,$(1)))
 flat_corner = $(lastword $(subst _, ,$(1)))
 
-$(FLAT_STAMPS)/inputs_%.sha256: $(FLAT_SPEF_FILES) FORCE
+$(FLAT_STAMPS)/inputs_%.sha256: $(FLAT_NETLISTS) $(FLAT_SPEF_FILES) FORCE
 	$(call stamp,$@,$(call flat_inputs,$(call flat_mode,$*)),estimated=$(strip $(FLAT_ESTIMATED)))
 
 $(FLAT_DIR)/%.summary: $(FLAT_STAMPS)/inputs_%.sha256

@@ -4,11 +4,19 @@ create_clock -name hclk -period 2000 [get_ports hclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
+# SCAN ENABLE
+# scan_en is held low in functional operation, so sign-off holds it at 0 in this mode and at 1 in
+# shift. The layout flow (KVQ_LAYOUT) leaves it free, so that the chains' shift paths, which case
+# analysis would cut at the scan multiplexers, still get their hold repair. There it is timed to hclk
+# and reaches the clk flops through the crossing's bound below.
+if {![info exists ::env(KVQ_LAYOUT)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # REGISTER CROSSING
 # Address and data cross from hclk to clk while the four-phase handshake holds them stable, and the
-# request, acknowledge and reset bits pass two-flop synchronizers. scan_en, timed to hclk, also reaches the
-# clk flops, and it is static outside shift. Every path between the two clocks is therefore bounded by
-# one core period rather than timed edge to edge.
+# request, acknowledge and reset bits pass two-flop synchronizers. Every path between the two clocks is
+# therefore bounded by one core period rather than timed edge to edge.
 set_max_delay 888 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # The clocks are asynchronous, so a hold check between them has no edge to refer to.

@@ -3,6 +3,14 @@ create_clock -name clk -period 888 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# SCAN ENABLE
+# scan_en is held low in functional operation, so sign-off holds it at 0 in this mode and at 1 in
+# shift. The layout flow (KVQ_LAYOUT) leaves it free, so that the chains' shift paths, which case
+# analysis would cut at the scan multiplexers, still get their hold repair.
+if {![info exists ::env(KVQ_LAYOUT)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # VARIATION
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

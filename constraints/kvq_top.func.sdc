@@ -13,13 +13,18 @@ set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n hrst_n}]
 set_false_path -hold -from [get_ports {rst_n hrst_n}]
 
 # SCAN ENABLE
-# scan_en is timed to hclk, so control's hclk flops take it in one fabric period. Timed to clk, the
-# top's clock latency of about 550 ps at SS left its one-period bound into those flops 148 ps short.
-# It also reaches the clk flops of every level. It is static outside shift, so that crossing is
-# bounded by one core period rather than timed edge to edge.
-set_max_delay 888 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]
-# clk and hclk are asynchronous, so the crossing has no edge pair for a hold check.
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk]
+# scan_en is held low in functional operation, so sign-off and flat timing hold it at 0 in this mode
+# and at 1 in shift. The layout flow (KVQ_LAYOUT) leaves it free, so that the chains' shift paths,
+# which case analysis would cut at the scan multiplexers, still get their hold repair.
+if {![info exists ::env(KVQ_LAYOUT)]} {
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Timed to hclk in the flow, so control's hclk flops take it in one fabric period. Its paths into
+    # the clk flops of every level are bounded by one core period, since it is static outside shift.
+    set_max_delay 888 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]
+    # clk and hclk are asynchronous, so that crossing has no edge pair for a hold check.
+    set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk]
+}
 
 # VARIATION
 set_timing_derate -early -cell_delay 0.95

@@ -1,3 +1,7 @@
+# LAYOUT SESSION
+# The constraints leave scan_en free in the layout flow and hold it by case analysis elsewhere.
+set ::env(KVQ_LAYOUT) 1
+
 # LIBRARIES OF THE SETUP AND HOLD CORNERS
 read_lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

@@ -1,3 +1,7 @@
+# LAYOUT SESSION
+# The constraints leave scan_en free in the layout flow and hold it by case analysis elsewhere.
+set ::env(KVQ_LAYOUT) 1
+
 # LIBRARIES
 set PLATFORM_DIR $::env(PLATFORM_DIR)
 if {![info exists CORNER]} {

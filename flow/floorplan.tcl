@@ -149,16 +149,14 @@ tapcell -distance $TAP_DISTANCE -tapcell_master $TAP_CELL_NAME -endcap_master $T
 # RESERVED M6 BANDS
 # Bands are centred between strap pairs that stand half a band period apart, so the pairs fall
 # in the partition's own share of M6.
-if {[info exists M6_BAND_SHARE]} {
-  set band_count [expr {int(ceil($die_height * $M6_BAND_SHARE / $M6_BAND_MAX_WIDTH - 1e-9))}]
-  set band_period [expr {$die_height / $band_count}]
-  set band_width [expr {$die_height * $M6_BAND_SHARE / $band_count}]
+set bands [m6_bands $PARTITION_HEIGHT $M6_BAND_SHARE $M6_BAND_MAX_WIDTH]
+set band_period [expr {$PARTITION_HEIGHT / [llength $bands]}]
+if {[info exists RESERVE_M6_BANDS]} {
   set m6 [$tech findLayer M6]
-  for {set k 0} {$k < $band_count} {incr k} {
-    set centre [expr {($k + 0.5) * $band_period}]
-    set bottom [expr {round(($centre - $band_width / 2) * $dbu)}]
-    set top [expr {round(($centre + $band_width / 2) * $dbu)}]
-    odb::dbObstruction_create $block $m6 0 $bottom [expr {round($die_width * $dbu)}] $top
+  foreach band $bands {
+    lassign $band bottom top
+    odb::dbObstruction_create $block $m6 0 [expr {round($bottom * $dbu)}] \
+      [expr {round($die_width * $dbu)}] [expr {round($top * $dbu)}]
   }
 }
 
@@ -176,6 +174,22 @@ foreach clock $CLOCK_PINS {
     -force_to_die_boundary
 }
 set ports [lmap bterm [$block getBTerms] {$bterm getName}]
+
+# Bus pins, bit by bit at the band heights on the M4 tracks
+set m4_tracks [[$block findTrackGrid [$tech findLayer $IO_PLACER_H]] getGridY]
+set track_offset [expr {[lindex $m4_tracks 0] / double($dbu)}]
+set track_pitch [expr {([lindex $m4_tracks 1] - [lindex $m4_tracks 0]) / double($dbu)}]
+set pin_length [expr {[[$tech findLayer $IO_PLACER_H] getWidth] * 3.5 / $dbu}]
+set pin_width [expr {[[$tech findLayer $IO_PLACER_H] getWidth] / double($dbu)}]
+foreach {side pattern} $BUS_PINS {
+  set names [lsort -dictionary [lsearch -all -inline -glob $ports $pattern]]
+  set x [expr {$side eq "left" ? 0 : $die_width}]
+  foreach name $names y [band_slots $bands [llength $names] $BAND_ORIGIN $track_offset $track_pitch $BUS_PIN_STEP] {
+    place_pin -pin_name $name -layer $IO_PLACER_H -location [list $x $y] \
+      -pin_size [list $pin_length $pin_width] -force_to_die_boundary
+  }
+  set ports [lsearch -all -inline -not -glob $ports $pattern]
+}
 set sides {left west right east bottom south top north}
 foreach {side patterns} $PIN_SIDES {
   set names {}

@@ -17,6 +17,35 @@ proc instances_of {master_name instances} {
   lmap pair [lsort -dictionary -index 0 $members] {lindex $pair 1}
 }
 
+# Reserved M6 bands of a partition, as {bottom top} in um from its lower edge.
+proc m6_bands {height share max_width} {
+  set count [expr {int(ceil($height * $share / $max_width - 1e-9))}]
+  set period [expr {$height / $count}]
+  set width [expr {$height * $share / $count}]
+  set bands {}
+  for {set k 0} {$k < $count} {incr k} {
+    set centre [expr {($k + 0.5) * $period}]
+    lappend bands [list [expr {$centre - $width / 2}] [expr {$centre + $width / 2}]]
+  }
+  return $bands
+}
+
+# Heights on a track grid for the bits of a bus in order: each band takes the next equal share,
+# centred on the band, one pin every step tracks.
+proc band_slots {bands count origin track_offset track_pitch step} {
+  set per_band [expr {int(ceil(double($count) / [llength $bands]))}]
+  set slots {}
+  foreach band $bands {
+    lassign $band bottom top
+    set first [expr {$origin + ($bottom + $top) / 2 - ($per_band - 1) * $step * $track_pitch / 2}]
+    set track [expr {int(round(($first - $track_offset) / $track_pitch))}]
+    for {set i 0} {$i < $per_band && [llength $slots] < $count} {incr i} {
+      lappend slots [expr {$track_offset + ($track + $i * $step) * $track_pitch}]
+    }
+  }
+  return $slots
+}
+
 # Stretches of one core edge that no macro standing against it covers.
 proc edge_spans {edge macro_spans core} {
   lassign $core llx lly urx ury

@@ -31,6 +31,11 @@ set PIN_SIDES {
   bottom {rst_n scan_en scan_in* scan_out*}
 }
 set CLOCK_PINS {clk}
+# The read data and the maxima cross the row at these heights.
+set BUS_PINS {
+  right rb_data*
+  left  mx_data*
+}
 
 # SCAN
 # Clock and the chain numbers (bits of scan_in and scan_out) that its flops are stitched into.

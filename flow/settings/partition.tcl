@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 # Every partition has the same height and row origin, so that the reserved M6 bands and the
 # top's buses line up across the row. 250.56 um is a whole number of 8.64 um steps, where the
 # 0.27 um rows and the M2 to M7 tracks repeat.
-set DIE_HEIGHT 250.56
+source [file join [file dirname [info script]] bands.tcl]
+set DIE_HEIGHT $PARTITION_HEIGHT
 set MACRO_PLACE_HALO 2.16
 set MACRO_GRID_X 0.054
 set MACRO_GRID_Y 2.16
@@ -18,10 +19,12 @@ set MAX_ROUTING_LAYER M6
 set IO_PLACER_H M4
 set IO_PLACER_V M5
 
-# RESERVED M6 BANDS
-# A third of M6 is left to the top as horizontal bands, each between two M6 strap pairs.
-set M6_BAND_SHARE [expr {1.0 / 3}]
-set M6_BAND_MAX_WIDTH 8.0
+# BUS PINS
+# Bus pins stand in the reserved bands, bit by bit in the same places in every partition, so that
+# each bit of a bus crosses the row on one M6 track of the top. BUS_PIN_STEP is in M4 tracks.
+set RESERVE_M6_BANDS 1
+set BAND_ORIGIN 0.0
+set BUS_PIN_STEP 2
 
 # POWER GRID
 set PDN_TCL pdn_partition.tcl

@@ -28,6 +28,9 @@ if {[file exists $::env(SDC_FILE)]} {
 source $PLATFORM_DIR/setRC.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+if {"place" ni $SLVT_STAGES} {
+  set_dont_use *_ASAP7_75t_SL
+}
 
 # PLACEMENT GUIDES
 if {[info exists PLACE_GUIDES_TCL]} {
@@ -70,24 +73,8 @@ if {$placement_error || [regexp -nocase {violat|fail} $placement_log]} {
 }
 
 # SUPPLIES
-global_connect
-set floating 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      puts "Unconnected supply [$inst getName]/[[$iterm getMTerm] getName]"
-      incr floating
-    }
-  }
-}
-if {$floating > 0} {
-  lappend failures "$floating unconnected supply pins"
-}
-foreach net {VDD VSS} {
-  if {[catch {tee -variable grid_log [list check_power_grid -net $net]}] || [regexp {nconnected} $grid_log]} {
-    lappend failures "$net grid is not connected"
-  }
-}
+source [file join [file dirname [info script]] supplies.tcl]
+lappend failures {*}[supply_faults $RESULTS_DIR/reports place]
 
 # MACROS
 # Every macro lies in the die, on the manufacturing grid, in R0 or MY, and clear of the others.

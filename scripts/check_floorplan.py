@@ -252,8 +252,10 @@ def check_channels(layout, masters, settings):
 
 def check_slvt(layout, masters, settings):
     limit = float(settings["vars"]["SLVT_MAX_SHARE"])
+    # Fill and tap cells carry no logic, so they count on neither side.
     cells = [comp["master"] for comp in layout["components"].values()
-             if masters.get(comp["master"], {}).get("class") != "BLOCK"]
+             if masters.get(comp["master"], {}).get("class") != "BLOCK"
+             and not comp["master"].startswith(("FILLER", "TAPCELL", "DECAP"))]
     slvt = sum(1 for master in cells if master.endswith("_SL"))
     share = 100.0 * slvt / max(1, len(cells))
     return share <= limit, f"{slvt} of {len(cells)} cells, {share:.1f}% against {limit:g}%"
@@ -309,7 +311,7 @@ def check_macros(layout, masters, settings):
 
 def check_bands(layout, masters, settings):
     values = settings["vars"]
-    if "M6_BAND_SHARE" not in values:
+    if values.get("RESERVE_M6_BANDS") != "1":
         return None, "no reserved bands at this level"
     share = float(values["M6_BAND_SHARE"])
     widest_allowed = float(values["M6_BAND_MAX_WIDTH"])
@@ -468,7 +470,12 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF file or folder of LEF files")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+    parser.add_argument("--checks", default=",".join(CHECKS), help="comma-separated checks to run")
     arguments = parser.parse_args()
+    chosen = arguments.checks.split(",")
+    unknown = [name for name in chosen if name not in CHECKS]
+    if unknown:
+        parser.error("unknown checks: " + ", ".join(unknown))
 
     results_dir = os.path.dirname(os.path.abspath(arguments.def_file))
     settings = read_settings(arguments.settings, arguments.platform, results_dir)
@@ -476,7 +483,8 @@ def main():
     layout = read_def(arguments.def_file)
 
     failed = 0
-    for name, check in CHECKS.items():
+    for name in chosen:
+        check = CHECKS[name]
         verdict, text = check(layout, masters, settings)
         label = {True: "PASS", False: "FAIL", None: "SKIP"}[verdict]
         print(f"{label} {arguments.level} {name}: {text}")

@@ -71,8 +71,8 @@ set PDN_M6_WIDTH 0.288
 set PDN_M6_SPACING 0.096
 set PDN_M7_WIDTH 0.544
 set PDN_M7_SPACING 0.128
-set PDN_M7_PITCH 10.8
-set PDN_M7_OFFSET 1.0
+# An eighth of the lane pitch of 88.128 um
+set PDN_M7_PITCH 11.016
 # pdngen's V6 arrays stand 34 nm apart, where the rule deck asks for 45.
 set PDN_V6_CUT_PITCH {0.08 0.08}
 
@@ -83,6 +83,14 @@ set PIN_SIDES {
   bottom {rst_n scan_en scan_in* scan_out*}
 }
 set CLOCK_PINS {clk}
+# The read data pins stand at the heights of the partitions' read bus pins, which the bus stage
+# in the AXI strip and the halfway stage repeat, so that each bit runs on one M6 track.
+source [file join [file dirname [info script]] bands.tcl]
+set BUS_PINS {
+  right axr_rdata*
+}
+set BAND_ORIGIN $BUS_CHANNEL_HEIGHT
+set BUS_PIN_STEP 2
 
 # SCAN
 set SCAN_CHAINS {clk {10}}

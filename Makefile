@@ -11,6 +11,10 @@ include tools/scan_shift.mk
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/flat.mk
+-include flow/checks.mk
+-include flow/handoff.mk
+include eco/eco.mk
+-include flow/eco.mk
 
 LEVELS     := kvq_lane kvq_ctrl kvq_top
 SIGNOFF    := signoff
@@ -124,7 +128,7 @@ $(addprefix bench-,$(LEVELS)): bench-%: FORCE
 # Every level is rebuilt to GDS and signed off, the partitions ahead of the top, and then the project's
 # own checks run. Each goes on after a failure, and any failure fails the whole.
 SIGNOFF_STEPS := signoff-kvq_lane signoff-kvq_ctrl signoff-kvq_top scan-shift fourstate \
-  $(addprefix fourstate-netlist-,$(LEVELS)) flat-timing
+  $(addprefix fourstate-netlist-,$(LEVELS)) flat-timing $(addprefix check-routed-,$(LEVELS)) check-supplies-test
 signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
 

@@ -12,6 +12,9 @@ source $PLATFORM_DIR/setRC.tcl
 set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_MIN_LAYER-$MAX_ROUTING_LAYER
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+if {"cts" ni $SLVT_STAGES} {
+  set_dont_use *_ASAP7_75t_SL
+}
 set block [ord::get_db_block]
 
 # PORT BUFFERS
@@ -181,8 +184,7 @@ if {[info exists GATE_LATE_LIMIT]} {
 
 # SRAM CLOCK FEEDS
 # Each SRAM gets a buffer at its clock pin, fed from the tree net whose arrival best gives the
-# head start. The choice is taken again twice with the head start measured, since the feed and the
-# buffer add their own delay.
+# head start.
 set buffer_master [$db findMaster $SRAM_CLOCK_BUFFER]
 set hung {}
 foreach entry $sram_clocks {
@@ -201,8 +203,12 @@ foreach entry $sram_clocks {
   lappend hung [list $iterm $net_name $buffer $x $y [tree_candidates [$block findNet $net_name] $hold_scene]]
 }
 
+# Each round aims the feed's own arrival at the leaf mean less the lead and less the delay from
+# the feed to the pin that the round before measured. Every SRAM then keeps the feed whose measured
+# lead came closest to SRAM_CLOCK_LEAD, so the result does not hang on the round it stops in.
 set lead_report [open $REPORTS_DIR/cts_sram_clocks.rpt w]
-set corrections [dict create]
+set feed_delay [dict create]
+set best [dict create]
 for {set round 0} {$round < 3} {incr round} {
   set leaves [dict create]
   foreach net_name [lsort -unique [lmap entry $hung {lindex $entry 1}]] {
@@ -212,32 +218,49 @@ for {set round 0} {$round < 3} {incr round} {
     lassign $entry iterm net_name buffer x y candidates
     set name [[$iterm getInst] getName]
     set target [expr {[dict get $leaves $net_name] - $SRAM_CLOCK_LEAD}]
-    if {[dict exists $corrections $name]} {
-      set target [expr {$target - [dict get $corrections $name]}]
+    if {[dict exists $feed_delay $name]} {
+      set target [expr {$target - [dict get $feed_delay $name]}]
     }
-    set best [lindex [lsort -real -index 0 [lmap candidate $candidates {
-      list [feed_cost $candidate $target $x $y $dbu] [lindex $candidate 0]
-    }]] 0 1]
+    set choice [lindex [lsort -real -index 0 [lmap candidate $candidates {
+      list [feed_cost $candidate $target $x $y $dbu] [lindex $candidate 0] [lindex $candidate 1]
+    }]] 0]
     set input [$buffer findITerm A]
-    if {[$input getNet] ne $best} {
+    if {[$input getNet] ne [lindex $choice 1]} {
       $input disconnect
-      $input connect $best
+      $input connect [lindex $choice 1]
     }
+    dict set feed_arrival $name [lindex $choice 2]
   }
   estimate_parasitics -placement
   foreach entry $hung {
     lassign $entry iterm net_name buffer
     set name [[$iterm getInst] getName]
-    set pin [get_pins $name/$SRAM_CLOCK_PIN]
-    set lead [expr {[dict get $leaves $net_name] - [clock_arrival $pin $hold_scene]}]
-    set shortfall [expr {$SRAM_CLOCK_LEAD - $lead}]
-    if {[dict exists $corrections $name]} {
-      set shortfall [expr {$shortfall + [dict get $corrections $name]}]
+    set arrival [clock_arrival [get_pins $name/$SRAM_CLOCK_PIN] $hold_scene]
+    set lead [expr {[dict get $leaves $net_name] - $arrival}]
+    dict set feed_delay $name [expr {$arrival - [dict get $feed_arrival $name]}]
+    set feed [[$buffer findITerm A] getNet]
+    set error [expr {abs($lead - $SRAM_CLOCK_LEAD)}]
+    if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 0]} {
+      dict set best $name [list $error $feed]
     }
-    dict set corrections $name $shortfall
-    puts $lead_report [format "round %d %s from %s: lead %.1f ps at %s" $round $name \
-      [[[$buffer findITerm A] getNet] getName] $lead $hold_scene]
+    puts $lead_report [format "round %d %s from %s: lead %.1f ps at %s" $round $name [$feed getName] $lead $hold_scene]
   }
+}
+foreach entry $hung {
+  lassign $entry iterm net_name buffer
+  set input [$buffer findITerm A]
+  set feed [lindex [dict get $best [[$iterm getInst] getName]] 1]
+  if {[$input getNet] ne $feed} {
+    $input disconnect
+    $input connect $feed
+  }
+}
+estimate_parasitics -placement
+foreach entry $hung {
+  lassign $entry iterm net_name buffer
+  set name [[$iterm getInst] getName]
+  set lead [expr {[mean_clock_arrival $net_name $hold_scene] - [clock_arrival [get_pins $name/$SRAM_CLOCK_PIN] $hold_scene]}]
+  puts $lead_report [format "%s from %s: lead %.1f ps at %s" $name [[[$buffer findITerm A] getNet] getName] $lead $hold_scene]
 }
 foreach entry $hung {
   lassign $entry iterm net_name

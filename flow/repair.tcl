@@ -76,6 +76,94 @@ for {set round 1} {$ELECTRICAL_REPAIR && $count > 0 && $round <= 2} {incr round}
   puts "Repair round $round: [dict size $changed] nets routed again, $count limit violations left"
 }
 
+# THRESHOLD RECOVERY
+# Setup repair swaps cells to SLVT freely, which took control past the SLVT share of the
+# specification. SLVT cells whose outputs keep SLVT_RECOVERY_SLACK at the setup corner go back to
+# LVT, most slack first, a tenth of them at a time. LVT has the same footprint, so no wire changes.
+# A batch that takes the worst setup slack of every corner below the lower of its value before and SETUP_MARGIN is
+# taken back, and the recovery stops there.
+proc worst_setup {} {
+  with_output_to_variable text {report_worst_slack -max -digits 3}
+  if {![regexp {worst slack max (-?[0-9.]+)} $text -> slack]} {
+    error "no worst slack in: $text"
+  }
+  return $slack
+}
+proc slvt_share {block} {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+      incr slvt
+    }
+  }
+  list $slvt $cells
+}
+
+set db [ord::get_db]
+set vt_report [open $REPORTS_DIR/repair_vt.rpt w]
+lassign [slvt_share $block] slvt cells
+puts $vt_report [format "before: %d SLVT of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} lvt_name]} {
+    continue
+  }
+  set lvt [$db findMaster $lvt_name]
+  if {$lvt eq "NULL"} {
+    continue
+  }
+  set slack 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin_slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$pin_slack ne "" && $pin_slack < $slack} {
+        set slack $pin_slack
+      }
+    }
+  }
+  if {$slack > $SLVT_RECOVERY_SLACK && $slack < 1e9} {
+    lappend candidates [list $inst $slack [$inst getMaster] $lvt]
+  }
+}
+set candidates [lsort -real -decreasing -index 1 $candidates]
+set before [worst_setup]
+set floor [expr {min($before, $SETUP_MARGIN)}]
+set batch [expr {max(1, [llength $candidates] / 10)}]
+set swapped 0
+for {set start 0} {$start < [llength $candidates]} {incr start $batch} {
+  set group [lrange $candidates $start [expr {$start + $batch - 1}]]
+  foreach candidate $group {
+    lassign $candidate inst slack slvt_master lvt
+    $inst swapMaster $lvt
+  }
+  set after [worst_setup]
+  if {$after < $floor} {
+    foreach candidate $group {
+      lassign $candidate inst slack slvt_master lvt
+      $inst swapMaster $slvt_master
+    }
+    puts $vt_report [format "batch from %d taken back: worst setup %.1f ps below %.1f ps" $start $after $floor]
+    break
+  }
+  incr swapped [llength $group]
+  puts $vt_report [format "batch from %d: %d cells to LVT, worst setup %.1f ps" $start [llength $group] $after]
+}
+lassign [slvt_share $block] slvt cells
+puts $vt_report [format "after: %d SLVT of %d cells (%.1f%%), %d swapped of %d candidates, worst setup %.1f ps before and %.1f ps after" \
+  $slvt $cells [expr {100.0 * $slvt / $cells}] $swapped [llength $candidates] $before [worst_setup]]
+close $vt_report
+
+# SUPPLIES
+source [file join [file dirname [info script]] supplies.tcl]
+set supply_faults [supply_faults $REPORTS_DIR repair]
+
 # CHECKPOINT
 write_db $RESULTS_DIR/final.odb
 write_def $RESULTS_DIR/final.def
@@ -88,3 +176,10 @@ report_checks -path_delay min -scenes $hold_scene -group_path_count 5 -format fu
   > $REPORTS_DIR/repair_hold.rpt
 report_wns -max
 report_wns -min
+
+foreach fault $supply_faults {
+  puts "Repair check failed: $fault"
+}
+if {[llength $supply_faults] > 0} {
+  exit 1
+}

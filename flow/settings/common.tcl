@@ -48,4 +48,9 @@ set ELECTRICAL_REPAIR 0
 # Its pick clocked up to 10 ps earlier than this flow's, and extraction took another 6 to 9 ps
 # of hold from the input paths, so those are repaired with 20 ps more in hand.
 set PORT_HOLD_MARGIN 20
+# THRESHOLD POLICY
+# Synthesis maps to RVT and LVT. The repairs of these stages may also take SLVT, and SLVT cells
+# whose outputs keep SLVT_RECOVERY_SLACK ps of setup slack go back to LVT on the routed layout.
+set SLVT_STAGES {route repair}
+set SLVT_RECOVERY_SLACK 30
 set FILL_CELLS {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

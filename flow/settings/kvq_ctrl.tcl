@@ -31,6 +31,10 @@ set PIN_SIDES {
   bottom {rst_n scan_en scan_in* scan_out*}
 }
 set CLOCK_PINS {clk}
+# The read data crosses the row at these heights, as in the lanes.
+set BUS_PINS {
+  right rb_data*
+}
 
 # SCAN
 set SCAN_CHAINS {clk {0} hclk {1}}
@@ -54,7 +58,17 @@ set SPARE_CELLS {
   BUFx2_ASAP7_75t_R 2
 }
 
+# THRESHOLD POLICY
+# The tracker's lookup compares need SLVT from placement on: with SLVT kept out of placement and the
+# tree, the miss at global route grew from 31 to 57 ps. The routed layout's recovery then brings the
+# share back.
+set SLVT_STAGES {place cts route repair}
+
 # ROUTING
+# The tracker's lookup compares into the reader counts miss by up to 31 ps at global route, where
+# the estimate has run 20 to 45 ps below the routed and extracted slack on every earlier layout of
+# this partition; the repair stage on the routed layout follows.
+set ROUTE_SETUP_LIMIT 40
 # Control's read bus inputs already take hold buffers at the tree, and a further 20 ps on every
 # input took 2,900 more, which crowded the global route into a full reroute and missed setup.
 set PORT_HOLD_MARGIN 0

@@ -937,6 +937,20 @@ module kvq_tb;
     pt_ready_permille = 350;
     drain(60000);
     expect_quiet(committed_pages());
+
+    // W held back hard with INT2 pages on even lanes and INT4 pages on odd ones. An odd lane then drains its
+    // packed buffers more slowly, so its next page is read after the following lane's, and the scale
+    // engine meets lanes out of turn.
+    ar_ready_permille = 1000;
+    r_valid_permille  = 1000;
+    aw_ready_permille = 1000;
+    w_ready_permille  = 150;
+    b_valid_permille  = 1000;
+    pt_ready_permille = 1000;
+    r_latency         = 2;
+    for (int index = 0; index < 24; index++) push((index % 2 == 0) ? 16'h0000 : 16'h00C0, KIND_RANDOM);
+    drain(80000);
+    expect_quiet(committed_pages());
   endtask
 
   // RUN: ERROR RESPONSES
@@ -1020,7 +1034,65 @@ module kvq_tb;
     // Failures in a full tracker, then the same entries again with good pages
     fill_tracker(1'b1);
     fill_tracker(1'b0);
+
+    // Failed pages low and high in the tracker, ready to retire together
+    fill_every_entry();
     expect_quiet(committed_pages());
+  endtask
+
+  // Pages 12, 29 and 30 of 32 fail on a data beat while pt_ready is low, so that their entries are ready to
+  // retire in the same cycle once the offered commit is taken. Lookups stay off, because a counted hit
+  // would let one of them retire alone. They must retire one at a time, each counted out of STATUS.
+  task automatic fill_every_entry();
+    int unsigned     sources [$];
+    logic [63:0]     failed [$];
+    logic [31:0]     low;
+    logic [31:0]     high;
+    logic [31:0]     logged_low;
+    logic [31:0]     logged_high;
+    longint unsigned deadline;
+    bit              known;
+    bit              failing;
+    pt_ready_permille = 0;
+    lookup_permille   = 0;
+    for (int index = 0; index < kvq_pkg::ENTRIES; index++) begin
+      failing = index == 12 || index == 29 || index == 30;
+      if (failing) begin
+        error_page(index, -1, 2'b10, low, high);
+        failed.push_back({high, low});
+      end else begin
+        push(0, KIND_RANDOM);
+      end
+      sources.push_back(last_source);
+    end
+
+    deadline = cycle + 40000;
+    foreach (sources[index]) begin
+      while (pages[sources[index]].responses != 34) begin
+        if (cycle > deadline) fail($sformatf("page %0d of 32 (%06h) never got its B responses with pt_ready low",
+                                             index, sources[index]));
+        repeat (16) @(posedge clk);
+      end
+    end
+    expect_register(STATUS, 32'(kvq_pkg::ENTRIES));
+
+    pt_ready_permille = 1000;
+    drain(30000);
+    foreach (sources[index]) begin
+      failing = index == 12 || index == 29 || index == 30;
+      if ((pages[sources[index]].state == PAGE_COMMITTED) == failing)
+        fail($sformatf("page %0d of 32 (%06h) ends %s", index, sources[index], pages[sources[index]].state.name()));
+    end
+    expect_register(ERR_STATUS, 32'h3);
+    read_register(ERR_LO, logged_low);
+    read_register(ERR_HI, logged_high);
+    known = 1'b0;
+    foreach (failed[index]) known |= failed[index] == {logged_high, logged_low};
+    if (!known) fail($sformatf("ERR_HI and ERR_LO read %08h %08h, the descriptor of no failed page", logged_high,
+                               logged_low));
+    write_register(ERR_STATUS, 32'h3);
+    expect_register(ERR_STATUS, 32'h0);
+    lookup_permille = 200;
   endtask
 
   // With pt_ready low and the tracker empty, page k of a batch takes tracker entry k and keeps it. Pages 22
@@ -1119,6 +1191,16 @@ module kvq_tb;
     expect_register(CAPABILITY, CAPABILITY_VALUE);
     expect_model_registers();
     expect_quiet(0);
+
+    // HRDATA keeps the last read's data through the data phase of a register write
+    expect_register(CAPABILITY, CAPABILITY_VALUE);
+    u_ahb.access(1'b1, NOW, 32'h0000_1234, 3'd2, 1'b0, response, value);
+    if (response != AHB_OKAY) fail($sformatf("write of NOW answered %s", response.name()));
+    note_write(NOW, 32'h0000_1234);
+    if (value !== CAPABILITY_VALUE)
+      fail($sformatf("HRDATA reads %08h as a write of NOW completes, not the %08h of the read before it", value,
+                     CAPABILITY_VALUE));
+    expect_model_registers();
 
     // Fill the queue with pages too young to schedule
     pool_auto       = 1'b1;
@@ -1416,6 +1498,31 @@ module kvq_tb;
         expect_model_registers();
       end
     end
+
+    // hrst_n between the edge that starts a write's crossing and the edge that would raise its request. The
+    // address phase is driven 0.1 ns after an hclk edge, taken at the next and starts the crossing at the one
+    // after, so the pin falls 5 ns after the first edge. The write must not reach the core.
+    repeat (8) @(posedge hclk);
+    fork
+      u_ahb.access(1'b1, NOW, 32'h0000_0A5A, 3'd2, 1'b0, write_response, value);
+      begin
+        @(posedge hclk);
+        #5.0;
+        pulse_fabric_reset();
+        repeat (4) @(posedge hclk);
+      end
+    join
+    if (write_response == AHB_OKAY) fail("write of NOW cut by hrst_n before its request answered OKAY");
+    expect_model_registers();
+
+    // An erroneous transfer started as hrst_n rises waits exactly 2 cycles, while the fabric reset synchronizer
+    // releases, and then gets ERROR
+    pulse_fabric_reset();
+    u_ahb.access(1'b1, NOW, 32'h0000_0001, 3'd0, 1'b1, response, value);
+    if (response != AHB_ERROR || u_ahb.batch[0].waits != 2)
+      fail($sformatf("byte write on the first cycle after hrst_n answered %s after %0d wait states, not ERROR after 2",
+                     response.name(), u_ahb.batch[0].waits));
+    expect_model_registers();
 
     // QUEUE_FREE after each push and across hrst_n, with the scheduler stopped and then with a young head
     write_register(CONTROL, 32'h0);

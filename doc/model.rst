@@ -156,8 +156,61 @@ is allocated, done with error arrives with a lookup of page 0 captured, and at t
 while the lookup in compare is counted. The testbench drives the same inputs and expects a hit, no
 ``retire_valid`` in that cycle, and ``retire_failed`` only after the release.
 
-Results
--------
+ECO variants and their testbench cases
+--------------------------------------
+
+The ECO revision of both models finds no error, so we also check it with one of its rules taken out at a
+time. ``make eco-model`` (eco/eco.mk) writes each variant into build/eco/model with a single ``sed`` edit of
+the ECO copy and passes only when the verifier stops on the invariant named for it. Each trace became a
+case of the testbench run ``eco_tracker``, which drives the same sequence at the macro's ports on the ECO
+RTL and expects the ECO's answers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - rule taken out
+     - stops on
+     - trace
+     - testbench case
+   * - ``pipeline_no_hold``
+     - the commit hold (``issue := !lookup[commit]``)
+     - ``no commit with a counted reader`` (645 states)
+     - allocate page 0; done with a lookup of page 0 captured on port 1; the commit issues while the lookup
+       in compare is counted
+     - ``commit_race``: the lookup on lk1 is in compare in the cycle the commit would issue, and must hit,
+       with ``pt_valid`` low until its release has been compared
+   * - ``pipeline_counts_issued``
+     - the block on an issued commit (lookups counted whatever ``issued`` says)
+     - ``no commit with a counted reader`` (516 states)
+     - allocate, done, the commit issues at the edge that captures a lookup on port 1, which is counted in
+       the next cycle with ``pt_ready`` low
+     - ``issued_lookup``: the lookup on lk1 is accepted at the edge that raises ``pt_valid``, with
+       ``pt_ready`` held low; it must miss and leave no hit held
+   * - ``pipeline_no_fail_hold``
+     - the failed-page hold (``retire := !lookup[fail]``)
+     - ``no page leaves the tracker with a counted reader`` (670 states)
+     - allocate page 1; done with error and a lookup captured on port 1; the entry is freed while the
+       lookup is counted
+     - ``retire_race``: the last B answers SLVERR and the lookup on lk1 is in compare as the page would
+       retire; it must hit, STATUS must show the entry until the release, and the release must hit
+   * - ``messages_no_client``
+     - the page-table client's record of readers (``table_readers[SOURCE] = 0`` in the reuse rule)
+     - ``no reuse under a reader`` (431 states)
+     - engine 1 misses before the push and reads the page table, engine 0 hits and releases, the commit is
+       taken and the source frame is reused while engine 1 still reads it
+     - ``reuse``: lk1 misses before the push, lk0 hits and its release hits, and lk1 misses again while the
+       commit waits on ``pt_ready``
+
+The RTL adds one cycle between done and a commit being ready, so every case times its lookup from the
+measured delay between the held last B response and the commit offer, not from the model's edge count. The
+reuse under a reader cannot be seen at the ports, since the source frame belongs to the page-table client.
+The case checks the answers that the client relies on, and the rule itself is stated in
+doc/integration.rst. Without ``+eco_ctrl`` the same run passes on the base RTL, where ``commit_race``,
+``issued_lookup`` and the lookup under the offer in ``reuse`` answer retry and the commit is not held. With
+``+eco_ctrl`` it fails on the base RTL at its first case, because the commit rises while the lookup is in
+compare.
+
 
 .. list-table::
    :header-rows: 1

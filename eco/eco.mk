@@ -1,0 +1,90 @@
+# ECO REVISIONS
+BUILD   ?= build
+SIGNOFF ?= signoff
+RUMUR   ?= rumur
+
+ECO_DIR           := $(BUILD)/eco
+ECO_RTL_PATCHES   := eco/lane.patch eco/ctrl.patch
+ECO_BENCH_PATCHES := eco/tb.patch
+ECO_BENCH_LEVELS  := kvq_lane kvq_ctrl kvq_top
+
+eco_tree = $(sort $(shell find $(1) -type f ! -name '*.pyc'))
+
+.PHONY: eco-sources eco-model $(addprefix eco-bench-,$(ECO_BENCH_LEVELS))
+
+# PATCHED COPIES
+# A tree is copied and patched in a scratch folder and moved into place only once every hunk has applied,
+# so a rejected patch never leaves a half-patched copy behind for the sign-off runs.
+define eco_copy
+@rm -rf $(ECO_DIR)/scratch && mkdir -p $(ECO_DIR)/scratch
+@cp -r $(1) $(ECO_DIR)/scratch/$(1)
+@for patch in $(2); do \
+  echo "$$patch into $(ECO_DIR)/$(1)"; \
+  patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR)/scratch < $$patch || exit 1; \
+done
+@rm -rf $(ECO_DIR)/$(1) && mv $(ECO_DIR)/scratch/$(1) $(ECO_DIR)/$(1) && rmdir $(ECO_DIR)/scratch
+@touch $(ECO_DIR)/$(1)/.patched
+endef
+
+# The layout flow's ECO rules take the patched RTL file by file, through the stamp inside the copy.
+eco-sources: $(ECO_DIR)/rtl/.patched $(ECO_DIR)/tb/.patched
+$(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(call eco_tree,rtl)): $(ECO_DIR)/rtl/.patched ;
+
+$(ECO_DIR)/rtl.sha256: FORCE
+	$(call stamp,$@,$(call eco_tree,rtl) $(ECO_RTL_PATCHES),)
+
+$(ECO_DIR)/tb.sha256: FORCE
+	$(call stamp,$@,$(call eco_tree,tb) $(ECO_BENCH_PATCHES),)
+
+$(ECO_DIR)/rtl/.patched: $(ECO_DIR)/rtl.sha256
+	$(call eco_copy,rtl,$(ECO_RTL_PATCHES))
+
+$(ECO_DIR)/tb/.patched: $(ECO_DIR)/tb.sha256
+	$(call eco_copy,tb,$(ECO_BENCH_PATCHES))
+
+# BENCH OF EACH ECO LEVEL
+$(addprefix eco-bench-,$(ECO_BENCH_LEVELS)): eco-bench-%: eco-sources
+	$(SIGNOFF) run signoff/$*_eco.toml --only lock,design,bench
+
+# MODELS WITH ONE ECO RULE TAKEN OUT
+# Each variant is the ECO revision of a model with one edit, and passes only when it stops on the invariant
+# named for it. Its trace is the sequence that a case of the eco_tracker run drives at the ports.
+ECO_MODEL_DIR  := $(ECO_DIR)/model
+ECO_VARIANTS   := pipeline_no_hold pipeline_counts_issued pipeline_no_fail_hold messages_no_client
+
+model_of = kvq_$(word 1,$(subst _, ,$(1)))
+
+edit_pipeline_no_hold       := s/^    issue := !lookup\[commit\];/    issue := true;/
+edit_pipeline_counts_issued := s/(REVISION = PLAN | !t.entry\[f\].issued)/true/
+edit_pipeline_no_fail_hold  := s/^    retire := !lookup\[fail\];/    retire := true;/
+edit_messages_no_client     := s/ & table_readers\[SOURCE\] = 0$$//
+
+fails_pipeline_no_hold       := no commit with a counted reader
+fails_pipeline_counts_issued := no commit with a counted reader
+fails_pipeline_no_fail_hold  := no page leaves the tracker with a counted reader
+fails_messages_no_client     := no reuse under a reader
+
+eco-model: $(foreach variant,$(ECO_VARIANTS),$(ECO_MODEL_DIR)/$(variant).log)
+	@grep -h '^VERDICT' $^
+
+.SECONDEXPANSION:
+$(ECO_MODEL_DIR)/%.m: model/$$(call model_of,$$*).m eco/eco.mk
+	@mkdir -p $(@D)
+	@sed 's/^\(  REVISION *:\).*/\1 ECO;/' $< > $@.eco
+	@sed -e '$(edit_$*)' $@.eco > $@
+	@if cmp -s $@.eco $@; then echo "the edit of $* matches nothing in $<"; rm -f $@ $@.eco; exit 1; fi
+	@rm -f $@.eco
+
+$(ECO_MODEL_DIR)/%.c: $(ECO_MODEL_DIR)/%.m
+	$(RUMUR) --quiet --threads 4 --pack-state off --colour off --output $@ $<
+
+$(ECO_MODEL_DIR)/%.run: $(ECO_MODEL_DIR)/%.c
+	$(CC) -O2 -mcx16 -o $@ $< -lpthread
+
+$(ECO_MODEL_DIR)/%.log: $(ECO_MODEL_DIR)/%.run
+	@rc=0; timeout 300 $< > $@.tmp 2>&1 || rc=$$?; \
+	if [ $$rc -ne 0 ] && [ $$rc -ne 124 ] && grep -q 'invariant "$(fails_$*)" failed' $@.tmp; then \
+	  echo "VERDICT $* PASS stops on \"$(fails_$*)\"" >> $@.tmp; mv $@.tmp $@; \
+	else \
+	  echo "VERDICT $* FAIL (exit $$rc) without \"$(fails_$*)\""; exit 1; \
+	fi

@@ -1,0 +1,161 @@
+# FUNCTIONAL ECOS
+ECO_PARTS   := kvq_lane kvq_ctrl
+ECO_LEVELS  := kvq_lane_eco kvq_ctrl_eco kvq_top_eco
+ECO_RTL_DIR ?= $(BUILD)/eco/rtl
+ECO_PATCHES := eco/lane.patch eco/ctrl.patch
+ECO_THREADS ?= 4
+ECO_MAX_ADDED ?= 150
+ECO_MAX_MOVED ?= 500
+
+.PHONY: $(addprefix eco-,$(ECO_PARTS) kvq_top) $(addprefix equiv-eco-,$(ECO_PARTS)) \
+  $(addprefix eco-count-,$(ECO_PARTS)) eco-count-test
+
+# PATCHED RTL
+# The patches apply to a copy of rtl/ with the same layout. A rule of eco/eco.mk, where it exists,
+# writes that copy instead of this one.
+eco_rtl = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(1))
+ECO_RTL_kvq_lane := $(call eco_rtl,$(RTL_kvq_lane))
+ECO_RTL_kvq_ctrl := $(call eco_rtl,$(RTL_kvq_ctrl))
+ECO_RTL_STAMP    := $(ECO_RTL_DIR)/.patched
+
+ifeq ($(wildcard eco/eco.mk),)
+$(ECO_RTL_STAMP): $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv rtl/*/*.sv))
+	@echo "patched RTL in $(ECO_RTL_DIR)"
+	@rm -rf $(ECO_RTL_DIR) && mkdir -p $(dir $(ECO_RTL_DIR))
+	@cp -r rtl $(ECO_RTL_DIR)
+	@for patch in $(ECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(dir $(ECO_RTL_DIR)) < $$patch || exit 1; done
+	@touch $@
+$(sort $(ECO_RTL_kvq_lane) $(ECO_RTL_kvq_ctrl)): $(ECO_RTL_STAMP) ;
+endif
+
+# SYNTHESIS OF THE PATCHED RTL
+# The reference of the equivalence proof, synthesized as the base levels are.
+define eco_synth_rule
+$(BUILD)/$(1)_eco/synth/inputs.sha256: $(ECO_RTL_$(1)) FORCE
+	$$(call stamp,$$@,$(ECO_RTL_$(1)) constraints/$(1).func.sdc $(SYNTH_FILES),$(SYNTH_SETTINGS) vts=$(call vts_of,$(1)))
+
+$(BUILD)/$(1)_eco/synth/netlist.v: $(BUILD)/$(1)_eco/synth/inputs.sha256
+	@echo "synthesis of the patched $(1)"
+	@printf '%s\n' $(ECO_RTL_$(1)) > $(BUILD)/$(1)_eco/synth/files.f
+	@$$(call synthesize,$(1),$(BUILD)/$(1)_eco/synth,$(BUILD)/$(1)_eco/synth/files.f,constraints/$(1).func.sdc,,$(call vts_of,$(1)),)
+	@cat $(BUILD)/$(1)_eco/synth/summary.txt
+endef
+$(foreach part,$(ECO_PARTS),$(eval $(call eco_synth_rule,$(part))))
+
+# BASE LAYOUTS
+# The routed base is read through a content stamp and is never a prerequisite, so that no ECO rule
+# can start a layout stage of the base.
+ECO_SCRIPTS := flow/eco.tcl flow/corners.tcl
+ECO_EDITS_kvq_lane := flow/eco_lane.tcl
+ECO_EDITS_kvq_ctrl := flow/eco_ctrl.tcl
+
+$(BUILD)/%_eco/base.sha256: FORCE
+	$(call stamp,$@,$(BUILD)/$*/final.odb $(BUILD)/$*/final.v $(BUILD)/$*/final.def,base)
+
+# $(call eco_step,LEVEL,SCRIPT,LOG,EXTRA_VARIABLES)
+# As layout_step, with the ECO level's folder for results and the base level's settings.
+define eco_step
+@mkdir -p $(BUILD)/$(1)_eco/logs $(BUILD)/$(1)_eco/reports
+@echo "$(3) of $(1)_eco"
+@DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1)_eco PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(ECO_THREADS) \
+  SDC_FILE=constraints/$(1).func.sdc $(4) \
+  /usr/bin/time -f "wall_s %e peak_kb %M" -o $(BUILD)/$(1)_eco/logs/$(3).time \
+  $(PNR) -exit -no_splash $(2) > $(BUILD)/$(1)_eco/logs/$(3).log 2>&1 \
+  || { tail -30 $(BUILD)/$(1)_eco/logs/$(3).log; exit 1; }
+@cat $(BUILD)/$(1)_eco/logs/$(3).time
+endef
+
+define eco_part_rules
+# NETS OF THE RTL SIGNALS
+# Rewritten only when the nets change, so that a new base with the same nets is not edited again.
+$(BUILD)/$(1)_eco/nets.tcl: $(BUILD)/$(1)_eco/base.sha256 scripts/eco_nets.py
+	@echo "nets of the ECO signals in $(1)"
+	@mkdir -p $(BUILD)/$(1)_eco/logs
+	@python3 scripts/eco_nets.py --level $(1) --netlist $(BUILD)/$(1)/final.v --platform $(PLATFORM_DIR) \
+	  --out $$@.part > $(BUILD)/$(1)_eco/logs/nets.log 2>&1 || { tail -20 $(BUILD)/$(1)_eco/logs/nets.log; exit 1; }
+	@if cmp -s $$@.part $$@; then rm $$@.part; else mv $$@.part $$@; fi
+
+# ECO STAGE
+$(BUILD)/$(1)_eco/final.odb $(BUILD)/$(1)_eco/final.def $(BUILD)/$(1)_eco/final.v &: $(BUILD)/$(1)_eco/nets.tcl \
+  $(ECO_SCRIPTS) $(ECO_EDITS_$(1)) $$(call layout_settings,$(1)) constraints/$(1).func.sdc
+	$$(call eco_step,$(1),flow/eco.tcl,eco,BASE_DB=$(BUILD)/$(1)/final.odb ECO_NETS=$$< ECO_EDITS=$(ECO_EDITS_$(1)))
+	@cat $(BUILD)/$(1)_eco/reports/eco_summary.rpt
+
+# GDS, SPEF AND SLACK
+$(BUILD)/$(1)_eco/final.gds: $(BUILD)/$(1)_eco/final.def flow/gds.py
+	@echo "GDS of $(1)_eco"
+	@$(PYTHON_EXE) flow/gds.py --def $$< --gds $$@ --platform $(PLATFORM_DIR) $(addprefix --lef ,$(MACRO_LEFS_$(1))) \
+	  > $(BUILD)/$(1)_eco/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)_eco/logs/gds.log; exit 1; }
+	@test -s $$@ && echo $$@
+
+$(BUILD)/$(1)_eco/final.spef: $(BUILD)/$(1)_eco/final.odb flow/spef.tcl
+	$$(call eco_step,$(1),flow/spef.tcl,spef,SPEF_FILE=$$@)
+
+$(BUILD)/$(1)_eco/reports/slack.rpt: $(BUILD)/$(1)_eco/final.spef flow/eco_slack.tcl
+	$$(call eco_step,$(1),flow/eco_slack.tcl,slack,SPEF_FILE=$$< SLACK_REPORT=$$@)
+	@cat $$@
+
+# ROUTED VIEWS
+# One session a corner, so that no view takes another corner's delays.
+$(BUILD)/$(1)_eco/abstract_routed/$(1).lef $(BUILD)/$(1)_eco/abstract_routed/$(1)_ss.lib &: \
+  $(BUILD)/$(1)_eco/final.odb flow/abstract.tcl
+	$$(call eco_step,$(1),flow/abstract.tcl,views_ss,CORNER=SS KVQ_VIEWS=1 VIEW_STAGE=route)
+$(BUILD)/$(1)_eco/abstract_routed/$(1)_tt.lib: $(BUILD)/$(1)_eco/final.odb flow/abstract.tcl
+	$$(call eco_step,$(1),flow/abstract.tcl,views_tt,CORNER=TT KVQ_VIEWS=1 VIEW_STAGE=route)
+$(BUILD)/$(1)_eco/abstract_routed/$(1)_ff.lib: $(BUILD)/$(1)_eco/final.odb flow/abstract.tcl
+	$$(call eco_step,$(1),flow/abstract.tcl,views_ff,CORNER=FF KVQ_VIEWS=1 VIEW_STAGE=route)
+
+ECO_OUTPUTS_$(1) := $(addprefix $(BUILD)/$(1)_eco/,final.odb final.def final.v final.gds final.spef \
+  reports/slack.rpt abstract_routed/$(1).lef $(foreach corner,ss tt ff,abstract_routed/$(1)_$(corner).lib) synth/netlist.v)
+eco-$(1): $$(ECO_OUTPUTS_$(1))
+
+# EQUIVALENCE WITH THE PATCHED RTL
+$(BUILD)/$(1)_eco/equiv/proof_inputs.sha256: $(BUILD)/$(1)_eco/final.v $(BUILD)/$(1)_eco/synth/netlist.v FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)_eco/final.v $(ECO_RTL_$(1)) $(EQUIV_FILES),$(EQUIV_SETTINGS))
+$(BUILD)/$(1)_eco/equiv/verdict.txt: $(BUILD)/$(1)_eco/equiv/proof_inputs.sha256
+	@echo "equivalence of $(BUILD)/$(1)_eco/final.v with the patched RTL"
+	$$(call prove_equal,$(1),$(BUILD)/$(1)_eco/final.v,$(BUILD)/$(1)_eco/synth/files.f,$(BUILD)/$(1)_eco/equiv/run,$(CLOCKS_$(1)),$(BOXES_$(1)),$(BUILD)/$(1)_eco/synth/stages,$$@)
+equiv-eco-$(1): $(BUILD)/$(1)_eco/equiv/verdict.txt
+	@cat $$<
+
+# CELL COUNT AGAINST THE BASE
+eco-count-$(1): $(BUILD)/$(1)_eco/final.def $(BUILD)/$(1)_eco/base.sha256 scripts/eco_count.py
+	python3 scripts/eco_count.py --base $(BUILD)/$(1)/final.def --eco $(BUILD)/$(1)_eco/final.def \
+	  --max-added $(ECO_MAX_ADDED) --max-moved $(ECO_MAX_MOVED) --report $(BUILD)/$(1)_eco/reports/eco_count.rpt
+endef
+$(foreach part,$(ECO_PARTS),$(eval $(call eco_part_rules,$(part))))
+
+# TOP
+# The top's logic and layout are unchanged. Its own routed layout is merged with the partitions'
+# ECO layouts, and its netlist, SPEF and synthesis netlist are copied beside them for sign-off.
+ECO_TOP_COPIES := final.def final.v final.spef synth/netlist.v
+$(BUILD)/kvq_top_eco/base.sha256: FORCE
+	$(call stamp,$@,$(addprefix $(BUILD)/kvq_top/,$(ECO_TOP_COPIES)),base)
+$(addprefix $(BUILD)/kvq_top_eco/,$(ECO_TOP_COPIES)) &: $(BUILD)/kvq_top_eco/base.sha256
+	@mkdir -p $(BUILD)/kvq_top_eco/synth $(BUILD)/kvq_top_eco/logs
+	@for file in $(ECO_TOP_COPIES); do cp $(BUILD)/kvq_top/$$file $(BUILD)/kvq_top_eco/$$file; done
+
+ECO_TOP_LEFS := $(foreach part,$(ECO_PARTS),$(BUILD)/$(part)_eco/abstract_routed/$(part).lef)
+ECO_TOP_GDS  := $(foreach part,$(ECO_PARTS),$(BUILD)/$(part)_eco/final.gds)
+$(BUILD)/kvq_top_eco/final.gds: $(BUILD)/kvq_top_eco/final.def flow/gds.py $(ECO_TOP_LEFS) $(ECO_TOP_GDS)
+	@echo "GDS of kvq_top_eco"
+	@$(PYTHON_EXE) flow/gds.py --def $< --gds $@ --platform $(PLATFORM_DIR) $(addprefix --lef ,$(ECO_TOP_LEFS)) \
+	  $(addprefix --macro-gds ,$(ECO_TOP_GDS)) > $(BUILD)/kvq_top_eco/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/kvq_top_eco/logs/gds.log; exit 1; }
+	@test -s $@ && echo $@
+eco-kvq_top: $(BUILD)/kvq_top_eco/final.gds $(addprefix $(BUILD)/kvq_top_eco/,$(ECO_TOP_COPIES)) \
+  $(foreach part,$(ECO_PARTS),$(foreach corner,ss tt ff,$(BUILD)/$(part)_eco/abstract_routed/$(part)_$(corner).lib))
+
+# TEST OF THE CELL COUNT
+# Passes only if the count fails each case over a limit and passes the one at the limits.
+ECO_COUNT_CASES := tests/cases/eco_count
+eco-count-test:
+	@for case in over_added over_moved; do \
+	  if python3 scripts/eco_count.py --base $(ECO_COUNT_CASES)/base.def --eco $(ECO_COUNT_CASES)/$$case.def \
+	    --max-added $(ECO_MAX_ADDED) --max-moved $(ECO_MAX_MOVED); then \
+	    echo "eco-count-test: $$case passed the count"; exit 1; \
+	  else echo "eco-count-test: $$case failed the count, as it should"; fi; \
+	done
+	@python3 scripts/eco_count.py --base $(ECO_COUNT_CASES)/base.def --eco $(ECO_COUNT_CASES)/at_limits.def \
+	  --max-added $(ECO_MAX_ADDED) --max-moved $(ECO_MAX_MOVED)
+	@echo "eco-count-test: passed"

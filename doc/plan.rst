@@ -46,6 +46,82 @@ Levels
 ``LANE_CHANNELS`` in ``kvq_pkg`` sets the channels requantized per lane cycle (8 to 16 accepted). A page's
 requantization takes ``4096 / LANE_CHANNELS`` cycles, and the CAPABILITY register reports the value.
 
+Planned size
+~~~~~~~~~~~~
+
+The estimates above come from the specification and add up to 126,000 cells for the macro (four lanes of
+24,000, control 20,000 and the top's own 10,000). Synthesis at ``LANE_CHANNELS`` = 8 gives about 159,000,
+so we plan for that figure. The counts are standard cells of the current netlists, without SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - over the estimate
+   * - lane (each of 4)
+     - 24,000
+     - 27,843
+     - 16%
+   * - control
+     - 20,000
+     - 31,111
+     - 56%
+   * - top, own logic
+     - 10,000
+     - 16,592
+     - 66%
+   * - macro
+     - 126,000
+     - 159,075
+     - 26%
+
+Control is the largest miss. We split its netlist (build/kvq_ctrl/synth/netlist.v) by unit, giving each gate
+to the units whose registers or SRAM inputs it feeds, shared out evenly where it feeds several:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+   * - tracker (32 entries, lookup pipeline, commit selection)
+     - 16,750
+     - 2,616
+   * - scale engine, with the write data of the two scale SRAMs
+     - 6,551
+     - 1,542
+   * - core registers
+     - 4,333
+     - 193
+   * - AHB-Lite slave and its synchronizers
+     - 1,242
+     - 412
+   * - descriptor queue, with its SRAM's write data
+     - 667
+     - 123
+   * - lane book
+     - 627
+     - 156
+   * - control's own port registers
+     - 559
+     - 555
+   * - scheduler
+     - 339
+     - 75
+   * - gates that reach only output ports
+     - 43
+     - 0
+
+The tracker alone takes 16,750 cells, close to the whole estimate for control, and about 12,000 of them are in
+the entries. Each entry compares its 24-bit page with four ports and updates its count from up to four
+releases and four lookups in one cycle, which costs about 370 cells an entry. The tracker's pipeline and
+commit selection take the other 4,800. The scale engine's 6,550 are its four scale units, which compute four
+new scales a cycle, the 32 groups that stage a page's scales, and the write data of the scale SRAMs. The core
+registers hold few flops but take the 32-to-1 selection of the retiring entry's descriptor for ERR_LO and
+ERR_HI.
+
 Data flow
 ---------
 
@@ -207,30 +283,25 @@ over every lane and control.
 
 The partitions are all 250.56 um tall (29 steps of 8.64 um, where the rows and the M2 to M7 tracks repeat),
 which puts the die near 2:1 with four lanes in a row. The outlines follow from the first synthesis at the
-starting utilization, stay as they are at the RTL freeze, and are set in flow/settings. The top's outline
-follows from the partitions, the 10.368 um channels and the AXI strip sized for the 2:1 ratio:
+starting utilization, stay as they are at the RTL freeze, and are set in flow/settings:
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - outline (um)
-     - synthesized cells
      - SRAM area (um2)
      - pins west, east, south
    * - lane
      - 77.76 x 250.56
-     - 27,991
      - 4,213
      - 34 (maxima link), 584 (read bus, job, credits, write stream), 7 (clock, reset, scan)
    * - control
      - 67.392 x 250.56
-     - 30,982
      - 3,814
      - 260 (lookup, page-table, AHB-Lite), 678 (read bus, job, maxima, scale stream), 7
    * - top
      - 535.68 x 267.84
-     - 16,592 of its own
      - none (the partitions')
      - 260 (lookup, page-table, AHB-Lite), 890 (AXI4 read and write), 24 (clock, resets, scan)
 
@@ -250,6 +321,67 @@ edge and its queue SRAM against its west edge, with the tracker close to the loo
 
 Utilization is the standard cells over the core less macros and their halos (lanes 47%, control 45% at the
 start).
+
+Top row
+~~~~~~~
+
+The top's outline follows from the partitions, the channels and the AXI strip. The partitions stand in one
+row with their origins on the 1.728 um grid, at the height of the bus channel (8.64 um), with a north margin
+of 8.64 um above them, so the die is 8.64 + 250.56 + 8.64 = 267.84 um tall. The channels are 10.368 um wide
+(six grid steps), which with the halos of 1.08 um leaves about 8.2 um of placement in each. The row as built
+in the first full pass (flow/settings/kvq_top.tcl, flow/floorplan.tcl, the top's floorplan DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from west to east
+     - x (um)
+     - width (um)
+   * - port buffer strip
+     - 0 to 8.64
+     - 8.64
+   * - control (``u_ctrl``)
+     - 8.64 to 76.032
+     - 67.392
+   * - channel with the maxima merge
+     - 76.032 to 86.4
+     - 10.368
+   * - lane 0
+     - 86.4 to 164.16
+     - 77.76
+   * - channel
+     - 164.16 to 174.528
+     - 10.368
+   * - lane 1
+     - 174.528 to 252.288
+     - 77.76
+   * - channel with the halfway stage of the read bus
+     - 252.288 to 262.656
+     - 10.368
+   * - lane 2
+     - 262.656 to 340.416
+     - 77.76
+   * - channel
+     - 340.416 to 350.784
+     - 10.368
+   * - lane 3
+     - 350.784 to 428.544
+     - 77.76
+   * - AXI strip
+     - 428.544 to 535.68
+     - 107.136
+
+The AXI unit (both managers, the gather buffers and the dispatcher) has 3,248 um2 of cells at the floorplan.
+Grown by 1.5 for the scan swap and repair and placed at 40%, it needs a guide of 46.2 um over the core height
+of 263.52 um, so the row and the unit alone would close at 478 um. The 2:1 ratio asks for 2 x 267.84 =
+535.68 um, which is on the grid and wins, so the strip is 107.1 um wide. The unit's guide takes the east side
+of the strip against the AXI4 pins (478.8 to 533.5 um at placement), and the 50 um west of it are left to the
+repeaters of the buses that turn west. The die is 143,477 um2.
+
+The reserved M6 bands of the partitions come to the top 8.64 um higher. The lookup, page-table and AHB-Lite
+pins stand on the west edge between 10.8 and 211.6 um, level with control's own pins, and the AXI4 pins on the
+east edge between 2.2 and 237.0 um. The clock pin is at the centre of the south edge (267.85 um), and the
+reset and scan pins are spread along that edge under the row. doc/integration.rst gives the pin map.
 
 Clock tree and power
 --------------------
@@ -284,13 +416,21 @@ buffer and setup for an output. We take these figures at the slow corner:
 - launch: 110 ps, a DFFHQNx2 into its output buffer (90 to 125 ps in the kit's tables) plus that buffer
 - capture: 40 ps, an input buffer and the flop's setup
 - wire: 0.6 ps per um, M4 to M6 with a BUFx4 repeater about every 75 um, vias and detours included
-- route: the horizontal distance along the row plus 40 um to reach the pin or the M6 band
 
-The row is laid out from west to east as follows (um from the west edge): pin strip 0 to 8, control 8 to 68,
-lane 0 80 to 150, lane 1 162 to 232, lane 2 244 to 314, lane 3 326 to 396 and the AXI strip 405 to 430. The
-halfway stage of the read bus stands in the channel between lanes 1 and 2, at about 238 um. The maxima
-merge register is allowed anywhere between control and the halfway stage. The lanes are identical, so each
-lane budget covers the copy with the longest route.
+An input's budget is therefore 110 ps plus 0.6 ps per um of route, and an output's 0.6 ps per um plus 40 ps,
+both rounded up to 10 ps. A scan port takes the top's own scan budget (100 ps, or 3.0 ns in shift) in place of
+the launch. The route is the Manhattan length from the top's register behind the port to the partition pin,
+for the worst bit of the copy that lies furthest, as the routed top of the first full pass places them
+(runs/route-2.rst), with the pins of the partitions that it was routed on. Where a credit or valid line meets
+a gate of the counter or merge before its register at the top, the route ends at that gate.
+
+The horizontal distances follow from the row above. The halfway stage stands in the channel at 252 to 263 um
+and reaches lane 3's east edge (428.5 um) in 166 to 176 um. The maxima merge stands in the channel at 76 to 86
+um, next to control's east edge. The AXI strip's registers that face the partitions stand 50 to 70 um east of
+lane 3. The vertical part is as large as the horizontal one on most links. The halfway and merge registers are
+spread over the whole height of their channels, and the strip's registers sit near its north and south ends,
+while the partitions' pins are spread from 30 to 240 um up their edges. A route of 40 um for the climb to the
+pin, as the first floorplan assumed, holds only for the resets and the west-edge ports.
 
 .. list-table::
    :header-rows: 1
@@ -299,82 +439,125 @@ lane budget covers the copy with the longest route.
      - ports
      - far end
      - route (um)
-     - budget (ps)
+     - derived (ps)
+     - in use (ps)
    * - lane
      - ``rst_n`` in
-     - last reset distribution register, beside the lane
-     - 50
+     - lane reset leaf in the bus channel below the lane
+     - 40
+     - 140
      - 140
    * - lane
      - ``rb_*``, ``lj_*`` in
      - halfway stage to lane 3
-     - 198
+     - 369
+     - 340
      - 230
    * - lane
      - ``ws_credit`` in
-     - write manager in the AXI strip to lane 0
-     - 295
+     - write manager's credit register in the AXI strip to lane 0
+     - 368
+     - 340
      - 290
    * - lane
      - ``rb_credit``, ``ib_credit``, ``ws_valid``, ``ws_data`` out
-     - lane 0 to the AXI strip
-     - 295
+     - lane 0 to the gather and credit logic in the AXI strip
+     - 402
+     - 290
      - 220
    * - lane
      - ``mx_req`` in
-     - control to lane 3
-     - 298
+     - control's request register to lane 3, a wire with no register at the top
+     - 446
+     - 380
      - 290
    * - lane
      - ``mx_valid``, ``mx_data`` out
-     - lane 3 to the merge register next to control
-     - 298
+     - lane 3 to the merge in the channel beside control
+     - 483
+     - 330
      - 220
+   * - lane
+     - ``scan_*``
+     - the top's scan pins and its ``scan_en`` tree
+     - 220
+     - 240, 3140 in shift
+     - 300, 3200 in shift
    * - control
-     - ``rst_n``, ``hrst_n`` in
-     - reset distribution register and fabric synchronizer, beside control
+     - ``rst_n`` in
+     - control's reset leaf in the bus channel
      - 50
      - 140
+     - 140
    * - control
-     - ``rb_*``, ``mx_valid``, ``mx_data`` in
-     - halfway stage (or merge register there) to control
-     - 210
+     - ``hrst_n`` in
+     - fabric reset synchronizer in the port buffer strip
+     - 14
+     - 120
+     - 140
+   * - control
+     - ``rb_*`` in
+     - halfway stage to control
+     - 378
+     - 340
+     - 240
+   * - control
+     - ``mx_valid``, ``mx_data`` in
+     - merge register to control
+     - 216
+     - 240
      - 240
    * - control
      - ``mx_req`` out
      - control to lane 3
-     - 298
+     - 446
+     - 310
      - 220
    * - control
      - ``bd_*``, ``sc_credit`` in
-     - AXI strip to control
-     - 377
+     - write manager in the AXI strip to control
+     - 438
+     - 380
      - 340
    * - control
      - ``job_*``, ``sc_valid``, ``sc_lane``, ``sc_data`` out
-     - control to the AXI strip
-     - 377
+     - control to the dispatcher and gather buffers in the AXI strip
+     - 485
+     - 340
      - 270
    * - control
      - ``lk*``, ``pt_*`` in and out
      - the macro's 440 ps and the top's pin buffer
-     - 8
+     - 9
+     - 460
      - 460
    * - control
      - ``ahb_*`` in and out (``hclk``)
      - the macro's 1.0 ns and the top's pin buffer
-     - 8
+     - 9
      - 1020
-   * - both
+     - 1020
+   * - control
      - ``scan_*``
-     - the top's scan budget (100 ps, or 3.0 ns in shift) and its buffer tree
-     - 330
+     - the top's scan pins and its ``scan_en`` tree
+     - 289
+     - 280, 3180 in shift
      - 300, 3200 in shift
 
-Every budget leaves the partition at least 520 ps of the 888 ps period after uncertainty, and the inside of a
-partition port is one buffer and one flop, so the partitions can meet them with room. At the top each path
-between two partitions is a single wire with its repeaters, and it is timed flat there. The top's own scan
-ports are budgeted at 100 ps in functional mode, where the tester holds them still.
+The budgets in use are those of constraints/kvq_lane.func.sdc, constraints/kvq_ctrl.func.sdc and their
+shift files, which signoff/kvq_lane.toml and signoff/kvq_ctrl.toml repeat in ``[[timing.port]]``. They agree
+with the derivation on the resets, control's maxima inputs, the west-edge ports and scan, where they are equal
+or up to 60 ps tighter. They are short of it on every link that crosses the row: by 50 ps (lane ``ws_credit``)
+to 110 ps (lane read bus in, lane maxima out) on the lanes, and by 40 ps (``bd_*``, ``sc_credit``) to 100 ps
+(read bus in) on control. The constraints stay as they are until this is settled. The derived budgets still
+leave a partition at least 481 ps of the period after uncertainty (lane ``mx_req`` and control ``bd_*`` at
+380 ps), and the inside of a partition port is one buffer and one flop, so the partitions would meet them with
+room. The shortfall says where the top's own timing is tight rather than what the partitions need. The links
+are timed flat at the top, where each path between two partitions is a wire with its repeaters, and placing
+the read bus and maxima pins at the same heights in every partition, in the M6 bands, would take out most of
+the vertical part.
+
+The top's own scan ports are budgeted at 100 ps in functional mode, where the tester holds them still.
 
 The register crossing in control and the reset synchronizers at the top are the only exceptions. Between
 ``clk`` and ``hclk`` every path is bounded by one core period with ``set_max_delay -ignore_clock_latency``

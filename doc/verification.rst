@@ -98,7 +98,9 @@ Runs
        first, so that a lane's scale step reaches channel 64 before those old scales are in; then 40 pages
        with ``pt_ready`` low until all 32 tracker entries hold finished
        pages, where STATUS must read 32, QUEUE_FREE 248 and the last eight pages stay unread, before the held
-       pages commit together
+       pages commit together; last, 24 pages with W ready 15% of the time, INT2 on even lanes and INT4 on odd
+       ones, so that an odd lane's next page is read after the following lane's and the scale engine meets
+       the lanes out of turn
      - R10
    * - ``errors``
      - SLVERR and DECERR on a data beat, the scale beat, one B, the last B and every B of a page, with good
@@ -106,10 +108,12 @@ Runs
        then 28 pages with ``pt_ready`` low, so that page ``k`` holds tracker entry ``k``, where pages 22 to 24
        fail on a data beat and wait to retire together and the count of page 25 is driven to 15 with releases
        beside lookups; ERR_LO and ERR_HI must name one of the failed pages, and 28 good pages then reuse the
-       same entries and must all commit
+       same entries and must all commit; then 32 pages with ``pt_ready`` low and no lookups, where pages 12,
+       29 and 30 fail and become ready to retire in the same cycle, and STATUS must count each out
      - R5, R7
    * - ``queue``
-     - register reset values, read-only and unmapped addresses, byte and halfword sizes; 256 young pages
+     - register reset values, read-only and unmapped addresses, byte and halfword sizes, HRDATA held at the
+       last read's data through a register write; 256 young pages
        fill the queue, three more pushes must answer ERROR at once, other registers stay reachable, and a
        lower threshold drains all 256; then 12 pushes as DESC_LO and DESC_HI pairs with no idle cycle, with
        ``clk`` stretched to 12 ns, so the descriptor FIFO fills and HREADYOUT must wait; the ninth page is young,
@@ -123,7 +127,9 @@ Runs
    * - ``fabric_reset``
      - ``hrst_n`` in mid-traffic (commits must go on), on each edge of a register write's crossing (the
        register holds the old or the new value) and of a push (a completed push is taken exactly once); an
-       access on the first cycle after ``hrst_n`` ends; QUEUE_FREE after each of seven pushes with the
+       access on the first cycle after ``hrst_n`` ends; ``hrst_n`` 5 ns after a write's address phase, which
+       must leave the register unchanged; a byte write on the first cycle after ``hrst_n`` rises, which must
+       get ERROR after exactly 2 wait states; QUEUE_FREE after each of seven pushes with the
        scheduler stopped, and across a minimum-length ``hrst_n`` at 254, 251 and 254 behind a young head
      - R3, R14, fabric_reset_write
    * - ``both_resets``
@@ -167,6 +173,71 @@ number of inversions, and nothing may be unknown once the chain is flushed. ``ma
 link and swaps two in copies of the lane's netlist and passes only when both fail. The simulation has no
 delays, so hold on the shift paths is left to timing, and no capture cycle is simulated.
 
+Mutants
+-------
+
+The sign-off mutants check inverts or sticks one bit of the RTL and runs the whole bench on each mutant. The
+table lists the survivors of the earlier draws by level and number, with the run that now kills each one or
+the reason why no sequence at the macro's ports can tell it apart. Every argument assumes ``scan_en`` low, as
+the specification requires in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - verdict
+   * - control 21
+     - in the scale engine's round robin, bit 1 of the lane picked when lane ``last_lane + 1`` is not waiting
+       is forced to 0, so lane 2 is served as lane 0 and lane 3 as lane 1
+     - killed by ``backpressure`` (the throttled W phase): a page gets another lane's new scales
+   * - control 24
+     - ``cross_request`` also rises and falls while the fabric reset is in, the crossing is not running, the
+       bus is not waiting or the core reset is seen
+     - killed by ``fabric_reset``: with ``hrst_n`` falling 5 ns after the address phase, the request rises on
+       the edge that first sees the reset, so the core takes the write
+   * - control 29
+     - in the failed-page pick, the found flag after entry 29 is forced to 0, so entry 30 is picked beside the
+       lowest ready entry below it
+     - killed by ``errors``: pages 12 and 30 retire in one cycle with one retirement counted, and STATUS stays
+       at 1
+   * - control 104
+     - the core's read data register also loads on register writes
+     - killed by ``queue``: HRDATA shows the old value of NOW, not the last read's data, as the write completes
+   * - top 28
+     - the first stage of the fabric reset synchronizer has no reset, so the synchronized reset releases one
+       ``hclk`` edge after the pin
+     - killed by ``fabric_reset``: the byte write on the first cycle after ``hrst_n`` gets ERROR after 1 wait
+       state instead of 2
+   * - control 9
+     - the scheduler's ``job_fmt`` toggles in every cycle without ``take`` instead of holding
+     - unobservable: ``take`` never comes in two cycles running, and the dispatcher captures ``job_fmt`` in
+       the cycle after ``take``, before the first toggle. The captured copy is used only while that job is
+       valid, by the lane queue and the write manager's page ring, whose registers load only on the job
+   * - lane 8
+     - the test pin of the pack's stream clock gate is inverted, so the stream register loads in every cycle
+     - unobservable: in a cycle with the stream valid both versions hold the word read in the cycle before.
+       The top reads the stream data only into its gather words, whose clock gates open only with the
+       registered stream valid, so a word loaded outside a valid cycle never reaches an AXI pin
+   * - lane 96
+     - the format of a packed buffer is written in every cycle except the one with the page's last code
+     - unobservable: the format is read only when the buffer's drain starts. Until the last code, every write
+       to that buffer's format carries the page's own format. Another format reaches it only after the
+       following page has ended, at least 512 cycles after that page started. The page's own drain starts
+       within a few cycles of that start, because the following page can start only once the drain ahead of
+       it is down to four words
+   * - lane 12
+     - a packed buffer stays busy until the last code of the other buffer's page, not of its own
+     - open: the change only delays when the buffer is free again. Every run commits on the same edges as
+       without it, because the next page in that buffer also waits for its gains, but we have not bounded
+       that wait in the RTL and have no killing test
+   * - lane 21
+     - bit 1 of the count of final maxima groups is forced to 0 while the last token lands, so the count
+       runs 1, 0, 1, 4, 5, 4, 5, 8
+     - open: the lower counts only hold back the lane's scale steps until the last group lands, and every run
+       commits on the same edges as without the change; we have not shown in the RTL that the old scales
+       always arrive after that, and have no killing test
+
 Not covered
 -----------
 
@@ -176,5 +247,139 @@ Not covered
 - The order of commits and the lane rotation of reads are not checked, since the specification leaves them
   open, nor which failed page is logged when several retire together (only that it is one of them).
 - Stray releases (more releases than hits) are never sent, because the integration rules forbid them.
-- The release time of the fabric reset synchronizer. Releasing it one ``hclk`` edge early only takes a wait
-  state off the first access after ``hrst_n``, and the specification bounds that wait only from above.
+
+ECO revisions
+-------------
+
+The ECO revisions are run from patched copies of the frozen sources. ``make eco-sources`` (eco/eco.mk) copies
+rtl/ to build/eco/rtl and applies eco/lane.patch and eco/ctrl.patch, and copies tb/ to build/eco/tb and
+applies eco/tb.patch. A copy is rebuilt only when a patch or a file of the tree changes in content. The bench
+patch includes ``tb/eco/kvq_tb_eco.svh``, which holds the two ECO runs, and adds them to the run list. It
+also corrects how the revision plusargs are read. ``$test$plusargs`` matches by prefix, so in the base
+testbench ``+eco_lane`` and ``+eco_ctrl`` each also switch on the other revision. In the patched testbench
+``+eco`` selects both only when neither of the others is given.
+
+Each level has its own design description, and the level's own RTL comes from the patched copy while the
+rest of the macro in the testbench stays at the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - design
+     - patched RTL
+     - plusarg
+     - runs
+   * - lane
+     - designs/kvq_lane_eco.json
+     - the lane
+     - ``+eco_lane``
+     - the ten base runs, ``mixed +seed=2``, ``eco_residual``
+   * - control
+     - designs/kvq_ctrl_eco.json
+     - control
+     - ``+eco_ctrl``
+     - the ten base runs, ``race +seed=3``, ``eco_tracker``
+   * - top
+     - designs/kvq_top_eco.json
+     - all of it
+     - ``+eco``
+     - the ten base runs, ``eco_residual``, ``eco_tracker``
+
+The sign-off command allows twelve runs, so each level keeps the seed repeat that exercises its own change
+and the top drops both. ``make eco-bench-LEVEL`` runs the sign-off command's lock, design and bench checks on
+signoff/LEVEL_eco.toml. The twelve runs of each level take 32 to 36 s of simulation, within the 40 s that the
+design descriptions allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - change
+   * - ``eco_residual``
+     - 15 pages in the order INT2, INT2, INT4, read only after all are pushed. Channels ``4k`` and ``4k+1``
+       have old scale 1.0 and a -128 at token 1, so that ``u`` equals ``x``. Their token pairs leave an odd
+       negative residual (-1 to -63) and then land on the code boundary, where a halving that rounds towards
+       zero would give code 1 instead of 0. Token 0 is 64 after a page that ends on -64. Channels ``4k+2`` and
+       ``4k+3`` have old scale 16.0, where the INT2 scale saturates at 448, and alternate 60 and 7 of either
+       sign, so that every 60 clamps the residual and the 7 after it codes differently unless the clamp comes
+       before the halving. The run counts, from the pages in memory, the tokens decided by each rule and
+       fails if any count is 0.
+     - lane: halved INT2 residual, rounding towards minus infinity, token 0, clamp; INT4 unchanged
+   * - ``eco_tracker``
+     - holds the last B response of each INT4 page and measures, on a first page, the delay from its release
+       to the commit offer. A lookup on lk0 is then put in compare in the cycle the commit would issue (offset
+       -2), accepted in the issuing cycle (-1) and one cycle later (0), each once with ``pt_ready`` high and
+       once with ``pt_ready`` low for 24 edges of the offer and lookups on lk2 and lk3 meanwhile. At -2 the
+       lookup must hit and the commit must wait until its release has been compared; at -1, at 0 and under the
+       offer the lookups must miss. Then the four cases of doc/model.rst (``commit_race``,
+       ``issued_lookup``, ``retire_race``, ``reuse``)
+     - control: miss after the commit issues, one-cycle commit hold
+   * - base runs with the ECO plusarg
+     - the reference expects the halved INT2 residual at every commit and the control ECO's answers for
+       every lookup, and fails if a commit rises while a lookup for its page is in compare
+     - both, over the base traffic
+
+The answers of the directed cases are taken at the ports, by the accepting edge of each request, besides
+the tracker reference's own check. The ``eco_residual`` run finds 8,960 odd negative residuals, 10,240 clamped
+residuals, 3,732 INT4 tokens that a halving would have changed and 884 first tokens that a carried residual
+would have changed. Its count of first tokens assumes that page ``k`` follows page ``k - 4`` in its lane,
+which the rotation of the lanes gives but the run does not observe.
+
+The offsets of ``eco_tracker`` on the ECO RTL, with the offer edge and the edge the commit would have had
+without the lookup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - lk0
+     - offer edge (without the lookup)
+   * - offset -2
+     - hit
+     - 2648 (2604)
+   * - offset -1
+     - miss
+     - 3775 (3775)
+   * - offset 0
+     - miss
+     - 4942 (4942)
+   * - offset -2, back-pressure
+     - hit
+     - 6150 (6106)
+   * - offset -1, back-pressure
+     - miss
+     - 7318 (7318)
+   * - offset 0, back-pressure
+     - miss
+     - 8482 (8482)
+
+The sustained workload measures the same throughput on both revisions, because the hold delays only a
+commit whose page has a lookup in compare, and the workload's lookups are light:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``FIGURE cycles_per_page``
+   * - base lane, control and top
+     - 521
+   * - lane ECO, control ECO, top ECO
+     - 521
+
+Both directed runs also pass on the base RTL without an ECO plusarg, and fail on it with one:
+``eco_tracker +eco_ctrl`` stops at its first case (commit issued while the lookup was in compare) and
+``eco_residual +eco_lane`` at the first INT2 token after a clamped residual.
+
+The control ECO lengthened the ``errors`` run from 54,822 to 98,293 edges with the same 66 commits, as
+measured before that run gained its case with every tracker entry in use. The time goes to drains under
+lookups at 200 per mille on a pool of a few pages. The first drain (four pages) ends at edge 17,508 against 6,535 on the
+base, and only after the drain stops the lookups 3,000 edges before its deadline. A probe of the tracker in
+a scratch copy of the testbench showed that the hold acted once in those 17,000 edges. The last page waits
+because it is the only page left in the lookup pool, and the four engines keep its reader count between 7
+and 15, which holds a commit back in the base revision too. The base run meets a count of 0 earlier only
+because its random draws have diverged from the ECO run's by then.
+
+The ECO layouts do not exist yet, so gate simulation, coverage and mutants of the patched RTL have not been
+run, and the frozen check of the ECO configurations is untried.

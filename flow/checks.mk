@@ -17,3 +17,11 @@ ROUTED_CHECKS := slvt,pins,macros,bands,chains
 $(addprefix check-routed-,$(LAYOUT_LEVELS)): check-routed-%: $(BUILD)/%/final.def
 	python3 scripts/check_floorplan.py --level $* --def $< --settings flow/settings/$*.tcl \
 	  --lef $(PLATFORM_DIR)/lef --checks $(ROUTED_CHECKS)
+
+# CELL MAP
+# A wide picture of a placed level, cells coloured by kind, to read where repeaters gather.
+.PHONY: $(addprefix cell-map-,$(LAYOUT_LEVELS))
+$(addprefix cell-map-,$(LAYOUT_LEVELS)): cell-map-%: $(BUILD)/%/place.odb
+	@CELL_DUMP_DB=$< CELL_DUMP_FILE=$(BUILD)/$*/cells.txt $(PNR) -exit -no_splash flow/cell_dump.tcl > /dev/null
+	python3 scripts/unit_map.py $(BUILD)/$*/cells.txt $(BUILD)/$*/cell_map.ppm 1400
+	convert $(BUILD)/$*/cell_map.ppm $(BUILD)/$*/cell_map.png

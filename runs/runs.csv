@@ -28,3 +28,8 @@ signoff-4,kvq_lane,sign-off PASS,0.047,0.000,0.007,0,0,18084,cce9b51
 flat-1,kvq_top,flat timing func SS / FF,-0.053,-95.535,0.006,,,,7f576a0
 signoff-6,kvq_ctrl,sign-off PASS,0.042,0.000,0.007,0,0,15531,7f576a0
 signoff-7,kvq_top,sign-off FAIL,-0.060,-1.424,0.007,,8701,140020,44c1045
+route-6,kvq_lane,detailed route,0.035,0.000,,0,0,,eedeec7
+signoff-8,kvq_lane,sign-off PASS,0.043,0.000,0.008,0,0,18084,eedeec7
+route-6,kvq_ctrl,global route,-0.031,-0.563,,,,,eedeec7
+repair-2,kvq_ctrl,repair and SLVT recovery on the routed layout,0.002,0.000,,0,0,,eedeec7
+route-6,kvq_top,global route (stopped at the setup gate),-0.779,-9.099,,4,,,eedeec7

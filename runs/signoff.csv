@@ -18,15 +18,15 @@ kvq_ctrl,wire_length_um,410465
 kvq_lane,bench_channels_per_cycle,8
 kvq_lane,bench_cycles_per_page,521
 kvq_lane,bench_push_cycles,2
-kvq_lane,cell_area_um2,6848.82
+kvq_lane,cell_area_um2,7009.17
 kvq_lane,core_area_um2,18083.9
 kvq_lane,die_area_um2,19483.5
 kvq_lane,excepted_endpoints,0
-kvq_lane,exceptions,1
-kvq_lane,hold_slack_ns,0.006656
+kvq_lane,exceptions,2
+kvq_lane,hold_slack_ns,0.008051
 kvq_lane,period_ns,0.888
-kvq_lane,power_mw,35.7319
-kvq_lane,setup_slack_ns,0.046669
+kvq_lane,power_mw,35.9245
+kvq_lane,setup_slack_ns,0.042705
 kvq_lane,synth_cells,27843
-kvq_lane,timed_endpoints,58361
-kvq_lane,wire_length_um,305921
+kvq_lane,timed_endpoints,46866
+kvq_lane,wire_length_um,313183

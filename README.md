@@ -18,45 +18,45 @@ the protocol models in [doc/model.rst](doc/model.rst) and the testbench in
 
 ## Status
 
-The design is **not signed off**. Every level has a routed database, a GDS and a whole sign-off report
-(runs/route-2.rst). Both partitions give SIGNOFF PASS in their whole runs: the lane on the layout of commit
-cce9b51, which the current scripts rebuild unchanged, and control on the layout of commit 7f576a0, after a
-repair stage that mended ten slew violations on its routed layout (runs/signoff.csv). Control's routed
-layout still misses the specification's SLVT share, by the project's own count (31.9% against 28%). The top
-is routed but does not close: the router left 8,701 violations and sign-off reads setup 60 ps short at SS,
-because the read bus pins sit at the ends of the partitions' east edges and the bus repeaters crowd the north
-and south strips (runs/route-2.rst). Each open item is listed in [signoff/pending](signoff/pending).
+The design is **not signed off**. The partitions were laid out again in this pass with their read bus and
+maxima pins bit by bit in the reserved M6 bands (runs/route-3.rst). The lane gives SIGNOFF PASS on that
+layout (runs/signoff.csv). Control's whole run on it was started; its result is recorded only if it passes
+and is committed. The top was started on the new partition views and stopped at the flow's global route
+gate: its overflow fell to 4 tracks on 3 gcell edges, but setup misses by 150 ps in clk (AXI write ready
+inputs, slowed by hold buffers of the port hold margin) and 779 ps in hclk, not yet read. The top has no GDS
+or sign-off run of this pass; its first pass's results stand in runs/route-2.rst. The ECO of the lane is
+routed; control's is not closed. Each open item is listed in [signoff/pending](signoff/pending).
 
-The RTL is frozen at commit c017112, after the two fixes that the four-state simulation asked for (R19, R20 in
-doc/design_review.rst).
+The RTL is frozen at commit c017112 (R19, R20 in doc/design_review.rst were its last fixes).
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| core clock 1.125 GHz (888 ps), SS with 5% OCV, 27 ps setup uncertainty | lane +46.7 ps, control +41.8 ps, top -60.2 ps on 206 endpoints (sign-off, extracted); flat across the levels -53.1 ps | runs/route-2.rst |
-| hold at FF, 8 ps uncertainty | lane +6.7 ps, control +7.3 ps, top +6.6 ps; flat +5.6 ps | runs/route-2.rst |
-| fabric clock 500 MHz, scan shift 100 MHz | met in both modes at every level; flat shift mode +310 ps setup | runs/route-2.rst |
-| one page per 272 cycles per lane at 16 channels a cycle (`cycles_per_page x channels_per_cycle / 16`) | 521 cycles at 8 channels: 260.5 | testbench `+test=workload`, runs/signoff.csv |
+| core clock 1.125 GHz (888 ps), SS with 5% OCV, 27 ps setup uncertainty | lane +42.7 ps (sign-off); control +2.4 ps in the flow's extraction; top -150.1 ps at global route | runs/route-3.rst, eedeec7 |
+| hold at FF, 8 ps uncertainty | lane +8.1 ps (sign-off) | runs/route-3.rst, eedeec7 |
+| fabric clock 500 MHz, scan shift 100 MHz | met in the lane's sign-off in both modes | runs/route-3.rst, eedeec7 |
+| one page per 272 cycles per lane at 16 channels a cycle (`cycles_per_page x channels_per_cycle / 16`) | 521 cycles at 8 channels: 260.5, on both revisions | testbench `+test=workload`, runs/signoff.csv |
 | channels per lane cycle 8 to 16 | 8 (`LANE_CHANNELS`, nearest the 24,000-cell lane estimate) | runs/synthesis.rst |
-| cells: lane 24,000, control 20,000, top 10,000 (estimates) | synthesis 27,843, 31,155, 16,592; placed after routing: lane 35,167, control 38,931, top 49,742 of its own | runs/route-2.rst |
+| cells: lane 24,000, control 20,000, top 10,000 (estimates) | synthesis 27,843, 31,111, 16,592 (159,075 in all, doc/plan.rst); routed lane 36,593, control 37,984 | runs/route-3.rst |
 | starting utilization: lanes 47%, control 45% | 48.8%, 45.9% | runs/placement-1.rst, `make check-floorplan-LEVEL` |
-| SLVT at most 28% of cells | routed, fill and taps left out: lane 6.3%, control 31.9% (missed; 21.1% at placement), top 19.2% | runs/route-2.rst |
-| partitions route to M6 with a third of M6 left to the top; the top to M7 | 11 bands of 7.59 um, 83.52 of 250.56 um; partitions routed to M6, the top to M7 | `make check-floorplan-kvq_lane`, runs/route-2.rst |
+| SLVT at most 28% of cells | routed, fill and taps left out: lane 0%, control 21.1% | runs/route-3.rst, `make check-routed-LEVEL` |
+| partitions route to M6 with a third of M6 left to the top; the top to M7 | 11 bands of 7.59 um, 83.52 of 250.56 um; partitions routed to M6 | `make check-routed-LEVEL` |
 | channels between partitions at most 12 um, die about 2:1 | 10.368 um; 535.68 x 267.84 um (2.00:1) | runs/placement-2.rst |
-| static IR drop 3% per rail (1% top, 2% partitions) | lane 0.53%, control 0.88%, top 86% at repeaters in one channel that the drop analysis finds cut off (open) | runs/route-2.rst |
-| ECOs: at most 150 cells added per partition | lane +89 cells by synthesis; control: the patch's own logic is 21 cells; the ECO scripts are not written yet | eco/*.patch |
+| static IR drop 3% per rail (1% top, 2% partitions) | lane passed in its sign-off; top not judged since its channels were joined to M7 (86% in the first pass) | runs/route-3.rst |
+| ECOs: at most 150 cells added, 500 moved per partition | lane 75 added, 6 moved; control 502 added (over) | `make eco-count-LEVEL` |
 
-Closed: the specification and interface, the review table R1 to R20 with their fixes, the Murphi models
-(`make model`), the full RTL and its freeze, the self-checking testbench with its twelve runs, coverage (over 98%
-of lines and branches at every level) and the mutation check in CI, routing and GDS of every level, the lane's
-sign-off, flat timing across the levels, the four-state simulation of every level's RTL and netlist, and the
-scan shift simulation of all 15 chains. Open: the top's routing congestion (8,701 router violations, 108 shorts and 1,260 M4 spacing markers in its GDS), its setup at SS
-(-60.2 ps; -53.1 ps flat), the top's static drop in the channel between lanes 1 and 2, control's SLVT share, and
-the two ECO scripts. The next pass gives the partitions' read bus pins the heights of the M6 bands and spreads
-the halfway stage along its channel (runs/route-2.rst).
+Closed: the specification and interface, the review table R1 to R20, the Murphi models (`make model`), the
+RTL and its freeze, the testbench with its twelve runs on the base RTL and directed runs of both ECO
+revisions on the patched RTL, coverage and the mutation check in CI (control 29 of 30 mutants caught), the
+lane's sign-off on this pass's layout, the partitions' routing with their bus pins in the bands, the routed
+SLVT share of both partitions, control's SRAM clock feeds, content-based layout dependencies, and CI in
+about 15 minutes. Open: the top's layout on the new partitions (the halfway stage still gathers at the ends
+of its channel), its setup, IR drop, DRC, LVS and levels, flat timing on this pass, control's ECO, the
+macro of both ECO partitions, and the hand-off and release. Lane mutants 12 and 21 have neither a killing
+test nor an argument (doc/verification.rst).
 
 ## Building and testing
 
-The test command is `make ci`; `.ci/run` runs its steps one by one and prints a count. It runs the sign-off
+The test command is `make ci`; `.ci/run` runs its steps in groups side by side at pinned thread counts and prints a count. It runs the sign-off
 command's lock, design, bench, mutation and coverage checks on every level, takes the lane through placement,
 proves that netlist equal to the RTL, runs the early sign-off on every level and the floorplan checks with
 their own tests.
@@ -75,6 +75,9 @@ their own tests.
 | `make early-LEVEL`, `make bench-LEVEL` | the sign-off command's early and bench checks |
 | `make model` | the Murphi models (needs the `rumur` package; not part of CI) |
 | `make check-floorplan-LEVEL` | utilization, channels, SLVT, pin sides, macro orientation, M6 bands, scan chains |
+| `make check-routed-LEVEL`, `make check-supplies-test` | the routed layout's SLVT share, pins, bands and chains; the supply check shown failing on a cut channel |
+| `make eco-LEVEL`, `make eco-count-LEVEL`, `make eco-count-test` | the ECO stage on a routed partition and its cell count |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both revisions |
 
 Required tools: the machine's `signoff` command (the project's sign-off, configured in signoff/), the
 OpenROAD-compatible layout tools and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`,

@@ -48,6 +48,9 @@ Results
    * - lane sign-off
      - PASS, setup +46.7 ps, hold +6.7 ps
      - PASS, setup +42.7 ps, hold +8.1 ps, 35.9 mW, 46,866 timed endpoints (58,361 with scan_en free)
+   * - control sign-off
+     - PASS, setup +41.8 ps, hold +7.3 ps, 27.0 mW, 11,652 of 30,100 endpoints excepted
+     - PASS, setup +17.4 ps, hold +3.0 ps, 26.7 mW, 1,064 of 24,394 endpoints excepted
    * - lane routed SLVT share
      - 6.3%
      - 0% (0 of 36,593 cells)

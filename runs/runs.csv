@@ -33,3 +33,4 @@ signoff-8,kvq_lane,sign-off PASS,0.043,0.000,0.008,0,0,18084,eedeec7
 route-6,kvq_ctrl,global route,-0.031,-0.563,,,,,eedeec7
 repair-2,kvq_ctrl,repair and SLVT recovery on the routed layout,0.002,0.000,,0,0,,eedeec7
 route-6,kvq_top,global route (stopped at the setup gate),-0.779,-9.099,,4,,,eedeec7
+signoff-9,kvq_ctrl,sign-off PASS,0.017,0.000,0.003,0,0,15531,eedeec7

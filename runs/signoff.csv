@@ -2,19 +2,19 @@ name,figure,value
 kvq_ctrl,bench_channels_per_cycle,8
 kvq_ctrl,bench_cycles_per_page,521
 kvq_ctrl,bench_push_cycles,2
-kvq_ctrl,cell_area_um2,5495.74
+kvq_ctrl,cell_area_um2,5363.27
 kvq_ctrl,core_area_um2,15530.8
 kvq_ctrl,die_area_um2,16885.7
-kvq_ctrl,excepted_endpoints,11652
-kvq_ctrl,exceptions,9
-kvq_ctrl,hold_slack_ns,0.007317
+kvq_ctrl,excepted_endpoints,1064
+kvq_ctrl,exceptions,10
+kvq_ctrl,hold_slack_ns,0.003011
 kvq_ctrl,max_delays_ns,0.888
 kvq_ctrl,period_ns,0.888
-kvq_ctrl,power_mw,27.0417
-kvq_ctrl,setup_slack_ns,0.041821
-kvq_ctrl,synth_cells,31155
-kvq_ctrl,timed_endpoints,30100
-kvq_ctrl,wire_length_um,410465
+kvq_ctrl,power_mw,26.6534
+kvq_ctrl,setup_slack_ns,0.017426
+kvq_ctrl,synth_cells,31111
+kvq_ctrl,timed_endpoints,24394
+kvq_ctrl,wire_length_um,399967
 kvq_lane,bench_channels_per_cycle,8
 kvq_lane,bench_cycles_per_page,521
 kvq_lane,bench_push_cycles,2

@@ -19,9 +19,9 @@ the protocol models in [doc/model.rst](doc/model.rst) and the testbench in
 ## Status
 
 The design is **not signed off**. The partitions were laid out again in this pass with their read bus and
-maxima pins bit by bit in the reserved M6 bands (runs/route-3.rst). The lane gives SIGNOFF PASS on that
-layout (runs/signoff.csv). Control's whole run on it was started; its result is recorded only if it passes
-and is committed. The top was started on the new partition views and stopped at the flow's global route
+maxima pins bit by bit in the reserved M6 bands (runs/route-3.rst). Both give SIGNOFF PASS on that layout
+(runs/signoff.csv); control's hold of +3.0 ps leaves less than the 4 to 6 ps that flat timing has read
+worse inside a block. The top was started on the new partition views and stopped at the flow's global route
 gate: its overflow fell to 4 tracks on 3 gcell edges, but setup misses by 150 ps in clk (AXI write ready
 inputs, slowed by hold buffers of the port hold margin) and 779 ps in hclk, not yet read. The top has no GDS
 or sign-off run of this pass; its first pass's results stand in runs/route-2.rst. The ECO of the lane is
@@ -31,9 +31,9 @@ The RTL is frozen at commit c017112 (R19, R20 in doc/design_review.rst were its 
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| core clock 1.125 GHz (888 ps), SS with 5% OCV, 27 ps setup uncertainty | lane +42.7 ps (sign-off); control +2.4 ps in the flow's extraction; top -150.1 ps at global route | runs/route-3.rst, eedeec7 |
-| hold at FF, 8 ps uncertainty | lane +8.1 ps (sign-off) | runs/route-3.rst, eedeec7 |
-| fabric clock 500 MHz, scan shift 100 MHz | met in the lane's sign-off in both modes | runs/route-3.rst, eedeec7 |
+| core clock 1.125 GHz (888 ps), SS with 5% OCV, 27 ps setup uncertainty | lane +42.7 ps, control +17.4 ps (sign-off); top -150.1 ps at global route | runs/route-3.rst, eedeec7 |
+| hold at FF, 8 ps uncertainty | lane +8.1 ps, control +3.0 ps (sign-off) | runs/route-3.rst, eedeec7 |
+| fabric clock 500 MHz, scan shift 100 MHz | met in both partitions' sign-off in both modes | runs/route-3.rst, eedeec7 |
 | one page per 272 cycles per lane at 16 channels a cycle (`cycles_per_page x channels_per_cycle / 16`) | 521 cycles at 8 channels: 260.5, on both revisions | testbench `+test=workload`, runs/signoff.csv |
 | channels per lane cycle 8 to 16 | 8 (`LANE_CHANNELS`, nearest the 24,000-cell lane estimate) | runs/synthesis.rst |
 | cells: lane 24,000, control 20,000, top 10,000 (estimates) | synthesis 27,843, 31,111, 16,592 (159,075 in all, doc/plan.rst); routed lane 36,593, control 37,984 | runs/route-3.rst |
@@ -41,13 +41,13 @@ The RTL is frozen at commit c017112 (R19, R20 in doc/design_review.rst were its 
 | SLVT at most 28% of cells | routed, fill and taps left out: lane 0%, control 21.1% | runs/route-3.rst, `make check-routed-LEVEL` |
 | partitions route to M6 with a third of M6 left to the top; the top to M7 | 11 bands of 7.59 um, 83.52 of 250.56 um; partitions routed to M6 | `make check-routed-LEVEL` |
 | channels between partitions at most 12 um, die about 2:1 | 10.368 um; 535.68 x 267.84 um (2.00:1) | runs/placement-2.rst |
-| static IR drop 3% per rail (1% top, 2% partitions) | lane passed in its sign-off; top not judged since its channels were joined to M7 (86% in the first pass) | runs/route-3.rst |
+| static IR drop 3% per rail (1% top, 2% partitions) | lane and control passed in their sign-off; top not judged since its channels were joined to M7 (86% in the first pass) | runs/route-3.rst |
 | ECOs: at most 150 cells added, 500 moved per partition | lane 75 added, 6 moved; control 502 added (over) | `make eco-count-LEVEL` |
 
 Closed: the specification and interface, the review table R1 to R20, the Murphi models (`make model`), the
 RTL and its freeze, the testbench with its twelve runs on the base RTL and directed runs of both ECO
-revisions on the patched RTL, coverage and the mutation check in CI (control 29 of 30 mutants caught), the
-lane's sign-off on this pass's layout, the partitions' routing with their bus pins in the bands, the routed
+revisions on the patched RTL, coverage and the mutation check in CI (control 29 of 30 mutants caught), both
+partitions' sign-off on this pass's layout (control's scan_en exceptions: 1,064 excepted endpoints, from 11,652), the partitions' routing with their bus pins in the bands, the routed
 SLVT share of both partitions, control's SRAM clock feeds, content-based layout dependencies, and CI in
 about 15 minutes. Open: the top's layout on the new partitions (the halfway stage still gathers at the ends
 of its channel), its setup, IR drop, DRC, LVS and levels, flat timing on this pass, control's ECO, the

@@ -203,9 +203,9 @@ foreach entry $sram_clocks {
   lappend hung [list $iterm $net_name $buffer $x $y [tree_candidates [$block findNet $net_name] $hold_scene]]
 }
 
-# Each round aims the feed's own arrival at the leaf mean less the lead and less the delay from
-# the feed to the pin that the round before measured. Every SRAM then keeps the feed whose measured
-# lead came closest to SRAM_CLOCK_LEAD, so the result does not hang on the round it stops in.
+# Each round aims the feed's own arrival at the leaf mean less the head start and less the delay
+# from the feed to the pin that the round before measured. Every SRAM then keeps the feed whose
+# measured head start came closest to SRAM_CLOCK_LEAD, so the result does not hang on the round it stops in.
 set lead_report [open $REPORTS_DIR/cts_sram_clocks.rpt w]
 set feed_delay [dict create]
 set best [dict create]

@@ -49,7 +49,7 @@ proc signal_nets {signal} {
   dict get $::signals $signal
 }
 
-# EDIT HELPERS
+# EDIT PROCEDURES
 # Every net whose pins change is kept in touched, and every cell that the edits create or take
 # from the spares in edited.
 set touched [dict create]

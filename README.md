@@ -34,15 +34,15 @@ The RTL is frozen at commit c017112 (R19, R20 in doc/design_review.rst were its 
 | core clock 1.125 GHz (888 ps), SS with 5% OCV, 27 ps setup uncertainty | lane +42.7 ps, control +17.4 ps (sign-off); top -150.1 ps at global route | runs/route-3.rst, eedeec7 |
 | hold at FF, 8 ps uncertainty | lane +8.1 ps, control +3.0 ps (sign-off) | runs/route-3.rst, eedeec7 |
 | fabric clock 500 MHz, scan shift 100 MHz | met in both partitions' sign-off in both modes | runs/route-3.rst, eedeec7 |
-| one page per 272 cycles per lane at 16 channels a cycle (`cycles_per_page x channels_per_cycle / 16`) | 521 cycles at 8 channels: 260.5, on both revisions | testbench `+test=workload`, runs/signoff.csv |
-| channels per lane cycle 8 to 16 | 8 (`LANE_CHANNELS`, nearest the 24,000-cell lane estimate) | runs/synthesis.rst |
+| one page per 272 cycles per lane at 16 channels a cycle (`cycles_per_page x channels_per_cycle / 16`) | 521 cycles at 8 channels: 260.5, on both revisions | testbench `+test=workload`; sign-off runs signoff-8 and signoff-9 (runs/signoff.csv) at eedeec7, ECO benches at be84605 |
+| channels per lane cycle 8 to 16 | 8 (`LANE_CHANNELS`, nearest the 24,000-cell lane estimate) | runs/synthesis.rst; synthesis of this pass at eedeec7 |
 | cells: lane 24,000, control 20,000, top 10,000 (estimates) | synthesis 27,843, 31,111, 16,592 (159,075 in all, doc/plan.rst); routed lane 36,593, control 37,984 | runs/route-3.rst |
-| starting utilization: lanes 47%, control 45% | 48.8%, 45.9% | runs/placement-1.rst, `make check-floorplan-LEVEL` |
+| starting utilization: lanes 47%, control 45% | 48.8%, 45.9% | place-1 at 30658c1 (runs/placement-1.rst), `make check-floorplan-LEVEL` |
 | SLVT at most 28% of cells | routed, fill and taps left out: lane 0%, control 21.1% | runs/route-3.rst, `make check-routed-LEVEL` |
 | partitions route to M6 with a third of M6 left to the top; the top to M7 | 11 bands of 7.59 um, 83.52 of 250.56 um; partitions routed to M6 | `make check-routed-LEVEL` |
-| channels between partitions at most 12 um, die about 2:1 | 10.368 um; 535.68 x 267.84 um (2.00:1) | runs/placement-2.rst |
+| channels between partitions at most 12 um, die about 2:1 | 10.368 um; 535.68 x 267.84 um (2.00:1) | place-3 at 6193a43 (runs/placement-2.rst) |
 | static IR drop 3% per rail (1% top, 2% partitions) | lane and control passed in their sign-off; top not judged since its channels were joined to M7 (86% in the first pass) | runs/route-3.rst |
-| ECOs: at most 150 cells added, 500 moved per partition | lane 75 added, 6 moved; control 502 added (over) | `make eco-count-LEVEL` |
+| ECOs: at most 150 cells added, 500 moved per partition | lane 75 added, 6 moved; control 502 added (over) | ECO stage of 25d5cc8 run outside build/, `make eco-count-LEVEL`; not recorded in runs/ |
 
 Closed: the specification and interface, the review table R1 to R20, the Murphi models (`make model`), the
 RTL and its freeze, the testbench with its twelve runs on the base RTL and directed runs of both ECO

@@ -14,6 +14,9 @@ SYNTH_SETTINGS = $(shell $(SYNTH) --version)
 EQUIV_SETTINGS = $(shell $(EQUIV) --version) budget=$(EQUIV_BUDGET_S)
 PNR_SETTINGS   = $(shell $(PNR) -version)
 
+# Commands of the layout program's own, sourced by the top's placement
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 # LIBRARIES
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME

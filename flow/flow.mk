@@ -14,10 +14,12 @@ PLACED_NETLIST_kvq_lane := $(BUILD)/kvq_lane/place.v
 
 # STAGE INPUTS
 # Every stage of a level reads its settings, and most read its constraints. Wherever the top reads
-# the cell libraries it also reads the routed partitions' views.
+# the cell libraries it also reads the routed partitions' views. Only the top's settings name
+# CROSSTALK_REPAIR, which its placement guides pass to the layout program's hooks, and the database
+# keeps for the later stages.
 is_top          = $(filter kvq_top,$(1))
-layout_settings = flow/settings/$(1).tcl $(if $(call is_top,$(1)),,flow/settings/partition.tcl) flow/settings/common.tcl \
-  $(wildcard flow/settings/bands.tcl)
+layout_settings = flow/settings/$(1).tcl $(if $(call is_top,$(1)),$(PNR_HOOKS),flow/settings/partition.tcl) \
+  flow/settings/common.tcl $(wildcard flow/settings/bands.tcl)
 supplies_script = $(wildcard flow/supplies.tcl)
 layout_sdc      = constraints/$(1).func.sdc $(SDC_HELPER)
 routed_views    = $(addprefix $(BUILD)/$(1)/abstract_routed/$(1),.lef _ss.lib _tt.lib _ff.lib)
@@ -44,7 +46,7 @@ define layout_step
 $(call stage_start,$(1),$(3))
 @mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 @echo "$(3) of $(1)"
-@DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+@DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) \
   SYNTH_NETLIST=$(BUILD)/$(1)/synth/netlist.v SDC_FILE=constraints/$(1).func.sdc $(4) $(5) \
   /usr/bin/time -f "wall_s %e peak_kb %M" -o $(BUILD)/$(1)/logs/$(3).time \
   $(PNR) -exit -no_splash $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \

@@ -1,5 +1,11 @@
 source [file join [file dirname [info script]] units.tcl]
 
+# CROSSTALK REPAIR
+# The setting is kept in the database, so the later stages follow it.
+if {[info exists CROSSTALK_REPAIR]} {
+  source $::env(PNR_HOOKS)
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -21,7 +27,7 @@ dict for {name box} $partition_boxes {
 
 # GUIDE BOXES
 # The axi unit takes the east side of the AXI strip, against its pins, each channel guide the
-# channel between its two partitions, and the reset unit the bus channel around the centre of
+# channel between its two partitions, or a channel's width east of the last one, and the reset unit the bus channel around the centre of
 # the row. The scan swap has already grown the cells that size the axi guide.
 set labels [label_units $block $PLACE_UNITS $GUIDE_FANOUT_LIMIT $GUIDE_ROUNDS]
 set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
@@ -32,9 +38,12 @@ dict set boxes axi [list $axi_west [$core yMin] [$core xMax] [$core yMax]]
 dict for {unit pair} $CHANNEL_GUIDES {
   lassign $pair west_name east_name
   set west_box [dict get $partition_boxes $west_name]
-  set east_box [dict get $partition_boxes $east_name]
-  dict set boxes $unit [list [expr {[$west_box xMax] + $halo}] [$core yMin] \
-    [expr {[$east_box xMin] - $halo}] [$core yMax]]
+  if {$east_name eq ""} {
+    set east_x [expr {[$west_box xMax] + round($CHANNEL_WIDTH * $dbu)}]
+  } else {
+    set east_x [[dict get $partition_boxes $east_name] xMin]
+  }
+  dict set boxes $unit [list [expr {[$west_box xMax] + $halo}] [$core yMin] [expr {$east_x - $halo}] [$core yMax]]
 }
 set centre [expr {([$core xMin] + $row_east) / 2}]
 set reach [expr {round($RESET_GUIDE_WIDTH * $dbu / 2)}]
@@ -72,5 +81,99 @@ proc release_guides {block names} {
     if {[$region getName] in $names} {
       odb::dbRegion_destroy $region
     }
+  }
+}
+
+# BUS STAGES
+# Each bit of a bus stage stands at the height of its pin and is held there through global
+# placement, so that the bit runs straight along its track. The pin is a port of the top, or with
+# D the partition pin that drives the flop. A column is the east edge of the core, where the stages
+# line up westwards one halo clear of the port buffers, or the guide box of a channel unit, on
+# which a row's flops are centred. A flop that no partition pin drives, such as one behind a mask
+# bit, is left to the placer.
+proc stage_flops {block prefix} {
+  set flops [dict create]
+  set pattern "^[string map {. \\.} $prefix]\\\[(\[0-9\]+)\\\]"
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]] -> bit]} {
+      dict lappend flops $bit $inst
+    }
+  }
+  return $flops
+}
+
+proc source_pin_box {block inst pin_prefix bit} {
+  if {$pin_prefix ne "D"} {
+    set pin [$block findBTerm "$pin_prefix\[$bit\]"]
+    if {$pin eq "NULL"} {
+      error "no pin $pin_prefix\[$bit\] for [$inst getName]"
+    }
+    return [$pin getBBox]
+  }
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return [$iterm getBBox]
+    }
+  }
+  return ""
+}
+
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set row_ys [lsort -integer [dict keys $row_orient]]
+set east_used [dict create]
+set held_flops {}
+foreach {prefix setting} $BUS_STAGES {
+  lassign $setting pin_prefix column
+  set flops [stage_flops $block $prefix]
+  if {[dict size $flops] == 0} {
+    error "no flop of the bus stage $prefix"
+  }
+  set rows [dict create]
+  dict for {bit insts} $flops {
+    foreach inst $insts {
+      set box [source_pin_box $block $inst $pin_prefix $bit]
+      if {$box eq ""} {
+        continue
+      }
+      set y [expr {([$box yMin] + [$box yMax]) / 2 - $row_height / 2}]
+      set row_y [lindex [lsort -integer -index 0 [lmap candidate $row_ys {list [expr {abs($candidate - $y)}] $candidate}]] 0 1]
+      dict lappend rows $row_y $inst
+    }
+  }
+  dict for {row_y insts} $rows {
+    set width 0
+    foreach inst $insts {
+      incr width [[$inst getMaster] getWidth]
+    }
+    if {$column eq "east"} {
+      set used [expr {[dict exists $east_used $row_y] ? [dict get $east_used $row_y] : 0}]
+      set x [expr {[$core xMax] - $halo - $used - $width}]
+      dict set east_used $row_y [expr {$used + $width + $site_width}]
+    } else {
+      lassign [dict get $boxes $column] west _ east _
+      set x [expr {($west + $east - $width) / 2}]
+    }
+    set x [expr {$x - ($x - [$core xMin]) % $site_width}]
+    foreach inst $insts {
+      $inst setOrient [dict get $row_orient $row_y]
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus LOCKED
+      lappend held_flops $inst
+      incr x [[$inst getMaster] getWidth]
+    }
+  }
+  puts [format "Bus stage %s: %d flops in %d rows" $prefix [llength [concat {*}[dict values $rows]]] \
+    [dict size $rows]]
+}
+
+proc release_bus_stages {} {
+  foreach inst $::held_flops {
+    $inst setPlacementStatus PLACED
   }
 }

@@ -64,6 +64,7 @@ repair_timing -setup -setup_margin 10
 # DETAILED PLACEMENT
 if {[info exists PLACE_GUIDES_TCL]} {
   release_guides [ord::get_db_block] [dict keys $PLACE_UNITS]
+  release_bus_stages
 }
 detailed_placement
 set placement_log ""

@@ -44,15 +44,35 @@ set ASPECT_RATIO 2.0
 
 # PLACEMENT GUIDES
 # The AXI managers, gather buffers and dispatcher stay in the AXI strip, and the core reset's
-# synchronizer and trunk in the bus channel at the centre of the row. The read bus's halfway
-# stage stands in the channel between lanes 1 and 2, and the maxima merge in the channel between
-# control and lane 0, whose maxima pins face each other across it.
+# synchronizer and trunk in the bus channel at the centre of the row. The maxima merge stands in
+# the channel between control and lane 0, whose maxima pins face each other across it.
+# The read bus's halfway stage stands in a channel's width east of lane 3, so that every bit
+# crosses the lanes once, westwards. Between lanes 1 and 2 each bit crossed lanes 2 and 3 twice,
+# to the stage and back to their pins, which filled the bands over them to 183% of what detailed
+# routing can take (runs/route-4.rst).
 set PLACE_GUIDES_TCL guides_top.tcl
 set CHANNEL_GUIDES {
-  halfway {u_lane1 u_lane2}
+  halfway {u_lane3 {}}
   maxima  {u_ctrl u_lane0}
 }
 set RESET_GUIDE_WIDTH 40.0
+
+# BUS STAGES
+# The read bus register and the halfway stage are placed bit by bit at the height of the bit's
+# axr_rdata pin, which is that of the partitions' rb_data pins, in the AXI strip against the east
+# edge and in the halfway channel. The write stream register stands at the height of the partition
+# pin that drives it, west of the read bus register. Left to the placer, each of them gathered at
+# the ends of its column, and every bit climbed the channels to its band or pin.
+set BUS_STAGES {
+  u_axi_read.bus_data {axr_rdata east}
+  u_axi_write.in_data {D east}
+  u_links.rb_data_n   {axr_rdata halfway}
+}
+
+# REPAIR
+# The repairs also buffer nets into and over the partitions against crosstalk, which no limit asks
+# for. On the top that took 11,704 buffers in 9,491 nets at global route, so it is off here.
+set CROSSTALK_REPAIR 0
 
 # ROUTING
 set MIN_ROUTING_LAYER M2

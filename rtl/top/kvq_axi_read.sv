@@ -148,9 +148,11 @@ module kvq_axi_read
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic chosen;
+    logic       chosen;
+    logic [1:0] credits_kept;
 
-    assign chosen = issue && (pick == lane);
+    assign chosen       = issue && (pick == lane);
+    assign credits_kept = buffer_credits[lane] + 2'(ib_credit_q[lane]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -163,7 +165,7 @@ module kvq_axi_read
           reading[lane]  <= !burst_scale;
           read_row[lane] <= burst_row + 1'b1;
         end
-        buffer_credits[lane] <= buffer_credits[lane] + 2'(ib_credit_q[lane]) - 2'(page_take[lane]);
+        buffer_credits[lane] <= page_take[lane] ? credits_kept - 1'b1 : credits_kept;
         if (chosen) begin
           holdoff[lane] <= SPACING_W'(BURST_SPACING - 1);
         end else if (holdoff[lane] != '0) begin
@@ -205,7 +207,12 @@ module kvq_axi_read
       if (tag_pop) begin
         tag_head <= tag_head + 1'b1;
       end
-      tag_count <= tag_count + (TAG_W + 1)'(issue) - (TAG_W + 1)'(tag_pop);
+      // ARREADY arrives late, so it only picks one of the counts that the register already gives.
+      if (issue && !tag_pop) begin
+        tag_count <= tag_count + 1'b1;
+      end else if (tag_pop && !issue) begin
+        tag_count <= tag_count - 1'b1;
+      end
     end
   end
 

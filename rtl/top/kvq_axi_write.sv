@@ -346,7 +346,12 @@ module kvq_axi_write
       if (b_accept) begin
         tag_head <= tag_head + 1'b1;
       end
-      tag_count <= tag_count + (TAG_W + 1)'(aw_issue) - (TAG_W + 1)'(b_accept);
+      // AWREADY arrives late, so it only picks one of the counts that the register already gives.
+      if (aw_issue && !b_accept) begin
+        tag_count <= tag_count + 1'b1;
+      end else if (b_accept && !aw_issue) begin
+        tag_count <= tag_count - 1'b1;
+      end
     end
   end
 

@@ -66,10 +66,13 @@ module kvq_dispatch
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_queue
     logic            push;
+    logic [SLOT_W:0] count_kept;
     logic [SLOT_W:0] count_next;
 
+    // page_take follows ARREADY, so it only picks one of two counts made from registers.
     assign push       = job_valid_q && (job_lane_q == lane);
-    assign count_next = queue_count[lane] + (SLOT_W + 1)'(push) - (SLOT_W + 1)'(page_take[lane]);
+    assign count_kept = queue_count[lane] + (SLOT_W + 1)'(push);
+    assign count_next = page_take[lane] ? count_kept - 1'b1 : count_kept;
 
     // The read manager's pick starts from a registered flag, not from a pointer compare.
     always_ff @(posedge clk) begin

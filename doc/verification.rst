@@ -81,7 +81,9 @@ Runs
    * - ``workload``
      - 48 INT4 pages, memory without stalls, light lookups; prints ``FIGURE cycles_per_page`` (commits 8 to
        40), ``channels_per_cycle`` (CAPABILITY[7:0]) and ``push_cycles``; RREADY must stay high under RVALID
-       between those commits
+       between those commits. Then an INT4 and an INT2 page alone on an idle lane, with R held until all 33
+       bursts of the page are requested, so that its scale beats reach the lane ahead of its last token; the
+       commit must be offered at most 1,074 (INT4) and 946 (INT2) edges after R resumes
      - R1, R8, R16, staging_credits
    * - ``mixed``
      - INT2 and INT4 pages with ages across the 16-bit wrap and at the threshold, boundary and residual
@@ -122,7 +124,8 @@ Runs
    * - ``core_reset``
      - ``rst_n`` while engines hold hits, accesses during the reset, then traffic again; ``rst_n`` on each
        edge of a register write and read and of a push, at the minimum length, with an access on the first
-       cycle after
+       cycle after; ``rst_n`` with W held off for two pages, while control's scale sender holds a word
+       without stream credits, after which eight pages must commit with their own scales
      - R3, R15, core_reset_readers
    * - ``fabric_reset``
      - ``hrst_n`` in mid-traffic (commits must go on), on each edge of a register write's crossing (the
@@ -145,7 +148,8 @@ Every run also checks the data of every committed page bit for bit, the lookup l
 AXI protocol. A run that never reaches a directed case, or a page that never commits or retires, fails.
 
 The plusargs ``+eco_lane`` and ``+eco_ctrl`` (``+eco`` for both) switch the reference to the ECO revisions:
-the halved INT2 residual and the control ECO's answers.
+the halved INT2 residual and the control ECO's answers. ``$test$plusargs`` matches by prefix, so the
+testbench reads ``+eco`` only when neither ``+eco_lane`` nor ``+eco_ctrl`` is given.
 
 Four-state simulation
 ---------------------
@@ -209,6 +213,17 @@ the specification requires in functional mode.
        ``hclk`` edge after the pin
      - killed by ``fabric_reset``: the byte write on the first cycle after ``hrst_n`` gets ERROR after 1 wait
        state instead of 2
+   * - control 101
+     - the scale sender's buffer valid flag is not reset, so it keeps its value through a core reset
+     - killed by ``core_reset`` (``rst_n`` with W held off): the sender leaves the reset with a full buffer and
+       streams its four words, which shift the scale bursts of the next page, so its new scales mismatch
+   * - lane 21
+     - bit 1 of the count of final maxima groups is forced to 0 while the last token lands, so the count
+       runs 1, 0, 1, 4, 5, 4, 5, 8
+     - killed by ``workload``: when a page's scale beats are in the lane before its last token, the scale
+       step of group 0 stalls for a cycle while the count reads 0, and the held INT4 page is offered 1,075
+       edges after R resumes instead of 1,074. In the other runs the scale steps never wait on the count
+       alone, so the change moves no edge in them
    * - control 9
      - the scheduler's ``job_fmt`` toggles in every cycle without ``take`` instead of holding
      - unobservable: ``take`` never comes in two cycles running, and the dispatcher captures ``job_fmt`` in
@@ -228,15 +243,13 @@ the specification requires in functional mode.
        it is down to four words
    * - lane 12
      - a packed buffer stays busy until the last code of the other buffer's page, not of its own
-     - open: the change only delays when the buffer is free again. Every run commits on the same edges as
-       without it, because the next page in that buffer also waits for its gains, but we have not bounded
-       that wait in the RTL and have no killing test
-   * - lane 21
-     - bit 1 of the count of final maxima groups is forced to 0 while the last token lands, so the count
-       runs 1, 0, 1, 4, 5, 4, 5, 8
-     - open: the lower counts only hold back the lane's scale steps until the last group lands, and every run
-       commits on the same edges as without the change; we have not shown in the RTL that the old scales
-       always arrive after that, and have no killing test
+     - unobservable: pages alternate between the two buffers, so buffer ``b`` now clears at the last code of
+       the page after its own. If that page starts at cycle ``s``, its code of index 511 leaves the
+       requantizer at ``s + 515`` and ``b`` is clear from ``s + 516``. The page that claims ``b`` next cannot
+       start before ``s + 521``: the requantizer starts only on ``gain_ready``, the scale unit starts that
+       page's steps at ``s + 490`` at the earliest (after the gain release at index 489), and raises
+       ``gain_ready`` when its step 30 issues, 31 cycles later. The buffer's free flag is therefore the same
+       in every cycle in which a claim can read it
 
 Not covered
 -----------
@@ -254,10 +267,7 @@ ECO revisions
 The ECO revisions are run from patched copies of the frozen sources. ``make eco-sources`` (eco/eco.mk) copies
 rtl/ to build/eco/rtl and applies eco/lane.patch and eco/ctrl.patch, and copies tb/ to build/eco/tb and
 applies eco/tb.patch. A copy is rebuilt only when a patch or a file of the tree changes in content. The bench
-patch includes ``tb/eco/kvq_tb_eco.svh``, which holds the two ECO runs, and adds them to the run list. It
-also corrects how the revision plusargs are read. ``$test$plusargs`` matches by prefix, so in the base
-testbench ``+eco_lane`` and ``+eco_ctrl`` each also switch on the other revision. In the patched testbench
-``+eco`` selects both only when neither of the others is given.
+patch includes ``tb/eco/kvq_tb_eco.svh``, which holds the two ECO runs, and adds them to the run list.
 
 Each level has its own design description, and the level's own RTL comes from the patched copy while the
 rest of the macro in the testbench stays at the base:

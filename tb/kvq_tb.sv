@@ -692,6 +692,35 @@ module kvq_tb;
     expect_irq(1'b0);
   endtask
 
+  // HELD READ LATENCY
+  // A page alone on an idle lane whose R beats are held until all 33 of its bursts are requested. Its scale
+  // beats then land in the lane ahead of its last token, so the lane's scale steps wait only for the groups
+  // of that token. The limits are the RTL's latencies from the edge R resumes to the commit offer, so an
+  // extra cycle anywhere on that path fails the run.
+  localparam longint unsigned INT4_LATENCY = 1074;
+  localparam longint unsigned INT2_LATENCY = 946;
+
+  task automatic expect_held_latency(input int unsigned birth, input longint unsigned limit);
+    int unsigned     source;
+    longint unsigned deadline;
+    longint unsigned resumed;
+    r_valid_permille = 0;
+    push_held(birth, source);
+    deadline = cycle + 2000;
+    while (pages[source].next_read != 33) begin
+      if (cycle > deadline) fail($sformatf("page %06h never requested its scales with R held back", source));
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+    #0.1;
+    r_valid_permille = 1000;
+    resumed          = cycle;
+    drain(8000);
+    if (pages[source].offer_edge - resumed > limit)
+      fail($sformatf("page %06h (%s) offered %0d edges after R resumed, more than %0d", source,
+                     (pages[source].format == 1) ? "INT2" : "INT4", pages[source].offer_edge - resumed, limit));
+  endtask
+
   // RUN: WORKLOAD
   // All-INT4 pages with a memory that never stalls; the window between the 8th and the 40th commit is steady.
   task automatic run_workload();
@@ -725,6 +754,14 @@ module kvq_tb;
     $display("FIGURE cycles_per_page %0.2f", cycles_per_page);
     $display("FIGURE channels_per_cycle %0d", capability[7:0]);
     $display("FIGURE push_cycles %0.2f", real'(push_total) / real'(pushes));
+
+    // Latency of an INT4 and an INT2 page with R held back
+    pool_auto       = 1'b0;
+    lookup_permille = 0;
+    repeat (16) @(posedge clk);
+    expect_held_latency(16'h0000, INT4_LATENCY);
+    expect_held_latency(16'h8100, INT2_LATENCY);
+    expect_quiet(pushes + 2);
   endtask
 
   // RUN: MIXED FORMATS
@@ -1044,15 +1081,11 @@ module kvq_tb;
   // retire in the same cycle once the offered commit is taken. Lookups stay off, because a counted hit
   // would let one of them retire alone. They must retire one at a time, each counted out of STATUS.
   task automatic fill_every_entry();
-    int unsigned     sources [$];
-    logic [63:0]     failed [$];
-    logic [31:0]     low;
-    logic [31:0]     high;
-    logic [31:0]     logged_low;
-    logic [31:0]     logged_high;
-    longint unsigned deadline;
-    bit              known;
-    bit              failing;
+    int unsigned sources [$];
+    logic [63:0] failed [$];
+    logic [31:0] low;
+    logic [31:0] high;
+    bit          failing;
     pt_ready_permille = 0;
     lookup_permille   = 0;
     for (int index = 0; index < kvq_pkg::ENTRIES; index++) begin
@@ -1066,14 +1099,7 @@ module kvq_tb;
       sources.push_back(last_source);
     end
 
-    deadline = cycle + 40000;
-    foreach (sources[index]) begin
-      while (pages[sources[index]].responses != 34) begin
-        if (cycle > deadline) fail($sformatf("page %0d of 32 (%06h) never got its B responses with pt_ready low",
-                                             index, sources[index]));
-        repeat (16) @(posedge clk);
-      end
-    end
+    wait_held_responses(sources);
     expect_register(STATUS, 32'(kvq_pkg::ENTRIES));
 
     pt_ready_permille = 1000;
@@ -1083,14 +1109,7 @@ module kvq_tb;
       if ((pages[sources[index]].state == PAGE_COMMITTED) == failing)
         fail($sformatf("page %0d of 32 (%06h) ends %s", index, sources[index], pages[sources[index]].state.name()));
     end
-    expect_register(ERR_STATUS, 32'h3);
-    read_register(ERR_LO, logged_low);
-    read_register(ERR_HI, logged_high);
-    known = 1'b0;
-    foreach (failed[index]) known |= failed[index] == {logged_high, logged_low};
-    if (!known) fail($sformatf("ERR_HI and ERR_LO read %08h %08h, the descriptor of no failed page", logged_high,
-                               logged_low));
-    write_register(ERR_STATUS, 32'h3);
+    expect_logged_failure(failed);
     expect_register(ERR_STATUS, 32'h0);
     lookup_permille = 200;
   endtask
@@ -1099,14 +1118,10 @@ module kvq_tb;
   // to 24 fail on a data beat and wait behind the offered commit, so they are ready to retire together;
   // meanwhile the reader count of page 25 is taken to its limit. The entries are then reused by good pages.
   task automatic fill_tracker(input bit failures);
-    int unsigned     sources [$];
-    logic [63:0]     failed [$];
-    logic [31:0]     low;
-    logic [31:0]     high;
-    logic [31:0]     logged_low;
-    logic [31:0]     logged_high;
-    longint unsigned deadline;
-    bit              known;
+    int unsigned sources [$];
+    logic [63:0] failed [$];
+    logic [31:0] low;
+    logic [31:0] high;
     pt_ready_permille = 0;
     lookup_permille   = 0;
     for (int index = 0; index < 28; index++) begin
@@ -1119,14 +1134,7 @@ module kvq_tb;
       sources.push_back(last_source);
     end
 
-    deadline = cycle + 40000;
-    foreach (sources[index]) begin
-      while (pages[sources[index]].responses != 34) begin
-        if (cycle > deadline) fail($sformatf("page %0d of 28 (%06h) never got its B responses with pt_ready low",
-                                             index, sources[index]));
-        repeat (16) @(posedge clk);
-      end
-    end
+    wait_held_responses(sources);
     count_to_limit(sources[25]);
     expect_register(STATUS, 32'd28);
 
@@ -1137,17 +1145,36 @@ module kvq_tb;
       if ((pages[sources[index]].state == PAGE_COMMITTED) == (failures && index >= 22 && index <= 24))
         fail($sformatf("page %0d of 28 (%06h) ends %s", index, sources[index], pages[sources[index]].state.name()));
     end
-    if (failures) begin
-      expect_register(ERR_STATUS, 32'h3);
-      read_register(ERR_LO, logged_low);
-      read_register(ERR_HI, logged_high);
-      known = 1'b0;
-      foreach (failed[index]) known |= failed[index] == {logged_high, logged_low};
-      if (!known) fail($sformatf("ERR_HI and ERR_LO read %08h %08h, the descriptor of no failed page", logged_high,
-                                 logged_low));
-      write_register(ERR_STATUS, 32'h3);
-    end
+    if (failures) expect_logged_failure(failed);
     expect_register(ERR_STATUS, 32'h0);
+  endtask
+
+  // Every INT4 page of a batch held by pt_ready low must get all 34 B responses.
+  task automatic wait_held_responses(input int unsigned sources [$]);
+    longint unsigned deadline;
+    deadline = cycle + 40000;
+    foreach (sources[index]) begin
+      while (pages[sources[index]].responses != 34) begin
+        if (cycle > deadline) fail($sformatf("page %0d of %0d (%06h) never got its B responses with pt_ready low",
+                                             index, sources.size(), sources[index]));
+        repeat (16) @(posedge clk);
+      end
+    end
+  endtask
+
+  // both error flags, ERR_LO and ERR_HI naming one of the failed pages, then cleared
+  task automatic expect_logged_failure(input logic [63:0] failed [$]);
+    logic [31:0] logged_low;
+    logic [31:0] logged_high;
+    bit          known;
+    expect_register(ERR_STATUS, 32'h3);
+    read_register(ERR_LO, logged_low);
+    read_register(ERR_HI, logged_high);
+    known = 1'b0;
+    foreach (failed[index]) known |= failed[index] == {logged_high, logged_low};
+    if (!known) fail($sformatf("ERR_HI and ERR_LO read %08h %08h, the descriptor of no failed page", logged_high,
+                               logged_low));
+    write_register(ERR_STATUS, 32'h3);
   endtask
 
   // RUN: REGISTERS AND A FULL QUEUE
@@ -1271,10 +1298,13 @@ module kvq_tb;
 
   // RUN: CORE RESET
   task automatic run_core_reset();
-    ahb_response_e response;
-    logic [31:0]   value;
-    int unsigned   cycles;
-    int unsigned   source;
+    ahb_response_e   response;
+    logic [31:0]     value;
+    int unsigned     cycles;
+    int unsigned     source;
+    int unsigned     first;
+    int unsigned     second;
+    longint unsigned deadline;
 
     // Engines hold hits when rst_n falls; after it the tracker is empty and traffic resumes
     pool_auto       = 1'b1;
@@ -1367,6 +1397,31 @@ module kvq_tb;
       drain(8000);
     end
     expect_quiet(committed_pages() - committed_before_reset());
+
+    // rst_n while control holds a scale word without stream credits. W is held off, so the write manager
+    // frees at most one beat of scales and the sender stops on the second page's scales. The pages after
+    // the reset must get their own scales, with nothing left over from before it.
+    lookup_permille  = 0;
+    w_ready_permille = 0;
+    set_ages(16'h0100, 16'h0010, 16'h8000);
+    write_register(CONTROL, 32'h1);
+    push_held(0, first);
+    push_held(0, second);
+    deadline = cycle + 8000;
+    while (pages[first].next_read != 33 || pages[second].next_read != 33) begin
+      if (cycle > deadline) fail("two pages never finished their reads with W held off");
+      @(posedge clk);
+    end
+    repeat (400) @(posedge clk);
+    pulse_core_reset();
+    w_ready_permille = 1000;
+    repeat (24) @(posedge clk);
+    expect_reset_registers();
+    set_ages(16'h0100, 16'h0010, 16'h8000);
+    write_register(CONTROL, 32'h1);
+    for (int index = 0; index < 8; index++) push(0, KIND_RANDOM);
+    drain(20000);
+    expect_quiet(8);
   endtask
 
   function automatic int unsigned committed_before_reset();
@@ -1655,8 +1710,13 @@ module kvq_tb;
     fabric_reset = 1'b1;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    eco_lane = $test$plusargs("eco_lane") || $test$plusargs("eco");
-    eco_ctrl = $test$plusargs("eco_ctrl") || $test$plusargs("eco");
+    // $test$plusargs matches by prefix, so +eco counts only when neither +eco_lane nor +eco_ctrl is given.
+    eco_lane = $test$plusargs("eco_lane");
+    eco_ctrl = $test$plusargs("eco_ctrl");
+    if (!eco_lane && !eco_ctrl && $test$plusargs("eco")) begin
+      eco_lane = 1'b1;
+      eco_ctrl = 1'b1;
+    end
     random_state     = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     if (random_state == 0) random_state = 1;
     source_base      = 24'h800000 + (seed % 64) * 24'h01_0000 + 24'h00_0100;

@@ -25,3 +25,13 @@ $(addprefix cell-map-,$(LAYOUT_LEVELS)): cell-map-%: $(BUILD)/%/place.odb
 	@CELL_DUMP_DB=$< CELL_DUMP_FILE=$(BUILD)/$*/cells.txt $(PNR) -exit -no_splash flow/cell_dump.tcl > /dev/null
 	python3 scripts/unit_map.py $(BUILD)/$*/cells.txt $(BUILD)/$*/cell_map.ppm 1400
 	convert $(BUILD)/$*/cell_map.ppm $(BUILD)/$*/cell_map.png
+
+# CONGESTION MAP
+# The global route's fullest layer in each gcell: white under half, yellow to red up to full, magenta over.
+# It reads what the routing stage saved after global routing, also where that stage stopped there.
+.PHONY: $(addprefix congestion-map-,$(LAYOUT_LEVELS))
+$(addprefix congestion-map-,$(LAYOUT_LEVELS)): congestion-map-%:
+	@CONGESTION_DB=$(BUILD)/$*/global_route.odb CONGESTION_FILE=$(BUILD)/$*/congestion.txt $(PNR) -exit -no_splash flow/congestion_dump.tcl > /dev/null
+	@CELL_DUMP_DB=$(BUILD)/$*/place.odb CELL_DUMP_FILE=$(BUILD)/$*/cells.txt $(PNR) -exit -no_splash flow/cell_dump.tcl > /dev/null
+	python3 scripts/congestion_map.py $(BUILD)/$*/congestion.txt $(BUILD)/$*/congestion_map.ppm 1400 $(BUILD)/$*/cells.txt
+	convert $(BUILD)/$*/congestion_map.ppm $(BUILD)/$*/congestion_map.png

@@ -11,6 +11,43 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set halo [expr {round($MACRO_PLACE_HALO * $dbu)}]
 
+# CONSTANT OUTPUTS
+# An output that a tie cell drives through a buffer gets a tie cell of its own in place of the
+# buffer, and the placer puts it at its pin. The buffers stood by their shared tie, and their long
+# wires to the pins broke the slew limit at sign-off.
+set tie_outputs {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L}
+set tied_ports 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} {
+    continue
+  }
+  set net [$port getNet]
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set tie ""
+  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $tie_outputs [[[$iterm getInst] getMaster] getName]]} {
+      set tie [[$iterm getInst] getMaster]
+    }
+  }
+  if {$tie eq ""} {
+    continue
+  }
+  set name "[$buffer getName]_tie"
+  odb::dbInst_destroy $buffer
+  set cell [odb::dbInst_create $block $tie $name]
+  [$cell findITerm [dict get $tie_outputs [$tie getName]]] connect $net
+  incr tied_ports
+}
+puts "Constant outputs on their own tie cells: $tied_ports"
+
 # PARTITION EDGES
 set partition_boxes [dict create]
 foreach inst [$block getInsts] {

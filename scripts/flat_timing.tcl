@@ -70,6 +70,9 @@ foreach partition {kvq_lane kvq_ctrl} {
 set ADDITIONAL_LEFS [lsort -unique $sram_lefs]
 set ADDITIONAL_LIBS [lsort -unique $sram_libs]
 run_step libraries [list source [file join $FLOW_DIR platform.tcl]] {{^\[ERROR}}
+# The layout's library setup marks a layout session, in which the constraints leave scan_en free.
+# Flat timing reads them as sign-off does.
+unset ::env(KVQ_LAYOUT)
 
 # NETLISTS
 foreach netlist $netlists {

@@ -70,6 +70,9 @@ set BUS_STAGES {
 }
 
 # REPAIR
+# Sign-off read the worst setup path 10.6 ps below the flow's extraction on the routed top (runs/route-4.rst),
+# so the repairs and the SLVT recovery keep 20 ps in hand.
+set SETUP_MARGIN 20
 # The repairs also buffer nets into and over the partitions against crosstalk, which no limit asks
 # for. On the top that took 11,704 buffers in 9,491 nets at global route, so it is off here.
 set CROSSTALK_REPAIR 0

@@ -14,8 +14,8 @@ ECO_MAX_MOVED ?= 500
 # The patches apply to a copy of rtl/ with the same layout. A rule of eco/eco.mk, where it exists,
 # writes that copy instead of this one.
 eco_rtl = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(1))
-ECO_RTL_kvq_lane := $(call eco_rtl,$(RTL_kvq_lane))
-ECO_RTL_kvq_ctrl := $(call eco_rtl,$(RTL_kvq_ctrl))
+ECO_RTL_kvq_lane = $(call eco_rtl,$(RTL_kvq_lane))
+ECO_RTL_kvq_ctrl = $(call eco_rtl,$(RTL_kvq_ctrl))
 ECO_RTL_STAMP    := $(ECO_RTL_DIR)/.patched
 
 ifeq ($(wildcard eco/eco.mk),)
@@ -29,15 +29,16 @@ $(sort $(ECO_RTL_kvq_lane) $(ECO_RTL_kvq_ctrl)): $(ECO_RTL_STAMP) ;
 endif
 
 # SYNTHESIS OF THE PATCHED RTL
-# The reference of the equivalence proof, synthesized as the base levels are.
+# The reference of the equivalence proof, synthesized as the base levels are. The Makefile sets the
+# source lists, clocks and threshold flavours after it includes this file, so the rules read them late.
 define eco_synth_rule
-$(BUILD)/$(1)_eco/synth/inputs.sha256: $(ECO_RTL_$(1)) FORCE
-	$$(call stamp,$$@,$(ECO_RTL_$(1)) constraints/$(1).func.sdc $(SYNTH_FILES),$(SYNTH_SETTINGS) vts=$(call vts_of,$(1)))
+$(BUILD)/$(1)_eco/synth/inputs.sha256: $$$$(ECO_RTL_$(1)) FORCE
+	$$(call stamp,$$@,$$(ECO_RTL_$(1)) constraints/$(1).func.sdc $(SYNTH_FILES),$(SYNTH_SETTINGS) vts=$$(call vts_of,$(1)))
 
 $(BUILD)/$(1)_eco/synth/netlist.v: $(BUILD)/$(1)_eco/synth/inputs.sha256
 	@echo "synthesis of the patched $(1)"
-	@printf '%s\n' $(ECO_RTL_$(1)) > $(BUILD)/$(1)_eco/synth/files.f
-	@$$(call synthesize,$(1),$(BUILD)/$(1)_eco/synth,$(BUILD)/$(1)_eco/synth/files.f,constraints/$(1).func.sdc,,$(call vts_of,$(1)),)
+	@printf '%s\n' $$(ECO_RTL_$(1)) > $(BUILD)/$(1)_eco/synth/files.f
+	@$$(call synthesize,$(1),$(BUILD)/$(1)_eco/synth,$(BUILD)/$(1)_eco/synth/files.f,constraints/$(1).func.sdc,,$$(call vts_of,$(1)),)
 	@cat $(BUILD)/$(1)_eco/synth/summary.txt
 endef
 $(foreach part,$(ECO_PARTS),$(eval $(call eco_synth_rule,$(part))))
@@ -111,10 +112,10 @@ eco-$(1): $$(ECO_OUTPUTS_$(1))
 
 # EQUIVALENCE WITH THE PATCHED RTL
 $(BUILD)/$(1)_eco/equiv/proof_inputs.sha256: $(BUILD)/$(1)_eco/final.v $(BUILD)/$(1)_eco/synth/netlist.v FORCE
-	$$(call stamp,$$@,$(BUILD)/$(1)_eco/final.v $(ECO_RTL_$(1)) $(EQUIV_FILES),$(EQUIV_SETTINGS))
+	$$(call stamp,$$@,$(BUILD)/$(1)_eco/final.v $$(ECO_RTL_$(1)) $(EQUIV_FILES),$(EQUIV_SETTINGS))
 $(BUILD)/$(1)_eco/equiv/verdict.txt: $(BUILD)/$(1)_eco/equiv/proof_inputs.sha256
 	@echo "equivalence of $(BUILD)/$(1)_eco/final.v with the patched RTL"
-	$$(call prove_equal,$(1),$(BUILD)/$(1)_eco/final.v,$(BUILD)/$(1)_eco/synth/files.f,$(BUILD)/$(1)_eco/equiv/run,$(CLOCKS_$(1)),$(BOXES_$(1)),$(BUILD)/$(1)_eco/synth/stages,$$@)
+	$$(call prove_equal,$(1),$(BUILD)/$(1)_eco/final.v,$(BUILD)/$(1)_eco/synth/files.f,$(BUILD)/$(1)_eco/equiv/run,$$(CLOCKS_$(1)),$$(BOXES_$(1)),$(BUILD)/$(1)_eco/synth/stages,$$@)
 equiv-eco-$(1): $(BUILD)/$(1)_eco/equiv/verdict.txt
 	@cat $$<
 

@@ -165,9 +165,11 @@ proc polar {signal_net want_true} {
 }
 
 # Moves every sink of a net to another net, except the pins of the cells that the edits placed.
+# A scan input stays on the register that it follows, so that the chains shift as before.
 proc move_sinks {from to} {
   foreach iterm [$from getITerms] {
     if {[$iterm isOutputSignal] || [dict exists $::edited [[$iterm getInst] getName]]} { continue }
+    if {[[$iterm getMTerm] getName] eq "SI"} { continue }
     $iterm disconnect
     $iterm connect $to
   }
@@ -283,11 +285,13 @@ extract
 set setup [worst -max $setup_scene]
 set hold [worst -min $hold_scene]
 puts "ECO timing: setup $setup ps at $setup_scene, hold $hold ps at $hold_scene"
+report_checks -path_delay max -scenes $setup_scene -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} > $REPORTS_DIR/eco_setup_edit.rpt
 
 # REPAIR
-# Only where the patched logic misses: one round of repair on the extracted wires, routed as
-# the edits were.
-if {$setup < 0 || $hold < 0} {
+# Only where the patched logic misses: up to two rounds of repair on the extracted wires, each
+# routed as the edits were.
+for {set round 0} {$round < 2 && ($setup < 0 || $hold < 0)} {incr round} {
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]

@@ -36,3 +36,35 @@ for {set channel 0} {$channel < $channels} {incr channel} {
     move_sinks $own $selected
   }
 }
+
+# RESIDUAL READ AHEAD OF THE GATING
+# Repair on the routed base can feed residual_read into the adder's carry logic besides the gate
+# that makes the addend. Those sinks take a multiplexer of their own at the residual_read level.
+for {set channel 0} {$channel < $channels} {incr channel} {
+  for {set bit 0} {$bit < $width - 1} {incr bit} {
+    if {![signal_exists residual_read\[$channel\]\[$bit\]]} { continue }
+    lassign [signal residual_read\[$channel\]\[$bit\]] own own_true
+    set gating ""
+    foreach iterm [[lindex [signal addend\[$channel\]\[$bit\]] 0] getITerms] {
+      if {[$iterm isOutputSignal]} { set gating [$iterm getInst] }
+    }
+    set bypass {}
+    foreach iterm [$own getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getInst] eq $gating} { continue }
+      if {[dict exists $edited [[$iterm getInst] getName]] || [[$iterm getMTerm] getName] eq "SI"} { continue }
+      lappend bypass $iterm
+    }
+    if {[llength $bypass] == 0} { continue }
+    if {![signal_exists residual_read\[$channel\]\[[expr {$bit + 1}]\]]} {
+      error "eco: residual_read\[$channel\]\[$bit\] reaches the adder apart from its addend, and no net carries the bit above"
+    }
+    set above [polar [signal residual_read\[$channel\]\[[expr {$bit + 1}]\]] $own_true]
+    set selected [gate {AO22x1_ASAP7_75t_R} [driver_location $own] \
+      [list A1 $int2($channel) A2 $above B1 $int4($channel) B2 $own] Y]
+    foreach iterm $bypass {
+      $iterm disconnect
+      $iterm connect $selected
+    }
+    touch $own
+  }
+}

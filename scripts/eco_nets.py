@@ -205,6 +205,7 @@ def lane_model():
 
     def signals(register):
         wanted = {"control[3].format": register("u_requant.control[33]")}
+        optional = set()
         # control[3].index is bits 32:24, and its token part bits 32:28
         first_token = MASK
         for bit in range(28, 33):
@@ -217,7 +218,10 @@ def lane_model():
                         register(f"u_requant.g_residual[{group}].stored[{channel * width + bit}]")
                 # the addend of the fraction, carried[c] gated by first_token
                 wanted[f"addend[{channel}][{bit}]"] = value & ~first_token & MASK
-        return wanted, set(), {}
+                # Repair may read residual_read ahead of the gating as well.
+                wanted[f"residual_read[{channel}][{bit}]"] = value
+                optional.add(f"residual_read[{channel}][{bit}]")
+        return wanted, optional
 
     return stimulus, signals
 
@@ -252,8 +256,9 @@ def ctrl_model():
     def signals(register):
         wanted = {}
         optional = set()
-        commit_any = 0
+        select_any = 0
         fail_any = 0
+        selects = []
         for index in range(entries):
             prefix = entry.format(index)
             valid = register(prefix + "valid_q")
@@ -270,32 +275,28 @@ def ctrl_model():
                     ~register(f"u_tracker.capture_op[{port}]") & MASK
                 wanted[f"lookup_match[{index}][{port}]"] = lookup
                 present |= lookup
-            ready = valid & register(prefix + "done_q") & ~register(prefix + "error_q") & \
-                ~register(prefix + "issued_q") & count_zero & MASK
-            failed = valid & register(prefix + "done_q") & register(prefix + "error_q") & count_zero
-            select = register(f"u_tracker.commit_candidate_q[{index}]") & ready
             wanted[f"lookup_present[{index}]"] = present
             optional.add(f"lookup_present[{index}]")
+            issued = register(prefix + "issued_q")
+            ready = valid & register(prefix + "done_q") & ~register(prefix + "error_q") & ~issued & count_zero & MASK
+            fail_any |= valid & register(prefix + "done_q") & register(prefix + "error_q") & count_zero
+            select = register(f"u_tracker.commit_candidate_q[{index}]") & ready
             wanted[f"commit_select[{index}]"] = select
-            commit_any |= select
-            fail_any |= failed
-        # commit_go without its first term. Synthesis builds the issue of some entries from this
-        # and commit_select alone, so the ECO gates it rather than commit_go, and gates commit_go
-        # as well only where that is built apart from it.
-        wanted["commit_room"] = ~register("u_tracker.pt_valid_q") & ~fail_any & MASK
-        wanted["commit_go_apart"] = commit_any & wanted["commit_room"]
-        optional.add("commit_go_apart")
-        apart = {"commit_go_apart": "commit_room"}
-        # count_enable of the base, where lookup_block is the entry's issue
-        for index in range(entries):
-            issued = register(entry.format(index) + "issued_q")
             wanted[f"issued[{index}]"] = issued
-            wanted[f"count_enable[{index}]"] = ~issued & ~(wanted[f"commit_select[{index}]"] &
-                                                           wanted["commit_room"]) & MASK
-            optional.add(f"count_enable[{index}]")
+            selects.append(select)
+            select_any |= select
+        room = ~register("u_tracker.pt_valid_q") & ~fail_any & MASK
+        wanted["commit_go"] = select_any & room
+        # Synthesis loads the page-table register with room alone where the select already implies
+        # a commit, so room counts as a form of commit_go there.
+        wanted["commit_room"] = room
+        # The base's lookup_block is the entry's issue, and synthesis joins it with issued_q into
+        # one net, the inverse of count_enable, which feeds the counts and the issued register alike.
+        for index in range(entries):
+            wanted[f"count_block[{index}]"] = wanted[f"issued[{index}]"] | (selects[index] & room)
         for port in range(ports):
             wanted[f"compare_blocked[{port}]"] = register(f"u_tracker.compare_blocked[{port}]")
-        return wanted, optional, apart
+        return wanted, optional
 
     return stimulus, signals
 
@@ -327,25 +328,11 @@ def main():
             sys.exit(f"eco_nets: no register {name} in {arguments.netlist}")
         return registers[name]
 
-    wanted, optional, apart = signals(register)
+    wanted, optional = signals(register)
     by_value = {}
     for net, value in values.items():
         if not net.startswith("1'b"):
             by_value.setdefault(value, []).append(net)
-
-    # Whether a net's cone of logic, back to the registers, holds one of the nets given
-    def fed_from(net, sources):
-        seen = set()
-        stack = [net]
-        while stack:
-            current = stack.pop()
-            if current in sources and current != net:
-                return True
-            if current in seen or current not in gates:
-                continue
-            seen.add(current)
-            stack.extend(source for _, source in gates[current][2] if source)
-        return False
 
     all_matches = {}
     lines = []
@@ -362,10 +349,6 @@ def main():
         all_matches[signal] = matches
         roots = [net for net in same + inverse
                  if net not in gates or not any(source in matches for _, source in gates[net][2])]
-        if signal in apart:
-            roots = [net for net in roots if not fed_from(net, all_matches[apart[signal]])]
-            if not roots:
-                continue
         if not roots:
             print(f"eco_nets: no net carries {signal}{'' if required else ' (optional)'}")
             failures += required

@@ -16,9 +16,9 @@ set_false_path -hold -from [get_ports {rst_n hrst_n}]
 # Control's hclk side samples the core reset from the top's distribution register through its own
 # two-flop synchronizer, and control's routed view carries that as an arc from rst_n to hclk. The
 # crossing is bounded by one core period, as inside control.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -through [get_pins u_ctrl/rst_n] -to [get_clocks hclk]
+set_max_delay 888 -ignore_clock_latency -from [get_pins {u_reset.ctrl_leaf_n$_DFF_P_/CLK}] -to [get_clocks hclk]
 # clk and hclk are asynchronous, so the crossing has no edge pair for a hold check.
-set_false_path -hold -from [get_clocks clk] -through [get_pins u_ctrl/rst_n] -to [get_clocks hclk]
+set_false_path -hold -from [get_pins {u_reset.ctrl_leaf_n$_DFF_P_/CLK}] -to [get_clocks hclk]
 
 # SCAN ENABLE
 # scan_en is held low in functional operation, so sign-off and flat timing hold it at 0 in this mode

@@ -355,7 +355,7 @@ in the first full pass (flow/settings/kvq_top.tcl, flow/floorplan.tcl, the top's
    * - lane 1
      - 174.528 to 252.288
      - 77.76
-   * - channel with the halfway stage of the read bus
+   * - channel
      - 252.288 to 262.656
      - 10.368
    * - lane 2
@@ -370,6 +370,12 @@ in the first full pass (flow/settings/kvq_top.tcl, flow/floorplan.tcl, the top's
    * - AXI strip
      - 428.544 to 535.68
      - 107.136
+
+The read bus's halfway stage stands in the west 10.4 um of the AXI strip, against lane 3. In the channel
+between lanes 1 and 2, each bit crossed lanes 2 and 3 twice, to the stage and back to their pins, and the
+bands over those lanes asked up to 183% of what detailed routing can take (runs/route-4.rst). East of lane 3,
+every bit crosses the row once, westwards. The read bus register, the halfway stage and the write stream
+register are placed bit by bit at the height of their pins, so each bit runs on one track of its band.
 
 The AXI unit (both managers, the gather buffers and the dispatcher) has 3,248 um2 of cells at the floorplan.
 Grown by 1.5 for the scan swap and repair and placed at 40%, it needs a guide of 46.2 um over the core height
@@ -424,8 +430,10 @@ for the worst bit of the copy that lies furthest, as the routed top of the first
 (runs/route-2.rst), with the pins of the partitions that it was routed on. Where a credit or valid line meets
 a gate of the counter or merge before its register at the top, the route ends at that gate.
 
-The horizontal distances follow from the row above. The halfway stage stands in the channel at 252 to 263 um
-and reaches lane 3's east edge (428.5 um) in 166 to 176 um. The maxima merge stands in the channel at 76 to 86
+The horizontal distances follow from the row of the first full pass, whose halfway stage stood in the
+channel at 252 to 263 um and reached lane 3's east edge (428.5 um) in 166 to 176 um. Since route 4 the stage
+stands at 430 to 438 um, 1 to 9 um from lane 3's pins and about 354 um from control's, and the constraints
+were not derived again for it. The maxima merge stands in the channel at 76 to 86
 um, next to control's east edge. The AXI strip's registers that face the partitions stand 50 to 70 um east of
 lane 3. The vertical part is as large as the horizontal one on most links. The halfway and merge registers are
 spread over the whole height of their channels, and the strip's registers sit near its north and south ends,

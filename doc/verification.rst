@@ -256,7 +256,8 @@ Not covered
 
 - Scan shift in the testbench: ``scan_en`` and ``scan_in`` are held at 0 there; the scan shift simulation
   covers the chains.
-- The ECO revisions: the reference supports them, but no ECO RTL has been run.
+- The ECO revisions in the base runs: the base runs check the base RTL only, and the patched RTL runs the
+  directed ECO runs described below.
 - The order of commits and the lane rotation of reads are not checked, since the specification leaves them
   open, nor which failed page is logged when several retire together (only that it is one of them).
 - Stray releases (more releases than hits) are never sent, because the integration rules forbid them.
@@ -391,5 +392,6 @@ because it is the only page left in the lookup pool, and the four engines keep i
 and 15, which holds a commit back in the base revision too. The base run meets a count of 0 earlier only
 because its random draws have diverged from the ECO run's by then.
 
-The ECO layouts do not exist yet, so gate simulation, coverage and mutants of the patched RTL have not been
-run, and the frozen check of the ECO configurations is untried.
+Both ECO partitions are laid out (runs/route-4.rst), and their sign-off slack and electrical checks pass on
+copies of the ECO configurations. No whole sign-off run of an ECO configuration has been made, so gate
+simulation, coverage, mutants and the frozen check of the patched RTL have not been run.

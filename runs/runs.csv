@@ -34,3 +34,10 @@ route-6,kvq_ctrl,global route,-0.031,-0.563,,,,,eedeec7
 repair-2,kvq_ctrl,repair and SLVT recovery on the routed layout,0.002,0.000,,0,0,,eedeec7
 route-6,kvq_top,global route (stopped at the setup gate),-0.779,-9.099,,4,,,eedeec7
 signoff-9,kvq_ctrl,sign-off PASS,0.017,0.000,0.003,0,0,15531,eedeec7
+route-7,kvq_top,global route (stopped at the setup gate; halfway between lanes 1 and 2),-0.072,-0.113,0.000,0,,,2645357+
+route-8,kvq_top,global route (stopped at the setup gate; write stream register placed),-0.075,-0.228,0.000,0,,,2645357+
+route-9,kvq_top,detailed route (halfway east of lane 3),-0.054,-0.110,0.000,0,0,,0bc020f
+route-10,kvq_top,detailed route and repair (AXI counters),0.033,0.000,,0,0,,58e9850
+signoff-10,kvq_top,sign-off slack and electrical only,0.036,0.000,0.005,0,,,58e9850
+signoff-11,kvq_top,sign-off slack and electrical only,-0.001,-0.001,0.007,0,,,a75bdbc
+flat-2,kvq_top,flat timing func SS / FF,0.002,0.000,0.003,,,,6db2d61

@@ -30,3 +30,20 @@ kvq_lane,setup_slack_ns,0.042705
 kvq_lane,synth_cells,27843
 kvq_lane,timed_endpoints,46866
 kvq_lane,wire_length_um,313183
+kvq_top,bench_channels_per_cycle,8
+kvq_top,bench_cycles_per_page,521
+kvq_top,bench_push_cycles,2
+kvq_top,cell_area_um2,5783.57
+kvq_top,core_area_um2,140024
+kvq_top,die_area_um2,143477
+kvq_top,excepted_endpoints,16
+kvq_top,exceptions,8
+kvq_top,hold_slack_ns,0.003828
+kvq_top,lane_page_cycles,260.5
+kvq_top,max_delays_ns,0.888
+kvq_top,period_ns,0.888
+kvq_top,power_mw,183.374
+kvq_top,setup_slack_ns,0.039763
+kvq_top,synth_cells,16577
+kvq_top,timed_endpoints,41914
+kvq_top,wire_length_um,598555

@@ -18,41 +18,49 @@ the protocol models in [doc/model.rst](doc/model.rst) and the testbench in
 
 ## Status
 
-The design is **not signed off**. The partitions were laid out again in this pass with their read bus and
-maxima pins bit by bit in the reserved M6 bands (runs/route-3.rst). Both give SIGNOFF PASS on that layout
-(runs/signoff.csv); control's hold of +3.0 ps leaves less than the 4 to 6 ps that flat timing has read
-worse inside a block. The top was started on the new partition views and stopped at the flow's global route
-gate: its overflow fell to 4 tracks on 3 gcell edges, but setup misses by 150 ps in clk (AXI write ready
-inputs, slowed by hold buffers of the port hold margin) and 779 ps in hclk, not yet read. The top has no GDS
-or sign-off run of this pass; its first pass's results stand in runs/route-2.rst. The ECO of the lane is
-routed; control's is not closed. Each open item is listed in [signoff/pending](signoff/pending).
+The design is **not signed off**. In this pass the top was laid out again on the route-3 partitions and
+routed with 0 violations in one detailed route call (runs/route-4.rst). Its whole sign-off run at commit
+6db2d61 passed 27 of 29 checks, setup, hold, IR drop, DRC and LVS among them, and failed two: the bound on
+the reset crossing into control matched no path in sign-off's own match, which the next commit (03d8865)
+fixed and `--only exceptions` confirmed, and the levels check, because the top's RTL changed after the
+partitions' own whole runs. A second whole run of the top on the fixed constraints was started at 03d8865;
+its result is in the table when it is recorded there. The partitions are the layouts that gave SIGNOFF PASS
+in route 3; run again on the changed testbench, the lane passed every check but the record of its power
+(34.3 mW against the recorded 35.9 mW, from the bench's new activity), and control's run was stopped.
+Both ECO partitions are laid out within the cell limits and pass the sign-off slack and electrical checks;
+the lane ECO is proved equal to its patched RTL, control's proof is undecided. Each open item is in
+[signoff/pending](signoff/pending).
 
-The RTL is frozen at commit c017112 (R19, R20 in doc/design_review.rst were its last fixes).
+The RTL was frozen at commit c017112. Commit 58e9850 changed only the top's AXI counters, with the routed
+top's timing report as its reason (runs/route-4.rst); the whole bench passed on it and the synthesized
+netlist was proved equal to it.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| core clock 1.125 GHz (888 ps), SS with 5% OCV, 27 ps setup uncertainty | lane +42.7 ps, control +17.4 ps (sign-off); top -150.1 ps at global route | runs/route-3.rst, eedeec7 |
-| hold at FF, 8 ps uncertainty | lane +8.1 ps, control +3.0 ps (sign-off) | runs/route-3.rst, eedeec7 |
-| fabric clock 500 MHz, scan shift 100 MHz | met in both partitions' sign-off in both modes | runs/route-3.rst, eedeec7 |
-| one page per 272 cycles per lane at 16 channels a cycle (`cycles_per_page x channels_per_cycle / 16`) | 521 cycles at 8 channels: 260.5, on both revisions | testbench `+test=workload`; sign-off runs signoff-8 and signoff-9 (runs/signoff.csv) at eedeec7, ECO benches at be84605 |
-| channels per lane cycle 8 to 16 | 8 (`LANE_CHANNELS`, nearest the 24,000-cell lane estimate) | runs/synthesis.rst; synthesis of this pass at eedeec7 |
-| cells: lane 24,000, control 20,000, top 10,000 (estimates) | synthesis 27,843, 31,111, 16,592 (159,075 in all, doc/plan.rst); routed lane 36,593, control 37,984 | runs/route-3.rst |
+| core clock 1.125 GHz (888 ps), SS with 5% OCV, 27 ps setup uncertainty | sign-off: lane +42.7 ps, control +17.4 ps, top +39.8 ps; flat timing +2.4 ps | lane and control runs/route-3.rst at eedeec7; top and flat runs/route-4.rst at 6db2d61 |
+| hold at FF, 8 ps uncertainty | sign-off: lane +8.1 ps, control +3.0 ps, top +3.8 ps; flat timing +2.9 ps | as above |
+| fabric clock 500 MHz, scan shift 100 MHz | met at every level's sign-off in both modes | as above |
+| one page per 272 cycles per lane at 16 channels a cycle (`cycles_per_page x channels_per_cycle / 16`) | 521 cycles at 8 channels: 260.5, on both revisions | testbench `+test=workload` in the top's sign-off at 6db2d61 (runs/signoff.csv), ECO benches at 710d9e1 |
+| channels per lane cycle 8 to 16 | 8 (`LANE_CHANNELS`, nearest the 24,000-cell lane estimate) | runs/synthesis.rst |
+| cells: lane 24,000, control 20,000, top 10,000 (estimates) | synthesis 27,843, 31,111, 16,577; routed lane 36,593, control 37,984, top 33,367 | runs/route-3.rst, runs/route-4.rst |
 | starting utilization: lanes 47%, control 45% | 48.8%, 45.9% | place-1 at 30658c1 (runs/placement-1.rst), `make check-floorplan-LEVEL` |
-| SLVT at most 28% of cells | routed, fill and taps left out: lane 0%, control 21.1% | runs/route-3.rst, `make check-routed-LEVEL` |
-| partitions route to M6 with a third of M6 left to the top; the top to M7 | 11 bands of 7.59 um, 83.52 of 250.56 um; partitions routed to M6 | `make check-routed-LEVEL` |
+| SLVT at most 28% of cells | routed, fill and taps left out: lane 0%, control 21.1%, top 0.8% | runs/route-3.rst, runs/route-4.rst, `make check-routed-LEVEL` |
+| partitions route to M6 with a third of M6 left to the top; the top to M7 | 11 bands of 7.59 um, 83.52 of 250.56 um; partitions routed to M6, top to M7 | `make check-routed-LEVEL` |
 | channels between partitions at most 12 um, die about 2:1 | 10.368 um; 535.68 x 267.84 um (2.00:1) | place-3 at 6193a43 (runs/placement-2.rst) |
-| static IR drop 3% per rail (1% top, 2% partitions) | lane and control passed in their sign-off; top not judged since its channels were joined to M7 (86% in the first pass) | runs/route-3.rst |
-| ECOs: at most 150 cells added, 500 moved per partition | lane 75 added, 6 moved; control 502 added (over) | ECO stage of 25d5cc8 run outside build/, `make eco-count-LEVEL`; not recorded in runs/ |
+| static IR drop 3% per rail (1% top, 2% partitions) | passed in the sign-off of every level | runs/route-3.rst, runs/route-4.rst |
+| power | lane 35.9 mW, control 26.7 mW, macro 183.4 mW (sign-off, bench activity) | runs/signoff.csv |
+| ECOs: at most 150 cells added, 500 moved per partition | lane 75 added, 4 moved; control 129 added, 24 moved | `make eco-count-LEVEL` at ed10a0e (runs/route-4.rst) |
 
 Closed: the specification and interface, the review table R1 to R20, the Murphi models (`make model`), the
-RTL and its freeze, the testbench with its twelve runs on the base RTL and directed runs of both ECO
-revisions on the patched RTL, coverage and the mutation check in CI (control 29 of 30 mutants caught), both
-partitions' sign-off on this pass's layout (control's scan_en exceptions: 1,064 excepted endpoints, from 11,652), the partitions' routing with their bus pins in the bands, the routed
-SLVT share of both partitions, control's SRAM clock feeds, content-based layout dependencies, and CI in
-about 15 minutes. Open: the top's layout on the new partitions (the halfway stage still gathers at the ends
-of its channel), its setup, IR drop, DRC, LVS and levels, flat timing on this pass, control's ECO, the
-macro of both ECO partitions, and the hand-off and release. Lane mutants 12 and 21 have neither a killing
-test nor an argument (doc/verification.rst).
+testbench with its twelve runs on the base RTL and directed runs of both ECO revisions, coverage and the
+mutation check (control 29 of 30 and 20 of 20, lane 28 of 30 and 19 of 20 caught; the rest argued
+unobservable in doc/verification.rst), both partitions' sign-off on their route-3 layout, the top's layout
+with its bus stages at their bits' heights, its routing, setup, hold, IR drop, DRC and LVS at sign-off, flat
+timing across the levels, the routed SLVT share of every level, content-based layout dependencies, the
+lane ECO, the hand-off views of the base revision (`make handoff-base`), and CI. Open: the levels check of
+the top (the partitions' whole runs again, with the record of their power), control's ECO equivalence proof,
+the macro of both ECO partitions, the whole runs of the three ECO configurations, the hand-off of the ECO
+revision and release 1.0. The lane 21 mutant is killed only by a bound on the RTL's own latency.
 
 ## Building and testing
 

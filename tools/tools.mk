@@ -70,3 +70,26 @@ $(if $(word 2,$(5)),@echo "control_rule: off" >> $(4)/job.yaml)
 if [ $$status -ne 0 ]; then tail -5 eqcheck.out; echo "equivalence: exit $$status"; exit 1; fi
 @grep -h "Verdict:" $(4)/eqcheck.out | tail -1 > $(8)
 endef
+
+# $(call prove_netlists,LEVEL,GOLDEN,NETLIST,WORK_DIR,CLOCKS,VERDICT)
+# The golden is a netlist of the same library, read as cells, so coarse_cells and the stage hints go
+# and an empty box list stands in for the one that gatesyn ref writes. Registers pair by name, which
+# needs both netlists from the same synthesis rules. Only exit code 0 is a pass.
+define prove_netlists
+@rm -rf $(4) && mkdir -p $(4)
+@work=$$(realpath $(4)) && mkdir -p $$work/in && \
+tclsh tools/remove_port.tcl $(1) scan_out $(2) $$work/in/reference.v && : > $$work/in/reference.v.boxes && \
+tclsh tools/remove_port.tcl $(1) scan_out $(3) $$work/in/netlist.v && \
+sed -e "s|@TOP@|$(1)|" \
+    -e "s|@LIBS@|$(call quoted_list,$(CELL_LIBS) $(MACRO_LIBS))|" \
+    -e "s|@CLOCKS@|$(call quoted_list,$(5))|" \
+    -e "s|@IGNORED@|$(call quoted_list,$(LAYOUT_ONLY_CELLS))|" \
+    -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
+    -e "/^coarse_cells:/d" -e "/^hints:/d" \
+    tools/eqcheck.yaml > $$work/job.yaml
+$(if $(word 2,$(5)),@echo "control_rule: off" >> $(4)/job.yaml)
+@cd $$(realpath $(4)) && { $(EQUIV) --config job.yaml > eqcheck.out 2>&1 && status=0 || status=$$?; } && \
+{ grep -h "Verdict:" eqcheck.out | tail -1 || true; } && \
+if [ $$status -ne 0 ]; then tail -5 eqcheck.out; echo "equivalence: exit $$status"; exit 1; fi
+@grep -h "Verdict:" $(4)/eqcheck.out | tail -1 > $(6)
+endef

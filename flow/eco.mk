@@ -8,7 +8,7 @@ ECO_MAX_ADDED ?= 150
 ECO_MAX_MOVED ?= 500
 
 .PHONY: $(addprefix eco-,$(ECO_PARTS) kvq_top) $(addprefix equiv-eco-,$(ECO_PARTS)) \
-  $(addprefix eco-count-,$(ECO_PARTS)) eco-count-test
+  $(addprefix equiv-eco-chain-,$(ECO_PARTS)) $(addprefix eco-count-,$(ECO_PARTS)) eco-count-test
 
 # PATCHED RTL
 # The patches apply to a copy of rtl/ with the same layout. A rule of eco/eco.mk, where it exists,
@@ -118,6 +118,24 @@ $(BUILD)/$(1)_eco/equiv/verdict.txt: $(BUILD)/$(1)_eco/equiv/proof_inputs.sha256
 	$$(call prove_equal,$(1),$(BUILD)/$(1)_eco/final.v,$(BUILD)/$(1)_eco/synth/files.f,$(BUILD)/$(1)_eco/equiv/run,$$(CLOCKS_$(1)),$$(BOXES_$(1)),$(BUILD)/$(1)_eco/synth/stages,$$@)
 equiv-eco-$(1): $(BUILD)/$(1)_eco/equiv/verdict.txt
 	@cat $$<
+
+# EQUIVALENCE IN TWO STEPS
+# The patched RTL is proved against its own synthesized netlist, and that netlist against the ECO
+# netlist, whose registers keep the same names. The chain passes only if both proofs pass.
+$(BUILD)/$(1)_eco/equiv_synth/proof_inputs.sha256: $(BUILD)/$(1)_eco/synth/netlist.v FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)_eco/synth/netlist.v $$(ECO_RTL_$(1)) $(EQUIV_FILES),$(EQUIV_SETTINGS))
+$(BUILD)/$(1)_eco/equiv_synth/verdict.txt: $(BUILD)/$(1)_eco/equiv_synth/proof_inputs.sha256
+	@echo "equivalence of the patched RTL with its synthesized netlist"
+	$$(call prove_equal,$(1),$(BUILD)/$(1)_eco/synth/netlist.v,$(BUILD)/$(1)_eco/synth/files.f,$(BUILD)/$(1)_eco/equiv_synth/run,$$(CLOCKS_$(1)),$$(BOXES_$(1)),$(BUILD)/$(1)_eco/synth/stages,$$@)
+
+$(BUILD)/$(1)_eco/equiv_netlists/proof_inputs.sha256: $(BUILD)/$(1)_eco/final.v $(BUILD)/$(1)_eco/synth/netlist.v FORCE
+	$$(call stamp,$$@,$(BUILD)/$(1)_eco/final.v $(BUILD)/$(1)_eco/synth/netlist.v $(EQUIV_FILES),$(EQUIV_SETTINGS))
+$(BUILD)/$(1)_eco/equiv_netlists/verdict.txt: $(BUILD)/$(1)_eco/equiv_netlists/proof_inputs.sha256
+	@echo "equivalence of $(BUILD)/$(1)_eco/final.v with the synthesized netlist of the patched RTL"
+	$$(call prove_netlists,$(1),$(BUILD)/$(1)_eco/synth/netlist.v,$(BUILD)/$(1)_eco/final.v,$(BUILD)/$(1)_eco/equiv_netlists/run,$$(CLOCKS_$(1)),$$@)
+
+equiv-eco-chain-$(1): $(BUILD)/$(1)_eco/equiv_synth/verdict.txt $(BUILD)/$(1)_eco/equiv_netlists/verdict.txt
+	@cat $$^
 
 # CELL COUNT AGAINST THE BASE
 eco-count-$(1): $(BUILD)/$(1)_eco/final.def $(BUILD)/$(1)_eco/base.sha256 scripts/eco_count.py

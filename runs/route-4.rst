@@ -149,3 +149,59 @@ Not done
 
 - The congestion map of the top before the partitions' pin change was never written, and its layout is
   gone; runs/pictures/kvq_top_congestion.png is this pass's routed top.
+
+Second whole run of the top
+---------------------------
+
+With the crossing bound moved (03d8865), the top was laid out again from placement (33,367 cells, 261 SLVT,
+worst setup +38.7 ps in the flow and one detailed route call with 0 violations, the figures of run F) and
+signed off whole with `--record`:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed
+   OPEN  levels       0 of 2 items passed
+   figures: setup_slack_ns=0.039763 hold_slack_ns=0.003828 excepted_endpoints=18 power_mw=150.32
+   SIGNOFF OPEN kvq_top (not signed off): 28 passed; open: levels
+
+Every other check passed again. The power figure is not the macro's: the top counts each partition with its
+own run's power, and control's report had been cleared by its whole run, which we stopped to leave the top
+its run. The first run's 183.4 mW (lane 35.9 mW, control 26.7 mW and the top's own 13.1 mW) stays in
+runs/signoff.csv.
+
+The lane's whole run on the changed testbench passed every check but its record, power 34.3 mW against the
+recorded 35.9 mW, since the bench's new cases change its activity. Control's whole run was not finished.
+Both must run again with `--record` before the top's levels check can pass.
+
+ECOs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - control
+   * - cells added, removed, moved (`make eco-count-LEVEL`)
+     - 75, 0, 4 (137 resized by the stage's repair)
+     - 129, 0, 24 (98 resized)
+   * - router violations
+     - 0
+     - 0
+   * - sign-off slack and electrical (copies of the ECO configurations)
+     - pass, setup +29.4 ps, hold +8.3 ps
+     - pass, setup +18.9 ps, hold +3.1 ps
+   * - equivalence with the patched RTL
+     - EQUIVALENT directly, and by the chain through the patched synthesis
+     - undecided (exit 2), directly and in the chain's second step
+
+Control's proof is undecided for a cause in the ECO, not in the checker. A register-by-register comparison
+of the ECO netlist with the patched synthesis traced it to entry 28: the ECO's net search, which matches
+nets by their values in a random simulation, took `page_select[28]` for `commit_select[28]`. The two differ
+only when a failed page goes first, which the search's patterns hardly reach. By our reading of the RTL
+the difference cannot show after reset, but a proof without reset cannot pass, and the comparison also
+names cones at entries 21 and 29 and `compare_hit`, not yet explained. The net search needs patterns that
+reach those cases, and the ECO must be run again.
+
+The macro with both ECO partitions was built outside build/ and passed lock, design, bench, slack (setup
++39.8 ps, hold +3.8 ps) and electrical on a copy of kvq_top_eco. Control's part of it is the unproved ECO.

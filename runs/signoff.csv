@@ -36,7 +36,7 @@ kvq_top,bench_push_cycles,2
 kvq_top,cell_area_um2,5783.57
 kvq_top,core_area_um2,140024
 kvq_top,die_area_um2,143477
-kvq_top,excepted_endpoints,16
+kvq_top,excepted_endpoints,18
 kvq_top,exceptions,8
 kvq_top,hold_slack_ns,0.003828
 kvq_top,lane_page_cycles,260.5

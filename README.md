@@ -20,15 +20,14 @@ the protocol models in [doc/model.rst](doc/model.rst) and the testbench in
 
 The design is **not signed off**. In this pass the top was laid out again on the route-3 partitions and
 routed with 0 violations in one detailed route call (runs/route-4.rst). Its whole sign-off run at commit
-6db2d61 passed 27 of 29 checks, setup, hold, IR drop, DRC and LVS among them, and failed two: the bound on
-the reset crossing into control matched no path in sign-off's own match, which the next commit (03d8865)
-fixed and `--only exceptions` confirmed, and the levels check, because the top's RTL changed after the
-partitions' own whole runs. A second whole run of the top on the fixed constraints was started at 03d8865;
-its result is in the table when it is recorded there. The partitions are the layouts that gave SIGNOFF PASS
-in route 3; run again on the changed testbench, the lane passed every check but the record of its power
-(34.3 mW against the recorded 35.9 mW, from the bench's new activity), and control's run was stopped.
-Both ECO partitions are laid out within the cell limits and pass the sign-off slack and electrical checks;
-the lane ECO is proved equal to its patched RTL, control's proof is undecided. Each open item is in
+03d8865 gave SIGNOFF OPEN: 28 checks passed, setup, hold, IR drop, DRC, LVS, exceptions and mutants among
+them, and only the levels check is open, because the top's RTL changed after the partitions' own whole runs.
+The partitions are the layouts that gave SIGNOFF PASS in route 3. Run again on the changed testbench, the
+lane passed every check but the record of its power (34.3 mW against the recorded 35.9 mW, from the
+bench's new cases), and control's run was stopped to leave the top its run, so neither is a pass for the
+levels check yet. Both ECO partitions are laid out within the cell limits and pass the sign-off slack and
+electrical checks. The lane ECO is proved equal to its patched RTL. Control's proof is undecided, and a
+comparison traced that to a wrong net in its ECO (entry 28's commit select). Each open item is in
 [signoff/pending](signoff/pending).
 
 The RTL was frozen at commit c017112. Commit 58e9850 changed only the top's AXI counters, with the routed
@@ -37,7 +36,7 @@ netlist was proved equal to it.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| core clock 1.125 GHz (888 ps), SS with 5% OCV, 27 ps setup uncertainty | sign-off: lane +42.7 ps, control +17.4 ps, top +39.8 ps; flat timing +2.4 ps | lane and control runs/route-3.rst at eedeec7; top and flat runs/route-4.rst at 6db2d61 |
+| core clock 1.125 GHz (888 ps), SS with 5% OCV, 27 ps setup uncertainty | sign-off: lane +42.7 ps, control +17.4 ps, top +39.8 ps; flat timing +2.4 ps | lane and control runs/route-3.rst at eedeec7; top runs/route-4.rst at 6db2d61 and 03d8865, flat timing at 6db2d61 and 03d8865 |
 | hold at FF, 8 ps uncertainty | sign-off: lane +8.1 ps, control +3.0 ps, top +3.8 ps; flat timing +2.9 ps | as above |
 | fabric clock 500 MHz, scan shift 100 MHz | met at every level's sign-off in both modes | as above |
 | one page per 272 cycles per lane at 16 channels a cycle (`cycles_per_page x channels_per_cycle / 16`) | 521 cycles at 8 channels: 260.5, on both revisions | testbench `+test=workload` in the top's sign-off at 6db2d61 (runs/signoff.csv), ECO benches at 710d9e1 |
@@ -48,19 +47,22 @@ netlist was proved equal to it.
 | partitions route to M6 with a third of M6 left to the top; the top to M7 | 11 bands of 7.59 um, 83.52 of 250.56 um; partitions routed to M6, top to M7 | `make check-routed-LEVEL` |
 | channels between partitions at most 12 um, die about 2:1 | 10.368 um; 535.68 x 267.84 um (2.00:1) | place-3 at 6193a43 (runs/placement-2.rst) |
 | static IR drop 3% per rail (1% top, 2% partitions) | passed in the sign-off of every level | runs/route-3.rst, runs/route-4.rst |
-| power | lane 35.9 mW, control 26.7 mW, macro 183.4 mW (sign-off, bench activity) | runs/signoff.csv |
+| power | lane 35.9 mW, control 26.7 mW, macro 183.4 mW (sign-off, bench activity) | lane and control at eedeec7, macro at 6db2d61 (runs/signoff.csv) |
 | ECOs: at most 150 cells added, 500 moved per partition | lane 75 added, 4 moved; control 129 added, 24 moved | `make eco-count-LEVEL` at ed10a0e (runs/route-4.rst) |
 
 Closed: the specification and interface, the review table R1 to R20, the Murphi models (`make model`), the
 testbench with its twelve runs on the base RTL and directed runs of both ECO revisions, coverage and the
 mutation check (control 29 of 30 and 20 of 20, lane 28 of 30 and 19 of 20 caught; the rest argued
 unobservable in doc/verification.rst), both partitions' sign-off on their route-3 layout, the top's layout
-with its bus stages at their bits' heights, its routing, setup, hold, IR drop, DRC and LVS at sign-off, flat
-timing across the levels, the routed SLVT share of every level, content-based layout dependencies, the
-lane ECO, the hand-off views of the base revision (`make handoff-base`), and CI. Open: the levels check of
-the top (the partitions' whole runs again, with the record of their power), control's ECO equivalence proof,
-the macro of both ECO partitions, the whole runs of the three ECO configurations, the hand-off of the ECO
-revision and release 1.0. The lane 21 mutant is killed only by a bound on the RTL's own latency.
+with its bus stages at their bits' heights, every sign-off check of the top but levels, flat timing across
+the levels, the routed SLVT share of every level, content-based layout dependencies, the lane ECO, the
+hand-off views of the base revision (`make handoff-base`), and CI (about 17 minutes). Open: the partitions'
+whole runs again with `--record` and then the top's levels check, control's ECO (wrong net for entry 28,
+proof undecided), whole runs of the three ECO configurations, the ECO revision's hand-off and release 1.0.
+Known weaknesses: the lane 21 mutant is killed only by a bound on the RTL's own latency; the testbench
+takes different edge counts in the two simulators in `core_reset`; control's hold at sign-off (+3.0 ps) is
+below the 4 to 6 ps that flat timing has read worse inside a block; the congestion map of the top before
+the partitions' pin change was never written.
 
 ## Building and testing
 
@@ -85,6 +87,8 @@ their own tests.
 | `make check-floorplan-LEVEL` | utilization, channels, SLVT, pin sides, macro orientation, M6 bands, scan chains |
 | `make check-routed-LEVEL`, `make check-supplies-test` | the routed layout's SLVT share, pins, bands and chains; the supply check shown failing on a cut channel |
 | `make eco-LEVEL`, `make eco-count-LEVEL`, `make eco-count-test` | the ECO stage on a routed partition and its cell count |
+| `make equiv-eco-LEVEL`, `make equiv-eco-chain-LEVEL` | an ECO netlist proved against the patched RTL, directly or through the patched synthesis |
+| `make cell-map-LEVEL`, `make congestion-map-LEVEL` | a placed level's cells by kind; the global route's congestion |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both revisions |
 
 Required tools: the machine's `signoff` command (the project's sign-off, configured in signoff/), the

@@ -170,8 +170,9 @@ its run. The first run's 183.4 mW (lane 35.9 mW, control 26.7 mW and the top's o
 runs/signoff.csv.
 
 The lane's whole run on the changed testbench passed every check but its record, power 34.3 mW against the
-recorded 35.9 mW, since the bench's new cases change its activity. Control's whole run was not finished.
-Both must run again with `--record` before the top's levels check can pass.
+recorded 35.9 mW, since the bench's new cases change its activity. Run again with `--record`, it gave
+SIGNOFF PASS (28 passed) and recorded 34.3 mW. Control's whole run was not finished, and must run again
+with `--record` before the top's levels check can pass.
 
 ECOs
 ----

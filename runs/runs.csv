@@ -45,3 +45,4 @@ signoff-12,kvq_top,sign-off FAIL (exceptions and levels),0.040,0.000,0.004,0,0,1
 flat-3,kvq_top,flat timing func SS / FF,0.002,0.000,0.003,,,,03d8865
 signoff-13,kvq_top,sign-off OPEN (levels),0.040,0.000,0.004,0,0,143477,03d8865
 signoff-14,kvq_lane,sign-off FAIL (record of power),0.043,0.000,0.008,0,0,19484,6db2d61
+signoff-15,kvq_lane,sign-off PASS (recorded),0.043,0.000,0.008,0,0,19484,cc7e5ea

@@ -25,7 +25,7 @@ kvq_lane,excepted_endpoints,0
 kvq_lane,exceptions,2
 kvq_lane,hold_slack_ns,0.008051
 kvq_lane,period_ns,0.888
-kvq_lane,power_mw,35.9245
+kvq_lane,power_mw,34.3231
 kvq_lane,setup_slack_ns,0.042705
 kvq_lane,synth_cells,27843
 kvq_lane,timed_endpoints,46866

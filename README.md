@@ -23,9 +23,8 @@ routed with 0 violations in one detailed route call (runs/route-4.rst). Its whol
 03d8865 gave SIGNOFF OPEN: 28 checks passed, setup, hold, IR drop, DRC, LVS, exceptions and mutants among
 them, and only the levels check is open, because the top's RTL changed after the partitions' own whole runs.
 The partitions are the layouts that gave SIGNOFF PASS in route 3. Run again on the changed testbench, the
-lane passed every check but the record of its power (34.3 mW against the recorded 35.9 mW, from the
-bench's new cases), and control's run was stopped to leave the top its run, so neither is a pass for the
-levels check yet. Both ECO partitions are laid out within the cell limits and pass the sign-off slack and
+lane gave SIGNOFF PASS with its power recorded anew (34.3 mW, from the bench's new cases); control's run was
+stopped to leave the top its run, so control must run again before the top's levels check can pass. Both ECO partitions are laid out within the cell limits and pass the sign-off slack and
 electrical checks. The lane ECO is proved equal to its patched RTL. Control's proof is undecided, and a
 comparison traced that to a wrong net in its ECO (entry 28's commit select). Each open item is in
 [signoff/pending](signoff/pending).
@@ -47,7 +46,7 @@ netlist was proved equal to it.
 | partitions route to M6 with a third of M6 left to the top; the top to M7 | 11 bands of 7.59 um, 83.52 of 250.56 um; partitions routed to M6, top to M7 | `make check-routed-LEVEL` |
 | channels between partitions at most 12 um, die about 2:1 | 10.368 um; 535.68 x 267.84 um (2.00:1) | place-3 at 6193a43 (runs/placement-2.rst) |
 | static IR drop 3% per rail (1% top, 2% partitions) | passed in the sign-off of every level | runs/route-3.rst, runs/route-4.rst |
-| power | lane 35.9 mW, control 26.7 mW, macro 183.4 mW (sign-off, bench activity) | lane and control at eedeec7, macro at 6db2d61 (runs/signoff.csv) |
+| power | lane 34.3 mW, control 26.7 mW, macro 183.4 mW with the lane's earlier 35.9 mW (sign-off, bench activity) | lane at cc7e5ea, control at eedeec7, macro at 6db2d61 (runs/signoff.csv) |
 | ECOs: at most 150 cells added, 500 moved per partition | lane 75 added, 4 moved; control 129 added, 24 moved | `make eco-count-LEVEL` at ed10a0e (runs/route-4.rst) |
 
 Closed: the specification and interface, the review table R1 to R20, the Murphi models (`make model`), the
@@ -56,8 +55,8 @@ mutation check (control 29 of 30 and 20 of 20, lane 28 of 30 and 19 of 20 caught
 unobservable in doc/verification.rst), both partitions' sign-off on their route-3 layout, the top's layout
 with its bus stages at their bits' heights, every sign-off check of the top but levels, flat timing across
 the levels, the routed SLVT share of every level, content-based layout dependencies, the lane ECO, the
-hand-off views of the base revision (`make handoff-base`), and CI (about 17 minutes). Open: the partitions'
-whole runs again with `--record` and then the top's levels check, control's ECO (wrong net for entry 28,
+hand-off views of the base revision (`make handoff-base`), and CI (about 17 minutes). Open: control's
+whole run again with `--record` and then the top's levels check, control's ECO (wrong net for entry 28,
 proof undecided), whole runs of the three ECO configurations, the ECO revision's hand-off and release 1.0.
 Known weaknesses: the lane 21 mutant is killed only by a bound on the RTL's own latency; the testbench
 takes different edge counts in the two simulators in `core_reset`; control's hold at sign-off (+3.0 ps) is

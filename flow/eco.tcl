@@ -130,8 +130,12 @@ proc gate {masters location connections output} {
     set location [list [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}] \
       [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]]
   }
-  lassign $location x y
-  set inst [place_cell $masters $x $y]
+  gate_at $masters $location $connections $output
+}
+
+# A gate at the location given, whatever its inputs
+proc gate_at {masters location connections output} {
+  set inst [place_cell $masters {*}$location]
   foreach {pin net} $connections {
     [$inst findITerm $pin] connect $net
     touch $net

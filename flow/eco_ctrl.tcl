@@ -132,18 +132,6 @@ proc page_table_only {reached} {
   expr {[llength $reached] > 0 && [llength [lsearch -all -inline -not $reached u_tracker.pt_*]] == 0}
 }
 
-# A gate at the location given, whatever its inputs
-proc gate_at {masters location connections output} {
-  set inst [place_cell $masters {*}$location]
-  foreach {pin net} $connections {
-    [$inst findITerm $pin] connect $net
-    touch $net
-  }
-  set out [new_net]
-  [$inst findITerm $output] connect $out
-  return $out
-}
-
 # {net true? loads} of every net of the signal's tree with loads towards the page-table register
 proc page_table_loads {net net_true} {
   set found {}

@@ -126,11 +126,16 @@ $(addprefix bench-,$(LEVELS)): bench-%: FORCE
 
 # SIGN-OFF OF EVERY LEVEL
 # Every level is rebuilt to GDS and signed off, the partitions ahead of the top, and then the project's
-# own checks run. Each goes on after a failure, and any failure fails the whole.
-SIGNOFF_STEPS := signoff-kvq_lane signoff-kvq_ctrl signoff-kvq_top scan-shift fourstate \
+# own checks run. The two partitions are laid out side by side (each at LAYOUT_THREADS, routing at
+# ROUTE_THREADS); the top is laid out after them, since it reads their views. The whole sign-off runs
+# follow one at a time, since each takes the machine's cores. Each step goes on after a failure, and
+# any failure fails the whole.
+SIGNOFF_PART_LAYOUTS := $(foreach part,kvq_lane kvq_ctrl,gds-$(part) views-$(part))
+SIGNOFF_STEPS := gds-kvq_top signoff-kvq_lane signoff-kvq_ctrl signoff-kvq_top scan-shift fourstate \
   $(addprefix fourstate-netlist-,$(LEVELS)) flat-timing $(addprefix check-routed-,$(LEVELS)) check-supplies-test
 signoff:
-	@status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
+	@status=0; $(MAKE) --no-print-directory -j2 $(SIGNOFF_PART_LAYOUTS) || status=1; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
 
 # MODELS
 model:

@@ -172,11 +172,14 @@ def simulate(cells, inputs, instances, stimulus, seed, free=None):
 
 
 def bits(rng, probability):
+    """A value whose patterns are 1 with the probability, or, for a list, pattern p with the list's
+    entry p modulo its length (one entry a profile)."""
     if probability == 0.5:
         return rng.getrandbits(PATTERNS)
+    profiles = probability if isinstance(probability, (list, tuple)) else [probability]
     value = 0
     for bit in range(PATTERNS):
-        if rng.random() < probability:
+        if rng.random() < profiles[bit % len(profiles)]:
             value |= 1 << bit
     return value
 
@@ -230,6 +233,12 @@ def ctrl_model():
     entries, ports, page_width = 32, 4, 24
     entry = "u_tracker.g_entry[{}].u_entry."
 
+    # Patterns take four profiles in turn: (0) mixed states, (1) failed pages offered while the
+    # page-table register is empty and no commit was accepted, so that the failed page goes first
+    # and the entry multiplexer's select leaves the commit select, (2) commits ready with few
+    # failed pages, and (3) lookups in compare on every port. With one profile alone, a failed page
+    # went first with a commit selected at entry 28 in no pattern, and the multiplexer's select
+    # there matched the commit select.
     def stimulus(rng):
         values = {}
         pages = [f"capture_page{port}" for port in range(ports)] + [f"src{index}" for index in range(entries)]
@@ -237,18 +246,21 @@ def ctrl_model():
         for port in range(ports):
             for bit in range(page_width):
                 values[f"u_tracker.capture_page[{port * page_width + bit}]"] = words[f"capture_page{port}"][bit]
+            values[f"u_tracker.capture_valid[{port}]"] = bits(rng, [0.5, 0.3, 0.3, 0.9])
+            values[f"u_tracker.capture_op[{port}]"] = bits(rng, [0.5, 0.5, 0.5, 0.1])
         for index in range(entries):
             for bit in range(page_width):
                 values[entry.format(index) + f"src[{bit}]"] = words[f"src{index}"][bit]
             for bit in range(4):
-                values[entry.format(index) + f"count_q[{bit}]"] = bits(rng, 0.1)
-            values[entry.format(index) + "valid_q"] = bits(rng, 0.8)
-            values[entry.format(index) + "done_q"] = bits(rng, 0.8)
-            values[entry.format(index) + "error_q"] = bits(rng, 0.02)
-            values[entry.format(index) + "issued_q"] = bits(rng, 0.3)
-            values[f"u_tracker.commit_candidate_q[{index}]"] = bits(rng, 0.1)
-            values[f"u_tracker.fail_candidate_q[{index}]"] = bits(rng, 0.1)
-        values["u_tracker.pt_valid_q"] = bits(rng, 0.3)
+                values[entry.format(index) + f"count_q[{bit}]"] = bits(rng, [0.1, 0.02, 0.02, 0.1])
+            values[entry.format(index) + "valid_q"] = bits(rng, [0.8, 0.9, 0.9, 0.9])
+            values[entry.format(index) + "done_q"] = bits(rng, [0.8, 0.9, 0.9, 0.8])
+            values[entry.format(index) + "error_q"] = bits(rng, [0.02, 0.4, 0.01, 0.05])
+            values[entry.format(index) + "issued_q"] = bits(rng, [0.3, 0.2, 0.1, 0.3])
+            values[f"u_tracker.commit_candidate_q[{index}]"] = bits(rng, [0.1, 0.3, 0.3, 0.2])
+            values[f"u_tracker.fail_candidate_q[{index}]"] = bits(rng, [0.1, 0.3, 0.03, 0.05])
+        values["u_tracker.pt_valid_q"] = bits(rng, [0.3, 0.05, 0.2, 0.3])
+        values["u_tracker.accept_q"] = bits(rng, [0.5, 0.05, 0.3, 0.5])
         return values
 
     # Where synthesis merged lookup_present into the failed-page logic, the ECO rebuilds it

@@ -24,14 +24,34 @@ BUILD      ?= build
 SIGNOFF_THREADS ?=
 signoff_cores    = $(if $(SIGNOFF_THREADS),-j $(SIGNOFF_THREADS))
 
+# REVISION
+# The project's own checks of a revision (scan shift, four-state and flat timing) read the base
+# revision's RTL in rtl/ and its layouts in build/LEVEL. With REVISION=eco they read the patched copy
+# of the RTL and the ECO layouts in build/LEVEL_eco instead, each into a folder of its own. Nothing
+# else may run with REVISION=eco, since the base's synthesis and layout rules would then read the
+# patched RTL into the base's folders.
+REVISION ?= base
+rev_suffix = $(if $(filter eco,$(REVISION)),_eco)
+REVISION_GOALS := scan-shift% fourstate% flat-timing%
+ifeq ($(REVISION),eco)
+ifneq ($(filter-out $(REVISION_GOALS),$(or $(MAKECMDGOALS),all)),)
+$(error REVISION=eco serves only $(REVISION_GOALS), not $(filter-out $(REVISION_GOALS),$(or $(MAKECMDGOALS),all)))
+endif
+RTL_DIR := $(BUILD)/eco/rtl
+else ifeq ($(REVISION),base)
+RTL_DIR := rtl
+else
+$(error REVISION is base or eco, not $(REVISION))
+endif
+
 # SOURCES
 # kvq_pkg first, then the other packages, then every module file of the level's folders.
-sources = rtl/kvq_pkg.sv $(filter %_pkg.sv,$(filter-out rtl/kvq_pkg.sv,$(sort $(1)))) \
+sources = $(RTL_DIR)/kvq_pkg.sv $(filter %_pkg.sv,$(filter-out $(RTL_DIR)/kvq_pkg.sv,$(sort $(1)))) \
   $(filter-out %_pkg.sv,$(sort $(1)))
-COMMON_RTL := rtl/kvq_pkg.sv $(sort $(wildcard rtl/common/*.sv))
-LANE_RTL   ?= $(sort $(wildcard rtl/lane/*.sv))
-CTRL_RTL   ?= $(sort $(wildcard rtl/ctrl/*.sv))
-TOP_RTL    ?= $(sort $(wildcard rtl/top/*.sv))
+COMMON_RTL := $(RTL_DIR)/kvq_pkg.sv $(sort $(wildcard $(RTL_DIR)/common/*.sv))
+LANE_RTL   ?= $(sort $(wildcard $(RTL_DIR)/lane/*.sv))
+CTRL_RTL   ?= $(sort $(wildcard $(RTL_DIR)/ctrl/*.sv))
+TOP_RTL    ?= $(sort $(wildcard $(RTL_DIR)/top/*.sv))
 
 RTL_kvq_lane := $(call sources,$(COMMON_RTL) $(LANE_RTL))
 RTL_kvq_ctrl := $(call sources,$(COMMON_RTL) $(CTRL_RTL))
@@ -130,12 +150,26 @@ $(addprefix bench-,$(LEVELS)): bench-%: FORCE
 # ROUTE_THREADS); the top is laid out after them, since it reads their views. The whole sign-off runs
 # follow one at a time, since each takes the machine's cores. Each step goes on after a failure, and
 # any failure fails the whole.
+# The ECO revision follows: both ECO stages on the routed base partitions, their proofs and cell
+# counts, the whole runs of the three ECO levels, and the project's checks with REVISION=eco.
 SIGNOFF_PART_LAYOUTS := $(foreach part,kvq_lane kvq_ctrl,gds-$(part) views-$(part))
 SIGNOFF_STEPS := gds-kvq_top signoff-kvq_lane signoff-kvq_ctrl signoff-kvq_top scan-shift fourstate \
   $(addprefix fourstate-netlist-,$(LEVELS)) flat-timing $(addprefix check-routed-,$(LEVELS)) check-supplies-test
+SIGNOFF_ECO_STEPS := eco-sources eco-kvq_lane eco-kvq_ctrl eco-kvq_top \
+  $(addprefix equiv-eco-,kvq_lane kvq_ctrl) $(addprefix eco-count-,kvq_lane kvq_ctrl) eco-count-test \
+  signoff-kvq_lane_eco signoff-kvq_ctrl_eco signoff-kvq_top_eco
+SIGNOFF_ECO_CHECKS := scan-shift fourstate $(addprefix fourstate-netlist-,$(LEVELS)) flat-timing
+.PHONY: signoff-base signoff-eco
 signoff:
+	@status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; exit $$status
+signoff-base:
 	@status=0; $(MAKE) --no-print-directory -j2 $(SIGNOFF_PART_LAYOUTS) || status=1; \
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
+signoff-eco:
+	@status=0; for step in $(SIGNOFF_ECO_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	for step in $(SIGNOFF_ECO_CHECKS); do $(MAKE) --no-print-directory REVISION=eco $$step || status=1; done; \
+	exit $$status
 
 # MODELS
 model:

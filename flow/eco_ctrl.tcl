@@ -271,3 +271,68 @@ for {set entry 0} {$entry < $entries} {incr entry} {
   }
   touch $net
 }
+
+# LOOKUPS COUNTED WHATEVER THE COMMIT
+# The patched entry counts a lookup unless its commit has issued, so no register of the counts or
+# of the compare results reads commit_select any more. Synthesis also built the base's
+# count_enable of some entries apart from the count_block net (at entries 21 and 29 of the route-3
+# layout, an OA211 of the inverted select, the room, the entry's state and issued_q). Every sink of
+# an entry's commit_select, followed through buffers and inverters, whose cone reaches only those
+# registers reads a constant "not selected". A sink whose cone reaches those and other registers is
+# left to the count block above, and named in the log.
+proc count_side_only {reached} {
+  if {[llength $reached] == 0} { return 0 }
+  foreach name $reached {
+    if {![string match {u_tracker.g_entry\[*\].u_entry.count_q*} $name] && ![string match u_tracker.compare_hit* $name]
+        && ![string match u_tracker.compare_retry* $name] && ![string match u_tracker.compare_blocked* $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# {iterm level} of each sink to tie, where level is the constant that means "not selected"
+proc select_count_sinks {net net_true entry} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [dict exists $::edited [[$iterm getInst] getName]]} { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set reached [registers_reached $inst]
+    if {[count_side_only $reached]} {
+      lappend found [list $iterm [expr {$net_true ? 0 : 1}]]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[select_count_sinks $output [expr {[string match INV* $master] ? !$net_true : $net_true}] $entry]
+      }
+    } elseif {[llength [lsearch -all -inline -glob $reached {u_tracker.g_entry\[*\].u_entry.count_q*}]] > 0} {
+      puts "ECO: commit_select\[$entry\] reaches the counts and other registers through [$inst getName] ($master)"
+    }
+  }
+  return $found
+}
+
+set select_ties 0
+for {set entry 0} {$entry < $entries} {incr entry} {
+  foreach item [signal_nets commit_select\[$entry\]] {
+    lassign $item net net_true
+    foreach tie [select_count_sinks $net $net_true $entry] {
+      lassign $tie iterm level
+      if {![info exists constant($level)]} {
+        set location [[$iterm getInst] getLocation]
+        set constant(0) [$block findNet spare_tie_lo]
+        if {$level == 1} {
+          set constant(1) [gate {TIEHIx1_ASAP7_75t_R} $location {} H]
+        }
+      }
+      puts "ECO: commit_select\[$entry\] tied to $level at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      touch [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $constant($level)
+      touch $constant($level)
+      incr select_ties
+    }
+  }
+}
+puts "ECO: $select_ties sinks of commit_select read a constant"

@@ -10,8 +10,10 @@ SCAN_CELL_MODELS    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_MACRO_MODELS   = $(sort $(wildcard rtl/models/fakeram*.sv))
 SCAN_SEED          ?= 1
 
-# The routed netlist where there is one, else the placed and stitched one
-scan_netlist  = $(or $(wildcard $(BUILD)/$(1)/final.v),$(BUILD)/$(1)/place.v)
+# The routed netlist where there is one, else the placed and stitched one. The ECO revision
+# (rev_suffix _eco) is read from its routed netlists alone, against the base's chain reports, since
+# the ECO stage adds no register and keeps every scan connection.
+scan_netlist  = $(or $(wildcard $(BUILD)/$(1)$(rev_suffix)/final.v),$(if $(rev_suffix),$(BUILD)/$(1)$(rev_suffix)/final.v,$(BUILD)/$(1)/place.v))
 scan_netlists = $(foreach level,$(1) $(SCAN_PARTS_$(1)),$(call scan_netlist,$(level)))
 scan_reports  = $(foreach level,$(1) $(SCAN_PARTS_$(1)),$(level)=$(BUILD)/$(level)/reports/scan_chains.rpt)
 scan_clocks   = $(or $(CLOCKS_$(1)),clk hclk)
@@ -43,12 +45,12 @@ scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
 
 # A level passes only with every chain traced, matched to its report and shifted without a fault.
 $(addprefix scan-shift-,$(SCAN_LEVELS)): scan-shift-%:
-	$(call scan_shift,$*,$(BUILD)/scan_shift/$*,) ; \
-	summary=$(BUILD)/scan_shift/$*/summary.txt; \
+	$(call scan_shift,$*,$(BUILD)/scan_shift$(rev_suffix)/$*,) ; \
+	summary=$(BUILD)/scan_shift$(rev_suffix)/$*/summary.txt; \
 	if [ $$trace_status -eq 0 ] && [ $$sim_status -eq 0 ] \
-	  && grep -q '^scan shift: all [0-9]* chains passed' $(BUILD)/scan_shift/$*/sim.log; \
+	  && grep -q '^scan shift: all [0-9]* chains passed' $(BUILD)/scan_shift$(rev_suffix)/$*/sim.log; \
 	then echo "result PASS" >> $$summary; cat $$summary; \
-	else echo "result FAIL" >> $$summary; cat $$summary; tail -5 $(BUILD)/scan_shift/$*/sim.log; exit 1; fi
+	else echo "result FAIL" >> $$summary; cat $$summary; tail -5 $(BUILD)/scan_shift$(rev_suffix)/$*/sim.log; exit 1; fi
 
 # SELF-TEST
 # Each case breaks one chain of the lane in a copy of its netlist, while the expected lengths still come from

@@ -5,6 +5,31 @@ SHELL := bash
 .SECONDARY:
 .DEFAULT_GOAL := all
 
+BUILD ?= build
+
+# REVISION
+# The project's own checks of a revision (scan shift, four-state and flat timing) read the base
+# revision's RTL in rtl/ and its layouts in build/LEVEL. With REVISION=eco they read the patched copy
+# of the RTL and the ECO layouts in build/LEVEL_eco instead, each into a folder of its own. Nothing
+# else may run with REVISION=eco, since the base's synthesis and layout rules would then read the
+# patched RTL into the base's folders.
+REVISION ?= base
+rev_suffix = $(if $(filter eco,$(REVISION)),_eco)
+REVISION_GOALS := scan-shift% fourstate% flat-timing%
+ifeq ($(REVISION),eco)
+ifneq ($(filter-out $(REVISION_GOALS),$(or $(MAKECMDGOALS),all)),)
+$(error REVISION=eco serves only $(REVISION_GOALS), not $(filter-out $(REVISION_GOALS),$(or $(MAKECMDGOALS),all)))
+endif
+RTL_DIR := $(BUILD)/eco/rtl
+ifeq ($(wildcard $(RTL_DIR)/.patched),)
+$(error REVISION=eco reads the patched RTL in $(RTL_DIR), which make eco-sources writes first)
+endif
+else ifeq ($(REVISION),base)
+RTL_DIR := rtl
+else
+$(error REVISION is base or eco, not $(REVISION))
+endif
+
 include tools/tools.mk
 include tools/fourstate.mk
 include tools/scan_shift.mk
@@ -23,26 +48,6 @@ BUILD      ?= build
 # Cores of a sign-off run, all of the machine's when empty
 SIGNOFF_THREADS ?=
 signoff_cores    = $(if $(SIGNOFF_THREADS),-j $(SIGNOFF_THREADS))
-
-# REVISION
-# The project's own checks of a revision (scan shift, four-state and flat timing) read the base
-# revision's RTL in rtl/ and its layouts in build/LEVEL. With REVISION=eco they read the patched copy
-# of the RTL and the ECO layouts in build/LEVEL_eco instead, each into a folder of its own. Nothing
-# else may run with REVISION=eco, since the base's synthesis and layout rules would then read the
-# patched RTL into the base's folders.
-REVISION ?= base
-rev_suffix = $(if $(filter eco,$(REVISION)),_eco)
-REVISION_GOALS := scan-shift% fourstate% flat-timing%
-ifeq ($(REVISION),eco)
-ifneq ($(filter-out $(REVISION_GOALS),$(or $(MAKECMDGOALS),all)),)
-$(error REVISION=eco serves only $(REVISION_GOALS), not $(filter-out $(REVISION_GOALS),$(or $(MAKECMDGOALS),all)))
-endif
-RTL_DIR := $(BUILD)/eco/rtl
-else ifeq ($(REVISION),base)
-RTL_DIR := rtl
-else
-$(error REVISION is base or eco, not $(REVISION))
-endif
 
 # SOURCES
 # kvq_pkg first, then the other packages, then every module file of the level's folders.

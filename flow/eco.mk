@@ -178,3 +178,9 @@ eco-count-test:
 	@python3 scripts/eco_count.py --base $(ECO_COUNT_CASES)/base.def --eco $(ECO_COUNT_CASES)/at_limits.def \
 	  --max-added $(ECO_MAX_ADDED) --max-moved $(ECO_MAX_MOVED)
 	@echo "eco-count-test: passed"
+
+# WHOLE SIGN-OFF OF THE ECO LEVELS
+# Each level's ECO layout is built first, and the patched bench and RTL for its testbench.
+.PHONY: $(addsuffix _eco,$(addprefix signoff-,$(ECO_PARTS) kvq_top))
+$(addsuffix _eco,$(addprefix signoff-,$(ECO_PARTS) kvq_top)): signoff-%_eco: eco-sources eco-% FORCE
+	$(SIGNOFF) run signoff/$*_eco.toml $(SIGNOFF_ARGS)

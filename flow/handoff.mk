@@ -11,8 +11,9 @@ HANDOFF_MODES     := func shift
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
-# $(call handoff_layout,REVISION,LEVEL): the routed layout folder of a level
-handoff_layout = $(HANDOFF_LAYOUTS)/$(2)$(if $(filter eco,$(1)),_eco)
+# $(call handoff_layout,REVISION,LEVEL): the routed layout folder of a level. The ECO revision keeps
+# the base's top layout, around its own partitions.
+handoff_layout = $(HANDOFF_LAYOUTS)/$(2)$(if $(and $(filter eco,$(1)),$(filter-out kvq_top,$(2))),_eco)
 
 # $(call handoff_files,LEVEL): what a revision delivers of a level
 handoff_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
@@ -27,7 +28,11 @@ handoff_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(cor
 # the revision's checksums list, which marks the revision as incomplete.
 handoff_views_of = $(if $(filter kvq_top,$(1)),,$(addprefix abstract_routed/$(1),.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)))
 handoff_inputs = $(addprefix $(call handoff_layout,$(1),$(2))/,final.odb final.def final.v $(call handoff_views_of,$(2)))
-handoff_part_views = $(if $(filter kvq_top,$(2)),$(foreach part,$(HANDOFF_PARTS),$(call handoff_layout,$(1),$(part))/abstract_routed/$(part).lef))
+handoff_part_views = $(if $(filter kvq_top,$(2)),$(foreach part,$(HANDOFF_PARTS),$(call handoff_layout,base,$(part))/abstract_routed/$(part).lef))
+
+# The pins, outline and routing obstructions of a LEF: every line but the shapes on layers other than
+# metals and vias (such as the threshold implants, which an ECO's new cells can add)
+LEF_ROUTING_AWK := /^ *LAYER / { keep = ($$2 ~ /^(M[0-9]|V[0-9])/) } !/^ *(LAYER|RECT) / || keep
 
 # $(call handoff_stamp,STAMP,REVISION,LEVEL)
 define handoff_stamp
@@ -50,6 +55,13 @@ done
     rm -f $(HANDOFF_DIR)/$(2)/SHA256SUMS; exit 1; \
   fi; \
 done
+$(if $(and $(filter eco,$(2)),$(filter kvq_top,$(3))),@for part in $(HANDOFF_PARTS); do \
+  if ! cmp -s <(awk '$(LEF_ROUTING_AWK)' $(HANDOFF_LAYOUTS)/$$part/abstract_routed/$$part.lef) \
+      <(awk '$(LEF_ROUTING_AWK)' $(HANDOFF_LAYOUTS)/$${part}_eco/abstract_routed/$$part.lef); then \
+    echo "handoff-$(2): the ECO changed the pins or routing obstructions of $$part, on which the top was routed"; \
+    rm -f $(HANDOFF_DIR)/$(2)/SHA256SUMS; exit 1; \
+  fi; \
+done)
 @stat -c '%n %s %Y' $(call handoff_inputs,$(2),$(3)) > $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef

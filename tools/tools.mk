@@ -45,11 +45,32 @@ space := $(empty) $(empty)
 comma := ,
 quoted_list = $(subst $(space),$(comma)$(space),$(strip $(foreach word,$(1),'$(word)')))
 
+# $(call equiv_job,WORK_DIR,LEVEL,CLOCKS[,SED_ARGS])
+# Writes the job file from tools/eqcheck.yaml. With two clocks the control rule is off, which leaves
+# glitches and crossings to the sign-off crossing check.
+define equiv_job
+@sed -e "s|@TOP@|$(2)|" \
+    -e "s|@LIBS@|$(call quoted_list,$(CELL_LIBS) $(MACRO_LIBS))|" \
+    -e "s|@CLOCKS@|$(call quoted_list,$(3))|" \
+    -e "s|@IGNORED@|$(call quoted_list,$(LAYOUT_ONLY_CELLS))|" \
+    -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" $(4) \
+    tools/eqcheck.yaml > $(1)/job.yaml
+$(if $(word 2,$(3)),@echo "control_rule: off" >> $(1)/job.yaml)
+endef
+
+# $(call equiv_run,WORK_DIR,VERDICT)
+# Runs the job in the real folder and writes the verdict line. Only exit code 0 is a pass.
+define equiv_run
+@cd $$(realpath $(1)) && { $(EQUIV) --config job.yaml > eqcheck.out 2>&1 && status=0 || status=$$?; } && \
+{ grep -h "Verdict:" eqcheck.out | tail -1 || true; } && \
+if [ $$status -ne 0 ]; then tail -5 eqcheck.out; echo "equivalence: exit $$status"; exit 1; fi
+@grep -h "Verdict:" $(1)/eqcheck.out | tail -1 > $(2)
+endef
+
 # $(call prove_equal,LEVEL,NETLIST,FILE_LIST,WORK_DIR,CLOCKS,BLACKBOXES,STAGES,VERDICT)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder
 # with its inputs one level below. Scan outputs are compared nowhere and scan_en is held at 0, so the same
-# job serves the synthesized netlist and the stitched one. With two clocks the control rule is off, which leaves
-# glitches and crossings to the sign-off crossing check. Only exit code 0 is a pass.
+# job serves the synthesized netlist and the stitched one.
 define prove_equal
 @rm -rf $(4) && mkdir -p $(4)
 @work=$$(realpath $(4)) && mkdir -p $$work/in && \
@@ -57,39 +78,20 @@ $(SYNTH) ref --top $(1) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) $(addpref
   --remove-port scan_out -o $$work/in/reference.v --findings $$work/reference.findings -f $(3) \
   > $$work/reference.log 2>&1 || { tail -20 $$work/reference.log; exit 1; }
 @work=$$(realpath $(4)) && tclsh tools/remove_port.tcl $(1) scan_out $(2) $$work/in/netlist.v && \
-cp -r $(7) $$work/in/stages && \
-sed -e "s|@TOP@|$(1)|" \
-    -e "s|@LIBS@|$(call quoted_list,$(CELL_LIBS) $(MACRO_LIBS))|" \
-    -e "s|@CLOCKS@|$(call quoted_list,$(5))|" \
-    -e "s|@IGNORED@|$(call quoted_list,$(LAYOUT_ONLY_CELLS))|" \
-    -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
-    tools/eqcheck.yaml > $$work/job.yaml
-$(if $(word 2,$(5)),@echo "control_rule: off" >> $(4)/job.yaml)
-@cd $$(realpath $(4)) && { $(EQUIV) --config job.yaml > eqcheck.out 2>&1 && status=0 || status=$$?; } && \
-{ grep -h "Verdict:" eqcheck.out | tail -1 || true; } && \
-if [ $$status -ne 0 ]; then tail -5 eqcheck.out; echo "equivalence: exit $$status"; exit 1; fi
-@grep -h "Verdict:" $(4)/eqcheck.out | tail -1 > $(8)
+cp -r $(7) $$work/in/stages
+$(call equiv_job,$(4),$(1),$(5))
+$(call equiv_run,$(4),$(8))
 endef
 
 # $(call prove_netlists,LEVEL,GOLDEN,NETLIST,WORK_DIR,CLOCKS,VERDICT)
 # The golden is a netlist of the same library, read as cells, so coarse_cells and the stage hints go
 # and an empty box list stands in for the one that gatesyn ref writes. Registers pair by name, which
-# needs both netlists from the same synthesis rules. Only exit code 0 is a pass.
+# needs both netlists from the same synthesis rules.
 define prove_netlists
 @rm -rf $(4) && mkdir -p $(4)
 @work=$$(realpath $(4)) && mkdir -p $$work/in && \
 tclsh tools/remove_port.tcl $(1) scan_out $(2) $$work/in/reference.v && : > $$work/in/reference.v.boxes && \
-tclsh tools/remove_port.tcl $(1) scan_out $(3) $$work/in/netlist.v && \
-sed -e "s|@TOP@|$(1)|" \
-    -e "s|@LIBS@|$(call quoted_list,$(CELL_LIBS) $(MACRO_LIBS))|" \
-    -e "s|@CLOCKS@|$(call quoted_list,$(5))|" \
-    -e "s|@IGNORED@|$(call quoted_list,$(LAYOUT_ONLY_CELLS))|" \
-    -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
-    -e "/^coarse_cells:/d" -e "/^hints:/d" \
-    tools/eqcheck.yaml > $$work/job.yaml
-$(if $(word 2,$(5)),@echo "control_rule: off" >> $(4)/job.yaml)
-@cd $$(realpath $(4)) && { $(EQUIV) --config job.yaml > eqcheck.out 2>&1 && status=0 || status=$$?; } && \
-{ grep -h "Verdict:" eqcheck.out | tail -1 || true; } && \
-if [ $$status -ne 0 ]; then tail -5 eqcheck.out; echo "equivalence: exit $$status"; exit 1; fi
-@grep -h "Verdict:" $(4)/eqcheck.out | tail -1 > $(6)
+tclsh tools/remove_port.tcl $(1) scan_out $(3) $$work/in/netlist.v
+$(call equiv_job,$(4),$(1),$(5),-e "/^coarse_cells:/d" -e "/^hints:/d")
+$(call equiv_run,$(4),$(6))
 endef

@@ -58,7 +58,7 @@ done
 $(if $(and $(filter eco,$(2)),$(filter kvq_top,$(3))),@for part in $(HANDOFF_PARTS); do \
   if ! cmp -s <(awk '$(LEF_ROUTING_AWK)' $(HANDOFF_LAYOUTS)/$$part/abstract_routed/$$part.lef) \
       <(awk '$(LEF_ROUTING_AWK)' $(HANDOFF_LAYOUTS)/$${part}_eco/abstract_routed/$$part.lef); then \
-    echo "handoff-$(2): the ECO changed the pins or routing obstructions of $$part, on which the top was routed"; \
+    echo "handoff-$(2): the ECO changed the pins or routing obstructions of $$part (the top was routed on the base views)"; \
     rm -f $(HANDOFF_DIR)/$(2)/SHA256SUMS; exit 1; \
   fi; \
 done)

@@ -10,7 +10,7 @@ kvq_ctrl,exceptions,10
 kvq_ctrl,hold_slack_ns,0.003011
 kvq_ctrl,max_delays_ns,0.888
 kvq_ctrl,period_ns,0.888
-kvq_ctrl,power_mw,26.6534
+kvq_ctrl,power_mw,26.2788
 kvq_ctrl,setup_slack_ns,0.017426
 kvq_ctrl,synth_cells,31111
 kvq_ctrl,timed_endpoints,24394

@@ -14,9 +14,11 @@ The hand-off is built by the rules of flow/handoff.mk, which the Makefile includ
 both revisions, ``make handoff-base`` or ``make handoff-eco`` one of them. Each revision goes
 to its own folder, ``$(HANDOFF_DIR)/base/`` and ``$(HANDOFF_DIR)/eco/`` (``HANDOFF_DIR`` defaults to
 ``build/handoff``). The base is read from the routed layouts in build/kvq_lane/, build/kvq_ctrl/ and
-build/kvq_top/, the ECO from build/kvq_lane_eco/, build/kvq_ctrl_eco/ and build/kvq_top_eco/. A revision
-whose layout or partition views are missing, or whose top was routed on older partition views than the ones
-present, fails at its first check, and its folder then has no SHA256SUMS file.
+build/kvq_top/, the ECO from build/kvq_lane_eco/ and build/kvq_ctrl_eco/ around the same top layout, which
+the ECOs leave unchanged. A revision whose layout or partition views are missing, or whose top was routed on
+older partition views than the ones present, fails at its first check, and so does the ECO revision where an
+ECO partition's LEF differs from the base's in its pins or in its metal and via obstructions (the lane ECO's
+SLVT cells add implant shapes only). The failed revision's folder then has no SHA256SUMS file.
 
 .. list-table::
    :header-rows: 1

@@ -66,6 +66,9 @@ define eco_step
 @cat $(BUILD)/$(1)_eco/logs/$(3).time
 endef
 
+eco_inputs = $(BUILD)/$(1)_eco/nets.tcl $(BUILD)/$(1)_eco/base.sha256 $(ECO_SCRIPTS) $(ECO_EDITS_$(1)) \
+  $(call layout_settings,$(1)) constraints/$(1).func.sdc
+
 define eco_part_rules
 # NETS OF THE RTL SIGNALS
 # Rewritten only when the nets change, so that a new base with the same nets is not edited again.
@@ -77,10 +80,15 @@ $(BUILD)/$(1)_eco/nets.tcl: $(BUILD)/$(1)_eco/base.sha256 scripts/eco_nets.py
 	@if cmp -s $$@.part $$@; then rm $$@.part; else mv $$@.part $$@; fi
 
 # ECO STAGE
-$(BUILD)/$(1)_eco/final.odb $(BUILD)/$(1)_eco/final.def $(BUILD)/$(1)_eco/final.v &: $(BUILD)/$(1)_eco/nets.tcl \
-  $(ECO_SCRIPTS) $(ECO_EDITS_$(1)) $$(call layout_settings,$(1)) constraints/$(1).func.sdc
-	$$(call eco_step,$(1),flow/eco.tcl,eco,BASE_DB=$(BUILD)/$(1)/final.odb ECO_NETS=$$< ECO_EDITS=$(ECO_EDITS_$(1)))
+# Reruns when the content of its inputs changes, through a stamp as the layout stages have: the nets,
+# the base (by its stamp), the scripts, the settings and the constraints.
+$(call stage_stamp,$(1)_eco,eco): $(BUILD)/$(1)_eco/nets.tcl $(BUILD)/$(1)_eco/base.sha256 FORCE
+	$$(call layout_stamp,$(1)_eco,eco,$$(call eco_inputs,$(1)),NUM_CORES=$$(ECO_THREADS))
+$(BUILD)/$(1)_eco/final.odb $(BUILD)/$(1)_eco/final.def $(BUILD)/$(1)_eco/final.v &: $(call stage_stamp,$(1)_eco,eco)
+	$$(call stage_start,$(1)_eco,eco)
+	$$(call eco_step,$(1),flow/eco.tcl,eco,BASE_DB=$(BUILD)/$(1)/final.odb ECO_NETS=$(BUILD)/$(1)_eco/nets.tcl ECO_EDITS=$(ECO_EDITS_$(1)))
 	@cat $(BUILD)/$(1)_eco/reports/eco_summary.rpt
+	$$(call stage_end,$(1)_eco,eco)
 
 # GDS, SPEF AND SLACK
 $(BUILD)/$(1)_eco/final.gds: $(BUILD)/$(1)_eco/final.def flow/gds.py

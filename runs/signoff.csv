@@ -42,7 +42,7 @@ kvq_top,hold_slack_ns,0.003828
 kvq_top,lane_page_cycles,260.5
 kvq_top,max_delays_ns,0.888
 kvq_top,period_ns,0.888
-kvq_top,power_mw,183.374
+kvq_top,power_mw,176.594
 kvq_top,setup_slack_ns,0.039763
 kvq_top,synth_cells,16577
 kvq_top,timed_endpoints,41914

@@ -15,6 +15,22 @@ kvq_ctrl,setup_slack_ns,0.017426
 kvq_ctrl,synth_cells,31111
 kvq_ctrl,timed_endpoints,24394
 kvq_ctrl,wire_length_um,399967
+kvq_ctrl_eco,bench_channels_per_cycle,8
+kvq_ctrl_eco,bench_cycles_per_page,521
+kvq_ctrl_eco,bench_push_cycles,2
+kvq_ctrl_eco,cell_area_um2,5378.53
+kvq_ctrl_eco,core_area_um2,15530.8
+kvq_ctrl_eco,die_area_um2,16885.7
+kvq_ctrl_eco,excepted_endpoints,1064
+kvq_ctrl_eco,exceptions,10
+kvq_ctrl_eco,hold_slack_ns,0.002895
+kvq_ctrl_eco,max_delays_ns,0.888
+kvq_ctrl_eco,period_ns,0.888
+kvq_ctrl_eco,power_mw,26.288
+kvq_ctrl_eco,setup_slack_ns,0.017986
+kvq_ctrl_eco,synth_cells,31110
+kvq_ctrl_eco,timed_endpoints,24394
+kvq_ctrl_eco,wire_length_um,402019
 kvq_lane,bench_channels_per_cycle,8
 kvq_lane,bench_cycles_per_page,521
 kvq_lane,bench_push_cycles,2
@@ -30,6 +46,21 @@ kvq_lane,setup_slack_ns,0.042705
 kvq_lane,synth_cells,27843
 kvq_lane,timed_endpoints,46866
 kvq_lane,wire_length_um,313183
+kvq_lane_eco,bench_channels_per_cycle,8
+kvq_lane_eco,bench_cycles_per_page,521
+kvq_lane_eco,bench_push_cycles,2
+kvq_lane_eco,cell_area_um2,7017.06
+kvq_lane_eco,core_area_um2,18083.9
+kvq_lane_eco,die_area_um2,19483.5
+kvq_lane_eco,excepted_endpoints,0
+kvq_lane_eco,exceptions,2
+kvq_lane_eco,hold_slack_ns,0.008256
+kvq_lane_eco,period_ns,0.888
+kvq_lane_eco,power_mw,34.4077
+kvq_lane_eco,setup_slack_ns,0.029388
+kvq_lane_eco,synth_cells,27760
+kvq_lane_eco,timed_endpoints,46866
+kvq_lane_eco,wire_length_um,318159
 kvq_top,bench_channels_per_cycle,8
 kvq_top,bench_cycles_per_page,521
 kvq_top,bench_push_cycles,2

@@ -8,14 +8,14 @@ SHELL := bash
 BUILD ?= build
 
 # REVISION
-# The project's own checks of a revision (scan shift, four-state and flat timing) read the base
+# The project's own checks of a revision (scan shift, four-state, flat timing, routed layout) read the base
 # revision's RTL in rtl/ and its layouts in build/LEVEL. With REVISION=eco they read the patched copy
 # of the RTL and the ECO layouts in build/LEVEL_eco instead, each into a folder of its own. Nothing
 # else may run with REVISION=eco, since the base's synthesis and layout rules would then read the
 # patched RTL into the base's folders.
 REVISION ?= base
 rev_suffix = $(if $(filter eco,$(REVISION)),_eco)
-REVISION_GOALS := scan-shift% fourstate% flat-timing%
+REVISION_GOALS := scan-shift% fourstate% flat-timing% check-routed-%
 ifeq ($(REVISION),eco)
 ifneq ($(filter-out $(REVISION_GOALS),$(or $(MAKECMDGOALS),all)),)
 $(error REVISION=eco serves only $(REVISION_GOALS), not $(filter-out $(REVISION_GOALS),$(or $(MAKECMDGOALS),all)))
@@ -163,7 +163,8 @@ SIGNOFF_STEPS := gds-kvq_top signoff-kvq_lane signoff-kvq_ctrl signoff-kvq_top s
 SIGNOFF_ECO_STEPS := eco-sources eco-kvq_lane eco-kvq_ctrl eco-kvq_top \
   $(addprefix equiv-eco-,kvq_lane kvq_ctrl) $(addprefix eco-count-,kvq_lane kvq_ctrl) eco-count-test \
   signoff-kvq_lane_eco signoff-kvq_ctrl_eco signoff-kvq_top_eco
-SIGNOFF_ECO_CHECKS := scan-shift fourstate $(addprefix fourstate-netlist-,$(LEVELS)) flat-timing
+SIGNOFF_ECO_CHECKS := scan-shift fourstate $(addprefix fourstate-netlist-,$(LEVELS)) flat-timing \
+  $(addprefix check-routed-,$(LEVELS))
 .PHONY: signoff-base signoff-eco
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-base || status=1; \

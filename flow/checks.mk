@@ -10,11 +10,11 @@ check-supplies-test: $(BUILD)/kvq_top/place.odb
 	@grep -h "^intact\|^removed\|^cut\|^SUPPLY" $(BUILD)/supplies_test/test.log
 
 # ROUTED LAYOUT CHECKS
-# The SLVT share, pins, macros, bands and chains of each routed layout. Utilization is a target of
-# the starting floorplan only, so it is judged at placement.
+# The SLVT share, pins, macros, bands and chains of each routed layout, of the ECO revision's with
+# REVISION=eco. Utilization is a target of the starting floorplan only, so it is judged at placement.
 ROUTED_CHECKS := slvt,pins,macros,bands,chains
 .PHONY: $(addprefix check-routed-,$(LAYOUT_LEVELS))
-$(addprefix check-routed-,$(LAYOUT_LEVELS)): check-routed-%: $(BUILD)/%/final.def
+$(addprefix check-routed-,$(LAYOUT_LEVELS)): check-routed-%: $(BUILD)/%$(rev_suffix)/final.def
 	python3 scripts/check_floorplan.py --level $* --def $< --settings flow/settings/$*.tcl \
 	  --lef $(PLATFORM_DIR)/lef --checks $(ROUTED_CHECKS)
 

@@ -392,6 +392,6 @@ because it is the only page left in the lookup pool, and the four engines keep i
 and 15, which holds a commit back in the base revision too. The base run meets a count of 0 earlier only
 because its random draws have diverged from the ECO run's by then.
 
-Both ECO partitions are laid out (runs/route-4.rst), and their sign-off slack and electrical checks pass on
-copies of the ECO configurations. No whole sign-off run of an ECO configuration has been made, so gate
-simulation, coverage, mutants and the frozen check of the patched RTL have not been run.
+The whole sign-off runs of the three ECO configurations (runs/release-1.rst) ran the bench, gate simulation,
+coverage and mutants on the patched RTL. The mutants that survived there are the ones argued above for the
+base (lane 8, 12 and 96, control 9), each at the same line of the patched copy.

@@ -90,7 +90,47 @@ their GDS).
 ECO revision: make signoff-eco
 ------------------------------
 
-To be filled from the run.
+``make signoff-eco SIGNOFF_ARGS=--record`` (at e160b21, on the base layouts above) ran both ECO stages, their
+proofs and cell counts, the whole runs of the three ECO configurations and the project's checks with
+``REVISION=eco``. The ECO stages, the proofs, the counts and every project check passed:
+
+.. code-block:: text
+
+   equiv-eco-kvq_lane, equiv-eco-kvq_ctrl: Verdict: EQUIVALENT (exit 0)
+   eco-count-kvq_lane: added 75, removed 0, resized 137, moved 4
+   eco-count-kvq_ctrl: added 129, removed 0, resized 89, moved 12
+   eco-count-test: the cases over a limit fail the count, the one at the limits passes
+   scan shift (ECO netlists, base chain reports): result PASS at every level
+   four-state: RTL of the patched copy and the ECO netlists PASS
+   mode=func corner=SS check=setup worst=6.67 ... endpoints=123724 failing=0 unconstrained=2
+   mode=func corner=FF check=hold worst=2.91 ... failing=0
+   mode=shift corner=SS check=setup worst=302.30 ... failing=0
+   mode=shift corner=FF check=hold worst=2.91 ... failing=0
+
+The three whole runs failed on their configurations, not on the layouts:
+
+.. code-block:: text
+
+   kvq_lane_eco   FAIL frozen: placement: 4 changes: _34033_ (was 50.814 33.48 R0, is 50.76 33.48 R0), ...
+                  listed: 1 frozen.except names that match no change: eco_cell_*
+                  figures: setup_slack_ns=0.029388 hold_slack_ns=0.008256 power_mw=34.408; 28 passed
+   kvq_ctrl_eco   FAIL frozen: placement: 12 changes: _36999_ ..., listed: eco_cell_* matches no change
+                  figures: setup_slack_ns=0.017986 hold_slack_ns=0.002895 power_mw=26.288; 28 passed
+   kvq_top_eco    ERROR frozen: frozen.start is the final layout itself
+                  FAIL levels: the ECO partitions' reports say FAIL
+                  figures: setup_slack_ns=0.039763 hold_slack_ns=0.003828 power_mw=176.94; 28 passed
+
+- The ECO stage lets only new and resized cells move. Its timing repair resized 137 and 89 base cells, and
+  legalization moved 4 and 12 of them, by up to 0.43 and 1.4 um. Added cells are no placement change, so
+  ``eco_cell_*`` matched nothing. The configurations now except the moved cells by name, with the reason
+  (4f26b6f); the frozen check alone then passed 7 of 7 items on both.
+- The ECO revision's top layout is a copy of the base's DEF, which sign-off refuses as a frozen start. The
+  top's [frozen] table now starts from the base's routed netlist and keeps ports, netlist, clock tree and
+  logic (e6fb69c); alone it passed 4 of 4 items. The partitions' own frozen checks cover their layouts.
+
+Every other check of the three runs passed, gate simulation, coverage and mutants on the patched RTL among
+them. The surviving mutants are the base's (lane 8, 12 and 96, control 9, at the same lines of the patched
+copy), which doc/verification.rst argues unobservable.
 
 Hand-off
 --------

@@ -46,3 +46,15 @@ flat-3,kvq_top,flat timing func SS / FF,0.002,0.000,0.003,,,,03d8865
 signoff-13,kvq_top,sign-off OPEN (levels),0.040,0.000,0.004,0,0,143477,03d8865
 signoff-14,kvq_lane,sign-off FAIL (record of power),0.043,0.000,0.008,0,0,19484,6db2d61
 signoff-15,kvq_lane,sign-off PASS (recorded),0.043,0.000,0.008,0,0,19484,cc7e5ea
+signoff-16,kvq_lane,sign-off PASS (make signoff from an empty build),0.043,0.000,0.008,0,0,19484,7c9dc50
+signoff-17,kvq_ctrl,sign-off PASS (make signoff from an empty build),0.017,0.000,0.003,0,0,16886,7c9dc50
+signoff-18,kvq_top,sign-off FAIL (pending row left under levels),0.040,0.000,0.004,0,0,143477,7c9dc50
+flat-4,kvq_top,flat timing func SS / FF (base),0.002,0.000,0.003,,,,7c9dc50
+eco-3,kvq_ctrl,ECO stage (net search profiles and count-side ties),0.007,0.000,0.005,,0,,421c9e9
+signoff-19,kvq_ctrl_eco,sign-off slack and electrical only,0.018,0.000,0.003,,,,421c9e9
+signoff-20,kvq_lane_eco,sign-off slack and electrical only,0.029,0.000,0.008,,,,421c9e9
+signoff-21,kvq_top_eco,sign-off slack and electrical only,0.040,0.000,0.004,,,,421c9e9
+flat-5,kvq_top_eco,flat timing func SS / FF (ECO),0.007,0.000,0.003,,,,291382e
+signoff-22,kvq_lane_eco,sign-off FAIL (frozen: moved cells not excepted),0.029,0.000,0.008,0,0,19484,e160b21
+signoff-23,kvq_ctrl_eco,sign-off FAIL (frozen: moved cells not excepted),0.018,0.000,0.003,0,0,16886,e160b21
+signoff-24,kvq_top_eco,sign-off FAIL (frozen start equal to the final layout; levels),0.040,0.000,0.004,0,0,143477,e160b21

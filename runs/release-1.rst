@@ -170,3 +170,56 @@ routed top of route 4 and of this pass.
 
 The scratch branch's control layout was routed with 35 violations and is not usable beyond this map, which
 reads only control's abstract view. The scratch branch is not part of the project.
+
+Release run: make signoff --release at 9c41575
+----------------------------------------------
+
+With signoff/pending empty, a clean clone of commit 9c41575 with an empty build folder ran
+``make signoff SIGNOFF_ARGS=--release`` and then ``make handoff``. A first call with ``--record --release``
+was refused by signoff before any whole run ("CI and releases compare figures with the record; write it in
+a run of your own"); it was stopped, its build folder emptied, and the run began again. The release run took
+109 minutes, the hand-off 1.5.
+
+.. code-block:: text
+
+   SIGNOFF PASS kvq_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvq_ctrl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kvq_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvq_ctrl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvq_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS  record       17 to 19 items passed at each level (figures within 2% of runs/signoff.csv)
+   base: flat timing func SS +2.42 ps, FF hold +2.91 ps; scan shift PASS at every level; four-state PASS
+   ECO:  flat timing func SS +6.67 ps, FF hold +2.91 ps; scan shift PASS at every level; four-state PASS
+   routed SLVT: base lane 0.0%, control 21.1%, top 0.8%; ECO lane 0.3%, control 21.1%, top 0.8%
+   handoff-base: 30 files in build/handoff/base
+   handoff-eco: 30 files in build/handoff/eco
+
+Every figure of both revisions equals the one recorded at 7c9dc50 (base) and e160b21 (ECO): the layouts came
+out the same a third time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+   * - setup at sign-off, lane / control / top
+     - +42.7 / +17.4 / +39.8 ps
+     - +29.4 / +18.0 / +39.8 ps
+   * - hold at sign-off
+     - +8.1 / +3.0 / +3.8 ps
+     - +8.3 / +2.9 / +3.8 ps
+   * - power, lane / control / macro
+     - 34.3 / 26.3 / 176.6 mW
+     - 34.4 / 26.3 / 176.9 mW
+   * - routed cells, lane / control / top
+     - 36,593 / 37,984 / 33,367
+     - 36,668 / 38,113 / 33,367
+
+Not checked
+-----------
+
+- The release run did not write the records (signoff refuses that); its figures were compared with them.
+- The ECO stage's frozen exceptions name cells by their names in this base; a new base or a changed ECO
+  script must be followed by reading the eco-count report again.

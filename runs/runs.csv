@@ -58,3 +58,10 @@ flat-5,kvq_top_eco,flat timing func SS / FF (ECO),0.007,0.000,0.003,,,,291382e
 signoff-22,kvq_lane_eco,sign-off FAIL (frozen: moved cells not excepted),0.029,0.000,0.008,0,0,19484,e160b21
 signoff-23,kvq_ctrl_eco,sign-off FAIL (frozen: moved cells not excepted),0.018,0.000,0.003,0,0,16886,e160b21
 signoff-24,kvq_top_eco,sign-off FAIL (frozen start equal to the final layout; levels),0.040,0.000,0.004,0,0,143477,e160b21
+signoff-25,kvq_lane,sign-off PASS (release run),0.043,0.000,0.008,0,0,19484,9c41575
+signoff-26,kvq_ctrl,sign-off PASS (release run),0.017,0.000,0.003,0,0,16886,9c41575
+signoff-27,kvq_top,sign-off PASS (release run),0.040,0.000,0.004,0,0,143477,9c41575
+signoff-28,kvq_lane_eco,sign-off PASS (release run),0.029,0.000,0.008,0,0,19484,9c41575
+signoff-29,kvq_ctrl_eco,sign-off PASS (release run),0.018,0.000,0.003,0,0,16886,9c41575
+signoff-30,kvq_top_eco,sign-off PASS (release run),0.040,0.000,0.004,0,0,143477,9c41575
+flat-6,kvq_top,flat timing func SS / FF (base and ECO release run),0.002,0.000,0.003,,,,9c41575

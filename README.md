@@ -18,50 +18,50 @@ the protocol models in [doc/model.rst](doc/model.rst) and the testbench in
 
 ## Status
 
-The design is **not signed off**. In this pass the top was laid out again on the route-3 partitions and
-routed with 0 violations in one detailed route call (runs/route-4.rst). Its whole sign-off run at commit
-03d8865 gave SIGNOFF OPEN: 28 checks passed, setup, hold, IR drop, DRC, LVS, exceptions and mutants among
-them, and only the levels check is open, because the top's RTL changed after the partitions' own whole runs.
-The partitions are the layouts that gave SIGNOFF PASS in route 3. Run again on the changed testbench, the
-lane gave SIGNOFF PASS with its power recorded anew (34.3 mW, from the bench's new cases); control's run was
-stopped to leave the top its run, so control must run again before the top's levels check can pass. Both ECO partitions are laid out within the cell limits and pass the sign-off slack and
-electrical checks. The lane ECO is proved equal to its patched RTL. Control's proof is undecided, and a
-comparison traced that to a wrong net in its ECO (entry 28's commit select). Each open item is in
-[signoff/pending](signoff/pending).
+Both revisions are signed off. `make signoff SIGNOFF_ARGS=--release` ran at commit 9c41575 in a clean
+checkout with an empty build folder. It rebuilt every level of both revisions and gave SIGNOFF PASS under the
+release bars at `kvq_lane`, `kvq_ctrl`, `kvq_top`, `kvq_lane_eco`, `kvq_ctrl_eco` and `kvq_top_eco`, each
+figure within 2% of the record in runs/signoff.csv, and the project's checks passed on both revisions: scan
+shift of every chain, four-state simulation of the RTL and the netlists, flat timing across the levels and
+the routed layout checks. `make handoff` then wrote the hand-off of both revisions (30 files each). The release run took 109 minutes. The figures below were
+recorded by the whole runs at 7c9dc50 (base, from an empty build) and e160b21 (ECO), which the release run
+matched; runs/release-1.rst has the records. signoff/pending is empty.
 
 The RTL was frozen at commit c017112. Commit 58e9850 changed only the top's AXI counters, with the routed
 top's timing report as its reason (runs/route-4.rst); the whole bench passed on it and the synthesized
-netlist was proved equal to it.
+netlist was proved equal to it. The ECO revision is the frozen RTL with eco/lane.patch and eco/ctrl.patch.
 
-| target (specification) | measured | run, commit |
-|---|---|---|
-| core clock 1.125 GHz (888 ps), SS with 5% OCV, 27 ps setup uncertainty | sign-off: lane +42.7 ps, control +17.4 ps, top +39.8 ps; flat timing +2.4 ps | lane and control runs/route-3.rst at eedeec7; top runs/route-4.rst at 6db2d61 and 03d8865, flat timing at 6db2d61 and 03d8865 |
-| hold at FF, 8 ps uncertainty | sign-off: lane +8.1 ps, control +3.0 ps, top +3.8 ps; flat timing +2.9 ps | as above |
-| fabric clock 500 MHz, scan shift 100 MHz | met at every level's sign-off in both modes | as above |
-| one page per 272 cycles per lane at 16 channels a cycle (`cycles_per_page x channels_per_cycle / 16`) | 521 cycles at 8 channels: 260.5, on both revisions | testbench `+test=workload` in the top's sign-off at 6db2d61 (runs/signoff.csv), ECO benches at 710d9e1 |
-| channels per lane cycle 8 to 16 | 8 (`LANE_CHANNELS`, nearest the 24,000-cell lane estimate) | runs/synthesis.rst |
-| cells: lane 24,000, control 20,000, top 10,000 (estimates) | synthesis 27,843, 31,111, 16,577; routed lane 36,593, control 37,984, top 33,367 | runs/route-3.rst, runs/route-4.rst |
-| starting utilization: lanes 47%, control 45% | 48.8%, 45.9% | place-1 at 30658c1 (runs/placement-1.rst), `make check-floorplan-LEVEL` |
-| SLVT at most 28% of cells | routed, fill and taps left out: lane 0%, control 21.1%, top 0.8% | runs/route-3.rst, runs/route-4.rst, `make check-routed-LEVEL` |
-| partitions route to M6 with a third of M6 left to the top; the top to M7 | 11 bands of 7.59 um, 83.52 of 250.56 um; partitions routed to M6, top to M7 | `make check-routed-LEVEL` |
-| channels between partitions at most 12 um, die about 2:1 | 10.368 um; 535.68 x 267.84 um (2.00:1) | place-3 at 6193a43 (runs/placement-2.rst) |
-| static IR drop 3% per rail (1% top, 2% partitions) | passed in the sign-off of every level | runs/route-3.rst, runs/route-4.rst |
-| power | lane 34.3 mW, control 26.7 mW, macro 183.4 mW with the lane's earlier 35.9 mW (sign-off, bench activity) | lane at cc7e5ea, control at eedeec7, macro at 6db2d61 (runs/signoff.csv) |
-| ECOs: at most 150 cells added, 500 moved per partition | lane 75 added, 4 moved; control 129 added, 24 moved | `make eco-count-LEVEL` at ed10a0e (runs/route-4.rst) |
+| target (specification) | base revision | ECO revision | run, commit |
+|---|---|---|---|
+| core clock 1.125 GHz (888 ps), SS with 5% OCV, 27 ps setup uncertainty | sign-off: lane +42.7 ps, control +17.4 ps, top +39.8 ps; flat timing +2.4 ps | sign-off: lane +29.4 ps, control +18.0 ps, top +39.8 ps; flat timing +6.7 ps | release run at 9c41575; recorded at 7c9dc50 (base) and e160b21 (ECO), runs/release-1.rst |
+| hold at FF, 8 ps uncertainty | sign-off: lane +8.1 ps, control +3.0 ps, top +3.8 ps; flat timing +2.9 ps | lane +8.3 ps, control +2.9 ps, top +3.8 ps; flat timing +2.9 ps | as above |
+| fabric clock 500 MHz, scan shift 100 MHz | met at every level's sign-off in both modes | met at every level | as above |
+| one page per 272 cycles per lane at 16 channels a cycle (`cycles_per_page x channels_per_cycle / 16`) | 521 cycles at 8 channels: 260.5 | 260.5 | testbench `+test=workload` in each top's sign-off, as above |
+| channels per lane cycle 8 to 16 | 8 (`LANE_CHANNELS`, nearest the 24,000-cell lane estimate) | 8 | runs/synthesis.rst |
+| cells: lane 24,000, control 20,000, top 10,000 (estimates) | synthesis 27,843, 31,111, 16,577; routed 36,593, 37,984, 33,367 | routed lane 36,668, control 38,113 (the top is the base's) | as above; runs/release-1.rst |
+| starting utilization: lanes 47%, control 45% | 48.8%, 45.9% | unchanged | place-1 at 30658c1 (runs/placement-1.rst), `make check-floorplan-LEVEL` |
+| SLVT at most 28% of cells | routed, fill and taps left out: lane 0%, control 21.1%, top 0.8% | lane 0.3%, control 21.1%, top 0.8% | `make check-routed-LEVEL` in the run above |
+| partitions route to M6 with a third of M6 left to the top; the top to M7 | 11 bands of 7.59 um, 83.52 of 250.56 um; partitions to M6, top to M7 | unchanged (the ECO LEFs differ from the base's only in implant shapes) | `make check-routed-LEVEL`, `make handoff-eco` |
+| channels between partitions at most 12 um, die about 2:1 | 10.368 um; 535.68 x 267.84 um (2.00:1) | unchanged | place-3 at 6193a43 (runs/placement-2.rst) |
+| static IR drop 3% per rail (1% top, 2% partitions) | passed at every level | passed at every level | release run at 9c41575; recorded at 7c9dc50 (base) and e160b21 (ECO), runs/release-1.rst |
+| power (sign-off, bench activity) | lane 34.3 mW, control 26.3 mW, macro 176.6 mW | lane 34.4 mW, control 26.3 mW, macro 176.9 mW | release run at 9c41575; recorded at 7c9dc50 (base) and e160b21 (ECO), runs/release-1.rst (runs/signoff.csv) |
+| ECOs: at most 150 cells added, 500 moved per partition | | lane 75 added, 4 moved; control 129 added, 12 moved | `make eco-count-LEVEL`, runs/release-1.rst |
 
 Closed: the specification and interface, the review table R1 to R20, the Murphi models (`make model`), the
-testbench with its twelve runs on the base RTL and directed runs of both ECO revisions, coverage and the
-mutation check (control 29 of 30 and 20 of 20, lane 28 of 30 and 19 of 20 caught; the rest argued
-unobservable in doc/verification.rst), both partitions' sign-off on their route-3 layout, the top's layout
-with its bus stages at their bits' heights, every sign-off check of the top but levels, flat timing across
-the levels, the routed SLVT share of every level, content-based layout dependencies, the lane ECO, the
-hand-off views of the base revision (`make handoff-base`), and CI (about 17 minutes). Open: control's
-whole run again with `--record` and then the top's levels check, control's ECO (wrong net for entry 28,
-proof undecided), whole runs of the three ECO configurations, the ECO revision's hand-off and release 1.0.
-Known weaknesses: the lane 21 mutant is killed only by a bound on the RTL's own latency; the testbench
-takes different edge counts in the two simulators in `core_reset`; control's hold at sign-off (+3.0 ps) is
-below the 4 to 6 ps that flat timing has read worse inside a block; the congestion map of the top before
-the partitions' pin change was never written.
+testbench with its twelve runs on the base RTL and the directed runs of both ECO revisions, coverage and the
+mutation check (the survivors argued unobservable in doc/verification.rst, the same on both revisions), the
+sign-off of every level of both revisions, flat timing, the routed SLVT share of every level, content-based
+dependencies of every layout stage and of the ECO stage, both ECOs with their proofs (directly and through the
+patched synthesis) and cell counts, the hand-off of both revisions (`make handoff`), the congestion maps of
+the top before and after the partitions' pin change, and CI (7 minutes in a rehearsal at e6fb69c).
+
+Known weaknesses: the lane 21 mutant is killed only by a bound on the RTL's own latency; the testbench takes
+different edge counts in the two simulators in `core_reset`; control's hold at sign-off (+3.0 ps, +2.9 ps with
+the ECO) is below the 4 to 6 ps that flat timing has read worse inside a block, though flat timing passes at
++2.9 ps; the top holds many hold buffers (4,582 at the tree and 4,318 at global route), most on the
+`axr_rdata` inputs and between the write gather's word registers; control's ECO finds the nets of its RTL
+signals by random simulation against a model of each signal, and its configuration names the base cells that
+the ECO's repair moved, so a changed base or ECO script needs both read again.
 
 ## Building and testing
 
@@ -76,8 +76,9 @@ their own tests.
 | `make place-LEVEL` | floorplan, scan swap, placement and stitching into build/LEVEL/ |
 | `make cts-LEVEL route-LEVEL gds-LEVEL` | clock tree, routing with the repair on the routed layout, and GDS of a level |
 | `make views-LEVEL`, `make spef-LEVEL` | a partition's LEF and per-corner Liberty, a level's SPEF |
-| `make signoff-LEVEL` | the whole sign-off run of a level, after building it |
-| `make signoff` | every level rebuilt to GDS and signed off, then the scan shift, four-state and flat timing checks |
+| `make signoff-LEVEL` | the whole sign-off run of a level (also `kvq_lane_eco`, `kvq_ctrl_eco`, `kvq_top_eco`), after building it |
+| `make signoff` | `make signoff-base`, then `make signoff-eco`: every level of the revision rebuilt to GDS (the ECO stage on the base partitions for the ECO revision) and signed off whole, then the revision's scan shift, four-state, flat timing and routed layout checks |
+| `make REVISION=eco CHECK` | the scan shift, four-state, flat timing and routed layout checks of the ECO revision |
 | `make flat-timing` | flat timing across the levels, func and shift at SS and FF |
 | `make scan-shift`, `make fourstate` | the scan shift simulation of every chain; the four-state simulation of the RTL (`fourstate-netlist-LEVEL` for netlists) |
 | `make equiv-LEVEL`, `make equiv-placed-kvq_lane` | equivalence of a netlist with the RTL |

@@ -13,7 +13,7 @@ SCAN_SEED          ?= 1
 # The routed netlist where there is one, else the placed and stitched one. The ECO revision
 # (rev_suffix _eco) is read from its routed netlists alone, against the base's chain reports, since
 # the ECO stage adds no register and keeps every scan connection.
-scan_netlist  = $(or $(wildcard $(BUILD)/$(1)$(rev_suffix)/final.v),$(if $(rev_suffix),$(BUILD)/$(1)$(rev_suffix)/final.v,$(BUILD)/$(1)/place.v))
+scan_netlist  = $(if $(rev_suffix),$(BUILD)/$(1)$(rev_suffix)/final.v,$(or $(wildcard $(BUILD)/$(1)/final.v),$(BUILD)/$(1)/place.v))
 scan_netlists = $(foreach level,$(1) $(SCAN_PARTS_$(1)),$(call scan_netlist,$(level)))
 scan_reports  = $(foreach level,$(1) $(SCAN_PARTS_$(1)),$(level)=$(BUILD)/$(level)/reports/scan_chains.rpt)
 scan_clocks   = $(or $(CLOCKS_$(1)),clk hclk)

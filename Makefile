@@ -43,7 +43,6 @@ include eco/eco.mk
 
 LEVELS     := kvq_lane kvq_ctrl kvq_top
 SIGNOFF    := signoff
-BUILD      ?= build
 
 # Cores of a sign-off run, all of the machine's when empty
 SIGNOFF_THREADS ?=

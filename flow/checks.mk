@@ -35,3 +35,36 @@ $(addprefix congestion-map-,$(LAYOUT_LEVELS)): congestion-map-%:
 	@CELL_DUMP_DB=$(BUILD)/$*/place.odb CELL_DUMP_FILE=$(BUILD)/$*/cells.txt $(PNR) -exit -no_splash flow/cell_dump.tcl > /dev/null
 	python3 scripts/congestion_map.py $(BUILD)/$*/congestion.txt $(BUILD)/$*/congestion_map.ppm 1400 $(BUILD)/$*/cells.txt
 	convert $(BUILD)/$*/congestion_map.ppm $(BUILD)/$*/congestion_map.png
+
+# CELL ACCOUNT
+# A routed level's cells by kind and by the stage whose database first holds them, reconciled with the
+# repair stage's own count and with the sign-off report's placed_cells where a sign-off has run. An ECO
+# level adds its ECO stage to the base's stages, and is reconciled with its sign-off report and the ECO
+# summary. The databases are read where they stand and are no prerequisites, so the account never
+# starts a layout stage; each stage's record must list the database before it as it is now.
+ACCOUNT_LEVELS := $(LAYOUT_LEVELS) kvq_lane_eco kvq_ctrl_eco
+ACCOUNT_CACHE  := $(BUILD)/cell_account
+ACCOUNT_STAGES := floorplan:floorplan scan:scan place:place cts:cts global_route:global_route route:route repair:final
+ACCOUNT_LINKS  := floorplan:synth/netlist.v scan_swap:floorplan.odb place:scan.odb cts:place.odb route:cts.odb \
+  repair:route.odb
+account_base = $(patsubst %_eco,%,$(1))
+pair_first   = $(word 1,$(subst :, ,$(1)))
+pair_second  = $(word 2,$(subst :, ,$(1)))
+
+# $(call account_arguments,LEVEL,BASE)
+account_arguments = --level $(1) --module $(2) --netlist $(BUILD)/$(2)/synth/netlist.v \
+  $(foreach pair,$(ACCOUNT_STAGES),--stage $(call pair_first,$(pair))=$(BUILD)/$(2)/$(call pair_second,$(pair)).odb) \
+  $(foreach pair,$(ACCOUNT_LINKS),--record $(BUILD)/$(2)/stamps/$(call pair_first,$(pair)).done=$(BUILD)/$(2)/$(call pair_second,$(pair))) \
+  $(if $(filter $(1),$(2)),$(account_base_arguments),$(account_eco_arguments))
+account_base_arguments = --tool-count $(BUILD)/$(2)/reports/repair_vt.rpt \
+  --fill-log $(BUILD)/$(2)/logs/route.log --fill-log $(BUILD)/$(2)/logs/repair.log \
+  $(addprefix --signoff-report ,$(wildcard $(BUILD)/signoff/$(1)/report.json))
+account_eco_arguments = --stage eco=$(BUILD)/$(1)/final.odb \
+  --record $(BUILD)/$(1)/stamps/eco.done=$(BUILD)/$(1)/base.sha256 --record $(BUILD)/$(1)/base.sha256=$(BUILD)/$(2)/final.odb \
+  --fill-log $(BUILD)/$(1)/logs/eco.log --eco-summary $(BUILD)/$(1)/reports/eco_summary.rpt \
+  --signoff-report $(BUILD)/signoff/$(1)/report.json
+
+.PHONY: $(addprefix cell-account-,$(ACCOUNT_LEVELS))
+$(addprefix cell-account-,$(ACCOUNT_LEVELS)): cell-account-%: FORCE
+	@python3 scripts/cell_account.py $(call account_arguments,$*,$(call account_base,$*)) \
+	  --pnr "$(PNR)" --tool-version "$(PNR_SETTINGS)" --cache $(ACCOUNT_CACHE) --report $(BUILD)/$*/reports/cell_account.txt

@@ -185,11 +185,11 @@ model:
 # and counts the steps. A bench waits mostly on single simulations and proofs, so the three share the
 # machine well. The lane's checks follow its placement, which they read. The thread counts add up to 15.
 CI_STEPS := $(addprefix bench-,$(LEVELS)) place-kvq_lane equiv-placed-kvq_lane $(addprefix early-,$(LEVELS)) \
-  check-floorplan check-floorplan-tests
+  check-floorplan check-floorplan-tests cell-account-test
 CI_GROUPS    := top lane ctrl layout
 CI_top       := bench-kvq_top
 CI_lane      := bench-kvq_lane early-kvq_top
-CI_ctrl      := bench-kvq_ctrl
+CI_ctrl      := bench-kvq_ctrl cell-account-test
 CI_layout    := place-kvq_lane equiv-placed-kvq_lane check-floorplan early-kvq_lane early-kvq_ctrl check-floorplan-tests
 CI_THREADS_top    := 5
 CI_THREADS_lane   := 4

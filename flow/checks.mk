@@ -64,7 +64,33 @@ account_eco_arguments = --stage eco=$(BUILD)/$(1)/final.odb \
   --fill-log $(BUILD)/$(1)/logs/eco.log --eco-summary $(BUILD)/$(1)/reports/eco_summary.rpt \
   --signoff-report $(BUILD)/signoff/$(1)/report.json
 
-.PHONY: $(addprefix cell-account-,$(ACCOUNT_LEVELS))
+.PHONY: $(addprefix cell-account-,$(ACCOUNT_LEVELS)) cell-account-test
 $(addprefix cell-account-,$(ACCOUNT_LEVELS)): cell-account-%: FORCE
 	@python3 scripts/cell_account.py $(call account_arguments,$*,$(call account_base,$*)) \
 	  --pnr "$(PNR)" --tool-version "$(PNR_SETTINGS)" --cache $(ACCOUNT_CACHE) --report $(BUILD)/$*/reports/cell_account.txt
+
+# TEST OF THE CELL ACCOUNT
+# Stage dumps written by hand. Passes only if the account fails the case with a cell of no kind, naming
+# that cell, and the case whose count differs from the tool's, and passes the one that reconciles with
+# its four spare cells (two of them spare islands', one a tie cell) counted as spares.
+ACCOUNT_CASES := tests/cases/cell_account
+account_case = python3 scripts/cell_account.py --level $(1) --module tiny --netlist $(ACCOUNT_CASES)/netlist.v \
+  $(foreach stage,floorplan place cts,--stage $(stage)=$(ACCOUNT_CASES)/$(stage).tsv) --stage repair=$(ACCOUNT_CASES)/$(1).tsv \
+  --tool-count $(ACCOUNT_CASES)/repair_vt.rpt --fill-log $(ACCOUNT_CASES)/route.log
+cell-account-test:
+	@mkdir -p $(BUILD)/cell_account_test
+	@if $(call account_case,unknown_kind) > $(BUILD)/cell_account_test/unknown_kind.log 2>&1; then \
+	  echo "cell-account-test: unknown_kind passed the account"; exit 1; fi
+	@grep -q "mystery_cell_7 (BUFx2_ASAP7_75t_R, added at place" $(BUILD)/cell_account_test/unknown_kind.log \
+	  || { cat $(BUILD)/cell_account_test/unknown_kind.log; echo "cell-account-test: unknown_kind failed without naming its cell"; exit 1; }
+	@echo "cell-account-test: unknown_kind failed the account and named mystery_cell_7, as it should"
+	@if $(call account_case,count_differs) > $(BUILD)/cell_account_test/count_differs.log 2>&1; then \
+	  echo "cell-account-test: count_differs passed the account"; exit 1; fi
+	@grep -q "DIFFERS" $(BUILD)/cell_account_test/count_differs.log \
+	  || { cat $(BUILD)/cell_account_test/count_differs.log; echo "cell-account-test: count_differs failed for another reason"; exit 1; }
+	@echo "cell-account-test: count_differs failed the reconciliation, as it should"
+	@$(call account_case,reconciled) > $(BUILD)/cell_account_test/reconciled.log 2>&1 \
+	  || { cat $(BUILD)/cell_account_test/reconciled.log; echo "cell-account-test: reconciled failed the account"; exit 1; }
+	@grep -qE "^spare cells +0 +0 +4 +0 +0 +4$$" $(BUILD)/cell_account_test/reconciled.log \
+	  || { cat $(BUILD)/cell_account_test/reconciled.log; echo "cell-account-test: reconciled counts other than 4 spare cells"; exit 1; }
+	@echo "cell-account-test: passed"

@@ -332,9 +332,12 @@ def account(args):
     netlist = read_netlist(args.netlist, args.module)
     masters = {}
     stages = ["synthesis"]
-    holdings = [set(netlist)]
-    first_masters = {}
     sources = [(args.netlist, "", len(netlist))]
+    # Stage index and master of each name where the latest run of databases that holds it began
+    runs = {name: (0, master) for name, master in netlist.items()}
+    returned = set()
+    previous = netlist
+    first_layout = None
     for name, path in stage_paths:
         if path.endswith(".odb"):
             if not args.pnr or not args.cache:
@@ -345,15 +348,19 @@ def account(args):
             dump = path
             digest = ""
         instances = read_dump(dump, masters)
-        # The master of a name as the run of databases that holds it began
+        index = len(stages)
         for instance, (master, _) in instances.items():
-            if instance not in holdings[-1]:
-                first_masters[instance] = master
+            if instance not in previous:
+                if instance in runs:
+                    returned.add(instance)
+                runs[instance] = (index, master)
         stages.append(name)
-        holdings.append(set(instances))
         sources.append((path, digest, len(instances)))
-        routed = instances
-    missing = [name for name in netlist if name not in holdings[1]]
+        if first_layout is None:
+            first_layout = instances
+        previous = instances
+    routed = previous
+    missing = [name for name in netlist if name not in first_layout]
     if missing:
         raise AccountError(f"{len(missing)} instances of the netlist are not in {stage_paths[0][1]}, "
                            f"such as {missing[0]}: the netlist and the layout differ")
@@ -361,18 +368,11 @@ def account(args):
     # Stage and kind of every routed instance
     counts = {}
     unknown = []
-    returned = 0
     resized = {}
     synthesized_left = 0
-    last = len(stages) - 1
     for name, (routed_master, net_type) in routed.items():
-        index = last
-        while index > 0 and name in holdings[index - 1]:
-            index -= 1
-        if index > 0 and any(name in holdings[earlier] for earlier in range(index - 1)):
-            returned += 1
+        index, first_master = runs[name]
         stage = stages[index]
-        first_master = netlist[name] if index == 0 else first_masters[name]
         kind = kind_of(name, stage, first_master, net_type, masters)
         if kind is None:
             unknown.append((name, stage, first_master, net_type))
@@ -444,7 +444,8 @@ def account(args):
         "repair cells are repair_timing's rebuffering, splitting, cloning and rebuilt logic (rebuffer*, split*, "
         "clone*, remap*); slew and length buffers are repair_design's (load_slew*). Spare cells are every instance "
         "named spare_*, used by an ECO or not.",
-        f"Names that left a database and came back, counted at their return: {returned}.",
+        f"Names that left a database and came back, counted at their return: "
+        f"{sum(1 for name in returned if name in routed)}.",
     ]
     text += ["", "notes:"]
     for note in notes:

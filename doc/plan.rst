@@ -122,6 +122,24 @@ new scales a cycle, the 32 groups that stage a page's scales, and the write data
 registers hold few flops but take the 32-to-1 selection of the retiring entry's descriptor for ERR_LO and
 ERR_HI.
 
+Routed size
+~~~~~~~~~~~
+
+``make cell-account-LEVEL`` (also ``kvq_lane_eco`` and ``kvq_ctrl_eco``) counts a routed level's instances by
+kind and by the stage that added them. The kinds are synthesized logic, flops, clock gates, tie cells, spare
+cells (every ``spare_*``), clock tree buffers and inverters, port buffers, slew and length buffers, setup
+repair cells, hold buffers and ECO cells, with taps, fill and macros apart. The counted cells, every instance
+but taps, fill and macros, must equal the repair stage's own count and the sign-off report's
+``placed_cells``, and a cell of no kind fails the account. The layout flow saves a database after each stage
+(floorplan, scan, place, cts, global_route, route, and final from the repair on the routed layout; an ECO
+level adds its ECO stage), and a cell belongs to the first of them in the unbroken run that holds its name up
+to the routed one, or to synthesis if the synthesized netlist names it. A cell keeps its name when repair
+resizes it or swaps its threshold, so a resized synthesized gate stays synthesized logic. On release 1.0's
+layouts (runs/cell-account/1.0, at commit eaf5f78) the lane keeps 27,491 of its 27,843 synthesized cells
+and adds 9,102, of which 5,687 are hold buffers (3,528 at the tree, 2,155 at global route); control keeps
+30,218 of 31,111 and adds 7,766, of which 3,875 are setup repair cells; the top keeps 16,506 of 16,577 and
+adds 16,861, of which 8,747 are hold buffers (5,058 at the tree, 3,689 at global route).
+
 Data flow
 ---------
 

@@ -68,7 +68,7 @@ the ECO's repair moved, so a changed base or ECO script needs both read again.
 The test command is `make ci`; `.ci/run` runs its steps in groups side by side at pinned thread counts and prints a count. It runs the sign-off
 command's lock, design, bench, mutation and coverage checks on every level, takes the lane through placement,
 proves that netlist equal to the RTL, runs the early sign-off on every level and the floorplan checks with
-their own tests.
+their own tests, and the cell account's test.
 
 | target | what it does |
 |---|---|
@@ -89,6 +89,8 @@ their own tests.
 | `make eco-LEVEL`, `make eco-count-LEVEL`, `make eco-count-test` | the ECO stage on a routed partition and its cell count |
 | `make equiv-eco-LEVEL`, `make equiv-eco-chain-LEVEL` | an ECO netlist proved against the patched RTL, directly or through the patched synthesis |
 | `make cell-map-LEVEL`, `make congestion-map-LEVEL` | a placed level's cells by kind; the global route's congestion |
+| `make cell-account-LEVEL` | a routed level's cells by kind and by the stage that added them, reconciled with the layout tool's count and the sign-off's placed_cells (also `kvq_lane_eco`, `kvq_ctrl_eco`) |
+| `make cell-account-test` | the cell account shown failing on a cell of no kind and on a count that differs |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both revisions |
 
 Required tools: the machine's `signoff` command (the project's sign-off, configured in signoff/), the

@@ -50,7 +50,7 @@ ADDED_NAMES = [
     (re.compile(r"clkbuf_\S+$"), "clock_tree", True),
     (re.compile(r"clkload\d+$"), "clock_tree", False),
     (re.compile(r"(input|output)\d+$"), "port", True),
-    (re.compile(r"load_slew\d+$"), "slew", True),
+    (re.compile(r"(load_slew|wire|max_length)\d+$"), "slew", True),
     (re.compile(r"(rebuffer|split|clone|remap)\d+$"), "setup", False),
     (re.compile(r"hold\d+$"), "hold", True),
 ]
@@ -442,7 +442,7 @@ def account(args):
         "Clock tree buffers and inverters are the tree builder's (clkbuf_*), the SRAM clock feeds "
         "(sram_clock_buffer_*) and any buffer or inverter added in layout whose output net is a clock net. Setup "
         "repair cells are repair_timing's rebuffering, splitting, cloning and rebuilt logic (rebuffer*, split*, "
-        "clone*, remap*); slew and length buffers are repair_design's (load_slew*). Spare cells are every instance "
+        "clone*, remap*); slew and length buffers are repair_design's (load_slew*, wire*, max_length*). Spare cells are every instance "
         "named spare_*, used by an ECO or not.",
         f"Names that left a database and came back, counted at their return: "
         f"{sum(1 for name in returned if name in routed)}.",

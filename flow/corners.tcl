@@ -25,3 +25,12 @@ foreach corner $TIMING_CORNERS {
 set_thread_count $::env(NUM_CORES)
 set setup_scene [string tolower $SETUP_CORNER]
 set hold_scene [string tolower $HOLD_CORNER]
+
+# HOLD REPAIR
+# Hold repair may take the kit's delay cells, which the rule against the weak *xp* sizes bars from
+# every other step. One delay cell stands for two or three buffers on a short input path.
+proc repair_hold {margin} {
+  unset_dont_use $::HOLD_DELAY_CELLS
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::HOLD_DELAY_CELLS
+}

@@ -295,6 +295,9 @@ if {[llength $PARTITION_MASTERS] > 0} {
   close $balance_report
 }
 
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # CONSTRAINTS AGAIN
 # Port budgets now count from the tree's mean arrival at the registers.
 read_sdc $::env(SDC_FILE)
@@ -304,7 +307,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_hold $HOLD_MARGIN
 
 # DETAILED PLACEMENT
 detailed_placement

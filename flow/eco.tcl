@@ -304,7 +304,7 @@ for {set round 0} {$round < 2 && ($setup < 0 || $hold < 0)} {incr round} {
   remove_fillers
   global_route -start_incremental
   if {$setup < 0} { repair_timing -setup -setup_margin $SETUP_MARGIN }
-  if {$hold < 0} { repair_timing -hold -hold_margin $HOLD_MARGIN }
+  if {$hold < 0} { repair_hold $HOLD_MARGIN }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {

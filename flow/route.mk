@@ -18,7 +18,7 @@ $(addprefix views-,$(VIEW_LEVELS)): views-%: $$(call routed_views,$$*)
 # partition's routed views recorded.
 part_latencies = $(if $(call is_top,$(1)),$(foreach part,$(LAYOUT_PARTS),\
   $(addprefix $(BUILD)/$(part)/abstract_routed/$(part),_ss.latency _tt.latency _ff.latency)))
-cts_inputs = $(BUILD)/$(1)/place.odb flow/cts.tcl flow/corners.tcl $(call layout_settings,$(1)) $(call layout_sdc,$(1)) \
+cts_inputs = $(BUILD)/$(1)/place.odb flow/cts.tcl flow/scan_reorder.tcl flow/corners.tcl $(call layout_settings,$(1)) $(call layout_sdc,$(1)) \
   $(call part_views,$(1)) $(call part_latencies,$(1))
 cts_variables = NUM_CORES=$(LAYOUT_THREADS)
 

@@ -59,7 +59,7 @@ file delete $port_constraints
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_hold $HOLD_MARGIN
 detailed_placement
 global_route -end_incremental -congestion_report_file $REPORTS_DIR/congestion_repair.rpt
 read_sdc $::env(SDC_FILE)

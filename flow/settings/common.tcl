@@ -37,6 +37,8 @@ set PARTITION_MASTERS {}
 set SETUP_MARGIN 10
 # Flat timing at the top reads hold inside a block up to 6 ps worse than the block alone.
 set HOLD_MARGIN 10
+# The kit's delay cells, free for hold repair only
+set HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
 # Setup miss at global route, in ps, beyond which detailed routing does not start

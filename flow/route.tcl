@@ -62,6 +62,10 @@ repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_hold $HOLD_MARGIN
 detailed_placement
 global_route -end_incremental -congestion_report_file $REPORTS_DIR/congestion_repair.rpt
+# Where the incremental route clears its overflow only round the new cells, detailed routing on
+# those guides began with three times the violations of a full global route (56,000 against 15,000
+# at control) and did not converge, so the repaired layout is routed globally anew.
+global_route -congestion_report_file $REPORTS_DIR/congestion_repair.rpt
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

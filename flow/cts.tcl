@@ -296,7 +296,9 @@ if {[llength $PARTITION_MASTERS] > 0} {
 }
 
 # SCAN ORDER
-source [file join [file dirname [info script]] scan_reorder.tcl]
+if {$SCAN_REORDER} {
+  source [file join [file dirname [info script]] scan_reorder.tcl]
+}
 
 # CONSTRAINTS AGAIN
 # Port budgets now count from the tree's mean arrival at the registers.

@@ -117,6 +117,10 @@ set BUS_PIN_STEP 2
 
 # SCAN
 set SCAN_CHAINS {clk {10}}
+# The write gather's word registers lie bit by bit beside those of the other words and gathers,
+# each word behind its own gate, so the chain of placement stepped between far branches at almost
+# every flop: about 5,000 hold buffers in release 1.0, against 940 with the chain in tree order.
+set SCAN_REORDER 1
 
 # CLOCK TREE
 # The partitions' clock pins are sinks of the top's tree, which the builder balances by the clock

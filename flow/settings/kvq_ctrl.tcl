@@ -69,11 +69,12 @@ set SLVT_STAGES {place cts route repair}
 # the estimate has run 20 to 45 ps below the routed and extracted slack on every earlier layout of
 # this partition; the repair stage on the routed layout follows.
 set ROUTE_SETUP_LIMIT 40
-# Control's read bus inputs already take hold cells at the tree. A further 20 ps on every input took
-# 2,900 more buffers in release 1.0, which crowded the global route into a full reroute and missed
-# setup; with delay cells, 10 ps costs few, and sign-off read control's input hold 7 ps below the
-# flow's (runs/release-1.rst).
-set PORT_HOLD_MARGIN 10
+# Control's read bus inputs already take hold buffers at the tree, and a further 20 ps on every
+# input took 2,900 more in release 1.0, which crowded the global route into a full reroute and
+# missed setup. Sign-off read their hold 7 ps below the flow's (+3.0 ps in release 1.0, +3.8 ps on
+# this flow without margin), since it picks the budgets' reference register at each corner alone;
+# 4 ps more keeps them above 5 ps.
+set PORT_HOLD_MARGIN 4
 # Detailed routing took ten read bus nets past the 0.32 ns slew limit at SS (worst 0.459 ns), which
 # the repair on global routes did not see.
 set ELECTRICAL_REPAIR 1

@@ -41,6 +41,12 @@ set BUS_PINS {
 # Clock and the chain numbers (bits of scan_in and scan_out) that its flops are stitched into.
 set SCAN_CHAINS {clk {0 1}}
 
+# CLOCK TREE
+# The requantizer's stage gates hang at different depths of the tree: with gate_2's branch 50 ps
+# after gate_3's, the lane's worst setup path at sign-off lost that much (30.5 ps, sample_2 into
+# scaled_3). Gates more than 10 ps late take an earlier feed, as in control.
+set GATE_LATE_LIMIT 10
+
 # SPARES
 # Tied-off gates for the functional ECOs, placed about the cells that the ECO will change.
 set SPARE_NEAR {u_requant.*}

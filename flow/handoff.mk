@@ -17,7 +17,7 @@ handoff_layout = $(HANDOFF_LAYOUTS)/$(2)$(if $(and $(filter eco,$(1)),$(filter-o
 
 # $(call handoff_files,LEVEL): what a revision delivers of a level
 handoff_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
-  $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1).$(mode).$(corner).sdc)) \
   $(if $(filter kvq_top,$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).latency))
 
 # LAYOUT INPUTS
@@ -88,6 +88,52 @@ define handoff_gds
   > $(HANDOFF_DIR)/$(1)/logs/gds_$(2).log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(1)/logs/gds_$(2).log; exit 1; }
 endef
 
+# STAND-ALONE CONSTRAINTS
+# Chip integration reads the constraints without the sign-off helper and the flow's environment. An
+# OpenSTA session reads the project's constraints on the hand-off's netlist and SPEF as sign-off
+# does, one corner at a time, and writes them out with write_sdc: plain commands, each port with its
+# own delays and the reference pin that the helper picked. The pick follows each corner's clock
+# arrival, so a level and mode get one file a corner.
+STA ?= sta
+HANDOFF_SDC_SCRIPT := flow/handoff_sdc.tcl
+HANDOFF_LIB_DIR    ?= $(BUILD)/handoff_libs
+
+# $(call handoff_libs,REVISION,LEVEL,CORNER): the kit's cells of the corner with the level's SRAMs, or,
+# for the top, the revision's partition views
+handoff_libs = $(patsubst $(ASAP7_LIBS)/asap7sc7p5t_SEQ_%,$(HANDOFF_LIB_DIR)/asap7sc7p5t_SEQ_%,\
+  $(subst _SS_nldm,_$(call handoff_upper,$(3))_nldm,$(CELL_LIBS))) \
+  $(if $(filter kvq_top,$(2)),$(call HANDOFF_PART_LIBS,$(1),$(3)),\
+  $(patsubst %.lef,$(ASAP7_LIBS)/%.lib,$(notdir $(MACRO_LEFS_$(2)))))
+
+# CLOCK GATES IN SCAN SHIFT
+# The sessions read the kit's sequential cells from copies whose clock gates pass the clock with
+# scan_en held at 1 (scripts/clock_gate_arcs.awk). With the kit's own files the registers behind
+# the gates went untimed in shift mode: 14,136 of the lane's 23,441 endpoints in release 1.0's
+# hand-off.
+$(HANDOFF_LIB_DIR)/%.lib: $(ASAP7_LIBS)/%.lib scripts/clock_gate_arcs.awk
+	@mkdir -p $(dir $@)
+	@awk -f scripts/clock_gate_arcs.awk $< > $@.part && mv $@.part $@
+
+# $(call handoff_sta,REVISION,LEVEL,MODE,CORNER,SDC,KIND,LOG,VARIABLES): one session of flow/handoff_sdc.tcl
+define handoff_sta
+@mkdir -p $(dir $(7))
+@DESIGN_NAME=$(2) MODE=$(3) CORNER=$(4) SDC_FILE=$(5) SDC_KIND=$(6) NETLIST=$(HANDOFF_DIR)/$(1)/$(2).v \
+  SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(2).spef LIBERTY_FILES='$(call handoff_libs,$(1),$(2),$(4))' $(8) \
+  /usr/bin/time -f "wall_s %e peak_kb %M" -o $(7:.log=.time) \
+  $(STA) -no_splash -exit $(HANDOFF_SDC_SCRIPT) > $(7) 2>&1 \
+  || { grep -v '^Warning 1212' $(7) | tail -20; exit 1; }
+endef
+
+# $(call handoff_sdc_inputs,REVISION,LEVEL,CORNER)
+handoff_sdc_inputs = $(addprefix $(HANDOFF_DIR)/$(1)/$(2),.v .spef) $(HANDOFF_SDC_SCRIPT) $(call handoff_libs,$(1),$(2),$(3))
+
+# $(call handoff_sdc_rule,REVISION,LEVEL,MODE,CORNER)
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(1)/$(2).$(3).$(4).sdc: $(call handoff_sdc_inputs,$(1),$(2),$(4)) constraints/$(2).$(3).sdc $(SDC_HELPER)
+	@echo "handoff-$(1): stand-alone SDC of $(2), $(3) at $(call handoff_upper,$(4))"
+	$$(call handoff_sta,$(1),$(2),$(3),$(4),constraints/$(2).$(3).sdc,constraints,$(HANDOFF_DIR)/$(1)/logs/sdc_$(2).$(3).$(4).log,SDC_OUT=$$@)
+endef
+
 # EVERY LEVEL
 # Netlists are copied, the SPEF is extracted again from the routed layout, and the GDS is streamed
 # from the routed DEF, so that a revision's top takes its own revision's partitions.
@@ -98,9 +144,8 @@ $(HANDOFF_DIR)/$(1)/stamps/$(2).layout: FORCE
 $(HANDOFF_DIR)/$(1)/$(2).v: $(HANDOFF_DIR)/$(1)/stamps/$(2).layout
 	@cp $(call handoff_layout,$(1),$(2))/final.v $$@
 
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2).$(mode).sdc): $(HANDOFF_DIR)/$(1)/$(2).%.sdc: constraints/$(2).%.sdc
-	@mkdir -p $$(dir $$@)
-	@cp $$< $$@
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,$(1),$(2),$(mode),$(corner)))))
 endef
 
 # PARTITIONS
@@ -173,3 +218,94 @@ handoff-$(1): $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(1)/stamps/$(lev
   $(HANDOFF_DIR)/$(1)/SHA256SUMS
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision_rules,$(revision))))
+
+# STAND-ALONE CONSTRAINTS CHECK
+# For every level, mode and corner of a revision, one session reads the project's constraints and
+# one the delivered stand-alone SDC, each with only the hand-off's netlist, SPEF and Liberty (the
+# kit's cells and SRAMs, the partitions' views at the top). Their worst setup and hold slack, their
+# failing, timed and unconstrained endpoint counts and the worst slack at every port must agree:
+# counts exactly and slacks within 0.001 ps, the last digit that the sessions print. The files
+# carry six decimals of a ps and the budgets are whole ps, so anything larger is a changed
+# constraint.
+HANDOFF_CHECK_DIR       ?= $(BUILD)/handoff_check
+HANDOFF_SDC_TOLERANCE   := 0.001
+HANDOFF_SDC_RUNS        := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
+
+.PHONY: handoff-sdc-check $(addprefix handoff-sdc-check-,$(HANDOFF_REVISIONS)) handoff-sdc-check-test
+handoff-sdc-check: $(addprefix handoff-sdc-check-,$(HANDOFF_REVISIONS))
+
+# $(call handoff_figures_rules,REVISION,LEVEL,MODE,CORNER)
+define handoff_figures_rules
+$(HANDOFF_CHECK_DIR)/$(1)/$(2).$(3).$(4).constraints.figures: $(call handoff_sdc_inputs,$(1),$(2),$(4)) \
+  constraints/$(2).$(3).sdc $(SDC_HELPER)
+	$$(call handoff_sta,$(1),$(2),$(3),$(4),constraints/$(2).$(3).sdc,constraints,$$(@:.figures=.log),FIGURES_FILE=$$@)
+
+$(HANDOFF_CHECK_DIR)/$(1)/$(2).$(3).$(4).standalone.figures: $(call handoff_sdc_inputs,$(1),$(2),$(4)) \
+  $(HANDOFF_DIR)/$(1)/$(2).$(3).$(4).sdc
+	$$(call handoff_sta,$(1),$(2),$(3),$(4),$(HANDOFF_DIR)/$(1)/$(2).$(3).$(4).sdc,standalone,$$(@:.figures=.log),FIGURES_FILE=$$@)
+endef
+
+# $(call handoff_figures_pairs,REVISION): the comparison's arguments
+handoff_figures_pairs = $(foreach run,$(HANDOFF_SDC_RUNS),\
+  $(addprefix $(HANDOFF_CHECK_DIR)/$(1)/$(run).,constraints.figures standalone.figures))
+
+define handoff_check_rules
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_figures_rules,$(1),$(level),$(mode),$(corner))))))
+
+handoff-sdc-check-$(1): $(call handoff_figures_pairs,$(1))
+	@python3 scripts/compare_timing_figures.py --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	  --summary $(HANDOFF_CHECK_DIR)/$(1)/summary.txt $$^
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_check_rules,$(revision))))
+
+# CHECK TEST
+# Each case edits one port budget in a copy of a stand-alone SDC of the base revision by a sed script
+# in tests/cases/handoff_sdc/. The test passes only if the edit changes exactly one line and the
+# comparison with the constraints then fails on the expected figure.
+HANDOFF_SDC_TEST_DIR := $(HANDOFF_CHECK_DIR)/test
+define HANDOFF_SDC_TEST_CASES
+lane_read_bus_setup|kvq_lane.func.ss|setup_slack is
+ctrl_ahb_hold|kvq_ctrl.func.ff|port_hold ahb_hwdata[3] is
+endef
+export HANDOFF_SDC_TEST_CASES
+HANDOFF_SDC_TEST_RUNS := kvq_lane.func.ss kvq_ctrl.func.ff
+
+handoff-sdc-check-test: $(foreach run,$(HANDOFF_SDC_TEST_RUNS),\
+  $(HANDOFF_CHECK_DIR)/base/$(run).constraints.figures $(HANDOFF_DIR)/base/$(run).sdc)
+	@rm -rf $(HANDOFF_SDC_TEST_DIR) && mkdir -p $(HANDOFF_SDC_TEST_DIR)
+	@passed=0; failed=0; \
+	while IFS='|' read -r name run message; do \
+	  [ -n "$$name" ] || continue; \
+	  level=$${run%%.*}; mode=$${run#*.}; mode=$${mode%.*}; corner=$${run##*.}; \
+	  sdc=$(HANDOFF_SDC_TEST_DIR)/$$name/$$run.sdc; log=$(HANDOFF_SDC_TEST_DIR)/$$name/compare.log; \
+	  mkdir -p $(HANDOFF_SDC_TEST_DIR)/$$name; \
+	  sed -f tests/cases/handoff_sdc/$$name.sed $(HANDOFF_DIR)/base/$$run.sdc > $$sdc; \
+	  changed=$$(diff $(HANDOFF_DIR)/base/$$run.sdc $$sdc | grep -c '^>' || true); \
+	  if [ "$$changed" != 1 ]; then \
+	    verdict="FAIL (the case changed $$changed lines, not one)"; \
+	  elif ! $(MAKE) --no-print-directory -s handoff-sdc-test-session HANDOFF_TEST_LEVEL=$$level \
+	      HANDOFF_TEST_MODE=$$mode HANDOFF_TEST_CORNER=$$corner HANDOFF_TEST_SDC=$$sdc \
+	      HANDOFF_TEST_FIGURES=$(HANDOFF_SDC_TEST_DIR)/$$name/$$run.standalone.figures; then \
+	    verdict="FAIL (the session did not finish)"; \
+	  elif python3 scripts/compare_timing_figures.py --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	      $(HANDOFF_CHECK_DIR)/base/$$run.constraints.figures \
+	      $(HANDOFF_SDC_TEST_DIR)/$$name/$$run.standalone.figures > $$log 2>&1; then \
+	    verdict="FAIL (the check passed)"; \
+	  elif grep -qF "  $$message" $$log; then \
+	    verdict=PASS; \
+	  else \
+	    verdict="FAIL (another failure: $$(grep -m1 '^FAIL' $$log || tail -1 $$log))"; \
+	  fi; \
+	  if [ "$$verdict" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  echo "$$verdict $$name: $$(grep -m1 -F "  $$message" $$log 2>/dev/null | sed 's/^ *//')"; \
+	done <<< "$$HANDOFF_SDC_TEST_CASES"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# One stand-alone session of the test, on the base revision's inputs
+.PHONY: handoff-sdc-test-session
+handoff-sdc-test-session:
+	$(call handoff_sta,base,$(HANDOFF_TEST_LEVEL),$(HANDOFF_TEST_MODE),$(HANDOFF_TEST_CORNER),$(HANDOFF_TEST_SDC),standalone,$(HANDOFF_TEST_FIGURES:.figures=.log),FIGURES_FILE=$(HANDOFF_TEST_FIGURES))
+

@@ -1,0 +1,191 @@
+# One OpenSTA session of a hand-off level in one mode and corner. It reads the hand-off's netlist and
+# SPEF with the Liberty of that corner and then one SDC: the project's constraints (SDC_KIND
+# constraints), which it reads as sign-off does, or a stand-alone file (SDC_KIND standalone), which
+# it reads as it is. It writes the timing figures (FIGURES_FILE), and from the constraints it can
+# also write the stand-alone SDC (SDC_OUT).
+set LEVEL $::env(DESIGN_NAME)
+set MODE $::env(MODE)
+set CORNER $::env(CORNER)
+set SDC_FILE $::env(SDC_FILE)
+set SDC_KIND $::env(SDC_KIND)
+set NETLIST $::env(NETLIST)
+set SPEF_FILE $::env(SPEF_FILE)
+set LIBERTY_FILES $::env(LIBERTY_FILES)
+
+proc fail {message} {
+  puts "Hand-off timing failed: $message"
+  exit 1
+}
+
+# A command's messages are kept, and its error still stops the session.
+proc capture {text_var script} {
+  upvar 1 $text_var text
+  sta::redirect_string_begin
+  set status [catch {uplevel 1 $script} result]
+  set text [sta::redirect_string_end]
+  if {$status} {
+    return -code error $result
+  }
+  return $result
+}
+
+if {$SDC_KIND ni {constraints standalone}} {
+  fail "SDC_KIND is constraints or standalone, not $SDC_KIND"
+}
+if {[info exists ::env(SDC_OUT)] && $SDC_KIND ne "constraints"} {
+  fail "a stand-alone SDC is written from the constraints only"
+}
+
+# INPUTS
+set missing {}
+foreach file [concat $LIBERTY_FILES [list $NETLIST $SPEF_FILE $SDC_FILE]] {
+  if {![file isfile $file] || [file size $file] == 0} {
+    lappend missing $file
+  }
+}
+if {[llength $missing]} {
+  fail "missing or empty input [join $missing {, }]"
+}
+set in [open $SPEF_FILE]
+set head [read $in 2000]
+close $in
+if {![regexp {\*DESIGN\s+"([^"]*)"} $head -> design] || $design ne $LEVEL} {
+  fail "$SPEF_FILE describes [expr {[info exists design] ? $design : "no design"}], not $LEVEL"
+}
+
+# LIBRARIES AND NETLIST
+# Fill and tap cells have no timing view and stay black boxes. Any other missing cell fails, since
+# its paths would go untimed without a word.
+foreach lib $LIBERTY_FILES {
+  read_liberty $lib
+}
+read_verilog $NETLIST
+if {[catch {capture linked {link_design $LEVEL}} message]} {
+  fail "link: $message"
+}
+foreach line [split $linked \n] {
+  if {[regexp {module (\S+) not found} $line -> module] && ![regexp {^(FILLER|TAPCELL)} $module]} {
+    fail "link: $module has no timing view"
+  }
+  if {[regexp {^Error} $line]} {
+    fail "link: $line"
+  }
+}
+
+# UNITS
+# Constraints are read and written in the units of the first library, the kit's ps and fF.
+set units {}
+foreach {quantity scale suffix} {time 1e-12 ps time 1e-9 ns capacitance 1e-15 fF capacitance 1e-12 pF} {
+  if {abs([sta::unit_scale $quantity] / $scale - 1) < 1e-6} {
+    dict set units $quantity $suffix
+  }
+}
+if {[dict size $units] != 2} {
+  fail "units: time scale [sta::unit_scale time] and capacitance scale [sta::unit_scale capacitance]"
+}
+
+# CONSTRAINTS
+# Sign-off reads the constraints with the clock tree built, outside the layout flow and the views,
+# with the SPEF read before them (the port budgets measure the clock arrival) and again after them
+# (a load set after a measurement is timed only once the SPEF is read again), and then propagates
+# every clock. A stand-alone file carries its own clock settings and gets nothing but the SPEF.
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+read_spef $SPEF_FILE
+if {$SDC_KIND eq "constraints"} {
+  unset -nocomplain ::env(KVQ_LAYOUT) ::env(KVQ_VIEWS)
+  set ::clock_tree_built 1
+}
+if {[catch {capture messages {read_sdc $SDC_FILE}} message]} {
+  fail "$SDC_FILE: $message"
+}
+foreach line [split $messages \n] {
+  if {[regexp {^(Warning|Error)} $line]} {
+    fail "$SDC_FILE: $line"
+  }
+}
+if {$SDC_KIND eq "constraints"} {
+  set_propagated_clock [all_clocks]
+}
+read_spef $SPEF_FILE
+
+# STAND-ALONE SDC
+# write_sdc gives every port its own delays, with the reference pin that the sign-off helper
+# picked for this corner. The units line makes a session that loaded other units warn.
+if {[info exists ::env(SDC_OUT)]} {
+  set out_file $::env(SDC_OUT)
+  write_sdc -no_timestamp -digits 6 $out_file.written
+  set in [open $out_file.written]
+  set written [read $in]
+  close $in
+  file delete $out_file.written
+  foreach line [split $written \n] {
+    if {[string match #* $line]} continue
+    if {[regexp {(^|[\s\[;])(source|include)\s} $line] || [regexp {\menv\M} $line] || [regexp {[\s"\x7b]/[A-Za-z_]} $line]} {
+      fail "stand-alone SDC: a line that reads another file or the environment: $line"
+    }
+  }
+  set out [open $out_file.part w]
+  puts $out "# $LEVEL, $MODE mode, [string toupper $CORNER] corner: stand-alone constraints, written by flow/handoff_sdc.tcl\
+    (OpenSTA write_sdc) from constraints/$LEVEL.$MODE.sdc on this hand-off's [file tail $NETLIST] and [file tail $SPEF_FILE]"
+  puts $out "# Times in [dict get $units time], capacitances in [dict get $units capacitance]. Port budgets count from the clock\
+    arrival at their -reference_pin, the register nearest the mean arrival at this corner."
+  puts $out "set_units -time [dict get $units time] -capacitance [dict get $units capacitance]"
+  puts -nonewline $out $written
+  close $out
+  file rename -force $out_file.part $out_file
+  puts "stand-alone SDC: $out_file"
+}
+
+# FIGURES
+# Worst setup and hold slack, failing and unconstrained endpoints, and the worst slack at every
+# port, in the constraints' time unit. An unconstrained port reads INF.
+proc worst_slack {side} {
+  capture text {report_worst_slack -$side -digits 3}
+  if {![regexp "^worst slack $side (-?\[0-9\]+\\.\[0-9\]+|INF|-INF)\\s*\$" [string trim $text] -> value]} {
+    fail "report: no worst $side slack in '[string trim $text]'"
+  }
+  return $value
+}
+proc port_slack {port property} {
+  set value [get_property $port $property]
+  if {[string is double -strict $value]} {
+    return [format %.3f $value]
+  }
+  if {$value in {INF -INF}} {
+    return $value
+  }
+  fail "report: $property of [get_full_name $port] is '$value'"
+}
+
+set figures [list setup_slack [worst_slack max] hold_slack [worst_slack min] \
+  setup_failing [sta::endpoint_violation_count max] hold_failing [sta::endpoint_violation_count min] \
+  endpoints [sta::endpoint_count]]
+capture constraint_checks {check_setup -unconstrained_endpoints}
+set unconstrained 0
+if {[string trim $constraint_checks] ne ""} {
+  if {![regexp {There (?:are|is) (\d+) unconstrained endpoints?\.} $constraint_checks -> unconstrained]} {
+    fail "report: check_setup gave '[lindex [split [string trim $constraint_checks] \n] 0]'"
+  }
+}
+lappend figures unconstrained $unconstrained
+
+if {[info exists ::env(FIGURES_FILE)]} {
+  set out [open $::env(FIGURES_FILE).part w]
+  puts $out "# $LEVEL $MODE [string toupper $CORNER] $SDC_KIND [file tail $SDC_FILE], times in [dict get $units time]"
+  foreach {name value} $figures {
+    puts $out "$name $value"
+  }
+  set ports {}
+  foreach port [get_ports *] {
+    lappend ports [list [get_full_name $port] [port_slack $port slack_max] [port_slack $port slack_min]]
+  }
+  foreach entry [lsort -index 0 $ports] {
+    lassign $entry name setup hold
+    puts $out "port_setup $name $setup"
+    puts $out "port_hold $name $hold"
+  }
+  close $out
+  file rename -force $::env(FIGURES_FILE).part $::env(FIGURES_FILE)
+}
+puts "$LEVEL $MODE $CORNER $SDC_KIND: [join $figures { }]"

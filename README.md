@@ -89,9 +89,10 @@ their own tests.
 | `make eco-LEVEL`, `make eco-count-LEVEL`, `make eco-count-test` | the ECO stage on a routed partition and its cell count |
 | `make equiv-eco-LEVEL`, `make equiv-eco-chain-LEVEL` | an ECO netlist proved against the patched RTL, directly or through the patched synthesis |
 | `make cell-map-LEVEL`, `make congestion-map-LEVEL` | a placed level's cells by kind; the global route's congestion |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both revisions |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC (one a mode and corner) of both revisions; `-j4` runs the SDC sessions side by side |
+| `make handoff-sdc-check`, `make handoff-sdc-check-test` | each delivered SDC against the constraints it was written from, in OpenSTA on the hand-off's files; the check shown failing on changed port budgets |
 
 Required tools: the machine's `signoff` command (the project's sign-off, configured in signoff/), the
 OpenROAD-compatible layout tools and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`,
-Verilator, Python 3 and Tcl. The synthesis, layout, simulation and equivalence programs, their versions and
+OpenSTA (`sta`) for the hand-off's constraints, Verilator, Python 3 (3.11 or later) and Tcl. The synthesis, layout, simulation and equivalence programs, their versions and
 which step each runs are listed in [tools/README.rst](tools/README.rst).

@@ -309,3 +309,62 @@ handoff-sdc-check-test: $(foreach run,$(HANDOFF_SDC_TEST_RUNS),\
 handoff-sdc-test-session:
 	$(call handoff_sta,base,$(HANDOFF_TEST_LEVEL),$(HANDOFF_TEST_MODE),$(HANDOFF_TEST_CORNER),$(HANDOFF_TEST_SDC),standalone,$(HANDOFF_TEST_FIGURES:.figures=.log),FIGURES_FILE=$(HANDOFF_TEST_FIGURES))
 
+# INTEGRATION NOTES
+# doc/integration_tables.rst, which doc/integration.rst includes: the pins and supply straps of the
+# hand-off's LEFs, the top's clock arrivals, the power and drop figures of a named sign-off run and
+# the spare-cell islands of the final DEFs. The run is named on the command line, for instance
+#   make integration-notes RUN_NAME='release 1.1' RUN_COMMIT=0123abc RUN_COMMAND='make signoff SIGNOFF_ARGS=--release'
+INTEGRATION_SIGNOFF ?= $(BUILD)/signoff
+INTEGRATION_TABLES  := doc/integration_tables.rst
+INTEGRATION_LEVELS  := kvq_lane kvq_ctrl kvq_top
+INTEGRATION_DEFS     = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(if $(filter base,$(revision)),\
+  $(HANDOFF_LEVELS),$(HANDOFF_PARTS)),--def $(revision):$(level)=$(call handoff_layout,$(revision),$(level))/final.def))
+INTEGRATION_CELL_LEFS := $(foreach vt,R L SL,--cell-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# $(call integration_tables,OUTPUT,LIMITS,DEFS)
+integration_tables = python3 scripts/integration_tables.py --handoff $(HANDOFF_DIR) \
+  --revisions $(HANDOFF_REVISIONS) --levels $(HANDOFF_LEVELS) --signoff $(INTEGRATION_SIGNOFF) \
+  --signoff-levels $(INTEGRATION_LEVELS) $(addsuffix _eco,$(INTEGRATION_LEVELS)) --limits $(2) $(3) \
+  $(INTEGRATION_CELL_LEFS) --run-name '$(RUN_NAME)' --run-commit '$(RUN_COMMIT)' --run-command '$(RUN_COMMAND)' \
+  --output $(1)
+
+.PHONY: integration-notes integration-notes-test
+integration-notes: handoff
+	@[ -n "$(RUN_NAME)" ] && [ -n "$(RUN_COMMIT)" ] && [ -n "$(RUN_COMMAND)" ] \
+	  || { echo "integration-notes: name the sign-off run with RUN_NAME, RUN_COMMIT and RUN_COMMAND"; exit 1; }
+	@$(call integration_tables,$(INTEGRATION_TABLES),signoff,$(INTEGRATION_DEFS))
+
+# TEST
+# The islands of tests/cases/integration/islands.def must come out as islands.expected, and SRAM
+# additions that are not the named run's (limits.sed on a copy of the limits) must stop the script.
+INTEGRATION_TEST_DIR := $(BUILD)/integration_test
+integration-notes-test: RUN_NAME = test
+integration-notes-test: RUN_COMMIT = none
+integration-notes-test: RUN_COMMAND = integration-notes-test
+integration-notes-test:
+	@rm -rf $(INTEGRATION_TEST_DIR) && mkdir -p $(INTEGRATION_TEST_DIR)/limits
+	@passed=0; failed=0; \
+	if $(call integration_tables,$(INTEGRATION_TEST_DIR)/islands.rst,signoff,--def test:kvq_lane=tests/cases/integration/islands.def) \
+	    > $(INTEGRATION_TEST_DIR)/islands.log 2>&1 \
+	  && sed -n '/^\.\. islands begin/,/^\.\. islands end/p' $(INTEGRATION_TEST_DIR)/islands.rst \
+	    | diff tests/cases/integration/islands.expected - > $(INTEGRATION_TEST_DIR)/islands.diff; then \
+	  echo "PASS islands: three islands of the test DEF listed with their centres and cells"; passed=$$((passed + 1)); \
+	else \
+	  echo "FAIL islands: $$(tail -1 $(INTEGRATION_TEST_DIR)/islands.log; head -5 $(INTEGRATION_TEST_DIR)/islands.diff 2>/dev/null)"; \
+	  failed=$$((failed + 1)); \
+	fi; \
+	cp signoff/*.limits.toml $(INTEGRATION_TEST_DIR)/limits/; \
+	sed -f tests/cases/integration/limits.sed signoff/kvq_lane.limits.toml > $(INTEGRATION_TEST_DIR)/limits/kvq_lane.limits.toml; \
+	if cmp -s signoff/kvq_lane.limits.toml $(INTEGRATION_TEST_DIR)/limits/kvq_lane.limits.toml; then \
+	  echo "FAIL limits: the case changed nothing"; failed=$$((failed + 1)); \
+	elif $(call integration_tables,$(INTEGRATION_TEST_DIR)/limits.rst,$(INTEGRATION_TEST_DIR)/limits,) \
+	    > $(INTEGRATION_TEST_DIR)/limits.log 2>&1; then \
+	  echo "FAIL limits: the script passed"; failed=$$((failed + 1)); \
+	elif grep -q "the limits are not the run's" $(INTEGRATION_TEST_DIR)/limits.log; then \
+	  echo "PASS limits: $$(sed 's/^integration tables failed: //' $(INTEGRATION_TEST_DIR)/limits.log | cut -c1-150)"; \
+	  passed=$$((passed + 1)); \
+	else \
+	  echo "FAIL limits: another failure: $$(tail -1 $(INTEGRATION_TEST_DIR)/limits.log)"; failed=$$((failed + 1)); \
+	fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

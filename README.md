@@ -91,8 +91,10 @@ their own tests.
 | `make cell-map-LEVEL`, `make congestion-map-LEVEL` | a placed level's cells by kind; the global route's congestion |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC (one a mode and corner) of both revisions; `-j4` runs the SDC sessions side by side |
 | `make handoff-sdc-check`, `make handoff-sdc-check-test` | each delivered SDC against the constraints it was written from, in OpenSTA on the hand-off's files; the check shown failing on changed port budgets |
+| `make integration-notes RUN_NAME=... RUN_COMMIT=... RUN_COMMAND=...`, `make integration-notes-test` | doc/integration_tables.rst from the hand-off, the final DEFs and the named sign-off run's reports; the generator shown listing islands and stopping on limits that are not the run's |
 
 Required tools: the machine's `signoff` command (the project's sign-off, configured in signoff/), the
 OpenROAD-compatible layout tools and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`,
-OpenSTA (`sta`) for the hand-off's constraints, Verilator, Python 3 (3.11 or later) and Tcl. The synthesis, layout, simulation and equivalence programs, their versions and
-which step each runs are listed in [tools/README.rst](tools/README.rst).
+OpenSTA (`sta`) for the hand-off's constraints, Verilator, Python 3 (3.11 or later) and Tcl. The synthesis,
+layout, simulation and equivalence programs, their versions and which step each runs are listed in
+[tools/README.rst](tools/README.rst).

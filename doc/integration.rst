@@ -35,8 +35,9 @@ SLVT cells add implant shapes only). The failed revision's folder then has no SH
      - routed netlist; the top's instantiates the partitions by module name
    * - ``LEVEL.spef``
      - extracted wires, for every corner
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - constraints of the two modes
+   * - ``LEVEL.func.CORNER.sdc``, ``LEVEL.shift.CORNER.sdc``
+     - stand-alone constraints of the two modes, one file for each corner (``ss``, ``tt``, ``ff``); see
+       Timing models and constraints
    * - ``kvq_top_ss.latency`` (and ``_tt``, ``_ff``)
      - mean clock arrival at the top's registers, per clock
    * - ``SHA256SUMS``
@@ -49,57 +50,13 @@ Pins
 ----
 
 Every signal pin is on the die edge, on M4 along the west and east edges and on M5 along the south edge. The
-north edge has no pins. The positions below are those of the first full pass (runs/route-2.rst), in um from
-the south edge for the west and east edges and from the west edge for the south edge. The LEF of the revision
-is the reference.
+north edge has no pins. The supplies are the macro's M7 straps over the die (see Supplies). The tables below
+are generated from the LEFs of the hand-off (doc/integration_tables.rst, see Generated tables); the LEF of
+the revision is the reference.
 
-.. list-table::
-   :header-rows: 1
-
-   * - interface
-     - ports
-     - edge, layer
-     - span (um)
-   * - lookup ports
-     - ``lk0_*`` to ``lk3_*``
-     - west, M4
-     - 38.1 to 188.8
-   * - page-table port
-     - ``pt_*``
-     - west, M4
-     - 64.8 to 205.9
-   * - AHB-Lite slave
-     - ``ahb_*``
-     - west, M4
-     - 10.8 to 211.6, all but one pin above 201
-   * - fabric clock and reset
-     - ``hclk``, ``hrst_n``
-     - west, M4
-     - 203.1 to 203.2
-   * - AXI4 read manager
-     - ``axr_*``
-     - east, M4
-     - 2.2 to 226.1 (``axr_rdata`` 57.0 to 226.1)
-   * - AXI4 write manager
-     - ``axw_*``
-     - east, M4
-     - 2.3 to 237.0 (``axw_wdata`` 173.6 to 237.0)
-   * - core clock
-     - ``clk``
-     - south, M5
-     - 267.85, the centre of the edge
-   * - core reset
-     - ``rst_n``
-     - south, M5
-     - 331.4
-   * - scan
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - south, M5
-     - 2.2 to 468.6
-   * - supplies
-     - ``VDD``, ``VSS``
-     - M7 straps over the die
-     - see below
+.. include:: integration_tables.rst
+   :start-after: .. pins begin
+   :end-before: .. pins end
 
 The west-edge ports face the attention engines and the fabric, and the east edge faces the HBM controller,
 whose AXI4 budget of 355 ps assumes that it abuts the macro. The lookup and page-table budget of 440 ps allows
@@ -126,17 +83,23 @@ hierarchically.
 Supplies
 --------
 
-``VDD`` and ``VSS`` are the macro's M7 straps, 0.544 um wide and 263.54 um long (2.151 to 265.689 um), one of
-each net every 10.8 um, 50 of each. In the first full pass the VDD straps stood at x = 3.56 + 10.8 ``k`` um
-(``k`` 0 to 49), each VSS strap 0.672 um west of its VDD strap. The LEF of the revision gives their places.
-They land on the partitions' M6 strap pairs and on the top's own grid. The chip must join every strap with its
-M8 grid, since the macro's drop was judged with every strap fed at the supply.
+``VDD`` and ``VSS`` are the macro's M7 straps over the whole die, which land on the partitions' M6 strap
+pairs and on the top's own grid. Their widths, pitches and offsets below, with those of the partitions' M6
+pins, are generated from the hand-off's LEFs. The chip must join every strap with its M8 grid, since the
+macro's drop was judged with every strap fed at the supply.
+
+.. include:: integration_tables.rst
+   :start-after: .. supplies begin
+   :end-before: .. supplies end
 
 The static drop is limited to 3% of the supply per rail inside the macro, counted from the M7 pins. The top
 takes 1% from its M7 straps down to the partitions' M6 pins, and each partition 2% from its M6 pins to its
-cells. The chip's own drop down to the M7 pins comes on top of the macro's 3%. For the drop analysis a
-``fakeram_256x128`` draws 4 mW and every other SRAM 2.5 mW, and sign-off took the lane at 35.7 mW and control
-at 27.0 mW at TT.
+cells. The chip's own drop down to the M7 pins comes on top of the macro's 3%. The power and drop figures of
+the named sign-off run, and what each SRAM drew in it, are these:
+
+.. include:: integration_tables.rst
+   :start-after: .. power begin
+   :end-before: .. power end
 
 Clocks and resets
 -----------------
@@ -145,16 +108,19 @@ Clocks and resets
   both run at 100 MHz with ``scan_en`` high.
 - The macro's constraints take 27 ps of setup and 8 ps of hold uncertainty on every clock. The chip's clock
   jitter and skew to the macro's pins must fit within those figures.
-- Each clock pin drives the macro's own tree. In the first full pass the mean arrival at the top's registers
-  behind ``clk`` is 456 ps at SS, 346 ps at TT and 284 ps at FF, and behind ``hclk`` 133, 100 and 81 ps. The
-  timing models carry the full spread as their clock tree paths (``clk`` 329 to 485 ps at SS). The chip
-  balances the macro's clock pins against these figures, because the macro's port budgets count from that
-  arrival.
+- Each clock pin drives the macro's own tree. The mean arrival at the top's registers behind each clock, in
+  the hand-off's ``kvq_top_CORNER.latency`` files, is given in the table after this list. The timing models
+  carry the full spread as their clock tree paths. The chip balances the macro's clock pins against these
+  figures, because the macro's port budgets count from that arrival.
 - ``rst_n`` and ``hrst_n`` may be asserted asynchronously; the macro synchronizes their release. Each must be
   held low for at least 32 ``clk`` cycles and 8 ``hclk`` cycles, whether alone or together.
 - The HBM controller's side of both AXI4 interfaces shares ``rst_n``. The managers keep no record of
   transactions across a core reset, so stale R beats or B responses after it would be taken for new ones.
 - The AXI4 controller must return R data in request order; the read manager uses a single ID.
+
+.. include:: integration_tables.rst
+   :start-after: .. clock arrivals begin
+   :end-before: .. clock arrivals end
 
 Timing models and constraints
 -----------------------------
@@ -191,10 +157,10 @@ top's own nets only. The partitions' wires are in ``kvq_lane.spef`` (for ``u_lan
 ``kvq_ctrl.spef`` (for ``u_ctrl``), read by instance path for flat timing. A SPEF whose second line says
 ``extracted despite connection faults`` comes from a layout that the router left with shorts or opens.
 
-The SDC files are the constraints that the macro was signed off with. ``LEVEL.func.sdc`` holds the functional
-mode and ``LEVEL.shift.sdc`` scan shift, where ``scan_en`` is held at 1 and every clock is 10 ns. Port delays
-count from the mean clock arrival at the level's registers, which the files take from the sign-off tool's
-``sdc.tcl`` (``at_mean_arrival``). The macro's budgets at its pins:
+The SDC files hold the constraints that the macro was signed off with, in a form that the chip's timing
+tools read on their own. ``LEVEL.func.CORNER.sdc`` holds the functional mode and ``LEVEL.shift.CORNER.sdc``
+scan shift, where ``scan_en`` is held at 1 and every clock is 10 ns. The section Stand-alone constraints
+tells how they are written and checked. The macro's budgets at its pins:
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +192,173 @@ count from the mean clock arrival at the level's registers, which the files take
 
 ``rst_n`` and ``hrst_n`` reach only their synchronizers, and their release is bounded by one core period. The
 chip must not time them against a clock edge.
+
+Stand-alone constraints
+-----------------------
+
+The project's own constraints (constraints/LEVEL.MODE.sdc) source the sign-off tool's helper by its install
+path for the port budgets and test the layout flow's environment variables, so they are not delivered. The
+hand-off's files are written from them instead, by an OpenSTA session of each level, mode and corner
+(flow/handoff_sdc.tcl, run by ``make handoff``). The session reads the hand-off's netlist and SPEF of the
+level with the Liberty of that corner (the partitions' views at the top), reads the constraints as sign-off
+does, with the clock tree built, outside the layout flow and with every clock propagated, and writes them
+with ``write_sdc``. A file holds plain SDC commands: no ``source``, no test of the environment, no path of
+this machine, and every port with its own delays.
+
+Port budgets count from the mean clock arrival at the level's registers. The helper gives each port delay
+``-clock CLOCK -reference_pin PIN``, where ``PIN`` is the clock pin of the register whose arrival is nearest
+the mean at the corner that the session has loaded. ``write_sdc`` keeps those words, and the reader's own
+session takes the arrival at that pin from its propagated clock, so the budget follows the clock tree as in
+sign-off. The register nearest the mean differs from corner to corner: in the release 1.0 hand-off,
+``kvq_top``'s ``clk`` budgets refer to ``u_axi_write.g_gather[4].u_gather.g_word[12].word_n[58]$_DFF_P_/CLK``
+at SS, ``u_axi_read.tag_entry[66]$_DFFE_PP_/CLK`` at TT and
+``u_axi_write.g_gather[3].u_gather.g_word[8].word_n[9]$_DFF_P_/CLK`` at FF, and every level's ``clk`` budgets
+change register between corners (only the top's ``hclk`` budgets keep one). Each level and mode therefore
+comes as three files, one for each corner: time each corner with its own file. The files follow the hand-off's
+SPEF. Sign-off extracts the layout with its own rules and picked other registers near the mean, so a budget's
+reference in a file need not be the one in sign-off's report.
+
+Each file starts with ``set_units -time ps -capacitance fF``: its figures are in the units of the kit's
+libraries, and OpenSTA warns (STA-345) when a session has read libraries of other units first.
+
+In scan shift, the kit's clock gates (``ICG*``) time their clock arc only under the condition
+``(ENA) + (!ENA * SE)``. With ``SE`` held at 1 by case analysis OpenSTA then passes no clock edge through
+the gate, and every register behind a gate goes without a clock: 14,136 of the lane's 23,441 endpoints in
+the release 1.0 hand-off. The sessions that write and check the files read copies of the kit's sequential
+libraries without that condition (scripts/clock_gate_arcs.awk, one condition removed from each of the ten
+clock gate cells). A chip session that times scan shift needs the same copies, or the registers behind the
+gates go untimed and a shift file's reference pin may have no clock.
+
+``make handoff-sdc-check`` (``handoff-sdc-check-base``, ``handoff-sdc-check-eco``) shows that each file gives
+the timing of the constraints it was written from. For every level, mode and corner of a revision, one OpenSTA
+session reads the project's constraints and one reads the delivered file, each with nothing but the hand-off's
+netlist, SPEF and Liberty (the kit's cells and SRAMs, and the partitions' views at the top). The two must
+agree on the worst setup and hold slack, the counts of failing, timed and unconstrained endpoints, and the
+worst setup and hold slack at every port: counts exactly and slacks within 0.001 ps. The sessions print slack
+to 0.001 ps and the files carry six decimals of a ps, so two readings of the same constraints agree to the
+last printed digit; every budget is a whole number of ps, so a changed budget moves the figures that it
+reaches by a whole ps or more. A missing file or figure, a line that does not parse, or a session that stops
+fails the check. ``make handoff-sdc-check-test`` shows it failing on two copies of delivered files, each with
+one port budget changed by a sed script in tests/cases/handoff_sdc/: the lane's ``rb_valid`` input budget
+raised from 230 to 830 ps (functional mode at SS), which the worst setup slack shows, and control's
+``ahb_hwdata[3]`` hold budget raised from 0 to 20 ps (functional mode at FF), which only that port's hold
+slack shows.
+
+``make -j4 handoff-sdc-check`` at 06980d4, on the hand-off of release 1.0's layouts (those of ``make signoff
+SIGNOFF_ARGS=--release`` at 9c41575, written by ``make handoff`` at the same commit), found all 36 pairs in
+agreement, with no unconstrained endpoint in any session (runs/handoff-1.rst). Its worst slacks, the same
+for the constraints and the delivered file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - level
+     - mode
+     - SS setup / hold (ps)
+     - TT setup / hold (ps)
+     - FF setup / hold (ps)
+   * - base
+     - ``kvq_lane``
+     - func
+     - 35.80 / 27.24
+     - 286.65 / 14.71
+     - 368.42 / 8.32
+   * - base
+     - ``kvq_lane``
+     - shift
+     - 6474.56 / 27.24
+     - 6543.74 / 14.71
+     - 6580.42 / 8.32
+   * - base
+     - ``kvq_ctrl``
+     - func
+     - 6.66 / 8.52
+     - 229.09 / 8.93
+     - 271.73 / 3.52
+   * - base
+     - ``kvq_ctrl``
+     - shift
+     - 171.63 / 8.52
+     - 302.78 / 8.93
+     - 377.82 / 3.52
+   * - base
+     - ``kvq_top``
+     - func
+     - 37.86 / 26.68
+     - 178.50 / 16.50
+     - 250.05 / 2.92
+   * - base
+     - ``kvq_top``
+     - shift
+     - 357.77 / 26.68
+     - 496.61 / 16.50
+     - 571.45 / 2.92
+   * - eco
+     - ``kvq_lane``
+     - func
+     - 19.57 / 24.90
+     - 266.09 / 14.63
+     - 367.38 / 8.32
+   * - eco
+     - ``kvq_lane``
+     - shift
+     - 6470.93 / 24.90
+     - 6542.61 / 14.63
+     - 6579.38 / 8.32
+   * - eco
+     - ``kvq_ctrl``
+     - func
+     - 7.20 / 8.93
+     - 219.98 / 8.68
+     - 273.11 / 4.66
+   * - eco
+     - ``kvq_ctrl``
+     - shift
+     - 170.77 / 8.93
+     - 301.27 / 8.68
+     - 377.91 / 4.66
+   * - eco
+     - ``kvq_top``
+     - func
+     - 37.86 / 26.68
+     - 178.50 / 16.50
+     - 250.05 / 2.92
+   * - eco
+     - ``kvq_top``
+     - shift
+     - 357.77 / 26.68
+     - 496.61 / 16.50
+     - 571.45 / 2.92
+
+These sessions time with the hand-off's SPEF, which the layout tool extracted, and sign-off extracts the
+layout again with its own rules, so their slacks are not sign-off's: the lane's worst setup at SS is
++35.80 ps here and +42.7 ps at sign-off, and the same session on sign-off's SS extraction of the lane gives
++42.705 ps. The chip's timing of the macro follows the hand-off's SPEF.
+
+Spare-cell islands
+------------------
+
+Islands of spare cells, named ``spare_island_<column>_<row>_...`` on a regular grid, are listed here from each
+level's final DEF, with each island's centre and cells, once the layouts hold them.
+
+.. include:: integration_tables.rst
+   :start-after: .. islands begin
+   :end-before: .. islands end
+
+Generated tables
+----------------
+
+The tables of Pins, Supplies, Clocks and resets and Spare-cell islands are in doc/integration_tables.rst,
+which scripts/integration_tables.py writes and which names the run that its figures come from. ``make
+integration-notes RUN_NAME=... RUN_COMMIT=... RUN_COMMAND=...`` writes it after ``make handoff``, from the
+hand-off's LEFs and latency files, the levels' final DEFs, the sign-off reports of the named run in
+build/signoff/LEVEL/report.json (and each partition's power/instances.tsv there) and the SRAM additions of
+signoff/LEVEL.limits.toml, which it checks against the run's macro power. The power figures are those at
+the power corner that the reports name (``power`` check, ``total`` item), TT for this macro. The committed
+file is release 1.0's: its hand-off and the reports of ``make signoff SIGNOFF_ARGS=--release`` at 9c41575.
+``make integration-notes-test`` shows the script listing the islands of a small test DEF
+(tests/cases/integration/islands.def) and stopping on SRAM additions that are not the run's.
 
 Attention engines
 -----------------

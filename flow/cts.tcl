@@ -182,6 +182,131 @@ if {[info exists GATE_LATE_LIMIT]} {
   close $gate_report
 }
 
+# EARLY LEAVES
+# Registers that capture a bus straight from input pins are timed against the mean arrival with a
+# minimum input delay of 0, and on ordinary leaves each bit of the top's read bus register took a
+# chain of hold cells. The flops of EARLY_REGISTERS on each leaf net move to a buffer of their own,
+# fed one or two levels further up the tree: of those feeds, each group keeps the one that brings it
+# furthest ahead of the mean at the hold corner, up to EARLY_LEAD, while the lead at the setup corner
+# stays within EARLY_LEAD_LIMIT, under the port skew limit of 5% of the period (44.4 ps).
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc feed_of {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return "NULL"
+  }
+  [$driver findITerm A] getNet
+}
+
+if {[info exists EARLY_REGISTERS]} {
+  set early_report [open $REPORTS_DIR/cts_early.rpt w]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    foreach pattern $EARLY_REGISTERS {
+      if {[string match $pattern [$inst getName]]} {
+        dict lappend leaves [[$clock_pin getNet] getName] $inst
+        break
+      }
+    }
+  }
+  set master [$db findMaster $EARLY_BUFFER]
+  set groups {}
+  dict for {leaf members} $leaves {
+    set leaf_net [$block findNet $leaf]
+    set feeds {}
+    set feed [feed_of $leaf_net]
+    while {$feed ne "NULL" && [llength $feeds] < 2} {
+      lappend feeds $feed
+      set feed [feed_of $feed]
+    }
+    if {[llength $feeds] == 0} {
+      continue
+    }
+    set index [llength $groups]
+    set net [odb::dbNet_create $block clk_early_$index]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master clkbuf_early_$index]
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $net
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    lappend groups [list $buffer $members [concat [list $leaf_net] $feeds]]
+  }
+
+  # Trial 0 keeps each group on its own leaf's net, trials 1 and 2 go one and two levels up.
+  set best [dict create]
+  for {set trial 0} {$trial < 3} {incr trial} {
+    foreach group $groups {
+      lassign $group buffer members feeds
+      set feed [lindex $feeds [expr {min($trial, [llength $feeds] - 1)}]]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+    }
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival $EARLY_CLOCK $hold_scene]
+    set setup_mean [mean_clock_arrival $EARLY_CLOCK $setup_scene]
+    foreach group $groups {
+      lassign $group buffer members
+      set pins [lmap inst $members {get_pins [$inst getName]/CLK}]
+      set lead [expr {$mean - [branch_arrival $pins $hold_scene]}]
+      set setup_lead [expr {$setup_mean - [branch_arrival $pins $setup_scene]}]
+      set feed [[$buffer findITerm A] getNet]
+      puts $early_report [format "trial %d %s from %s: %d registers, lead %.1f ps at %s and %.1f ps at %s" \
+        $trial [$buffer getName] [$feed getName] [llength $members] $lead $hold_scene $setup_lead $setup_scene]
+      set name [$buffer getName]
+      if {$lead <= $EARLY_LEAD && abs($setup_lead) <= $EARLY_LEAD_LIMIT
+          && (![dict exists $best $name] || $lead > [lindex [dict get $best $name] 0])} {
+        dict set best $name [list $lead $feed $setup_lead]
+      }
+    }
+  }
+  foreach group $groups {
+    lassign $group buffer members feeds
+    set name [$buffer getName]
+    if {[dict exists $best $name]} {
+      lassign [dict get $best $name] lead feed setup_lead
+    } else {
+      set feed [lindex $feeds 0]
+      set lead ""
+      set setup_lead ""
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    puts $early_report "$name from [$feed getName]: lead $lead ps at $hold_scene and $setup_lead ps at $setup_scene"
+  }
+  # Leaf buffers left without loads go.
+  foreach group $groups {
+    set leaf_net [lindex $group 2 0]
+    if {[llength [$leaf_net getITerms]] == 1 && [llength [$leaf_net getBTerms]] == 0} {
+      set driver [net_driver $leaf_net]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $leaf_net
+    }
+  }
+  estimate_parasitics -placement
+  close $early_report
+}
+
 # SRAM CLOCK FEEDS
 # Each SRAM gets a buffer at its clock pin, fed from the tree net whose arrival best gives the
 # head start.

@@ -35,17 +35,34 @@ proc violators {path} {
 # Detailed routing lengthens some nets beyond what the repair at global route saw. The limits are
 # repaired on the extracted wires, and only the nets whose pins changed are routed again. A round's
 # own routing can push another net over, so a second round follows where needed.
+# Hold on the extracted wires can fall below what the repair on global routes left: control's
+# routed layout read -6.0 ps here and -1.4 ps at sign-off on scan inputs. A round then repairs hold to
+# ROUTED_HOLD_MARGIN as well, and routes the changed nets again.
+proc worst_hold {} {
+  with_output_to_variable text {report_worst_slack -min -digits 3}
+  if {![regexp {worst slack min (-?[0-9.]+)} $text -> slack]} {
+    error "no worst hold slack in: $text"
+  }
+  return $slack
+}
+
 extract
 set count [violators $REPORTS_DIR/repair_before.rpt]
-puts "Repair: $count limit violations before repair"
-for {set round 1} {$ELECTRICAL_REPAIR && $count > 0 && $round <= 2} {incr round} {
+set hold [worst_hold]
+puts "Repair: $count limit violations and worst hold $hold ps before repair"
+for {set round 1} {(($ELECTRICAL_REPAIR && $count > 0) || $hold < $ROUTED_HOLD_MARGIN) && $round <= 2} {incr round} {
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   remove_fillers
   global_route -start_incremental
-  repair_design
+  if {$ELECTRICAL_REPAIR && $count > 0} {
+    repair_design
+  }
+  if {$hold < $ROUTED_HOLD_MARGIN} {
+    repair_hold $ROUTED_HOLD_MARGIN
+  }
   detailed_placement
   set changed [dict create]
   foreach inst [$block getInsts] {
@@ -73,7 +90,8 @@ for {set round 1} {$ELECTRICAL_REPAIR && $count > 0 && $round <= 2} {incr round}
   global_connect
   extract
   set count [violators $REPORTS_DIR/repair_round$round.rpt]
-  puts "Repair round $round: [dict size $changed] nets routed again, $count limit violations left"
+  set hold [worst_hold]
+  puts "Repair round $round: [dict size $changed] nets routed again, $count limit violations and worst hold $hold ps left"
 }
 
 # THRESHOLD RECOVERY

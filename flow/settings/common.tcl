@@ -37,11 +37,19 @@ set PARTITION_MASTERS {}
 set SETUP_MARGIN 10
 # Flat timing at the top reads hold inside a block up to 6 ps worse than the block alone.
 set HOLD_MARGIN 10
+# Hold kept on the extracted routed layout, below which the repair stage adds delay cells
+set ROUTED_HOLD_MARGIN 5
 # Chains stitched again by clock branch once the tree stands (flow/scan_reorder.tcl). In the
 # partitions that stretched the chain wire 2.5 times and slowed the clock-to-output arcs of their
 # views by up to 100 ps where a long scan link loaded an output register, so they keep the chains
 # of placement.
 set SCAN_REORDER 0
+# Input bus registers named by a level's EARLY_REGISTERS take a leaf ahead of the mean
+# (flow/cts.tcl, EARLY LEAVES)
+set EARLY_CLOCK clk
+set EARLY_LEAD 30
+set EARLY_LEAD_LIMIT 38
+set EARLY_BUFFER BUFx12_ASAP7_75t_L
 # The kit's delay cells, free for hold repair only
 set HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 

@@ -121,6 +121,9 @@ set SCAN_CHAINS {clk {10}}
 # each word behind its own gate, so the chain of placement stepped between far branches at almost
 # every flop: about 5,000 hold buffers in release 1.0, against 940 with the chain in tree order.
 set SCAN_REORDER 1
+# The read bus register behind the axr_rdata pins takes an early leaf: on ordinary leaves its bits
+# held 1,943 of the top's 2,790 hold cells.
+set EARLY_REGISTERS {u_axi_read.bus_data*}
 
 # CLOCK TREE
 # The partitions' clock pins are sinks of the top's tree, which the builder balances by the clock

@@ -19,7 +19,7 @@ PLACED_NETLIST_kvq_lane := $(BUILD)/kvq_lane/place.v
 # keeps for the later stages.
 is_top          = $(filter kvq_top,$(1))
 layout_settings = flow/settings/$(1).tcl $(if $(call is_top,$(1)),$(PNR_HOOKS),flow/settings/partition.tcl) \
-  flow/settings/common.tcl $(wildcard flow/settings/bands.tcl)
+  flow/settings/common.tcl $(wildcard flow/settings/bands.tcl flow/settings/islands.tcl)
 supplies_script = $(wildcard flow/supplies.tcl)
 layout_sdc      = constraints/$(1).func.sdc $(SDC_HELPER)
 routed_views    = $(addprefix $(BUILD)/$(1)/abstract_routed/$(1),.lef _ss.lib _tt.lib _ff.lib)
@@ -102,10 +102,10 @@ $(BUILD)/%/stamps/scan_swap.sha256: $$(call scan_swap_inputs,$$*) FORCE
 	$(call layout_stamp,$*,scan_swap,$(call scan_swap_inputs,$*),$(scan_swap_variables))
 
 # PLACEMENT
-# The partitions place their spare gates, and the top holds its units to their strips and channels
-# by placement guides.
+# The partitions place their spare gates, every level its spare islands, and the top holds its units
+# to their strips and channels by placement guides.
 place_inputs = $(BUILD)/$(1)/scan.odb flow/place.tcl flow/platform.tcl flow/geometry.tcl flow/scan_stitch.tcl \
-  $(if $(call is_top,$(1)),flow/guides_top.tcl flow/units.tcl,flow/spares.tcl) $(supplies_script) \
+  $(if $(call is_top,$(1)),flow/guides_top.tcl flow/units.tcl,flow/spares.tcl) flow/islands.tcl $(supplies_script) \
   $(call layout_settings,$(1)) $(call layout_sdc,$(1)) $(call part_views,$(1))
 place_variables = NUM_CORES=$(LAYOUT_THREADS)
 

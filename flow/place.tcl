@@ -47,6 +47,9 @@ global_placement -incremental -density $PLACE_DENSITY
 if {[info exists SPARE_NEAR]} {
   source [file join [file dirname [info script]] spares.tcl]
 }
+if {[info exists ISLAND_GRID] && [dict exists $ISLAND_GRID $DESIGN_NAME]} {
+  source [file join [file dirname [info script]] islands.tcl]
+}
 
 # REPAIR
 # The scan enable reaches every scan flop and gets its buffer tree here, from the slew and
@@ -130,7 +133,13 @@ tee -variable setup_log {check_setup -verbose}
 set setup_file [open $REPORTS_DIR/check_setup.rpt w]
 puts -nonewline $setup_file $setup_log
 close $setup_file
-if {[string trim $setup_log] ne ""} {
+# The spare flops' clock pins are tied, so the timer lists them as unclocked. Only other gaps fail.
+set spare_clocks [regexp -all -line {^\s+spare_\S+/CLK$} $setup_log]
+set gaps [regsub -all -line {^\s+spare_\S+/CLK$\n?} $setup_log ""]
+if {[regexp {There (?:are|is) (\d+) unclocked register/latch pins?\.} $gaps -> unclocked] && $unclocked == $spare_clocks} {
+  set gaps [regsub -line {^Warning: There (?:are|is) \d+ unclocked register/latch pins?\.$\n?} $gaps ""]
+}
+if {[string trim $gaps] ne ""} {
   lappend failures "check_setup found gaps in the constraints"
 }
 

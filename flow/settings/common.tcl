@@ -54,3 +54,6 @@ set PORT_HOLD_MARGIN 20
 set SLVT_STAGES {route repair}
 set SLVT_RECOVERY_SLACK 30
 set FILL_CELLS {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# SPARE ISLANDS
+source [file join [file dirname [info script]] islands.tcl]

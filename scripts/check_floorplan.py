@@ -204,8 +204,9 @@ def check_utilization(layout, masters, settings):
     llx, lly, urx, ury = layout["die"]
     core = (llx + margin, lly + margin, urx - margin, ury - margin)
     cell_area = 0.0
+    island_area = 0.0
     blocked = []
-    for comp in layout["components"].values():
+    for name, comp in layout["components"].items():
         master = masters.get(comp["master"])
         if master is None:
             return False, f"no LEF for {comp['master']}"
@@ -213,11 +214,16 @@ def check_utilization(layout, masters, settings):
         if master["class"] == "BLOCK":
             blocked.append((max(core[0], comp["x"] - halo), max(core[1], comp["y"] - halo),
                             min(core[2], comp["x"] + width + halo), min(core[3], comp["y"] + height + halo)))
+        elif name.startswith("spare_island_"):
+            # Spare islands are laid over the finished floorplan on a grid, whatever the logic's size.
+            island_area += width * height
         else:
             cell_area += width * height
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(blocked)
     utilization = 100.0 * cell_area / free
     text = f"{utilization:.2f}% against {target:g}% +- {tolerance:g}"
+    if island_area:
+        text += f", spare islands {100.0 * island_area / free:.2f}% more"
     return abs(utilization - target) <= tolerance, text
 
 
@@ -411,7 +417,9 @@ def successors(net, layout, masters):
 
 
 def check_chains(layout, masters, settings):
-    flops = set(name for name, comp in layout["components"].items() if comp["master"].startswith("SDFH"))
+    # Spare flops stand tied off, outside every chain.
+    flops = set(name for name, comp in layout["components"].items()
+                if comp["master"].startswith("SDFH") and not name.startswith("spare_"))
     if not flops:
         return None, "no scan flops"
     layout["pin_nets"] = {(inst, pin): net for net, members in layout["nets"].items() for inst, pin in members}

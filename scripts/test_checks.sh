@@ -41,6 +41,8 @@ expect_fail() {
 }
 
 expect_pass partition_good.def partition.tcl
+# A spare island's flop stays off the chains, and islands are left out of the utilization.
+expect_pass partition_spares.def partition.tcl
 expect_fail partition_bad_utilization.def partition.tcl utilization
 expect_fail partition_bad_slvt.def partition.tcl slvt
 expect_fail partition_bad_pins.def partition.tcl pins

@@ -18,6 +18,22 @@ $(addprefix check-routed-,$(LAYOUT_LEVELS)): check-routed-%: $(BUILD)/%$(rev_suf
 	python3 scripts/check_floorplan.py --level $* --def $< --settings flow/settings/$*.tcl \
 	  --lef $(PLATFORM_DIR)/lef --checks $(ROUTED_CHECKS)
 
+# SPARE ISLANDS
+# Islands, spare cells and their share of the level's cells, kinds, the farthest logic cell from an
+# island cell of any kind and of each, and the spares' ties: of the placed level with
+# check-spares-LEVEL, of the routed one with check-routed-spares-LEVEL (the ECO revision's with
+# REVISION=eco). Each also draws build/LEVEL/spares_STAGE.png. check-spares-test shows the check
+# failing on its cases in tests/cases/spares.
+spare_check = python3 scripts/check_spares.py --level $(1) --def $(2) --settings flow/settings/$(1).tcl \
+  --lef $(PLATFORM_DIR)/lef --map $(3)
+.PHONY: $(addprefix check-spares-,$(LAYOUT_LEVELS)) $(addprefix check-routed-spares-,$(LAYOUT_LEVELS)) check-spares-test
+$(addprefix check-spares-,$(LAYOUT_LEVELS)): check-spares-%: $(BUILD)/%/place.def
+	$(call spare_check,$*,$<,$(BUILD)/$*/spares_place.png)
+$(addprefix check-routed-spares-,$(LAYOUT_LEVELS)): check-routed-spares-%: $(BUILD)/%$(rev_suffix)/final.def
+	$(call spare_check,$*,$<,$(BUILD)/$*$(rev_suffix)/spares_final.png)
+check-spares-test:
+	scripts/test_spares.sh
+
 # CELL MAP
 # A wide picture of a placed level, cells coloured by kind, to read where repeaters gather.
 .PHONY: $(addprefix cell-map-,$(LAYOUT_LEVELS))

@@ -1,7 +1,8 @@
 # SPARE ISLANDS
 # One island of spare cells at each point of the level's grid, every input on the island's own tie-low
 # net, outputs open. Sourced after the scan stitch, so that no spare flop joins a chain, and placed
-# like the other cells: detailed placement legalizes each island where it stands.
+# like the other cells: detailed placement legalizes each island where it stands. The ECO stage takes
+# only spares on spare_tie_lo (flow/eco.tcl), so it passes over the islands.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

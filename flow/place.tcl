@@ -47,9 +47,6 @@ global_placement -incremental -density $PLACE_DENSITY
 if {[info exists SPARE_NEAR]} {
   source [file join [file dirname [info script]] spares.tcl]
 }
-if {[info exists ISLAND_GRID] && [dict exists $ISLAND_GRID $DESIGN_NAME]} {
-  source [file join [file dirname [info script]] islands.tcl]
-}
 
 # REPAIR
 # The scan enable reaches every scan flop and gets its buffer tree here, from the slew and
@@ -63,6 +60,12 @@ close $chains_report
 
 # Setup repair keeps a few ps in hand for the wires of routing.
 repair_timing -setup -setup_margin 10
+
+# SPARE ISLANDS
+# After the repairs, which then see the same layout as without them; detailed placement legalizes them.
+if {[info exists ISLAND_GRID] && [dict exists $ISLAND_GRID $DESIGN_NAME]} {
+  source [file join [file dirname [info script]] islands.tcl]
+}
 
 # DETAILED PLACEMENT
 if {[info exists PLACE_GUIDES_TCL]} {

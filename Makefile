@@ -158,12 +158,13 @@ $(addprefix bench-,$(LEVELS)): bench-%: FORCE
 # counts, the whole runs of the three ECO levels, and the project's checks with REVISION=eco.
 SIGNOFF_PART_LAYOUTS := $(foreach part,kvq_lane kvq_ctrl,gds-$(part) views-$(part))
 SIGNOFF_STEPS := gds-kvq_top signoff-kvq_lane signoff-kvq_ctrl signoff-kvq_top scan-shift fourstate \
-  $(addprefix fourstate-netlist-,$(LEVELS)) flat-timing $(addprefix check-routed-,$(LEVELS)) check-supplies-test
+  $(addprefix fourstate-netlist-,$(LEVELS)) flat-timing $(addprefix check-routed-,$(LEVELS)) check-supplies-test \
+  $(addprefix check-routed-spares-,$(LEVELS))
 SIGNOFF_ECO_STEPS := eco-sources eco-kvq_lane eco-kvq_ctrl eco-kvq_top \
   $(addprefix equiv-eco-,kvq_lane kvq_ctrl) $(addprefix eco-count-,kvq_lane kvq_ctrl) eco-count-test \
   signoff-kvq_lane_eco signoff-kvq_ctrl_eco signoff-kvq_top_eco
 SIGNOFF_ECO_CHECKS := scan-shift fourstate $(addprefix fourstate-netlist-,$(LEVELS)) flat-timing \
-  $(addprefix check-routed-,$(LEVELS))
+  $(addprefix check-routed-,$(LEVELS)) $(addprefix check-routed-spares-,$(LEVELS))
 .PHONY: signoff-base signoff-eco
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
@@ -185,12 +186,13 @@ model:
 # and counts the steps. A bench waits mostly on single simulations and proofs, so the three share the
 # machine well. The lane's checks follow its placement, which they read. The thread counts add up to 15.
 CI_STEPS := $(addprefix bench-,$(LEVELS)) place-kvq_lane equiv-placed-kvq_lane $(addprefix early-,$(LEVELS)) \
-  check-floorplan check-floorplan-tests
+  check-floorplan check-floorplan-tests check-spares-kvq_lane check-spares-test
 CI_GROUPS    := top lane ctrl layout
 CI_top       := bench-kvq_top
 CI_lane      := bench-kvq_lane early-kvq_top
 CI_ctrl      := bench-kvq_ctrl
-CI_layout    := place-kvq_lane equiv-placed-kvq_lane check-floorplan early-kvq_lane early-kvq_ctrl check-floorplan-tests
+CI_layout    := place-kvq_lane equiv-placed-kvq_lane check-floorplan check-spares-kvq_lane early-kvq_lane early-kvq_ctrl \
+  check-floorplan-tests check-spares-test
 CI_THREADS_top    := 5
 CI_THREADS_lane   := 4
 CI_THREADS_ctrl   := 3

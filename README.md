@@ -67,8 +67,8 @@ the ECO's repair moved, so a changed base or ECO script needs both read again.
 
 The test command is `make ci`; `.ci/run` runs its steps in groups side by side at pinned thread counts and prints a count. It runs the sign-off
 command's lock, design, bench, mutation and coverage checks on every level, takes the lane through placement,
-proves that netlist equal to the RTL, runs the early sign-off on every level and the floorplan checks with
-their own tests.
+proves that netlist equal to the RTL, runs the early sign-off on every level and the floorplan and spare
+checks with their own tests.
 
 | target | what it does |
 |---|---|
@@ -86,6 +86,7 @@ their own tests.
 | `make model` | the Murphi models (needs the `rumur` package; not part of CI) |
 | `make check-floorplan-LEVEL` | utilization, channels, SLVT, pin sides, macro orientation, M6 bands, scan chains |
 | `make check-routed-LEVEL`, `make check-supplies-test` | the routed layout's SLVT share, pins, bands and chains; the supply check shown failing on a cut channel |
+| `make check-spares-LEVEL`, `make check-routed-spares-LEVEL`, `make check-spares-test` | the spare islands of a placed or routed level: count, share of the cells, kinds, the farthest cell from each kind, ties; the check shown failing on its cases |
 | `make eco-LEVEL`, `make eco-count-LEVEL`, `make eco-count-test` | the ECO stage on a routed partition and its cell count |
 | `make equiv-eco-LEVEL`, `make equiv-eco-chain-LEVEL` | an ECO netlist proved against the patched RTL, directly or through the patched synthesis |
 | `make cell-map-LEVEL`, `make congestion-map-LEVEL` | a placed level's cells by kind; the global route's congestion |

@@ -320,7 +320,8 @@ requantizer and its arrays sit in the column between them. Control puts its two 
 edge and its queue SRAM against its west edge, with the tracker close to the lookup pins.
 
 Utilization is the standard cells over the core less macros and their halos (lanes 47%, control 45% at the
-start).
+start). The spare islands (section Spare cells) stand outside that figure: they are laid on a grid over the
+finished floorplan, whatever the size of the logic, and add 0.4% at each partition.
 
 Top row
 ~~~~~~~
@@ -573,3 +574,106 @@ and has no hold check, because the four-phase handshake holds address and data s
 acknowledge returns and every control bit passes a two-flop synchronizer. ``rst_n`` and ``hrst_n`` reach
 only the clear pins of their synchronizers, and their release is bounded the same way. ``scan_en`` is timed
 to ``clk`` and bounded the same way into control's ``hclk`` flops, since it is static outside shift.
+
+Spare cells
+-----------
+
+Each partition keeps two kinds of spare cells. Both have every input tied low and their outputs open, so a
+change found after the masks can be made in metal alone.
+
+ECO sites. Around the cells that its ECO was expected to touch (``u_requant`` in the lane, ``u_tracker`` in
+control), each partition holds 22 gates, 4 each of NAND2x1, NOR2x1, INVx1, AO22x1 and OAI21x1 and 2 BUFx2,
+on one tie-low net ``spare_tie_lo`` (flow/spares.tcl, ``SPARE_NEAR`` and ``SPARE_CELLS`` in the partition's
+settings). The ECO stage (flow/eco.tcl) takes a spare only if every input is on ``spare_tie_lo`` and it
+stands within 15 um of the new gate's place; it therefore never takes an island cell.
+
+Islands. Every level carries islands on a regular grid (flow/settings/islands.tcl, placed by
+flow/islands.tcl). An island is one each of INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1, AOI22x1, OAI21x1,
+OAI22x1, XOR2x1, AO22x1 and SDFHx1, all RVT, and its own TIELOx1: 12 cells in three rows, 2.0 by 0.81 um
+before legalization. ASAP7's 7.5-track libraries have no 2:1 multiplexer, so AO22 serves as one, with the
+island's inverter on the select, as in the lane's ECO. The cells are named
+``spare_island_<column>_<row>_<kind>_<n>`` and the tie ``spare_island_<column>_<row>_tie``, with the kinds
+inv, buf, nand2, nor2, aoi21, aoi22, oai21, oai22, xor2, mux and flop, so that everything spare is found by
+the prefix ``spare_``.
+
+- Grid. The partitions take whole columns and rows of their cores: lane 3 by 11 points (24.48 by 22.4 um),
+  control 3 by 10 (21.024 by 24.624 um). The top's columns are a quarter of the lane pitch apart (22.032
+  um), every fourth on the centre of a channel between partitions, and its 11 rows run 25.812 um apart from
+  the centre of the bus channel to that of the north margin.
+- Points over SRAMs or partitions. A point moves to the nearest three rows that hold the island. Points are
+  taken in the order of how far they moved, and one that lands within 11 um of an island already placed is
+  dropped. At the top, the points over the partitions thus move into the channels, the bus channel and the
+  north margin, or are dropped beside the islands there.
+- When. After the scan stitch and the placement repairs, just ahead of detailed placement, so that no spare
+  flop joins a chain and the repairs see the layout that they would see without islands. Detailed
+  placement legalizes the islands with the rest.
+- Ties and dont_touch. Each island's tie net ``spare_island_<column>_<row>_tie_lo`` is dont_touch; without
+  that, the repairs put a tie cell of its own on each pin of the free flop. Every cell but the flop is
+  dont_touch, as the ECO sites' are. A dont_touch spare flop stops the clock tree builder (ODB-0370 in the
+  sign-off command's notes, closing, section ECOs), so the flop stays free. Its clock pin is on the tie
+  net, which is no clock net, so the tree builder leaves it alone. Placement's own check_setup lists the
+  tied clock pins as unclocked and accepts that warning for spare flops alone; the sign-off command finds
+  no register without a clock.
+- The floorplan checks leave the islands out of the utilization and the spare flops out of the chains.
+
+``make check-spares-LEVEL`` (placed) and ``make check-routed-spares-LEVEL`` (routed) report the islands,
+the spare cells and their share of the level's cells, the kinds, and the distance from the centre of every
+logic cell (spares, fill and taps aside) to the nearest island cell, of any kind and of each kind. They
+fail beyond 20 um (``ISLAND_REACH``), on a missing kind and on an unused spare with an input that no tie
+cell drives. ``make check-spares-test`` shows the failures on the cases in tests/cases/spares. At commit
+9e86504, ``make place-kvq_top`` (which lays out both partitions first) and ``make check-spares-LEVEL`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid points
+     - islands
+     - island cells
+     - all spares, share of the placed cells
+     - farthest cell from an island cell, from a cell of each kind (um)
+   * - lane
+     - 33
+     - 33 (13 moved)
+     - 396
+     - 419, 1.39%
+     - 15.6, 17.0
+   * - control
+     - 30
+     - 26 (6 moved, 4 dropped)
+     - 312
+     - 335, 0.99%
+     - 15.3, 16.5
+   * - top
+     - 264
+     - 138 (9 moved, 126 dropped)
+     - 1,656
+     - 1,656, 6.99%
+     - 16.5, 17.9
+
+The partitions come to about 1% of their cells. The top needs about five times that share, since its logic
+lies along 1.1 mm of strips 6 to 8 um wide (the four channels, the port strip, the bus channel and the north
+margin) besides the AXI strip, and a strip needs an island every 30 to 35 um of its length for every cell to
+stay within 20 um of each kind. A coarser grid at the top saves cells but leaves the middle of the channels
+beyond that reach.
+
+Using a spare flop in a metal-only change:
+
+- Free its island: clear dont_touch on the island's tie net (the layout database refuses to disconnect a pin
+  of a dont_touch net, ODB-0372) and on the cells taken.
+- Clock: cut the clock pin from the tie and join it by metal to the nearest leaf net of its clock, the
+  output of a tree buffer within reach of the island, never the trunk.
+- Data: D from the patched logic, made of the island's other cells. SDFH has only QN, so the logic takes the
+  inverted value or an island inverter restores it.
+- Scan, one of two ways. Either splice the flop into the nearest chain of the same clock by metal: break one
+  link (a flop's QN, or its chain buffer, to the next flop's SI), join the near end to the spare's SI and
+  the spare's QN to the far end, and its SE to a leaf of the ``scan_en`` tree. The chain then has one flop
+  and one inversion more; its report and the tester's patterns change with it, and no chain may end on a
+  synchronizer's first stage. Or leave SI tied and tie SE low as it is: the flop captures D in every mode,
+  scan neither loads nor unloads it, and the faults of its D cone and of what it alone observes are listed
+  as lost coverage with the change.
+- Verify again: setup and hold at the new flop, the hold of a spliced scan input from its chain neighbour
+  in particular, which only an island buffer can delay since no cell can be added; the extra load on the
+  leaf net (its slew, and the arrival of its other sinks in the sign-off command's clock checks); the
+  chain's flush (``make scan-shift`` with the new chain lengths and polarity); equivalence with the patched
+  RTL; and that only metal changed (the sign-off command's frozen check of the base layers).

@@ -651,7 +651,7 @@ cell drives. ``make check-spares-test`` shows the failures on the cases in tests
      - 1,656, 6.99%
      - 16.5, 17.9
 
-The partitions come to about 1% of their cells. The top needs about five times that share, since its logic
+The partitions come to about 1% of their cells. The top needs about seven times that share, since its logic
 lies along 1.1 mm of strips 6 to 8 um wide (the four channels, the port strip, the bus channel and the north
 margin) besides the AXI strip, and a strip needs an island every 30 to 35 um of its length for every cell to
 stay within 20 um of each kind. A coarser grid at the top saves cells but leaves the middle of the channels

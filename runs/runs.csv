@@ -65,3 +65,4 @@ signoff-28,kvq_lane_eco,sign-off PASS (release run),0.029,0.000,0.008,0,0,19484,
 signoff-29,kvq_ctrl_eco,sign-off PASS (release run),0.018,0.000,0.003,0,0,16886,9c41575
 signoff-30,kvq_top_eco,sign-off PASS (release run),0.040,0.000,0.004,0,0,143477,9c41575
 flat-6,kvq_top,flat timing func SS / FF (base and ECO release run),0.002,0.000,0.003,,,,9c41575
+spares-1,kvq_lane,sign-off PARTIAL (structure equiv constrained clocks electrical slack all pass),0.042,0.000,0.007,0,0,19484,9e86504

@@ -61,6 +61,12 @@ close $chains_report
 # Setup repair keeps a few ps in hand for the wires of routing.
 repair_timing -setup -setup_margin 10
 
+# SPARE ISLANDS
+# After the repairs, which then see the same layout as without them; detailed placement legalizes them.
+if {[info exists ISLAND_GRID] && [dict exists $ISLAND_GRID $DESIGN_NAME]} {
+  source [file join [file dirname [info script]] islands.tcl]
+}
+
 # DETAILED PLACEMENT
 if {[info exists PLACE_GUIDES_TCL]} {
   release_guides [ord::get_db_block] [dict keys $PLACE_UNITS]
@@ -130,7 +136,13 @@ tee -variable setup_log {check_setup -verbose}
 set setup_file [open $REPORTS_DIR/check_setup.rpt w]
 puts -nonewline $setup_file $setup_log
 close $setup_file
-if {[string trim $setup_log] ne ""} {
+# The spare flops' clock pins are tied, so the timer lists them as unclocked. Only other gaps fail.
+set spare_clocks [regexp -all -line {^\s+spare_\S+/CLK$} $setup_log]
+set gaps [regsub -all -line {^\s+spare_\S+/CLK$\n?} $setup_log ""]
+if {[regexp {There (?:are|is) (\d+) unclocked register/latch pins?\.} $gaps -> unclocked] && $unclocked == $spare_clocks} {
+  set gaps [regsub -line {^Warning: There (?:are|is) \d+ unclocked register/latch pins?\.$\n?} $gaps ""]
+}
+if {[string trim $gaps] ne ""} {
   lappend failures "check_setup found gaps in the constraints"
 }
 

@@ -172,7 +172,7 @@ set previous [dict create]
 set heads [dict create]
 set chain_buffers {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   lassign [chain_driver [$inst findITerm SI]] kind driver buffers
@@ -281,7 +281,10 @@ dict for {head head_net} $heads {
   puts $report "chain from [$head_net getName]: [llength $order] flops, first [lindex $order 0], last [lindex $order end]"
 }
 
-set flop_count [llength [lsearch -all [lmap inst [$block getInsts] {string match SDF* [[$inst getMaster] getName]}] 1]]
+# Spare flops stay off the chains.
+set flop_count [llength [lsearch -all [lmap inst [$block getInsts] {
+  expr {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
+}] 1]]
 if {$chained != $flop_count} {
   error "scan reorder: $chained of $flop_count scan flops lie on a chain from a scan input"
 }

@@ -29,7 +29,7 @@ set ISLAND_ROWS 3
 set ISLAND_GRID {
   kvq_lane {24.48 22.4 14.4 13.36}
   kvq_ctrl {21.024 24.624 12.672 14.472}
-  kvq_top  {22.032 25.812 81.216 4.86}
+  kvq_top  {22.032 51.624 81.216 4.86}
 }
 # A grid point over a macro or partition moves to the nearest rows that can hold its island. Points
 # are taken in the order of how far they moved, and one that lands within this distance (um) of an

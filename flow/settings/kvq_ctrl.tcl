@@ -71,10 +71,9 @@ set SLVT_STAGES {place cts route repair}
 set ROUTE_SETUP_LIMIT 40
 # Control's read bus inputs already take hold buffers at the tree, and a further 20 ps on every
 # input took 2,900 more in release 1.0, which crowded the global route into a full reroute and
-# missed setup. Sign-off read their hold 7 ps below the flow's (+3.0 ps in release 1.0, +3.8 ps on
-# this flow without margin), since it picks the budgets' reference register at each corner alone;
-# 4 ps more keeps them above 5 ps.
-set PORT_HOLD_MARGIN 4
+# missed setup. The repair on the extracted routed layout now keeps ROUTED_HOLD_MARGIN, so no port
+# margin is added here: 4 ps of it, with that repair, gave 2,089 hold cells against 1,811 in 1.0.
+set PORT_HOLD_MARGIN 0
 # Detailed routing took ten read bus nets past the 0.32 ns slew limit at SS (worst 0.459 ns), which
 # the repair on global routes did not see.
 set ELECTRICAL_REPAIR 1

@@ -125,6 +125,12 @@ set SCAN_REORDER 1
 # held 1,943 of the top's 2,790 hold cells.
 set EARLY_REGISTERS {u_axi_read.bus_data*}
 
+# SPARE ISLANDS
+# The top's cells lie along about 1.1 mm of channels and strips 6 to 10 um wide, so islands within
+# 20 um of every cell took 1,656 spares, 7% of the level (runs/spares-1.rst). Rows of islands every
+# 51.6 um give about a third of that with every cell within 30 um.
+set ISLAND_REACH 30.0
+
 # CLOCK TREE
 # The partitions' clock pins are sinks of the top's tree, which the builder balances by the clock
 # tree path in each partition's view.

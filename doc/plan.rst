@@ -422,13 +422,26 @@ its supply pins are the M6 straps, and M5 straps cross every SRAM to reach its M
 vertical straps over the die, joined to the partitions' M6, and a full grid in its own strips and channels. The
 3% static drop per rail is shared: 1% for the top down to the partitions' pins and 2% inside each partition.
 
+Hold is repaired at the tree stage and on global routes to 10 ps, with 20 ps more on input ports at the top
+and in the lanes, and on the extracted routed layout to 5 ps (``ROUTED_HOLD_MARGIN``). Hold repair may take
+the kit's HB delay cells, which every other step leaves alone with the other weak sizes. Release 1.1 found
+most of 1.0's hold cells on two causes (runs/route-5.rst). Scan links between chain neighbours on branches
+that part near the root carry the derates of both branches, so the top, whose write gather words each stand
+behind a gate of their own and lie bit by bit among the others, stitches its chain again once the tree stands,
+branch by branch (``SCAN_REORDER``, flow/scan_reorder.tcl). The partitions keep their chains of placement,
+since there the longer scan links slowed the output arcs of their views. And the top's read bus register,
+timed from minimum input delays of 0 against the mean arrival, takes leaves of its own one or two levels up
+the tree, ahead of the mean by as much as the 5% port skew limit allows at every corner
+(``EARLY_REGISTERS``). Clock gates whose registers arrive more than 10 ps after the mean take an earlier
+feed in control and the lanes (``GATE_LATE_LIMIT``).
+
 Timing and test
 ---------------
 
 Every partition port is registered on both sides, and the partition constraints budget each port from the
 floorplan's wire lengths. SLVT cells stay at or below 28% of each level's cells. Scan uses SDFH flops
-(inverting), stitched by location per partition and clock; no chain mixes clocks or ends on a synchronizer's
-first stage. Exceptions are limited to the register crossing, bounded by ``set_max_delay`` of one core period,
+(inverting), stitched by location per partition and clock (the top's chain again in clock tree order once the
+tree stands); no chain mixes clocks or ends on a synchronizer's first stage. Exceptions are limited to the register crossing, bounded by ``set_max_delay`` of one core period,
 and the reset synchronizers, each with its reason in the constraints.
 
 Partition port budgets

@@ -46,7 +46,28 @@ proc worst_hold {} {
   return $slack
 }
 
+# Input hold is kept ROUTED_PORT_HOLD_MARGIN ps further, against min input delays lowered by that
+# much until the rounds are done, where sign-off's own pick of the budgets' reference register reads
+# input hold lower than the flow.
+proc lower_input_hold_delays {margin path} {
+  write_sdc $path
+  set in [open $path]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^set_input_delay (\S+) (.* -min .*)$} $line -> value rest]} {
+      eval set_input_delay [expr {$value - $margin}] $rest
+    }
+  }
+  close $in
+  file delete $path
+}
+
+if {![info exists ROUTED_PORT_HOLD_MARGIN]} {
+  set ROUTED_PORT_HOLD_MARGIN 0
+}
 extract
+if {$ROUTED_PORT_HOLD_MARGIN > 0} {
+  lower_input_hold_delays $ROUTED_PORT_HOLD_MARGIN $REPORTS_DIR/repair_port_delays.sdc
+}
 set count [violators $REPORTS_DIR/repair_before.rpt]
 set hold [worst_hold]
 puts "Repair: $count limit violations and worst hold $hold ps before repair"
@@ -100,6 +121,11 @@ for {set round 1} {(($ELECTRICAL_REPAIR && $count > 0) || $hold < $ROUTED_HOLD_M
 # LVT, most slack first, a tenth of them at a time. LVT has the same footprint, so no wire changes.
 # A batch that takes the worst setup slack of every corner below the lower of its value before and SETUP_MARGIN is
 # taken back, and the recovery stops there.
+if {$ROUTED_PORT_HOLD_MARGIN > 0} {
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 proc worst_setup {} {
   with_output_to_variable text {report_worst_slack -max -digits 3}
   if {![regexp {worst slack max (-?[0-9.]+)} $text -> slack]} {

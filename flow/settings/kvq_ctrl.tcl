@@ -74,6 +74,9 @@ set ROUTE_SETUP_LIMIT 40
 # missed setup. The repair on the extracted routed layout now keeps ROUTED_HOLD_MARGIN, so no port
 # margin is added here: 4 ps of it, with that repair, gave 2,089 hold cells against 1,811 in 1.0.
 set PORT_HOLD_MARGIN 0
+# Sign-off still read the read bus inputs' hold at +3.7 ps with the routed layout repaired to 5 ps, so
+# the repair there keeps inputs 6 ps further.
+set ROUTED_PORT_HOLD_MARGIN 6
 # Detailed routing took ten read bus nets past the 0.32 ns slew limit at SS (worst 0.459 ns), which
 # the repair on global routes did not see.
 set ELECTRICAL_REPAIR 1

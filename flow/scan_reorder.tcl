@@ -144,27 +144,40 @@ proc serpentine {points {side 1}} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
 }
 
-# Whether a load leads through buffers and inverters alone to a scan output port
-proc reaches_port {iterm} {
-  set inst [$iterm getInst]
-  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-    return 0
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
+# The load that drives a scan output port, searched from a net through buffers and inverters: the
+# port itself (a bterm) or the input of the cell whose output net holds the port, with the parity of
+# the inverters passed on the way. Empty if no scan output is reached.
+proc scan_output_path {net {inverted 0}} {
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
-      return 1
+      return [list $bterm $inverted]
     }
   }
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && [reaches_port $load]} {
-      return 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set parity [expr {[string match INV* $master] ? !$inverted : $inverted}]
+    foreach bterm [$output getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list $iterm $parity]
+      }
+    }
+    set found [scan_output_path $output $parity]
+    if {[llength $found] > 0} {
+      return $found
     }
   }
-  return 0
+  return {}
 }
 
 # CHAINS
@@ -204,17 +217,16 @@ dict for {head head_net} $heads {
   set tail [$block findInst [lindex $members end]]
   set tail_net [[$tail findITerm QN] getNet]
 
-  # The chain's output: the load on the last flop's net whose buffers lead to a scan output port
-  set tail_loads {}
-  foreach iterm [$tail_net getITerms] {
-    if {[$iterm isInputSignal] && [reaches_port $iterm]} {
-      lappend tail_loads $iterm
-    }
+  # The chain's output: the input of the cell that drives the scan output port, reached from the last
+  # flop through buffers and inverter pairs. Only that input moves to the new last flop: the
+  # buffers on the way may serve the flop's own loads too.
+  set tail_path [scan_output_path $tail_net]
+  if {[llength $tail_path] == 0} {
+    error "scan reorder: the chain ending at [$tail getName] reaches no scan output"
   }
-  set tail_ports [lsearch -all -inline -glob [lmap bterm [$tail_net getBTerms] {list [$bterm getName] $bterm}] {scan_out*}]
-  set tail_ports [lmap entry $tail_ports {lindex $entry 1}]
-  if {[llength $tail_loads] + [llength $tail_ports] != 1} {
-    error "scan reorder: the chain ending at [$tail getName] has [expr {[llength $tail_loads] + [llength $tail_ports]}] scan outputs"
+  lassign $tail_path tail_load inverted
+  if {$inverted} {
+    error "scan reorder: the chain ending at [$tail getName] reaches its scan output through an odd count of inverters"
   }
   incr chained [llength $members]
 
@@ -270,13 +282,16 @@ dict for {head head_net} $heads {
     }
     set net [[[$block findInst $name] findITerm QN] getNet]
   }
-  foreach iterm $tail_loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  foreach bterm $tail_ports {
-    $bterm disconnect
-    $bterm connect $net
+  # Cells on the old way to the scan output that drive nothing now go with the chain's own buffers.
+  if {[$tail_load getNet] ne $net} {
+    set old_net [$tail_load getNet]
+    $tail_load disconnect
+    $tail_load connect $net
+    foreach term [$old_net getITerms] {
+      if {[$term isOutputSignal] && [regexp {^(BUF|INV)} [[[$term getInst] getMaster] getName]]} {
+        lappend chain_buffers [$term getInst]
+      }
+    }
   }
   puts $report "chain from [$head_net getName]: [llength $order] flops, first [lindex $order 0], last [lindex $order end]"
 }

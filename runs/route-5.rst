@@ -101,3 +101,25 @@ Runs
      - hold repair to 5 ps on the extracted routed layout; the read bus register of the top on leaves of its
        own, one or two levels up the tree, up to 30 ps ahead at FF and within 38 ps at SS
      - control 2,089 hold cells (612 from the routed repair); top 1,694 hold cells, 25,897 cells
+   * - K
+     - spare islands (flow/islands.tcl) at every level, the top's rows every 51.6 um; control without
+       port margin
+     - lane 35,622 cells with 419 spares and 4,418 hold cells, sign-off setup +40.4 ps, hold +6.9 ps;
+       control 37,959 cells, 1,535 hold cells, setup +26.8 ps, hold +3.7 ps on ``rb_data[444]``; top
+       26,693 cells with 1,056 spares and 1,361 hold cells
+   * - L
+     - control's routed hold repair keeps the inputs 6 ps further (``ROUTED_PORT_HOLD_MARGIN``)
+     - control 37,977 cells, 1,553 hold cells; sign-off setup +26.9 ps, hold +9.1 ps
+
+The lane's ECO on run K's base
+------------------------------
+
+``make eco-kvq_lane`` stopped in flow/eco_lane.tcl: setup repair on this base reads
+``residual_read[4][5]`` ahead of its gating cell (``remap3344``, an OAI21 on the gating's own inputs), and the
+net search finds no net for ``residual_read[4][6]``, which synthesis folded into the AO32 that makes
+``addend[4][6]``. Two stand-ins for the bit above were tried: the gated ``addend[4][6]``, and an AND3 of the
+AO32's A term. With either, the ECO placed 76 cells, moved 2 and routed, and the proof against the patched
+RTL was refuted at the same point (``g_packed[0].u_buffer.u_macro.wd_in[57]`` at frame 690), so the
+difference lies elsewhere than that multiplexer and was not found in this pass. The routed base itself
+proves equal to the base RTL with the same job (``equiv-placed-kvq_lane`` on build/kvq_lane/final.v).
+Neither stand-in was kept; the ECO revision stays open (signoff/pending).

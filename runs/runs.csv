@@ -66,3 +66,9 @@ signoff-29,kvq_ctrl_eco,sign-off PASS (release run),0.018,0.000,0.003,0,0,16886,
 signoff-30,kvq_top_eco,sign-off PASS (release run),0.040,0.000,0.004,0,0,143477,9c41575
 flat-6,kvq_top,flat timing func SS / FF (base and ECO release run),0.002,0.000,0.003,,,,9c41575
 spares-1,kvq_lane,sign-off PARTIAL (structure equiv constrained clocks electrical slack all pass),0.042,0.000,0.007,0,0,19484,9e86504
+route-5D,kvq_lane,sign-off slack only (lane gates balanced),0.039,0.000,0.009,0,,19484,6953f17
+route-5I,kvq_ctrl,sign-off slack only (4 ps port hold margin),0.025,0.000,-0.001,0,,16886,6953f17
+route-5J,kvq_top,routed (early leaves for the read bus register),,,,0,0,143477,e2f7dfa
+route-5K,kvq_lane,sign-off slack only (islands),0.040,0.000,0.007,0,,19484,0387381
+route-5K,kvq_ctrl,sign-off slack only (islands; routed hold repair 5 ps),0.027,0.000,0.004,0,,16886,0387381
+route-5L,kvq_ctrl,sign-off slack only (routed input hold 6 ps further),0.027,0.000,0.009,0,,16886,eec6394

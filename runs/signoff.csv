@@ -2,19 +2,19 @@ name,figure,value
 kvq_ctrl,bench_channels_per_cycle,8
 kvq_ctrl,bench_cycles_per_page,521
 kvq_ctrl,bench_push_cycles,2
-kvq_ctrl,cell_area_um2,5363.27
+kvq_ctrl,cell_area_um2,5364.03
 kvq_ctrl,core_area_um2,15530.8
 kvq_ctrl,die_area_um2,16885.7
 kvq_ctrl,excepted_endpoints,1064
 kvq_ctrl,exceptions,10
-kvq_ctrl,hold_slack_ns,0.003011
+kvq_ctrl,hold_slack_ns,0.009083
 kvq_ctrl,max_delays_ns,0.888
 kvq_ctrl,period_ns,0.888
-kvq_ctrl,power_mw,26.2788
-kvq_ctrl,setup_slack_ns,0.017426
+kvq_ctrl,power_mw,26.2299
+kvq_ctrl,setup_slack_ns,0.026862
 kvq_ctrl,synth_cells,31111
 kvq_ctrl,timed_endpoints,24394
-kvq_ctrl,wire_length_um,399967
+kvq_ctrl,wire_length_um,399135
 kvq_ctrl_eco,bench_channels_per_cycle,8
 kvq_ctrl_eco,bench_cycles_per_page,521
 kvq_ctrl_eco,bench_push_cycles,2
@@ -34,18 +34,18 @@ kvq_ctrl_eco,wire_length_um,402019
 kvq_lane,bench_channels_per_cycle,8
 kvq_lane,bench_cycles_per_page,521
 kvq_lane,bench_push_cycles,2
-kvq_lane,cell_area_um2,7009.17
+kvq_lane,cell_area_um2,6824.14
 kvq_lane,core_area_um2,18083.9
 kvq_lane,die_area_um2,19483.5
 kvq_lane,excepted_endpoints,0
 kvq_lane,exceptions,2
-kvq_lane,hold_slack_ns,0.008051
+kvq_lane,hold_slack_ns,0.006914
 kvq_lane,period_ns,0.888
-kvq_lane,power_mw,34.3231
-kvq_lane,setup_slack_ns,0.042705
+kvq_lane,power_mw,33.943
+kvq_lane,setup_slack_ns,0.040439
 kvq_lane,synth_cells,27843
 kvq_lane,timed_endpoints,46866
-kvq_lane,wire_length_um,313183
+kvq_lane,wire_length_um,310455
 kvq_lane_eco,bench_channels_per_cycle,8
 kvq_lane_eco,bench_cycles_per_page,521
 kvq_lane_eco,bench_push_cycles,2
@@ -64,20 +64,19 @@ kvq_lane_eco,wire_length_um,318159
 kvq_top,bench_channels_per_cycle,8
 kvq_top,bench_cycles_per_page,521
 kvq_top,bench_push_cycles,2
-kvq_top,cell_area_um2,5783.57
+kvq_top,cell_area_um2,5229.09
 kvq_top,core_area_um2,140024
 kvq_top,die_area_um2,143477
 kvq_top,excepted_endpoints,18
 kvq_top,exceptions,8
-kvq_top,hold_slack_ns,0.003828
+kvq_top,hold_slack_ns,0.010441
 kvq_top,lane_page_cycles,260.5
 kvq_top,max_delays_ns,0.888
 kvq_top,period_ns,0.888
-kvq_top,power_mw,176.594
-kvq_top,setup_slack_ns,0.039763
-kvq_top,synth_cells,16577
+kvq_top,setup_slack_ns,0.012713
+kvq_top,synth_cells,16595
 kvq_top,timed_endpoints,41914
-kvq_top,wire_length_um,598555
+kvq_top,wire_length_um,627272
 kvq_top_eco,bench_channels_per_cycle,8
 kvq_top_eco,bench_cycles_per_page,521
 kvq_top_eco,bench_push_cycles,2

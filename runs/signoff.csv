@@ -61,22 +61,6 @@ kvq_lane_eco,setup_slack_ns,0.029388
 kvq_lane_eco,synth_cells,27760
 kvq_lane_eco,timed_endpoints,46866
 kvq_lane_eco,wire_length_um,318159
-kvq_top,bench_channels_per_cycle,8
-kvq_top,bench_cycles_per_page,521
-kvq_top,bench_push_cycles,2
-kvq_top,cell_area_um2,5229.09
-kvq_top,core_area_um2,140024
-kvq_top,die_area_um2,143477
-kvq_top,excepted_endpoints,18
-kvq_top,exceptions,8
-kvq_top,hold_slack_ns,0.010441
-kvq_top,lane_page_cycles,260.5
-kvq_top,max_delays_ns,0.888
-kvq_top,period_ns,0.888
-kvq_top,setup_slack_ns,0.012713
-kvq_top,synth_cells,16595
-kvq_top,timed_endpoints,41914
-kvq_top,wire_length_um,627272
 kvq_top_eco,bench_channels_per_cycle,8
 kvq_top_eco,bench_cycles_per_page,521
 kvq_top_eco,bench_push_cycles,2
@@ -94,3 +78,20 @@ kvq_top_eco,setup_slack_ns,0.039763
 kvq_top_eco,synth_cells,16577
 kvq_top_eco,timed_endpoints,41914
 kvq_top_eco,wire_length_um,598555
+kvq_top,bench_channels_per_cycle,8
+kvq_top,bench_cycles_per_page,521
+kvq_top,bench_push_cycles,2
+kvq_top,cell_area_um2,5783.57
+kvq_top,core_area_um2,140024
+kvq_top,die_area_um2,143477
+kvq_top,excepted_endpoints,18
+kvq_top,exceptions,8
+kvq_top,hold_slack_ns,0.003828
+kvq_top,lane_page_cycles,260.5
+kvq_top,max_delays_ns,0.888
+kvq_top,period_ns,0.888
+kvq_top,power_mw,176.594
+kvq_top,setup_slack_ns,0.039763
+kvq_top,synth_cells,16577
+kvq_top,timed_endpoints,41914
+kvq_top,wire_length_um,598555

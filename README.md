@@ -18,6 +18,35 @@ the protocol models in [doc/model.rst](doc/model.rst) and the testbench in
 
 ## Status
 
+Release 1.1 is in progress; release 1.0 (below) stays the signed-off release and builds from commit 9c41575.
+
+Release 1.1 so far (runs/route-5.rst, runs/cell-account/):
+
+| target | release 1.0 | release 1.1 | run, commit |
+|---|---|---|---|
+| hold cells at the top, cell account | 8,747 (5,058 tree, 3,689 global route) | 1,361 on the layout of e2f7dfa/0387381 (at most 2,186 asked); the repaired top of c3b96a2 is not counted yet | route-5 run K |
+| the top's routed cells, spares aside | 33,367 | 25,637 on run K's layout (at most 26,807 asked) | route-5 run K |
+| hold cells in each partition | lane 5,687, control 1,811 | lane 4,418, control 1,553 | whole runs at eec6394, runs/cell-account/1.1 |
+| control's hold at sign-off | +3.0 ps | +9.1 ps (at least +5 asked) | whole run at eec6394 |
+| setup at sign-off | lane +42.7, control +17.4, top +39.8 ps | lane +40.4, control +26.9 ps; top not signed off | whole runs at eec6394 |
+| power at sign-off | lane 34.3, control 26.3 mW, macro 176.6 mW | lane 33.9, control 26.2 mW; macro not signed off | whole runs at eec6394 |
+| SLVT share | 0 / 21.1 / 0.8% | 0 / 22.2 / 1.7% (top of run K) | `make check-routed-LEVEL` after the runs at eec6394 |
+| flat timing | +2.4 ps setup, +2.9 ps hold | +4.4 / +8.5 ps on run K's top, whose rb_data[508] was miswired (below) | `make flat-timing` at eec6394 |
+
+`kvq_lane` and `kvq_ctrl` gave SIGNOFF PASS in whole runs with `--record` at commit eec6394 (spare islands,
+delay cells for hold, balanced lane gates, hold repair on the extracted routed layout). The top's whole run at
+eec6394 failed equivalence, gate simulation and scan shift: the scan reorder had moved a repair buffer shared
+by the old last flop's `rb_data[508]` fanout onto the new last flop. Commit c3b96a2 mends the reorder (every
+lane 0 `rb_data` pin traces to its own bit again on the rebuilt top), but that top has no whole run yet, and
+its figures in runs/signoff.csv stay release 1.0's. Open, as listed in signoff/pending: the top's whole run,
+the lane's ECO on the new base (its proof against the patched RTL is refuted; runs/route-5.rst), control's
+and the top's ECO levels, the release run of 1.1, and the hand-off and integration tables rebuilt from 1.1
+(the generator, `make integration-notes`, and the stand-alone SDC with its check, `make handoff-sdc-check`,
+are in place and were run on release 1.0's hand-off). The top's spare islands keep every cell within 30 um
+(3.9% of its cells); within 20 um they took 7% (runs/spares-1.rst).
+
+### Release 1.0
+
 Both revisions are signed off. `make signoff SIGNOFF_ARGS=--release` ran at commit 9c41575 in a clean
 checkout with an empty build folder. It rebuilt every level of both revisions and gave SIGNOFF PASS under the
 release bars at `kvq_lane`, `kvq_ctrl`, `kvq_top`, `kvq_lane_eco`, `kvq_ctrl_eco` and `kvq_top_eco`, each
@@ -25,7 +54,7 @@ figure within 2% of the record in runs/signoff.csv, and the project's checks pas
 shift of every chain, four-state simulation of the RTL and the netlists, flat timing across the levels and
 the routed layout checks. `make handoff` then wrote the hand-off of both revisions (30 files each). The release run took 109 minutes. The figures below were
 recorded by the whole runs at 7c9dc50 (base, from an empty build) and e160b21 (ECO), which the release run
-matched; runs/release-1.rst has the records. signoff/pending is empty.
+matched; runs/release-1.rst has the records. signoff/pending was empty for release 1.0.
 
 The RTL was frozen at commit c017112. Commit 58e9850 changed only the top's AXI counters, with the routed
 top's timing report as its reason (runs/route-4.rst); the whole bench passed on it and the synthesized

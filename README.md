@@ -30,8 +30,8 @@ Release 1.1 so far (runs/route-5.rst, runs/cell-account/):
 | control's hold at sign-off | +3.0 ps | +9.1 ps (at least +5 asked) | whole run at eec6394 |
 | setup at sign-off | lane +42.7, control +17.4, top +39.8 ps | lane +40.4, control +26.9 ps; top not signed off | whole runs at eec6394 |
 | power at sign-off | lane 34.3, control 26.3 mW, macro 176.6 mW | lane 33.9, control 26.2 mW; macro not signed off | whole runs at eec6394 |
-| SLVT share | 0 / 21.1 / 0.8% | 0 / 22.2 / 1.7% (top of run K) | `make check-routed-LEVEL` after the runs at eec6394 |
-| flat timing | +2.4 ps setup, +2.9 ps hold | +4.4 / +8.5 ps on run K's top, whose rb_data[508] was miswired (below) | `make flat-timing` at eec6394 |
+| SLVT share | 0 / 21.1 / 0.8% | 0 / 22.2 / 1.7% (the top built at eec6394, before the reorder's mend) | `make check-routed-LEVEL` after the runs at eec6394 |
+| flat timing | +2.4 ps setup, +2.9 ps hold | +4.4 / +8.5 ps on the top built at eec6394, whose rb_data[508] was miswired (below) | `make flat-timing` at eec6394 |
 
 `kvq_lane` and `kvq_ctrl` gave SIGNOFF PASS in whole runs with `--record` at commit eec6394 (spare islands,
 delay cells for hold, balanced lane gates, hold repair on the extracted routed layout). The top's whole run at
@@ -43,7 +43,7 @@ the lane's ECO on the new base (its proof against the patched RTL is refuted; ru
 and the top's ECO levels, the release run of 1.1, and the hand-off and integration tables rebuilt from 1.1
 (the generator, `make integration-notes`, and the stand-alone SDC with its check, `make handoff-sdc-check`,
 are in place and were run on release 1.0's hand-off). The top's spare islands keep every cell within 30 um
-(3.9% of its cells); within 20 um they took 7% (runs/spares-1.rst).
+(3.9% of its cells); within 20 um they took 7% (runs/spares-1.rst). No layout picture of release 1.1 is committed yet.
 
 ### Release 1.0
 

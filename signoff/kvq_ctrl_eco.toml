@@ -13,10 +13,9 @@ gds = "build/kvq_ctrl_eco/final.gds"
 [frozen]
 start = "build/kvq_ctrl/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_36999_", "_37114_", "_37121_", "_37122_", "_37391_", "_53719_", "rebuffer1708", "rebuffer7031",
-  "rebuffer7321", "rebuffer9417", "u_tracker.g_entry*17*.u_entry.src*23*$_DFFE_PP_",
-  "u_tracker.g_entry*18*.u_entry.src*15*$_DFFE_PP_"]
-reason = "the commit hold and the miss answer add gates on the tracker's commit issue and answer select; the ECO stage takes spares where it finds them and places the rest as new cells between the locked ones. Its timing repair resized the twelve cells listed, and legalization moved them by at most 1.4 um (make eco-count-kvq_ctrl lists them). The register names stand with wildcards for their escaped brackets"
+except = ["_32121_", "_32123_", "_37121_", "_37122_", "_53768_", "hold6331", "rebuffer1704", "rebuffer7308",
+  "rebuffer9835", "u_tracker.pt_valid_q$_SDFFE_PP0P_"]
+reason = "the commit hold and the miss answer add gates on the tracker's commit issue and answer select; the ECO stage takes spares where it finds them and places the rest as new cells between the locked ones. Its timing repair resized cells in place, and legalization moved the ten listed by at most 1.26 um (make eco-count-kvq_ctrl lists them)"
 
 [[mode]]
 name = "func"

@@ -13,8 +13,8 @@ gds = "build/kvq_lane_eco/final.gds"
 [frozen]
 start = "build/kvq_lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_34033_", "_34503_", "load_slew56", "rebuffer1269"]
-reason = "the halved INT2 residual needs a 2:1 multiplexer on each residual bit; the ECO stage takes spares where it finds them and places the rest as new cells between the locked ones. Its timing repair resized the four cells listed, and legalization moved them by at most 0.43 um (make eco-count-kvq_lane lists them)"
+except = ["load_slew48", "load_slew55"]
+reason = "the halved INT2 residual needs a 2:1 multiplexer on each residual bit; the ECO stage takes spares where it finds them and places the rest as new cells between the locked ones. Its timing repair resized cells in place, and legalization moved the two listed by at most 0.84 um (make eco-count-kvq_lane lists them)"
 
 [[mode]]
 name = "func"

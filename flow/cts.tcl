@@ -188,7 +188,8 @@ if {[info exists GATE_LATE_LIMIT]} {
 # chain of hold cells. The flops of EARLY_REGISTERS on each leaf net move to a buffer of their own,
 # fed one or two levels further up the tree: of those feeds, each group keeps the one that brings it
 # furthest ahead of the mean at the hold corner, up to EARLY_LEAD, while the lead at the setup corner
-# stays within EARLY_LEAD_LIMIT, under the port skew limit of 5% of the period (44.4 ps).
+# stays within EARLY_LEAD_LIMIT, under the port skew limit of 5% of the period (44.4 ps). The limit
+# leaves room for the lead's growth from this estimate to the routed layout (up to 11 ps at the top).
 proc net_driver {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
@@ -253,30 +254,42 @@ if {[info exists EARLY_REGISTERS]} {
     lappend groups [list $buffer $members [concat [list $leaf_net] $feeds]]
   }
 
-  # Trial 0 keeps each group on its own leaf's net, trials 1 and 2 go one and two levels up.
+  # Trial 0 keeps each group on its own leaf's net, trials 1 and 2 go one and two levels up. Each
+  # trial runs with every master of EARLY_BUFFERS in turn, strongest first, so that a group whose
+  # feed brings it too far ahead at the setup corner can stay on that feed behind a weaker buffer.
+  if {![info exists EARLY_BUFFERS]} {
+    set EARLY_BUFFERS [list $EARLY_BUFFER]
+  }
   set best [dict create]
-  for {set trial 0} {$trial < 3} {incr trial} {
+  foreach early_master $EARLY_BUFFERS {
+    set trial_master [$db findMaster $early_master]
     foreach group $groups {
-      lassign $group buffer members feeds
-      set feed [lindex $feeds [expr {min($trial, [llength $feeds] - 1)}]]
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $feed
+      [lindex $group 0] swapMaster $trial_master
     }
-    estimate_parasitics -placement
-    set mean [mean_clock_arrival $EARLY_CLOCK $hold_scene]
-    set setup_mean [mean_clock_arrival $EARLY_CLOCK $setup_scene]
-    foreach group $groups {
-      lassign $group buffer members
-      set pins [lmap inst $members {get_pins [$inst getName]/CLK}]
-      set lead [expr {$mean - [branch_arrival $pins $hold_scene]}]
-      set setup_lead [expr {$setup_mean - [branch_arrival $pins $setup_scene]}]
-      set feed [[$buffer findITerm A] getNet]
-      puts $early_report [format "trial %d %s from %s: %d registers, lead %.1f ps at %s and %.1f ps at %s" \
-        $trial [$buffer getName] [$feed getName] [llength $members] $lead $hold_scene $setup_lead $setup_scene]
-      set name [$buffer getName]
-      if {$lead <= $EARLY_LEAD && abs($setup_lead) <= $EARLY_LEAD_LIMIT
-          && (![dict exists $best $name] || $lead > [lindex [dict get $best $name] 0])} {
-        dict set best $name [list $lead $feed $setup_lead]
+    for {set trial 0} {$trial < 3} {incr trial} {
+      foreach group $groups {
+        lassign $group buffer members feeds
+        set feed [lindex $feeds [expr {min($trial, [llength $feeds] - 1)}]]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $feed
+      }
+      estimate_parasitics -placement
+      set mean [mean_clock_arrival $EARLY_CLOCK $hold_scene]
+      set setup_mean [mean_clock_arrival $EARLY_CLOCK $setup_scene]
+      foreach group $groups {
+        lassign $group buffer members
+        set pins [lmap inst $members {get_pins [$inst getName]/CLK}]
+        set lead [expr {$mean - [branch_arrival $pins $hold_scene]}]
+        set setup_lead [expr {$setup_mean - [branch_arrival $pins $setup_scene]}]
+        set feed [[$buffer findITerm A] getNet]
+        puts $early_report [format "trial %d %s %s from %s: %d registers, lead %.1f ps at %s and %.1f ps at %s" \
+          $trial [$buffer getName] $early_master [$feed getName] [llength $members] $lead $hold_scene \
+          $setup_lead $setup_scene]
+        set name [$buffer getName]
+        if {$lead <= $EARLY_LEAD && abs($setup_lead) <= $EARLY_LEAD_LIMIT
+            && (![dict exists $best $name] || $lead > [lindex [dict get $best $name] 0])} {
+          dict set best $name [list $lead $feed $setup_lead $early_master]
+        }
       }
     }
   }
@@ -284,15 +297,17 @@ if {[info exists EARLY_REGISTERS]} {
     lassign $group buffer members feeds
     set name [$buffer getName]
     if {[dict exists $best $name]} {
-      lassign [dict get $best $name] lead feed setup_lead
+      lassign [dict get $best $name] lead feed setup_lead early_master
     } else {
       set feed [lindex $feeds 0]
       set lead ""
       set setup_lead ""
+      set early_master [lindex $EARLY_BUFFERS 0]
     }
+    $buffer swapMaster [$db findMaster $early_master]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed
-    puts $early_report "$name from [$feed getName]: lead $lead ps at $hold_scene and $setup_lead ps at $setup_scene"
+    puts $early_report "$name $early_master from [$feed getName]: lead $lead ps at $hold_scene and $setup_lead ps at $setup_scene"
   }
   # Leaf buffers left without loads go.
   foreach group $groups {

@@ -1,10 +1,11 @@
 # SCAN REORDER ON THE CLOCK TREE
 # The chains were stitched by location before the tree existed, so neighbours in a chain often hang on
 # branches that part near the root. Each shift path then carries the derates of both branches and
-# took a hold buffer or more (about 5,000 at the top in release 1.0). Every chain keeps its flops and
-# its ends, and is stitched again branch by branch: the flops under one net that feeds leaf drivers
-# follow each other, and the branches follow a serpentine through their centres, so the chain's wire
-# stays short and only the steps between branches can need hold repair.
+# took a hold buffer or more (about 5,000 at the top in release 1.0). Every chain keeps its flops, its
+# scan input and its scan output, and is stitched again branch by branch: the flops under one net that
+# feeds leaf drivers follow each other, and the branches follow a serpentine through their centres, so
+# the chain's wire stays short and only the steps between branches can need hold repair. Its first and
+# last flops may change.
 set block [ord::get_db_block]
 
 proc clock_cell {master} {
@@ -207,6 +208,7 @@ dict for {inst prior} $previous {
 set dbu [$block getDbUnitsPerMicron]
 set min_strip [expr {0.54 * $dbu}]
 set report [open $REPORTS_DIR/scan_reorder.rpt w]
+set chain_of [dict create]
 set unordered 0
 set chained 0
 dict for {head head_net} $heads {
@@ -294,6 +296,31 @@ dict for {head head_net} $heads {
     }
   }
   puts $report "chain from [$head_net getName]: [llength $order] flops, first [lindex $order 0], last [lindex $order end]"
+  foreach name $members {
+    dict set chain_of $name [list [lindex $order 0] [lindex $order end]]
+  }
+}
+
+# The stitch's chain report names each chain's first and last flop, which the scan checks compare with
+# the netlist: the reordered chains take their new ends there.
+set chains_path $REPORTS_DIR/scan_chains.rpt
+set in [open $chains_path]
+set lines [split [string trimright [read $in] \n] \n]
+close $in
+set out [open $chains_path w]
+set rewritten 0
+foreach line $lines {
+  if {[regexp {^(chain \S+ clock \S+ flops \S+) first (\S+) last (\S+)$} $line -> prefix first last]
+      && [dict exists $chain_of $first]} {
+    lassign [dict get $chain_of $first] first last
+    set line "$prefix first $first last $last"
+    incr rewritten
+  }
+  puts $out $line
+}
+close $out
+if {$rewritten != [dict size $heads]} {
+  error "scan reorder: $rewritten of [dict size $heads] reordered chains found in $chains_path"
 }
 
 # Spare flops stay off the chains.

@@ -18,19 +18,19 @@ kvq_ctrl,wire_length_um,399135
 kvq_ctrl_eco,bench_channels_per_cycle,8
 kvq_ctrl_eco,bench_cycles_per_page,521
 kvq_ctrl_eco,bench_push_cycles,2
-kvq_ctrl_eco,cell_area_um2,5378.53
+kvq_ctrl_eco,cell_area_um2,5379.6
 kvq_ctrl_eco,core_area_um2,15530.8
 kvq_ctrl_eco,die_area_um2,16885.7
 kvq_ctrl_eco,excepted_endpoints,1064
 kvq_ctrl_eco,exceptions,10
-kvq_ctrl_eco,hold_slack_ns,0.002895
+kvq_ctrl_eco,hold_slack_ns,0.008711
 kvq_ctrl_eco,max_delays_ns,0.888
 kvq_ctrl_eco,period_ns,0.888
-kvq_ctrl_eco,power_mw,26.288
-kvq_ctrl_eco,setup_slack_ns,0.017986
+kvq_ctrl_eco,power_mw,26.2365
+kvq_ctrl_eco,setup_slack_ns,0.024437
 kvq_ctrl_eco,synth_cells,31110
 kvq_ctrl_eco,timed_endpoints,24394
-kvq_ctrl_eco,wire_length_um,402019
+kvq_ctrl_eco,wire_length_um,401166
 kvq_lane,bench_channels_per_cycle,8
 kvq_lane,bench_cycles_per_page,521
 kvq_lane,bench_push_cycles,2
@@ -49,18 +49,35 @@ kvq_lane,wire_length_um,310455
 kvq_lane_eco,bench_channels_per_cycle,8
 kvq_lane_eco,bench_cycles_per_page,521
 kvq_lane_eco,bench_push_cycles,2
-kvq_lane_eco,cell_area_um2,7017.06
+kvq_lane_eco,cell_area_um2,6832.74
 kvq_lane_eco,core_area_um2,18083.9
 kvq_lane_eco,die_area_um2,19483.5
 kvq_lane_eco,excepted_endpoints,0
 kvq_lane_eco,exceptions,2
-kvq_lane_eco,hold_slack_ns,0.008256
+kvq_lane_eco,hold_slack_ns,0.007368
 kvq_lane_eco,period_ns,0.888
-kvq_lane_eco,power_mw,34.4077
-kvq_lane_eco,setup_slack_ns,0.029388
+kvq_lane_eco,power_mw,34.0301
+kvq_lane_eco,setup_slack_ns,0.029387
 kvq_lane_eco,synth_cells,27760
 kvq_lane_eco,timed_endpoints,46866
-kvq_lane_eco,wire_length_um,318159
+kvq_lane_eco,wire_length_um,315663
+kvq_top,bench_channels_per_cycle,8
+kvq_top,bench_cycles_per_page,521
+kvq_top,bench_push_cycles,2
+kvq_top,cell_area_um2,5224.17
+kvq_top,core_area_um2,140024
+kvq_top,die_area_um2,143477
+kvq_top,excepted_endpoints,18
+kvq_top,exceptions,8
+kvq_top,hold_slack_ns,0.01046
+kvq_top,lane_page_cycles,260.5
+kvq_top,max_delays_ns,0.888
+kvq_top,period_ns,0.888
+kvq_top,power_mw,174.598
+kvq_top,setup_slack_ns,0.018277
+kvq_top,synth_cells,16595
+kvq_top,timed_endpoints,41914
+kvq_top,wire_length_um,621690
 kvq_top_eco,bench_channels_per_cycle,8
 kvq_top_eco,bench_cycles_per_page,521
 kvq_top_eco,bench_push_cycles,2
@@ -78,20 +95,3 @@ kvq_top_eco,setup_slack_ns,0.039763
 kvq_top_eco,synth_cells,16577
 kvq_top_eco,timed_endpoints,41914
 kvq_top_eco,wire_length_um,598555
-kvq_top,bench_channels_per_cycle,8
-kvq_top,bench_cycles_per_page,521
-kvq_top,bench_push_cycles,2
-kvq_top,cell_area_um2,5783.57
-kvq_top,core_area_um2,140024
-kvq_top,die_area_um2,143477
-kvq_top,excepted_endpoints,18
-kvq_top,exceptions,8
-kvq_top,hold_slack_ns,0.003828
-kvq_top,lane_page_cycles,260.5
-kvq_top,max_delays_ns,0.888
-kvq_top,period_ns,0.888
-kvq_top,power_mw,176.594
-kvq_top,setup_slack_ns,0.039763
-kvq_top,synth_cells,16577
-kvq_top,timed_endpoints,41914
-kvq_top,wire_length_um,598555

@@ -72,3 +72,7 @@ route-5J,kvq_top,routed (early leaves for the read bus register),,,,0,0,143477,e
 route-5K,kvq_lane,sign-off slack only (islands),0.040,0.000,0.007,0,,19484,0387381
 route-5K,kvq_ctrl,sign-off slack only (islands; routed hold repair 5 ps),0.027,0.000,0.004,0,,16886,0387381
 route-5L,kvq_ctrl,sign-off slack only (routed input hold 6 ps further),0.027,0.000,0.009,0,,16886,eec6394
+route-6M,kvq_top,whole sign-off (early leaves within 38 ps; failed port skew),0.0235,0.000,0.0102,0,,143477,c3b96a2
+route-6N,kvq_top,sign-off slack and clocks only (early leaves within 30 ps; handshake port buffers kept; not committed),0.0101,0.000,0.0090,0,,143477,0f35c34
+route-6O,kvq_top,sign-off slack and clocks only (as N with early handshake registers; port skew over; not committed),0.0136,0.000,,0,,143477,0f35c34
+route-6P,kvq_top,whole sign-off (early leaves within 30 ps),0.0183,0.000,0.0105,0,,143477,359533a

@@ -81,17 +81,17 @@ kvq_top,wire_length_um,621690
 kvq_top_eco,bench_channels_per_cycle,8
 kvq_top_eco,bench_cycles_per_page,521
 kvq_top_eco,bench_push_cycles,2
-kvq_top_eco,cell_area_um2,5783.57
+kvq_top_eco,cell_area_um2,5224.17
 kvq_top_eco,core_area_um2,140024
 kvq_top_eco,die_area_um2,143477
 kvq_top_eco,excepted_endpoints,18
 kvq_top_eco,exceptions,8
-kvq_top_eco,hold_slack_ns,0.003828
+kvq_top_eco,hold_slack_ns,0.01046
 kvq_top_eco,lane_page_cycles,260.5
 kvq_top_eco,max_delays_ns,0.888
 kvq_top_eco,period_ns,0.888
-kvq_top_eco,power_mw,176.941
-kvq_top_eco,setup_slack_ns,0.039763
-kvq_top_eco,synth_cells,16577
+kvq_top_eco,power_mw,174.954
+kvq_top_eco,setup_slack_ns,0.018277
+kvq_top_eco,synth_cells,16595
 kvq_top_eco,timed_endpoints,41914
-kvq_top_eco,wire_length_um,598555
+kvq_top_eco,wire_length_um,621690

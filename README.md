@@ -8,8 +8,6 @@ descriptor on a page-table port. Four lookup ports let the attention engines kee
 its page is in flight. The macro is a top level (`kvq_top`) with four identical lane partitions (`kvq_lane`)
 and a control partition (`kvq_ctrl`), and 19 SRAMs.
 
-![Routed macro, 535.68 x 267.84 um: control and lanes 0 to 3 from west to east, the AXI strip on the east edge](runs/pictures/kvq_top_route.png)
-
 The specification is [doc/plan.rst](doc/plan.rst) (data flow, budgets, floorplan, clocking) with
 [doc/interface.rst](doc/interface.rst) (ports, registers, arithmetic, resets). Integration requirements are in
 [doc/integration.rst](doc/integration.rst), the plan's review in [doc/design_review.rst](doc/design_review.rst),
@@ -18,32 +16,41 @@ the protocol models in [doc/model.rst](doc/model.rst) and the testbench in
 
 ## Status
 
-Release 1.1 is in progress; release 1.0 (below) stays the signed-off release and builds from commit 9c41575.
+Release 1.1: every level of both revisions gave SIGNOFF PASS in a whole run with `--record` on release
+1.1's layouts (kvq_lane and kvq_ctrl at eec6394, kvq_top at 359533a, the three ECO levels at 0f35c34 and
+3562eed; runs/release-1.1.rst), and the project's checks passed on both revisions. The release run, `make
+signoff SIGNOFF_ARGS=--release` from a clean checkout, has not run on release 1.1 at this commit. Release 1.0
+(below) builds from commit 9c41575.
 
-Release 1.1 so far (runs/route-5.rst, runs/cell-account/):
+Release 1.1 (runs/release-1.1.rst, runs/route-5.rst, runs/route-6.rst, runs/cell-account/1.1):
 
 | target | release 1.0 | release 1.1 | run, commit |
 |---|---|---|---|
-| hold cells at the top, cell account | 8,747 (5,058 tree, 3,689 global route) | 1,361 on the layout of e2f7dfa/0387381 (at most 2,186 asked); the repaired top of c3b96a2 is not counted yet | route-5 run K |
-| the top's routed cells, spares aside | 33,367 | 25,637 on run K's layout (at most 26,807 asked) | route-5 run K |
-| hold cells in each partition | lane 5,687, control 1,811 | lane 4,418, control 1,553 | whole runs at eec6394, runs/cell-account/1.1 |
-| control's hold at sign-off | +3.0 ps | +9.1 ps (at least +5 asked) | whole run at eec6394 |
-| setup at sign-off | lane +42.7, control +17.4, top +39.8 ps | lane +40.4, control +26.9 ps; top not signed off | whole runs at eec6394 |
-| power at sign-off | lane 34.3, control 26.3 mW, macro 176.6 mW | lane 33.9, control 26.2 mW; macro not signed off | whole runs at eec6394 |
-| SLVT share | 0 / 21.1 / 0.8% | 0 / 22.2 / 1.7% (the top built at eec6394, before the reorder's mend) | `make check-routed-LEVEL` after the runs at eec6394 |
-| flat timing | +2.4 ps setup, +2.9 ps hold | +4.4 / +8.5 ps on the top built at eec6394, whose rb_data[508] was miswired (below) | `make flat-timing` at eec6394 |
+| hold cells at the top, cell account | 8,747 (5,058 tree, 3,689 global route) | 1,688 (921 tree, 767 global route); at most 2,186 asked: met | cell account of the top of 359533a |
+| the top's routed cells, spares aside | 33,367 | 25,923 (26,979 less 1,056 spares); at most 26,807 asked: met | as above |
+| hold cells in each partition | lane 5,687, control 1,811 | lane 4,418, control 1,553: met | cell accounts of the layouts of eec6394 |
+| control's hold at sign-off | +3.0 ps | +9.1 ps (at least +5 asked): met | whole run at eec6394 |
+| setup at sign-off | lane +42.7, control +17.4, top +39.8 ps | lane +40.4, control +26.9, top +18.3 ps; the top's +34.8 asked is missed (signoff/pending) | whole runs at eec6394 and 359533a |
+| flat timing, func and shift | +2.4 ps setup, +2.9 ps hold | +4.35 ps setup, +8.49 ps hold (ECO revision +1.72 / +8.75): met | `make flat-timing` at ec14bf4 |
+| macro power at sign-off | 176.6 mW (lanes 4 x 34.32, control 26.28, the top's own 13.0) | 174.6 mW (lanes 4 x 33.94, control 26.23, the top's own 12.6): met | whole runs at eec6394 and 359533a |
+| SLVT share | 0 / 21.1 / 0.8% | 0 / 22.2 / 1.0%: met | `make check-routed-LEVEL` on those layouts |
+| ECO revision | lane 75 added, 4 moved; control 129 added, 12 moved | lane 80 added, 2 moved; control 128 added, 10 moved; both proved against the patched RTL | `make eco-count-LEVEL`, `make equiv-eco-LEVEL` at 0f35c34 |
 
-`kvq_lane` and `kvq_ctrl` gave SIGNOFF PASS in whole runs with `--record` at commit eec6394 (spare islands,
-delay cells for hold, balanced lane gates, hold repair on the extracted routed layout). The top's whole run at
-eec6394 failed equivalence, gate simulation and scan shift: the scan reorder had moved a repair buffer shared
-by the old last flop's `rb_data[508]` fanout onto the new last flop. Commit c3b96a2 mends the reorder (every
-lane 0 `rb_data` pin traces to its own bit again on the rebuilt top), but that top has no whole run yet, and
-its figures in runs/signoff.csv stay release 1.0's. Open, as listed in signoff/pending: the top's whole run,
-the lane's ECO on the new base (its proof against the patched RTL is refuted; runs/route-5.rst), control's
-and the top's ECO levels, the release run of 1.1, and the hand-off and integration tables rebuilt from 1.1
-(the generator, `make integration-notes`, and the stand-alone SDC with its check, `make handoff-sdc-check`,
-are in place and were run on release 1.0's hand-off). The top's spare islands keep every cell within 30 um
-(3.9% of its cells); within 20 um they took 7% (runs/spares-1.rst). No layout picture of release 1.1 is committed yet.
+![Routed macro of release 1.1 (359533a): control and lanes 0 to 3 from west to east, the AXI strip on the east edge](runs/pictures/kvq_top_route_1.1.png)
+
+Release 1.1 rebuilt the top's clock structure at the causes of its hold cells: the scan chains are
+stitched again along the clock tree after it is built, the read bus register takes early leaves
+within the port skew limit, hold repair may take the kit's delay cells, and the routed
+layout gets its own hold repair on extracted wires. Every level carries spare islands (doc/plan.rst,
+"Spare cells"). Both ECO scripts run on the new bases: the lane's now rebuilds residual bits that
+synthesis left without a net, and a gate that repair built on their terms. The routed cell account
+(`make cell-account-LEVEL`), the stand-alone hand-off SDC with its check (`make handoff-sdc-check`) and the
+generated integration tables (`make integration-notes`) are new.
+
+Open, as listed in signoff/pending: the top's setup target (+18.3 ps against +34.8; four layouts in
+runs/route-6.rst, limited by the hold repair on the AXI handshake inputs), the top's spare islands (every
+cell within 30 um, 3.9% of its cells; within 20 um took 7%, runs/spares-1.rst), the release run of 1.1, and the hand-off and doc/integration_tables.rst rebuilt from it (the
+generator and the SDC check are in place and ran on release 1.0's hand-off).
 
 ### Release 1.0
 
@@ -85,12 +92,15 @@ patched synthesis) and cell counts, the hand-off of both revisions (`make handof
 the top before and after the partitions' pin change, and CI (7 minutes in a rehearsal at e6fb69c).
 
 Known weaknesses: the lane 21 mutant is killed only by a bound on the RTL's own latency; the testbench takes
-different edge counts in the two simulators in `core_reset`; control's hold at sign-off (+3.0 ps, +2.9 ps with
-the ECO) is below the 4 to 6 ps that flat timing has read worse inside a block, though flat timing passes at
-+2.9 ps; the top holds many hold buffers (4,582 at the tree and 4,318 at global route), most on the
-`axr_rdata` inputs and between the write gather's word registers; control's ECO finds the nets of its RTL
-signals by random simulation against a model of each signal, and its configuration names the base cells that
-the ECO's repair moved, so a changed base or ECO script needs both read again.
+different edge counts in the two simulators in `core_reset`; both ECO scripts find the nets of their RTL
+signals by random simulation against a model of each signal, and the lane's recognises only the gate forms
+that synthesis and repair built on release 1.1's base (it stops on any other reader of a residual term), so
+a changed base needs both read again, with their `[frozen]` lists; a random simulation of every register
+input over 2,048 states missed the lane ECO's first fault, which only the proof found; the early leaves'
+lead grew by up to 11 ps from the tree stage's estimate to the routed top, so their 30 ps limit leaves
+about 10 ps to the port skew limit; the ECO revision's flat timing passes by +1.72 ps; the scan reorder
+removes the buffers that its re-stitch leaves without loads, but not a buffer ahead of them that then has
+none; `HOLD_KEPT_PORTS` (flow/corners.tcl) is an option that no level sets.
 
 ## Building and testing
 

@@ -134,5 +134,34 @@ the tag counters. It stays in signoff/pending.
 Release run
 -----------
 
-``make signoff SIGNOFF_ARGS=--release`` from a clean checkout has not run on release 1.1 at this commit;
-its record follows here once it has.
+``make signoff SIGNOFF_ARGS=--release`` ran at commit 8d436bb in a clean checkout (``git clone`` of the
+project beside it, with no build folder) and took 125 minutes (7,510 s). It synthesized every level,
+laid out the partitions and the top, ran the whole runs of the three base levels, the base revision's
+checks, both ECO stages with their proofs and counts, the whole runs of the three ECO levels and the ECO
+revision's checks. Every level gave SIGNOFF PASS under the release bars, each figure within 2% of the
+records above (every slack and power figure equal to them), and no step failed:
+
+.. code-block:: text
+
+   SIGNOFF PASS kvq_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvq_ctrl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kvq_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvq_ctrl_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvq_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   figures, kvq_top: setup_slack_ns=0.018277 hold_slack_ns=0.01046 power_mw=174.6
+   figures, kvq_top_eco: setup_slack_ns=0.018277 hold_slack_ns=0.01046 power_mw=174.95
+   scan shift: result PASS at every level of both revisions
+   four-state: RTL and netlists of every level PASS on both revisions; the forced-X case fails as it must
+   flat timing, base: func SS setup worst=4.35, FF hold worst=8.49; shift 277.46 / 8.49; failing=0
+   flat timing, ECO:  func SS setup worst=1.72, FF hold worst=8.75; shift 277.46 / 8.75; failing=0
+   PASS kvq_lane slvt: 0 of 35622 cells; PASS kvq_ctrl slvt: 8441 of 37977, 22.2%; PASS kvq_top slvt: 266 of 26979, 1.0%
+   equiv-eco-kvq_lane, equiv-eco-kvq_ctrl: Verdict: EQUIVALENT (exit 0)
+   eco-count-kvq_lane: added 80, moved 2; eco-count-kvq_ctrl: added 128, moved 10; eco-count-test passed
+   check-supplies-test passed; check-routed-spares of every level PASS
+
+The lock check ran and passed at every level. A first release run, from a clone in a folder whose parent
+holds no copy of the lock, gave the lock check as not applicable; it was stopped after the lane's run and
+the run above started again from a clone beside the project. The
+hand-off of both revisions and doc/integration_tables.rst were then built in the same checkout from this
+run (runs/handoff-2.rst).

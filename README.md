@@ -16,10 +16,13 @@ the protocol models in [doc/model.rst](doc/model.rst) and the testbench in
 
 ## Status
 
-Release 1.1: every level of both revisions gave SIGNOFF PASS in a whole run with `--record` on release
-1.1's layouts (kvq_lane and kvq_ctrl at eec6394, kvq_top at 359533a, the three ECO levels at 0f35c34 and
-3562eed; runs/release-1.1.rst), and the project's checks passed on both revisions. The release run, `make
-signoff SIGNOFF_ARGS=--release` from a clean checkout, has not run on release 1.1 at this commit. Release 1.0
+Release 1.1 is signed off. `make signoff SIGNOFF_ARGS=--release` ran at commit 8d436bb in a clean checkout
+with no build folder and gave SIGNOFF PASS under the release bars at `kvq_lane`, `kvq_ctrl`, `kvq_top`,
+`kvq_lane_eco`, `kvq_ctrl_eco` and `kvq_top_eco`, each figure within 2% of the records in runs/signoff.csv,
+and the project's checks passed on both revisions; it took 125 minutes. The hand-off of both revisions and
+doc/integration_tables.rst were then built from that run (runs/handoff-2.rst). The figures below were
+recorded by whole runs on release 1.1's layouts (kvq_lane and kvq_ctrl at eec6394, kvq_top at 359533a, the
+ECO levels at 0f35c34 and 3562eed) and matched by the release run (runs/release-1.1.rst). Release 1.0
 (below) builds from commit 9c41575.
 
 Release 1.1 (runs/release-1.1.rst, runs/route-5.rst, runs/route-6.rst, runs/cell-account/1.1):
@@ -34,7 +37,7 @@ Release 1.1 (runs/release-1.1.rst, runs/route-5.rst, runs/route-6.rst, runs/cell
 | flat timing, func and shift | +2.4 ps setup, +2.9 ps hold | +4.35 ps setup, +8.49 ps hold (ECO revision +1.72 / +8.75): met | `make flat-timing` at ec14bf4 |
 | macro power at sign-off | 176.6 mW (lanes 4 x 34.32, control 26.28, the top's own 13.0) | 174.6 mW (lanes 4 x 33.94, control 26.23, the top's own 12.6): met | whole runs at eec6394 and 359533a |
 | SLVT share | 0 / 21.1 / 0.8% | 0 / 22.2 / 1.0%: met | `make check-routed-LEVEL` on those layouts |
-| ECO revision | lane 75 added, 4 moved; control 129 added, 12 moved | lane 80 added, 2 moved; control 128 added, 10 moved; both proved against the patched RTL | `make eco-count-LEVEL`, `make equiv-eco-LEVEL` at 0f35c34 |
+| ECO revision | lane 75 added, 4 moved; control 129 added, 12 moved | lane 80 added, 2 moved; control 128 added, 10 moved; both proved against the patched RTL | `make eco-count-LEVEL`, `make equiv-eco-LEVEL` at 0f35c34 and in the release run at 8d436bb |
 
 ![Routed macro of release 1.1 (359533a): control and lanes 0 to 3 from west to east, the AXI strip on the east edge](runs/pictures/kvq_top_route_1.1.png)
 
@@ -49,8 +52,7 @@ generated integration tables (`make integration-notes`) are new.
 
 Open, as listed in signoff/pending: the top's setup target (+18.3 ps against +34.8; four layouts in
 runs/route-6.rst, limited by the hold repair on the AXI handshake inputs), the top's spare islands (every
-cell within 30 um, 3.9% of its cells; within 20 um took 7%, runs/spares-1.rst), the release run of 1.1, and the hand-off and doc/integration_tables.rst rebuilt from it (the
-generator and the SDC check are in place and ran on release 1.0's hand-off).
+cell within 30 um, 3.9% of its cells; within 20 um took 7%, runs/spares-1.rst).
 
 ### Release 1.0
 

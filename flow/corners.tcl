@@ -29,26 +29,8 @@ set hold_scene [string tolower $HOLD_CORNER]
 # HOLD REPAIR
 # Hold repair may take the kit's delay cells, which the rule against the weak *xp* sizes bars from
 # every other step. One delay cell stands for two or three buffers on a short input path.
-#
-# The input buffers of the ports named by HOLD_KEPT_PORTS stay as they are: a delay cell in place of
-# such a buffer delays every load of the port, the setup-critical ones too, where a hold buffer
-# ahead of the short paths' loads delays those alone.
 proc repair_hold {margin} {
   unset_dont_use $::HOLD_DELAY_CELLS
-  set kept {}
-  if {[info exists ::HOLD_KEPT_PORTS]} {
-    foreach port [get_ports $::HOLD_KEPT_PORTS] {
-      foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
-        lappend kept [get_cells -of_objects $pin]
-      }
-    }
-  }
-  if {[llength $kept] > 0} {
-    set_dont_touch $kept
-  }
   repair_timing -hold -hold_margin $margin
-  if {[llength $kept] > 0} {
-    unset_dont_touch $kept
-  }
   set_dont_use $::HOLD_DELAY_CELLS
 }

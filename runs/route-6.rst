@@ -30,7 +30,8 @@ The top
    * - N
      - early leaves within 30 ps at the tree stage, each group trying four buffer strengths on each feed
        (``EARLY_BUFFERS``); the input buffers of the AXI handshakes kept out of hold repair
-       (``HOLD_KEPT_PORTS`` in flow/corners.tcl)
+       (``HOLD_KEPT_PORTS``, a set of dont_touch cells around hold repair in flow/corners.tcl, taken
+       out again in the commit after the release run since no level kept it)
      - port registers within 34.5 ps of the mean (clocks passed); setup +10.1 ps, limited by
        ``u_ctrl/mx_req[3]`` to ``u_lane3`` (ten inverters across the die, and the lane's clock pin 47 ps
        ahead of control's), then +18.5 ps on ``axr_arready``, where hold repair now put two buffers on
@@ -50,8 +51,7 @@ The top
 
 The weaker buffers did not trim a feed's lead by a steady amount: at the tree stage the estimate moved
 by a few ps either way between strengths (cts_early.rpt of each run), so the limit of 30 ps, not the
-strength, keeps the routed lead under the port skew limit. ``HOLD_KEPT_PORTS`` stays in flow/corners.tcl
-as an option that no level sets.
+strength, keeps the routed lead under the port skew limit.
 
 The top's setup target, at least +34.8 ps (release 1.0's +39.8 less 5), is missed in all four runs. What
 limits it: the AXI handshake inputs (``axr_arready``, ``axr_rvalid``, ``axw_awready``, ``axw_wready``,

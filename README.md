@@ -102,7 +102,7 @@ input over 2,048 states missed the lane ECO's first fault, which only the proof 
 lead grew by up to 11 ps from the tree stage's estimate to the routed top, so their 30 ps limit leaves
 about 10 ps to the port skew limit; the ECO revision's flat timing passes by +1.72 ps; the scan reorder
 removes the buffers that its re-stitch leaves without loads, but not a buffer ahead of them that then has
-none; `HOLD_KEPT_PORTS` (flow/corners.tcl) is an option that no level sets.
+none.
 
 ## Building and testing
 

@@ -196,16 +196,16 @@ chip must not time them against a clock edge.
 Stand-alone constraints
 -----------------------
 
-The project's own constraints (constraints/LEVEL.MODE.sdc) source the sign-off tool's helper by its install
-path for the port budgets and test the layout flow's environment variables, so they are not delivered. The
-hand-off's files are written from them instead, by an OpenSTA session of each level, mode and corner
+The project's own constraints (constraints/LEVEL.MODE.sdc) source the sign-off tool's SDC procedures
+(sdc.tcl) by their install path for the port budgets and test the layout flow's environment variables, so
+they are not delivered. The hand-off's files are written from them instead, by an OpenSTA session of each level, mode and corner
 (flow/handoff_sdc.tcl, run by ``make handoff``). The session reads the hand-off's netlist and SPEF of the
 level with the Liberty of that corner (the partitions' views at the top), reads the constraints as sign-off
 does, with the clock tree built, outside the layout flow and with every clock propagated, and writes them
 with ``write_sdc``. A file holds plain SDC commands: no ``source``, no test of the environment, no path of
 this machine, and every port with its own delays.
 
-Port budgets count from the mean clock arrival at the level's registers. The helper gives each port delay
+Port budgets count from the mean clock arrival at the level's registers. The sign-off tool's procedures give each port delay
 ``-clock CLOCK -reference_pin PIN``, where ``PIN`` is the clock pin of the register whose arrival is nearest
 the mean at the corner that the session has loaded. ``write_sdc`` keeps those words, and the reader's own
 session takes the arrival at that pin from its propagated clock, so the budget follows the clock tree as in

@@ -187,9 +187,10 @@ if {[info exists GATE_LATE_LIMIT]} {
 # minimum input delay of 0, and on ordinary leaves each bit of the top's read bus register took a
 # chain of hold cells. The flops of EARLY_REGISTERS on each leaf net move to a buffer of their own,
 # fed one or two levels further up the tree: of those feeds, each group keeps the one that brings it
-# furthest ahead of the mean at the hold corner, up to EARLY_LEAD, while the lead at the setup corner
-# stays within EARLY_LEAD_LIMIT, under the port skew limit of 5% of the period (44.4 ps). The limit
-# leaves room for the lead's growth from this estimate to the routed layout (up to 11 ps at the top).
+# furthest ahead of the mean at the hold corner, up to EARLY_LEAD, while its advance at the setup
+# corner stays within EARLY_LEAD_LIMIT, under the port skew limit of 5% of the period (44.4 ps).
+# The limit leaves room for the advance to grow from this estimate to the routed layout (up to 11 ps
+# at the top).
 proc net_driver {net} {
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {

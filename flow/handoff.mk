@@ -89,10 +89,10 @@ define handoff_gds
 endef
 
 # STAND-ALONE CONSTRAINTS
-# Chip integration reads the constraints without the sign-off helper and the flow's environment. An
+# Chip integration reads the constraints without the sign-off tool's SDC procedures and the flow's environment. An
 # OpenSTA session reads the project's constraints on the hand-off's netlist and SPEF as sign-off
 # does, one corner at a time, and writes them out with write_sdc: plain commands, each port with its
-# own delays and the reference pin that the helper picked. The pick follows each corner's clock
+# own delays and the reference pin that those procedures picked. The pick follows each corner's clock
 # arrival, so a level and mode get one file a corner.
 STA ?= sta
 HANDOFF_SDC_SCRIPT := flow/handoff_sdc.tcl

@@ -110,8 +110,8 @@ if {$SDC_KIND eq "constraints"} {
 read_spef $SPEF_FILE
 
 # STAND-ALONE SDC
-# write_sdc gives every port its own delays, with the reference pin that the sign-off helper
-# picked for this corner. The units line makes a session that loaded other units warn.
+# write_sdc gives every port its own delays, with the reference pin that the sign-off tool's SDC
+# procedures picked for this corner. The units line makes a session that loaded other units warn.
 if {[info exists ::env(SDC_OUT)]} {
   set out_file $::env(SDC_OUT)
   write_sdc -no_timestamp -digits 6 $out_file.written

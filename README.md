@@ -22,7 +22,9 @@ with no build folder and gave SIGNOFF PASS under the release bars at `kvq_lane`,
 and the project's checks passed on both revisions; it took 125 minutes. The hand-off of both revisions and
 doc/integration_tables.rst were then built from that run (runs/handoff-2.rst). The figures below were
 recorded by whole runs on release 1.1's layouts (kvq_lane and kvq_ctrl at eec6394, kvq_top at 359533a, the
-ECO levels at 0f35c34 and 3562eed) and matched by the release run (runs/release-1.1.rst). Release 1.0
+ECO levels at 0f35c34 and 3562eed) and matched by the release run (runs/release-1.1.rst). The commits after
+8d436bb took out a hold repair option that no level set and reworded comments; rebuilt from the tree
+stage with them, the lane, control and top layouts are byte for byte the released ones. Release 1.0
 (below) builds from commit 9c41575.
 
 Release 1.1 (runs/release-1.1.rst, runs/route-5.rst, runs/route-6.rst, runs/cell-account/1.1):

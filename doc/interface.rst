@@ -404,7 +404,7 @@ Every register is 32 bits; unused bits read 0.
      - IRQ_ENABLE
      - RW
      - 0
-     - [0] ``ahb_irq`` follows ERR_STATUS[0]
+     - [0] ``ahb_irq`` follows ERR_STATUS[0]; [1] in the third revision, ``ahb_irq`` follows ERR_STATUS[1]
 
 The scheduler takes the head of the descriptor queue when CONTROL[0] is set, a tracker entry is free and no
 entry holds the same source page. With ``age = (NOW - birth) mod 2^16``, the page becomes INT2 if ``age``
@@ -417,6 +417,35 @@ register access crosses to the core domain with wait states.
 
 A failed page (R or B error) is retired without a commit once its count is 0. The first one is logged in
 ERR_LO and ERR_HI with ERR_STATUS[0]; later ones set ERR_STATUS[1] until software clears bit 0.
+
+Third revision: IRQ_ENABLE[1]
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third revision is the ECO revision with one change in control's core register block, made in metal
+alone on the ECO revision's layout (eco/ctrl_metal.patch). Everything else, the lanes included, is the ECO
+revision's.
+
+- IRQ_ENABLE gains bit 1, read and write, reset to 0 by ``rst_n`` as bit 0 is. IRQ_ENABLE reads back both
+  bits; bits 31:2 read 0.
+- ``ahb_irq`` is high while (ERR_STATUS[0] and IRQ_ENABLE[0]) or (ERR_STATUS[1] and IRQ_ENABLE[1]). So
+  software that clears the logged failure but leaves ERR_STATUS[1] set still gets an interrupt for the
+  failure that was not logged, if it set IRQ_ENABLE[1].
+- Latency and crossing are those of bit 0: the core domain registers the interrupt one ``clk`` edge after
+  ERR_STATUS and IRQ_ENABLE change, and ``ahb_irq`` follows through a two-flop synchronizer and one output
+  register in ``hclk``, three ``hclk`` edges after that.
+- A write of IRQ_ENABLE and a failure in one ``clk`` cycle both take effect at that edge, and the interrupt
+  is formed from the new values at the next edge: a failure that sets ERR_STATUS[1] in the cycle in which
+  the write sets IRQ_ENABLE[1] raises ``ahb_irq``. An IRQ_ENABLE write and an ERR_STATUS clear never fall in
+  one cycle, since register accesses cross to the core domain one at a time. A clear of ERR_STATUS[1] in the
+  cycle of a failure that sets it leaves it set (the error log's rule above), so ``ahb_irq`` stays high if
+  IRQ_ENABLE[1] is set.
+- ``rst_n`` alone clears both bits of IRQ_ENABLE and ERR_STATUS, and the core domain's interrupt register at
+  its first edge in reset; ``ahb_irq`` falls three ``hclk`` edges later and stays low until software enables
+  an interrupt again. An IRQ_ENABLE write after the reset is taken as any register write is: with the ERROR
+  response while the core domain is still in reset, else with effect.
+- ``hrst_n`` alone leaves IRQ_ENABLE and ERR_STATUS as they are (core registers keep their state); ``ahb_irq``
+  is low while ``hrst_n`` is low, since its synchronizer and output register are reset, and follows the
+  core domain's interrupt again three ``hclk`` edges after ``hrst_n`` rises.
 
 Resets
 ------

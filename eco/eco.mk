@@ -16,14 +16,19 @@ eco_tree = $(sort $(shell find $(1) -type f ! -name '*.pyc'))
 # A tree is copied and patched in a scratch folder and moved into place only once every hunk has applied,
 # so a rejected patch never leaves a half-patched copy behind for the sign-off runs.
 define eco_copy
-@rm -rf $(ECO_DIR)/scratch && mkdir -p $(ECO_DIR)/scratch
-@cp -r $(1) $(ECO_DIR)/scratch/$(1)
-@for patch in $(2); do \
-  echo "$$patch into $(ECO_DIR)/$(1)"; \
-  patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR)/scratch < $$patch || exit 1; \
+$(call rev_copy,$(ECO_DIR),$(1),$(2))
+endef
+
+# $(call rev_copy,FOLDER,TREE,PATCHES): TREE copied into FOLDER/TREE with PATCHES applied in order.
+define rev_copy
+@rm -rf $(1)/scratch && mkdir -p $(1)/scratch
+@cp -r $(2) $(1)/scratch/$(2)
+@for patch in $(3); do \
+  echo "$$patch into $(1)/$(2)"; \
+  patch -p1 -s --no-backup-if-mismatch -d $(1)/scratch < $$patch || exit 1; \
 done
-@rm -rf $(ECO_DIR)/$(1) && mv $(ECO_DIR)/scratch/$(1) $(ECO_DIR)/$(1) && rmdir $(ECO_DIR)/scratch
-@touch $(ECO_DIR)/$(1)/.patched
+@rm -rf $(1)/$(2) && mv $(1)/scratch/$(2) $(1)/$(2) && rmdir $(1)/scratch
+@touch $(1)/$(2)/.patched
 endef
 
 # The layout flow's ECO rules take the patched RTL file by file, through the stamp inside the copy.
@@ -41,6 +46,32 @@ $(ECO_DIR)/rtl/.patched: $(ECO_DIR)/rtl.sha256
 
 $(ECO_DIR)/tb/.patched: $(ECO_DIR)/tb.sha256
 	$(call eco_copy,tb,$(ECO_BENCH_PATCHES))
+
+# THIRD REVISION
+# The ECO revision with one more patch on control's core registers (IRQ_ENABLE[1]), and its bench with
+# the tests of that change added. Its lanes are the ECO revision's.
+METAL_DIR           := $(BUILD)/metal
+METAL_RTL_PATCHES   := $(ECO_RTL_PATCHES) eco/ctrl_metal.patch
+METAL_BENCH_PATCHES := $(ECO_BENCH_PATCHES) eco/tb_metal.patch
+
+.PHONY: metal-sources eco-bench-kvq_ctrl_metal eco-bench-kvq_top_metal
+metal-sources: $(METAL_DIR)/rtl/.patched $(METAL_DIR)/tb/.patched
+$(patsubst rtl/%,$(METAL_DIR)/rtl/%,$(call eco_tree,rtl)): $(METAL_DIR)/rtl/.patched ;
+
+$(METAL_DIR)/rtl.sha256: FORCE
+	$(call stamp,$@,$(call eco_tree,rtl) $(METAL_RTL_PATCHES),)
+
+$(METAL_DIR)/tb.sha256: FORCE
+	$(call stamp,$@,$(call eco_tree,tb) $(METAL_BENCH_PATCHES),)
+
+$(METAL_DIR)/rtl/.patched: $(METAL_DIR)/rtl.sha256
+	$(call rev_copy,$(METAL_DIR),rtl,$(METAL_RTL_PATCHES))
+
+$(METAL_DIR)/tb/.patched: $(METAL_DIR)/tb.sha256
+	$(call rev_copy,$(METAL_DIR),tb,$(METAL_BENCH_PATCHES))
+
+eco-bench-kvq_ctrl_metal eco-bench-kvq_top_metal: eco-bench-%: metal-sources
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench
 
 # BENCH OF EACH ECO LEVEL
 $(addprefix eco-bench-,$(ECO_BENCH_LEVELS)): eco-bench-%: eco-sources

@@ -192,3 +192,132 @@ eco-count-test:
 .PHONY: $(addsuffix _eco,$(addprefix signoff-,$(ECO_PARTS) kvq_top))
 $(addsuffix _eco,$(addprefix signoff-,$(ECO_PARTS) kvq_top)): signoff-%_eco: eco-sources eco-% FORCE
 	$(SIGNOFF) run signoff/$*_eco.toml $(SIGNOFF_ARGS)
+
+# THIRD REVISION: METAL-ONLY CHANGE ON CONTROL
+# The ECO revision's routed control with IRQ_ENABLE[1] built from spare cells (flow/eco_metal.tcl), the
+# changed nets routed on M2 to M4 with every other wire held (scripts/metal_def.py, flow/metal_route.tcl),
+# and the database read back from the spliced DEF (flow/metal_final.tcl). The top is 1.1's around the ECO
+# revision's lane and this control.
+METAL_RTL_DIR      := $(BUILD)/metal/rtl
+METAL_RTL_kvq_ctrl  = $(patsubst rtl/%,$(METAL_RTL_DIR)/%,$(RTL_kvq_ctrl))
+METAL_HELD_LAYERS  := V4,M5,V5,M6
+METAL_TOP_LAYER    := M4
+METAL_THREADS      ?= 4
+METAL_SCRIPTS      := flow/eco_metal.tcl flow/metal_route.tcl flow/metal_final.tcl scripts/metal_def.py
+METAL_DIR_kvq_ctrl := $(BUILD)/kvq_ctrl_metal
+METAL_TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+.PHONY: eco-kvq_ctrl_metal eco-kvq_top_metal equiv-metal-kvq_ctrl metal-count-kvq_ctrl metal-count-test \
+  signoff-kvq_ctrl_metal signoff-kvq_top_metal
+
+# $(call metal_step,SCRIPT,LOG,VARIABLES): one layout tool session in control's third revision folder
+define metal_step
+@mkdir -p $(METAL_DIR_kvq_ctrl)/logs $(METAL_DIR_kvq_ctrl)/reports
+@echo "$(2) of kvq_ctrl_metal"
+@DESIGN_NAME=kvq_ctrl RESULTS_DIR=$(METAL_DIR_kvq_ctrl) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(METAL_THREADS) \
+  SDC_FILE=constraints/kvq_ctrl.func.sdc $(3) \
+  /usr/bin/time -f "wall_s %e peak_kb %M" -o $(METAL_DIR_kvq_ctrl)/logs/$(2).time \
+  $(PNR) -exit -no_splash $(1) > $(METAL_DIR_kvq_ctrl)/logs/$(2).log 2>&1 \
+  || { tail -30 $(METAL_DIR_kvq_ctrl)/logs/$(2).log; exit 1; }
+endef
+
+# SYNTHESIS OF THE THIRD REVISION'S RTL
+# The reference of the equivalence proof and of the sign-off command's equivalence check.
+$(METAL_DIR_kvq_ctrl)/synth/inputs.sha256: $$(METAL_RTL_kvq_ctrl) FORCE
+	$(call stamp,$@,$(METAL_RTL_kvq_ctrl) constraints/kvq_ctrl.func.sdc $(SYNTH_FILES),$(SYNTH_SETTINGS) vts=$(call vts_of,kvq_ctrl))
+$(METAL_DIR_kvq_ctrl)/synth/netlist.v: $(METAL_DIR_kvq_ctrl)/synth/inputs.sha256
+	@echo "synthesis of the third revision's kvq_ctrl"
+	@printf '%s\n' $(METAL_RTL_kvq_ctrl) > $(METAL_DIR_kvq_ctrl)/synth/files.f
+	@$(call synthesize,kvq_ctrl,$(METAL_DIR_kvq_ctrl)/synth,$(METAL_DIR_kvq_ctrl)/synth/files.f,constraints/kvq_ctrl.func.sdc,,$(call vts_of,kvq_ctrl),)
+	@cat $(METAL_DIR_kvq_ctrl)/synth/summary.txt
+
+# METAL STAGE
+# The ECO revision's routed control is read through a content stamp, as the ECO stages read the base.
+$(METAL_DIR_kvq_ctrl)/base.sha256: FORCE
+	$(call stamp,$@,$(addprefix $(BUILD)/kvq_ctrl_eco/,final.odb final.def final.v) $(BUILD)/kvq_ctrl/reports/scan_chains.rpt,base)
+
+$(call stage_stamp,kvq_ctrl_metal,metal): $(METAL_DIR_kvq_ctrl)/base.sha256 FORCE
+	$(call layout_stamp,kvq_ctrl_metal,metal,$(METAL_DIR_kvq_ctrl)/base.sha256 $(METAL_SCRIPTS) $(call layout_settings,kvq_ctrl),NUM_CORES=$(METAL_THREADS) held=$(METAL_HELD_LAYERS) top=$(METAL_TOP_LAYER))
+$(addprefix $(METAL_DIR_kvq_ctrl)/,final.odb final.def final.v reports/scan_chains.rpt reports/metal_summary.rpt) &: \
+  $(call stage_stamp,kvq_ctrl_metal,metal)
+	$(call stage_start,kvq_ctrl_metal,metal)
+	$(call metal_step,flow/eco_metal.tcl,metal_edit,BASE_DB=$(BUILD)/kvq_ctrl_eco/final.odb BASE_CHAINS=$(BUILD)/kvq_ctrl/reports/scan_chains.rpt)
+	@python3 scripts/metal_def.py hold --edited $(METAL_DIR_kvq_ctrl)/metal_edited.def --start $(BUILD)/kvq_ctrl_eco/final.def \
+	  --changed $(METAL_DIR_kvq_ctrl)/metal_nets.txt --tech-lef $(METAL_TECH_LEF) --held $(METAL_HELD_LAYERS) \
+	  --out $(METAL_DIR_kvq_ctrl)/metal_route_in.def
+	$(call metal_step,flow/metal_route.tcl,metal_route,ROUTE_IN_DEF=$(METAL_DIR_kvq_ctrl)/metal_route_in.def ROUTE_OUT_DEF=$(METAL_DIR_kvq_ctrl)/metal_route_out.def METAL_TOP_LAYER=$(METAL_TOP_LAYER))
+	@python3 scripts/metal_def.py splice --edited $(METAL_DIR_kvq_ctrl)/metal_edited.def --routed $(METAL_DIR_kvq_ctrl)/metal_route_out.def \
+	  --changed $(METAL_DIR_kvq_ctrl)/metal_nets.txt --out $(METAL_DIR_kvq_ctrl)/final.def
+	$(call metal_step,flow/metal_final.tcl,metal_final,)
+	@rm -f $(METAL_DIR_kvq_ctrl)/metal_route_in.def
+	@cat $(METAL_DIR_kvq_ctrl)/reports/metal_summary.rpt
+	$(call stage_end,kvq_ctrl_metal,metal)
+
+# GDS, SPEF, SLACK AND VIEWS
+$(METAL_DIR_kvq_ctrl)/final.gds: $(METAL_DIR_kvq_ctrl)/final.def flow/gds.py
+	@echo "GDS of kvq_ctrl_metal"
+	@$(PYTHON_EXE) flow/gds.py --def $< --gds $@ --platform $(PLATFORM_DIR) $(addprefix --lef ,$(MACRO_LEFS_kvq_ctrl)) \
+	  > $(METAL_DIR_kvq_ctrl)/logs/gds.log 2>&1 || { tail -20 $(METAL_DIR_kvq_ctrl)/logs/gds.log; exit 1; }
+	@test -s $@ && echo $@
+$(METAL_DIR_kvq_ctrl)/final.spef: $(METAL_DIR_kvq_ctrl)/final.odb flow/spef.tcl
+	$(call metal_step,flow/spef.tcl,spef,SPEF_FILE=$@)
+$(METAL_DIR_kvq_ctrl)/reports/slack.rpt: $(METAL_DIR_kvq_ctrl)/final.spef flow/eco_slack.tcl
+	$(call metal_step,flow/eco_slack.tcl,slack,SPEF_FILE=$< SLACK_REPORT=$@)
+	@cat $@
+# One session a corner, so that no view takes another corner's delays
+$(METAL_DIR_kvq_ctrl)/abstract_routed/kvq_ctrl.lef $(METAL_DIR_kvq_ctrl)/abstract_routed/kvq_ctrl_ss.lib &: \
+  $(METAL_DIR_kvq_ctrl)/final.odb flow/abstract.tcl
+	$(call metal_step,flow/abstract.tcl,views_ss,CORNER=SS KVQ_VIEWS=1 VIEW_STAGE=route)
+$(METAL_DIR_kvq_ctrl)/abstract_routed/kvq_ctrl_tt.lib: $(METAL_DIR_kvq_ctrl)/final.odb flow/abstract.tcl
+	$(call metal_step,flow/abstract.tcl,views_tt,CORNER=TT KVQ_VIEWS=1 VIEW_STAGE=route)
+$(METAL_DIR_kvq_ctrl)/abstract_routed/kvq_ctrl_ff.lib: $(METAL_DIR_kvq_ctrl)/final.odb flow/abstract.tcl
+	$(call metal_step,flow/abstract.tcl,views_ff,CORNER=FF KVQ_VIEWS=1 VIEW_STAGE=route)
+
+METAL_OUTPUTS := $(addprefix $(METAL_DIR_kvq_ctrl)/,final.odb final.def final.v final.gds final.spef reports/slack.rpt \
+  abstract_routed/kvq_ctrl.lef $(foreach corner,ss tt ff,abstract_routed/kvq_ctrl_$(corner).lib) synth/netlist.v)
+eco-kvq_ctrl_metal: $(METAL_OUTPUTS)
+
+# EQUIVALENCE WITH THE THIRD REVISION'S RTL
+$(METAL_DIR_kvq_ctrl)/equiv/proof_inputs.sha256: $(METAL_DIR_kvq_ctrl)/final.v $(METAL_DIR_kvq_ctrl)/synth/netlist.v FORCE
+	$(call stamp,$@,$(METAL_DIR_kvq_ctrl)/final.v $(METAL_RTL_kvq_ctrl) $(EQUIV_FILES),$(EQUIV_SETTINGS))
+$(METAL_DIR_kvq_ctrl)/equiv/verdict.txt: $(METAL_DIR_kvq_ctrl)/equiv/proof_inputs.sha256
+	@echo "equivalence of $(METAL_DIR_kvq_ctrl)/final.v with the third revision's RTL"
+	$(call prove_equal,kvq_ctrl,$(METAL_DIR_kvq_ctrl)/final.v,$(METAL_DIR_kvq_ctrl)/synth/files.f,$(METAL_DIR_kvq_ctrl)/equiv/run,$(CLOCKS_kvq_ctrl),$(BOXES_kvq_ctrl),$(METAL_DIR_kvq_ctrl)/synth/stages,$@)
+equiv-metal-kvq_ctrl: $(METAL_DIR_kvq_ctrl)/equiv/verdict.txt
+	@cat $<
+
+# CELLS AGAINST THE ECO REVISION
+# None added, removed, resized or moved, fill cells included.
+METAL_COUNT_LIMITS := --max-added 0 --max-removed 0 --max-resized 0 --max-moved 0 --with-fill
+metal-count-kvq_ctrl: $(METAL_DIR_kvq_ctrl)/final.def $(METAL_DIR_kvq_ctrl)/base.sha256 scripts/eco_count.py
+	python3 scripts/eco_count.py --base $(BUILD)/kvq_ctrl_eco/final.def --eco $< $(METAL_COUNT_LIMITS) \
+	  --report $(METAL_DIR_kvq_ctrl)/reports/metal_count.rpt
+metal-count-test:
+	@if python3 scripts/eco_count.py --base $(ECO_COUNT_CASES)/base.def --eco $(ECO_COUNT_CASES)/at_limits.def \
+	  $(METAL_COUNT_LIMITS) > /dev/null; then echo "metal-count-test: at_limits passed the metal count"; exit 1; fi
+	@echo "metal-count-test: at_limits failed the metal count, as it should"
+	@python3 scripts/eco_count.py --base $(ECO_COUNT_CASES)/base.def --eco $(ECO_COUNT_CASES)/base.def $(METAL_COUNT_LIMITS)
+	@echo "metal-count-test: passed"
+
+# TOP
+# 1.1's top, its netlist, SPEF and synthesis netlist copied beside the merged GDS, as for the ECO revision.
+$(BUILD)/kvq_top_metal/base.sha256: FORCE
+	$(call stamp,$@,$(addprefix $(BUILD)/kvq_top/,$(ECO_TOP_COPIES)),base)
+$(addprefix $(BUILD)/kvq_top_metal/,$(ECO_TOP_COPIES)) &: $(BUILD)/kvq_top_metal/base.sha256
+	@mkdir -p $(BUILD)/kvq_top_metal/synth $(BUILD)/kvq_top_metal/logs
+	@for file in $(ECO_TOP_COPIES); do cp $(BUILD)/kvq_top/$$file $(BUILD)/kvq_top_metal/$$file; done
+
+METAL_TOP_LEFS := $(BUILD)/kvq_lane_eco/abstract_routed/kvq_lane.lef $(METAL_DIR_kvq_ctrl)/abstract_routed/kvq_ctrl.lef
+METAL_TOP_GDS  := $(BUILD)/kvq_lane_eco/final.gds $(METAL_DIR_kvq_ctrl)/final.gds
+$(BUILD)/kvq_top_metal/final.gds: $(BUILD)/kvq_top_metal/final.def flow/gds.py $(METAL_TOP_LEFS) $(METAL_TOP_GDS)
+	@echo "GDS of kvq_top_metal"
+	@$(PYTHON_EXE) flow/gds.py --def $< --gds $@ --platform $(PLATFORM_DIR) $(addprefix --lef ,$(METAL_TOP_LEFS)) \
+	  $(addprefix --macro-gds ,$(METAL_TOP_GDS)) > $(BUILD)/kvq_top_metal/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/kvq_top_metal/logs/gds.log; exit 1; }
+	@test -s $@ && echo $@
+eco-kvq_top_metal: $(BUILD)/kvq_top_metal/final.gds $(addprefix $(BUILD)/kvq_top_metal/,$(ECO_TOP_COPIES)) \
+  $(foreach corner,ss tt ff,$(BUILD)/kvq_lane_eco/abstract_routed/kvq_lane_$(corner).lib $(METAL_DIR_kvq_ctrl)/abstract_routed/kvq_ctrl_$(corner).lib)
+
+# WHOLE SIGN-OFF OF THE THIRD REVISION'S LEVELS
+signoff-kvq_ctrl_metal signoff-kvq_top_metal: signoff-%_metal: metal-sources eco-%_metal FORCE
+	$(SIGNOFF) run signoff/$*_metal.toml $(SIGNOFF_ARGS)

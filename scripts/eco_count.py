@@ -42,11 +42,14 @@ def main():
     parser.add_argument("--eco", required=True, help="DEF of the ECO layout")
     parser.add_argument("--max-added", type=int, default=150)
     parser.add_argument("--max-moved", type=int, default=500)
+    parser.add_argument("--max-removed", type=int, help="limit of removed cells, none if not given")
+    parser.add_argument("--max-resized", type=int, help="limit of resized cells, none if not given")
     parser.add_argument("--fill", action="append", help="master pattern of the fill cells")
+    parser.add_argument("--with-fill", action="store_true", help="count the fill cells too (a metal-only change)")
     parser.add_argument("--report", help="file for the counts and the changed cells")
     arguments = parser.parse_args()
 
-    fill = arguments.fill or FILL_PATTERNS
+    fill = [] if arguments.with_fill else (arguments.fill or FILL_PATTERNS)
     base = read_components(arguments.base, fill)
     eco = read_components(arguments.eco, fill)
 
@@ -60,8 +63,8 @@ def main():
         f"base {arguments.base}: {len(base)} cells",
         f"eco {arguments.eco}: {len(eco)} cells",
         f"added {len(added)} (limit {arguments.max_added})",
-        f"removed {len(removed)}",
-        f"resized {len(resized)}",
+        f"removed {len(removed)}" + (f" (limit {arguments.max_removed})" if arguments.max_removed is not None else ""),
+        f"resized {len(resized)}" + (f" (limit {arguments.max_resized})" if arguments.max_resized is not None else ""),
         f"moved {len(moved)} (limit {arguments.max_moved})",
     ]
     details = [f"added {name} {eco[name][0]}" for name in added]
@@ -78,6 +81,10 @@ def main():
         failures.append(f"{len(added)} cells added, over the limit of {arguments.max_added}")
     if len(moved) > arguments.max_moved:
         failures.append(f"{len(moved)} cells moved, over the limit of {arguments.max_moved}")
+    if arguments.max_removed is not None and len(removed) > arguments.max_removed:
+        failures.append(f"{len(removed)} cells removed, over the limit of {arguments.max_removed}")
+    if arguments.max_resized is not None and len(resized) > arguments.max_resized:
+        failures.append(f"{len(resized)} cells resized, over the limit of {arguments.max_resized}")
     for failure in failures:
         print(f"ECO count failed: {failure}")
     return 1 if failures else 0

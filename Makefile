@@ -9,25 +9,36 @@ BUILD ?= build
 
 # REVISION
 # The project's own checks of a revision (scan shift, four-state, flat timing, routed layout) read the base
-# revision's RTL in rtl/ and its layouts in build/LEVEL. With REVISION=eco they read the patched copy
-# of the RTL and the ECO layouts in build/LEVEL_eco instead, each into a folder of its own. Nothing
-# else may run with REVISION=eco, since the base's synthesis and layout rules would then read the
-# patched RTL into the base's folders.
-REVISION ?= base
-rev_suffix = $(if $(filter eco,$(REVISION)),_eco)
+# revision's RTL in rtl/ and its layouts in build/LEVEL. REVISION=eco reads the patched copy of the RTL in
+# build/eco/rtl and the ECO layouts in build/LEVEL_eco. REVISION=metal, the third revision, reads its own
+# patched copy in build/metal/rtl, the ECO revision's lane and the metal-only layouts of control and the
+# top in build/LEVEL_metal. Each revision writes its results into folders of its own, named with its
+# suffix. Nothing else may run with a revision other than base, since the base's synthesis and layout
+# rules would then read the patched RTL into the base's folders.
+REVISION  ?= base
+REVISIONS := base eco metal
+rev_suffix = $(if $(filter-out base,$(REVISION)),_$(REVISION))
 REVISION_GOALS := scan-shift% fourstate% flat-timing% check-routed-%
-ifeq ($(REVISION),eco)
-ifneq ($(filter-out $(REVISION_GOALS),$(or $(MAKECMDGOALS),all)),)
-$(error REVISION=eco serves only $(REVISION_GOALS), not $(filter-out $(REVISION_GOALS),$(or $(MAKECMDGOALS),all)))
-endif
-RTL_DIR := $(BUILD)/eco/rtl
-ifeq ($(wildcard $(RTL_DIR)/.patched),)
-$(error REVISION=eco reads the patched RTL in $(RTL_DIR), which make eco-sources writes first)
-endif
+
+# Layout folders of each revision
+# $(call revision_folder,LEVEL): the folder that holds the layout of LEVEL in the revision being checked
+revision_level_base  = $(1)
+revision_level_eco   = $(1)_eco
+revision_level_metal = $(if $(filter kvq_lane,$(1)),kvq_lane_eco,$(1)_metal)
+revision_folder      = $(BUILD)/$(call revision_level_$(REVISION),$(1))
+
+ifeq ($(filter $(REVISIONS),$(REVISION)),)
+$(error REVISION is one of $(REVISIONS), not $(REVISION))
 else ifeq ($(REVISION),base)
 RTL_DIR := rtl
 else
-$(error REVISION is base or eco, not $(REVISION))
+ifneq ($(filter-out $(REVISION_GOALS),$(or $(MAKECMDGOALS),all)),)
+$(error REVISION=$(REVISION) serves only $(REVISION_GOALS), not $(filter-out $(REVISION_GOALS),$(or $(MAKECMDGOALS),all)))
+endif
+RTL_DIR := $(BUILD)/$(REVISION)/rtl
+ifeq ($(wildcard $(RTL_DIR)/.patched),)
+$(error REVISION=$(REVISION) reads the patched RTL in $(RTL_DIR), which make $(REVISION)-sources writes first)
+endif
 endif
 
 include tools/tools.mk
@@ -156,6 +167,10 @@ $(addprefix bench-,$(LEVELS)): bench-%: FORCE
 # any failure fails the whole.
 # The ECO revision follows: both ECO stages on the routed base partitions, their proofs and cell
 # counts, the whole runs of the three ECO levels, and the project's checks with REVISION=eco.
+# The third revision comes last: its patched RTL, the metal-only stage on control's routed ECO layout
+# and the top merged with it, control's proof and cell count, the whole runs of its two levels, and
+# the project's checks with REVISION=metal, with the scan shift's cases of a wrong chain report and
+# of a spare flop spliced into a chain.
 SIGNOFF_PART_LAYOUTS := $(foreach part,kvq_lane kvq_ctrl,gds-$(part) views-$(part))
 SIGNOFF_STEPS := gds-kvq_top signoff-kvq_lane signoff-kvq_ctrl signoff-kvq_top scan-shift fourstate \
   $(addprefix fourstate-netlist-,$(LEVELS)) flat-timing $(addprefix check-routed-,$(LEVELS)) check-supplies-test \
@@ -165,16 +180,24 @@ SIGNOFF_ECO_STEPS := eco-sources eco-kvq_lane eco-kvq_ctrl eco-kvq_top \
   signoff-kvq_lane_eco signoff-kvq_ctrl_eco signoff-kvq_top_eco
 SIGNOFF_ECO_CHECKS := scan-shift fourstate $(addprefix fourstate-netlist-,$(LEVELS)) flat-timing \
   $(addprefix check-routed-,$(LEVELS)) $(addprefix check-routed-spares-,$(LEVELS))
-.PHONY: signoff-base signoff-eco
+SIGNOFF_METAL_STEPS := metal-sources eco-kvq_ctrl_metal eco-kvq_top_metal equiv-metal-kvq_ctrl metal-count-kvq_ctrl \
+  signoff-kvq_ctrl_metal signoff-kvq_top_metal
+SIGNOFF_METAL_CHECKS := $(SIGNOFF_ECO_CHECKS) scan-shift-report-test scan-shift-splice-test
+.PHONY: signoff-base signoff-eco signoff-metal
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; exit $$status
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-metal || status=1; exit $$status
 signoff-base:
 	@status=0; $(MAKE) --no-print-directory -j2 $(SIGNOFF_PART_LAYOUTS) || status=1; \
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
 signoff-eco:
 	@status=0; for step in $(SIGNOFF_ECO_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	for step in $(SIGNOFF_ECO_CHECKS); do $(MAKE) --no-print-directory REVISION=eco $$step || status=1; done; \
+	exit $$status
+signoff-metal:
+	@status=0; for step in $(SIGNOFF_METAL_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	for step in $(SIGNOFF_METAL_CHECKS); do $(MAKE) --no-print-directory REVISION=metal $$step || status=1; done; \
 	exit $$status
 
 # MODELS

@@ -10,27 +10,27 @@ check-supplies-test: $(BUILD)/kvq_top/place.odb
 	@grep -h "^intact\|^removed\|^cut\|^SUPPLY" $(BUILD)/supplies_test/test.log
 
 # ROUTED LAYOUT CHECKS
-# The SLVT share, pins, macros, bands and chains of each routed layout, of the ECO revision's with
-# REVISION=eco. Utilization is a target of the starting floorplan only, so it is judged at placement.
+# The SLVT share, pins, macros, bands and chains of each routed layout, of another revision's with
+# REVISION=eco or metal. Utilization is a target of the starting floorplan only, so it is judged at placement.
 ROUTED_CHECKS := slvt,pins,macros,bands,chains
 .PHONY: $(addprefix check-routed-,$(LAYOUT_LEVELS))
-$(addprefix check-routed-,$(LAYOUT_LEVELS)): check-routed-%: $(BUILD)/%$(rev_suffix)/final.def
+$(addprefix check-routed-,$(LAYOUT_LEVELS)): check-routed-%: $$(call revision_folder,$$*)/final.def
 	python3 scripts/check_floorplan.py --level $* --def $< --settings flow/settings/$*.tcl \
 	  --lef $(PLATFORM_DIR)/lef --checks $(ROUTED_CHECKS)
 
 # SPARE ISLANDS
 # Islands, spare cells and their share of the level's cells, kinds, the farthest logic cell from an
 # island cell of any kind and of each, and the spares' ties: of the placed level with
-# check-spares-LEVEL, of the routed one with check-routed-spares-LEVEL (the ECO revision's with
-# REVISION=eco). Each also draws build/LEVEL/spares_STAGE.png. check-spares-test shows the check
-# failing on its cases in tests/cases/spares.
+# check-spares-LEVEL, of the routed one with check-routed-spares-LEVEL (another revision's with
+# REVISION=eco or metal). Each also draws spares_STAGE.png in the level's folder. check-spares-test
+# shows the check failing on its cases in tests/cases/spares.
 spare_check = python3 scripts/check_spares.py --level $(1) --def $(2) --settings flow/settings/$(1).tcl \
   --lef $(PLATFORM_DIR)/lef --map $(3)
 .PHONY: $(addprefix check-spares-,$(LAYOUT_LEVELS)) $(addprefix check-routed-spares-,$(LAYOUT_LEVELS)) check-spares-test
 $(addprefix check-spares-,$(LAYOUT_LEVELS)): check-spares-%: $(BUILD)/%/place.def
 	$(call spare_check,$*,$<,$(BUILD)/$*/spares_place.png)
-$(addprefix check-routed-spares-,$(LAYOUT_LEVELS)): check-routed-spares-%: $(BUILD)/%$(rev_suffix)/final.def
-	$(call spare_check,$*,$<,$(BUILD)/$*$(rev_suffix)/spares_final.png)
+$(addprefix check-routed-spares-,$(LAYOUT_LEVELS)): check-routed-spares-%: $$(call revision_folder,$$*)/final.def
+	$(call spare_check,$*,$<,$(call revision_folder,$*)/spares_final.png)
 check-spares-test:
 	scripts/test_spares.sh
 

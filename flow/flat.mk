@@ -27,11 +27,11 @@ $(BUILD)/%/final.spef: $(BUILD)/%/stamps/spef.sha256
 # A level is read from its routed netlist and SPEF. With FLAT_ALLOW_ESTIMATE=1 a level that is not
 # routed yet is read from its placement, with a placement estimate of its wires in FLAT_DIR, which
 # is for development only. The script knows an estimate by its mark and names it in the summary.
-FLAT_ESTIMATED := $(if $(filter 1,$(FLAT_ALLOW_ESTIMATE)),$(if $(rev_suffix),,$(foreach level,$(FLAT_LEVELS),\
+FLAT_ESTIMATED := $(if $(filter 1,$(FLAT_ALLOW_ESTIMATE)),$(if $(filter base,$(REVISION)),$(foreach level,$(FLAT_LEVELS),\
   $(if $(wildcard $(BUILD)/$(level)/final.v),,$(level)))))
-# The ECO revision (rev_suffix _eco) is read from the ECO levels' folders.
-flat_netlist = $(if $(filter $(1),$(FLAT_ESTIMATED)),$(BUILD)/$(1)/place.v,$(BUILD)/$(1)$(rev_suffix)/final.v)
-flat_spef    = $(if $(filter $(1),$(FLAT_ESTIMATED)),$(FLAT_DIR)/estimate/$(1).spef,$(BUILD)/$(1)$(rev_suffix)/final.spef)
+# The other revisions are read from their levels' folders (revision_folder), routed only.
+flat_netlist = $(if $(filter $(1),$(FLAT_ESTIMATED)),$(BUILD)/$(1)/place.v,$(call revision_folder,$(1))/final.v)
+flat_spef    = $(if $(filter $(1),$(FLAT_ESTIMATED)),$(FLAT_DIR)/estimate/$(1).spef,$(call revision_folder,$(1))/final.spef)
 FLAT_NETLISTS := $(foreach level,$(FLAT_LEVELS),$(call flat_netlist,$(level)))
 FLAT_SPEFS    := kvq_top=$(call flat_spef,kvq_top) \
   $(foreach instance,$(FLAT_INSTANCES),$(word 1,$(subst =, ,$(instance)))=$(call flat_spef,$(word 2,$(subst =, ,$(instance)))))

@@ -18,12 +18,12 @@ FOURSTATE_CELLS  := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdce
 # The lane's RTL run carries the module that forces an X on +poison_cycle=N.
 FOURSTATE_EXTRA_kvq_lane := tb/fourstate/fourstate_poison.sv --top fourstate_poison
 
-# Netlists of each level, the routed one where it exists, else the placed one. The ECO revision
-# (rev_suffix _eco) has only routed netlists.
+# Netlists of each level, the routed one where it exists, else the placed one. The other revisions
+# have only routed netlists, in revision_folder.
 FOURSTATE_PARTS_kvq_lane := kvq_lane
 FOURSTATE_PARTS_kvq_ctrl := kvq_ctrl
 FOURSTATE_PARTS_kvq_top  := kvq_top kvq_lane kvq_ctrl
-fourstate_netlist = $(firstword $(wildcard $(BUILD)/$(1)$(rev_suffix)/final.v $(if $(rev_suffix),,$(BUILD)/$(1)/place.v)))
+fourstate_netlist = $(firstword $(wildcard $(call revision_folder,$(1))/final.v $(if $(filter base,$(REVISION)),$(BUILD)/$(1)/place.v)))
 fourstate_copies  = $(foreach part,$(FOURSTATE_PARTS_$(1)),$(FOURSTATE_DIR)/netlist-$(1)/$(part).v)
 
 # $(call fourstate_sim,RUN,LEVEL,SOURCES,OPTIONS)
@@ -59,7 +59,7 @@ $(addprefix fourstate-,$(FOURSTATE_LEVELS)): fourstate-%:
 # names the RVT cell for every flavour. scan_en and scan_in are tied to 0 by the bench.
 $(addprefix fourstate-netlist-,$(FOURSTATE_LEVELS)): fourstate-netlist-%:
 	@$(foreach part,$(FOURSTATE_PARTS_$*),test -n "$(call fourstate_netlist,$(part))" || \
-	  { echo "fourstate-netlist-$*: no netlist of $(part) in $(BUILD)/$(part)$(rev_suffix)"; exit 1; };)
+	  { echo "fourstate-netlist-$*: no netlist of $(part) in $(call revision_folder,$(part))"; exit 1; };)
 	@mkdir -p $(FOURSTATE_DIR)/netlist-$*
 	@$(foreach part,$(FOURSTATE_PARTS_$*),echo "netlist of $(part): $(call fourstate_netlist,$(part))"; \
 	  sed -e 's/_ASAP7_75t_S\?L\b/_ASAP7_75t_R/g' $(call fourstate_netlist,$(part)) \

@@ -417,9 +417,10 @@ def successors(net, layout, masters):
 
 
 def check_chains(layout, masters, settings):
-    # Spare flops stand tied off, outside every chain.
-    flops = set(name for name, comp in layout["components"].items()
-                if comp["master"].startswith("SDFH") and not name.startswith("spare_"))
+    # Spare flops stand tied off, outside every chain, until a metal-only change splices one into a chain;
+    # a chain may then take it, and must give it the chain's clock as any other flop.
+    scan_flops = set(name for name, comp in layout["components"].items() if comp["master"].startswith("SDFH"))
+    flops = set(name for name in scan_flops if not name.startswith("spare_"))
     if not flops:
         return None, "no scan flops"
     layout["pin_nets"] = {(inst, pin): net for net, members in layout["nets"].items() for inst, pin in members}
@@ -435,7 +436,7 @@ def check_chains(layout, masters, settings):
             while True:
                 if ends == [f"scan_out[{chain}]"]:
                     break
-                if len(ends) != 1 or ends[0] not in flops:
+                if len(ends) != 1 or ends[0] not in scan_flops:
                     faults.append(f"chain {chain} breaks after {len(members)} flops")
                     break
                 if ends[0] in on_chain or ends[0] in members:
@@ -457,7 +458,11 @@ def check_chains(layout, masters, settings):
         faults.append(f"{len(missing)} scan flops on no chain, such as {missing[0]}")
     if faults:
         return False, "; ".join(faults[:6])
-    return True, f"{len(on_chain)} flops on {sum(len(c) for c in settings['chains'].values())} chains"
+    spliced = sorted(on_chain - flops)
+    text = f"{len(on_chain)} flops on {sum(len(c) for c in settings['chains'].values())} chains"
+    if spliced:
+        text += f", {len(spliced)} of them spare flops ({', '.join(spliced[:3])}{', ...' if len(spliced) > 3 else ''})"
+    return True, text
 
 
 CHECKS = {

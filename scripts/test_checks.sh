@@ -43,6 +43,9 @@ expect_fail() {
 expect_pass partition_good.def partition.tcl
 # A spare island's flop stays off the chains, and islands are left out of the utilization.
 expect_pass partition_spares.def partition.tcl
+# A spare flop spliced into a chain in metal joins it, on the chain's clock only.
+expect_pass partition_spare_spliced.def partition.tcl
+expect_fail partition_bad_spare_clock.def partition.tcl chains
 expect_fail partition_bad_utilization.def partition.tcl utilization
 expect_fail partition_bad_slvt.def partition.tcl slvt
 expect_fail partition_bad_pins.def partition.tcl pins

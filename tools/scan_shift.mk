@@ -146,7 +146,7 @@ $(addprefix scan-shift-case-,$(SCAN_REPORT_CASES) stale): scan-shift-case-%:
 	matched=$$(grep -c ' report chain [0-9]*$$' $(SCAN_CASE_DIR)/$*/chains.txt 2> /dev/null || true); \
 	if [ $$trace_status -ne 0 ] && grep -Eq '$(SCAN_CASE_PROBLEM_$*)' $(SCAN_CASE_DIR)/$*/trace.log \
 	  && [ "$$matched" = "$(SCAN_CASE_MATCHED_$*)" ]; \
-	then verdict="PASS $*: the level fails on its problem, $$matched chains still match"; \
+	then verdict="PASS $*: the level fails on its problem; chains still matching their report: $$matched"; \
 	else verdict="FAIL $*: trace exit $$trace_status, $${matched:-no} chains matched, $(SCAN_CASE_MATCHED_$*) asked, problem of the case not found or not alone"; fi; \
 	echo "$$verdict" > $(SCAN_CASE_DIR)/$*/verdict.txt; \
 	echo "result $$verdict" >> $(SCAN_CASE_DIR)/$*/summary.txt; \

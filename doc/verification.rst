@@ -177,6 +177,17 @@ number of inversions, and nothing may be unknown once the chain is flushed. ``ma
 link and swaps two in copies of the lane's netlist and passes only when both fail. The simulation has no
 delays, so hold on the shift paths is left to timing, and no capture cycle is simulated.
 
+A level fails when a chain report is missing or a chain is matched to none, which the tracer itself lets
+pass. The ECO revision's chains are checked against the base's reports, since its ECO stage keeps every
+scan connection. The third revision's metal-only change splices a spare flop into control's clk chain, so
+``make REVISION=metal scan-shift`` reads control's report from ``build/kvq_ctrl_metal`` and the others from
+the base. Two targets show that this check fails where it must, on control's netlist of the revision checked.
+``make scan-shift-report-test`` hands it ``tests/cases/scan_shift/kvq_ctrl_clk_short.rpt`` (the clk chain one
+flop short) and a missing report. ``make scan-shift-splice-test`` splices a free spare flop into the clk chain
+of a netlist copy (``scripts/scan_splice.py``): with the matching report the chain must shift one flop longer
+with one inversion more, and with the revision's own report, which is then one flop short as the ECO
+revision's is for the third, the level must fail.
+
 Mutants
 -------
 

@@ -120,10 +120,11 @@ checks with their own tests, and the cell account's test.
 | `make cts-LEVEL route-LEVEL gds-LEVEL` | clock tree, routing with the repair on the routed layout, and GDS of a level |
 | `make views-LEVEL`, `make spef-LEVEL` | a partition's LEF and per-corner Liberty, a level's SPEF |
 | `make signoff-LEVEL` | the whole sign-off run of a level (also `kvq_lane_eco`, `kvq_ctrl_eco`, `kvq_top_eco`), after building it |
-| `make signoff` | `make signoff-base`, then `make signoff-eco`: every level of the revision rebuilt to GDS (the ECO stage on the base partitions for the ECO revision) and signed off whole, then the revision's scan shift, four-state, flat timing and routed layout checks |
-| `make REVISION=eco CHECK` | the scan shift, four-state, flat timing and routed layout checks of the ECO revision |
+| `make signoff` | `make signoff-base`, `make signoff-eco`, then `make signoff-metal`: every level of the revision rebuilt to GDS (the ECO stage on the base partitions for the ECO revision, the metal-only stage on control's ECO layout for the third) and signed off whole, then the revision's scan shift, four-state, flat timing and routed layout checks |
+| `make REVISION=eco CHECK`, `make REVISION=metal CHECK` | the scan shift, four-state, flat timing and routed layout checks of the ECO revision (build/LEVEL_eco) or of the third revision (the ECO lane, build/kvq_ctrl_metal and build/kvq_top_metal), each into folders with the revision's suffix |
 | `make flat-timing` | flat timing across the levels, func and shift at SS and FF |
 | `make scan-shift`, `make fourstate` | the scan shift simulation of every chain; the four-state simulation of the RTL (`fourstate-netlist-LEVEL` for netlists) |
+| `make scan-shift-report-test`, `make scan-shift-splice-test` | control's scan shift shown failing on a chain report one flop short and on a missing one; a spare flop spliced into its clk chain, passing with the spliced report and failing with the one before the splice |
 | `make equiv-LEVEL`, `make equiv-placed-kvq_lane` | equivalence of a netlist with the RTL |
 | `make early-LEVEL`, `make bench-LEVEL` | the sign-off command's early and bench checks |
 | `make model` | the Murphi models (needs the `rumur` package; not part of CI) |

@@ -14,7 +14,7 @@ SCAN_SEED          ?= 1
 # from their routed netlists alone, in revision_folder. Their chain reports are the base's, since the ECO
 # stage adds no register and keeps every scan connection, but for the levels in SCAN_REVISION_REPORTS_rev,
 # whose own layout stage writes the report: the third revision splices a spare flop into control's clk
-# chain in metal. SCAN_NETLIST_LEVEL and SCAN_REPORT_LEVEL stand in for a level's netlist and report.
+# chain in metal. SCAN_NETLIST_LEVEL and SCAN_REPORT_LEVEL, where set, replace a level's netlist and report.
 SCAN_REVISION_REPORTS_metal := kvq_ctrl
 scan_netlist  = $(or $(SCAN_NETLIST_$(1)),$(if $(filter base,$(REVISION)),$(scan_base_netlist),$(call revision_folder,$(1))/final.v))
 scan_base_netlist = $(or $(wildcard $(BUILD)/$(1)/final.v),$(BUILD)/$(1)/place.v)

@@ -400,9 +400,14 @@ set lengthened 0
 foreach line $lines {
   if {[regexp {^chain (\d+) clock clk flops (\d+) (.*)$} $line -> chain flops rest]} {
     set line "chain $chain clock clk flops [expr {$flops + 1}] $rest"
+    set clk_chain $chain
     incr lengthened
   }
   puts $out $line
+}
+# Where the spare flop stands in the chain: after the near flop, ahead of the far one
+if {$lengthened == 1} {
+  puts $out "spliced chain $clk_chain clock clk flop [$flop getName] after [$link_near getName] before [$link_far getName] inversions 1"
 }
 close $out
 if {$lengthened != 1} { fail "$lengthened chains of clk in $::env(BASE_CHAINS), one expected" }

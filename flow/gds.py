@@ -40,5 +40,8 @@ empty = [cell.name for cell in layout.each_cell()
 if empty:
     print("cells without layout: " + " ".join(sorted(empty)[:20]))
     sys.exit(1)
-layout.write(args.gds)
+# No time stamps, so that one DEF always streams to the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.gds, save_options)
 print(f"{top.name}: {layout.cells()} cells, {layout.layers()} layers, written to {args.gds}")

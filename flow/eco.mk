@@ -299,6 +299,42 @@ metal-count-test:
 	@python3 scripts/eco_count.py --base $(ECO_COUNT_CASES)/base.def --eco $(ECO_COUNT_CASES)/base.def $(METAL_COUNT_LIMITS)
 	@echo "metal-count-test: passed"
 
+# TIMING OF WHAT THE CHANGE TOUCHED, BEFORE AND AFTER
+# Before is the ECO revision read from its DEF as the third revision is (flow/metal_final.tcl), so that both
+# sides come from one kind of database and extraction. One session a corner and revision.
+METAL_BEFORE := $(METAL_DIR_kvq_ctrl)/before
+$(METAL_BEFORE)/final.odb: $(BUILD)/kvq_ctrl_eco/final.def flow/metal_final.tcl
+	@mkdir -p $(METAL_BEFORE)/logs && cp $< $(METAL_BEFORE)/final.def
+	$(call metal_step,flow/metal_final.tcl,before_final,RESULTS_DIR=$(METAL_BEFORE))
+$(METAL_BEFORE)/final.spef: $(METAL_BEFORE)/final.odb flow/spef.tcl
+	$(call metal_step,flow/spef.tcl,before_spef,RESULTS_DIR=$(METAL_BEFORE) SPEF_FILE=$@)
+
+metal_watch = $(METAL_DIR_kvq_ctrl)/reports/metal_summary.rpt
+$(METAL_DIR_kvq_ctrl)/reports/metal_timing.rpt: $(METAL_BEFORE)/final.spef $(METAL_DIR_kvq_ctrl)/final.spef \
+  $(metal_watch) flow/metal_timing.tcl
+	@rm -f $@.part
+	@leaf=$$(awk '$$1 == "clock_leaf" {print $$2}' $(metal_watch)); \
+	flop=$$(awk '$$1 == "spare" && /register/ {print $$2}' $(metal_watch)); \
+	far=$$(awk '$$1 == "scan_link" {print $$6}' $(metal_watch)); \
+	test -n "$$leaf" -a -n "$$flop" -a -n "$$far" || { echo "no leaf, flop or spliced flop in $(metal_watch)"; exit 1; }; \
+	for side in before:$(METAL_BEFORE) after:$(METAL_DIR_kvq_ctrl); do for corner in SS FF; do \
+	  DESIGN_NAME=kvq_ctrl PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(METAL_THREADS) CORNER=$$corner \
+	  LEVEL_DIR=$${side#*:} REVISION_LABEL=$${side%%:*} SDC_FILE=constraints/kvq_ctrl.func.sdc TIMING_REPORT=$@.part \
+	  LEAF_NET=$$leaf WATCH_PINS="$$flop/D $$flop/SI $$far/SI {u_core_regs.core_irq\$$*/D} {u_core_regs.cross_read_data[1]\$$*/D}" \
+	  $(PNR) -exit -no_splash flow/metal_timing.tcl > $(METAL_DIR_kvq_ctrl)/logs/metal_timing_$${side%%:*}_$$corner.log 2>&1 \
+	  || { tail -20 $(METAL_DIR_kvq_ctrl)/logs/metal_timing_$${side%%:*}_$$corner.log; exit 1; }; \
+	done; done
+	@mv $@.part $@ && cat $@
+
+$(METAL_DIR_kvq_ctrl)/metal.png: $(METAL_DIR_kvq_ctrl)/final.def flow/metal_picture.tcl
+	@DESIGN_NAME=kvq_ctrl PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< CHANGED_NETS=$(METAL_DIR_kvq_ctrl)/metal_nets.txt \
+	  PICTURE_WIDTH=400 PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/metal_picture.tcl \
+	  > $(METAL_DIR_kvq_ctrl)/logs/metal_picture.log 2>&1 || { tail -20 $(METAL_DIR_kvq_ctrl)/logs/metal_picture.log; exit 1; }
+	@test -s $@ && echo $@
+
+.PHONY: metal-report-kvq_ctrl
+metal-report-kvq_ctrl: $(METAL_DIR_kvq_ctrl)/reports/metal_timing.rpt $(METAL_DIR_kvq_ctrl)/metal.png
+
 # TOP
 # 1.1's top, its netlist, SPEF and synthesis netlist copied beside the merged GDS, as for the ECO revision.
 $(BUILD)/kvq_top_metal/base.sha256: FORCE
@@ -321,3 +357,18 @@ eco-kvq_top_metal: $(BUILD)/kvq_top_metal/final.gds $(addprefix $(BUILD)/kvq_top
 # WHOLE SIGN-OFF OF THE THIRD REVISION'S LEVELS
 signoff-kvq_ctrl_metal signoff-kvq_top_metal: signoff-%_metal: metal-sources eco-%_metal FORCE
 	$(SIGNOFF) run signoff/$*_metal.toml $(SIGNOFF_ARGS)
+
+# LAYOUTS OF RELEASE 1.1
+# The base and ECO revisions' routed DEFs and netlists, built at this commit, against release 1.1's
+# (runs/layouts-1.1.sha256). The GDS is streamed from the DEF and left out, since 1.1's GDS files carried
+# time stamps. The test hands the check one changed hash and expects it to fail.
+LAYOUTS_1_1 := runs/layouts-1.1.sha256
+.PHONY: layouts-1.1-check layouts-1.1-check-test
+layouts-1.1-check:
+	@grep -v '^#' $(LAYOUTS_1_1) | sed 's|  build/|  $(BUILD)/|' | sha256sum --strict -c - \
+	  || { echo "layouts-1.1-check: a layout differs from release 1.1's"; exit 1; }
+	@echo "layouts-1.1-check: $$(grep -vc '^#' $(LAYOUTS_1_1)) files equal release 1.1's"
+layouts-1.1-check-test:
+	@if grep -v '^#' tests/cases/layouts/changed.sha256 | sed 's|  build/|  $(BUILD)/|' | sha256sum --strict -c - > /dev/null 2>&1; then \
+	  echo "layouts-1.1-check-test: the changed hash passed"; exit 1; fi
+	@echo "layouts-1.1-check-test: the changed hash failed the check, as it should"

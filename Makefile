@@ -40,6 +40,7 @@ include tools/scan_shift.mk
 -include flow/handoff.mk
 include eco/eco.mk
 -include flow/eco.mk
+-include flow/masks.mk
 
 LEVELS     := kvq_lane kvq_ctrl kvq_top
 SIGNOFF    := signoff

@@ -58,12 +58,16 @@ $(addprefix congestion-map-,$(LAYOUT_LEVELS)): congestion-map-%:
 # level adds its ECO stage to the base's stages, and is reconciled with its sign-off report and the ECO
 # summary. The databases are read where they stand and are no prerequisites, so the account never
 # starts a layout stage; each stage's record must list the database before it as it is now.
-ACCOUNT_LEVELS := $(LAYOUT_LEVELS) kvq_lane_eco kvq_ctrl_eco
+# The third revision of control adds the metal-only stage to the ECO revision's stages. It must hold
+# the ECO revision's cells alone, with the same masters, and the spares that it connected are named as
+# used; its count is reconciled with the ECO revision's own account, which must be of the ECO database
+# as it is now (make cell-account-kvq_ctrl_eco first), and with its sign-off report where one has run.
+ACCOUNT_LEVELS := $(LAYOUT_LEVELS) kvq_lane_eco kvq_ctrl_eco kvq_ctrl_metal
 ACCOUNT_CACHE  := $(BUILD)/cell_account
 ACCOUNT_STAGES := floorplan:floorplan scan:scan place:place cts:cts global_route:global_route route:route repair:final
 ACCOUNT_LINKS  := floorplan:synth/netlist.v scan_swap:floorplan.odb place:scan.odb cts:place.odb route:cts.odb \
   repair:route.odb
-account_base = $(patsubst %_eco,%,$(1))
+account_base = $(patsubst %_metal,%,$(patsubst %_eco,%,$(1)))
 pair_first   = $(word 1,$(subst :, ,$(1)))
 pair_second  = $(word 2,$(subst :, ,$(1)))
 
@@ -71,7 +75,7 @@ pair_second  = $(word 2,$(subst :, ,$(1)))
 account_arguments = --level $(1) --module $(2) --netlist $(BUILD)/$(2)/synth/netlist.v \
   $(foreach pair,$(ACCOUNT_STAGES),--stage $(call pair_first,$(pair))=$(BUILD)/$(2)/$(call pair_second,$(pair)).odb) \
   $(foreach pair,$(ACCOUNT_LINKS),--record $(BUILD)/$(2)/stamps/$(call pair_first,$(pair)).done=$(BUILD)/$(2)/$(call pair_second,$(pair))) \
-  $(if $(filter $(1),$(2)),$(account_base_arguments),$(account_eco_arguments))
+  $(if $(filter $(1),$(2)),$(account_base_arguments),$(if $(filter %_metal,$(1)),$(account_metal_arguments),$(account_eco_arguments)))
 account_base_arguments = --tool-count $(BUILD)/$(2)/reports/repair_vt.rpt \
   --fill-log $(BUILD)/$(2)/logs/route.log --fill-log $(BUILD)/$(2)/logs/repair.log \
   $(addprefix --signoff-report ,$(wildcard $(BUILD)/signoff/$(1)/report.json))
@@ -79,6 +83,14 @@ account_eco_arguments = --stage eco=$(BUILD)/$(1)/final.odb \
   --record $(BUILD)/$(1)/stamps/eco.done=$(BUILD)/$(1)/base.sha256 --record $(BUILD)/$(1)/base.sha256=$(BUILD)/$(2)/final.odb \
   --fill-log $(BUILD)/$(1)/logs/eco.log --eco-summary $(BUILD)/$(1)/reports/eco_summary.rpt \
   --signoff-report $(BUILD)/signoff/$(1)/report.json
+account_metal_arguments = --stage eco=$(BUILD)/$(2)_eco/final.odb \
+  --record $(BUILD)/$(2)_eco/stamps/eco.done=$(BUILD)/$(2)_eco/base.sha256 --record $(BUILD)/$(2)_eco/base.sha256=$(BUILD)/$(2)/final.odb \
+  --eco-summary $(BUILD)/$(2)_eco/reports/eco_summary.rpt \
+  --stage metal=$(BUILD)/$(1)/final.odb --record $(BUILD)/$(1)/stamps/metal.done=$(BUILD)/$(1)/base.sha256 \
+  --record $(BUILD)/$(1)/base.sha256=$(BUILD)/$(2)_eco/final.odb \
+  --same-cells-as eco --reference-account $(BUILD)/$(2)_eco/reports/cell_account.txt \
+  --spares eco=$(BUILD)/$(2)_eco/final.odb --spares metal=$(BUILD)/$(1)/final.odb \
+  $(addprefix --signoff-report ,$(wildcard $(BUILD)/signoff/$(1)/report.json))
 
 .PHONY: $(addprefix cell-account-,$(ACCOUNT_LEVELS)) cell-account-test
 $(addprefix cell-account-,$(ACCOUNT_LEVELS)): cell-account-%: FORCE
@@ -88,11 +100,18 @@ $(addprefix cell-account-,$(ACCOUNT_LEVELS)): cell-account-%: FORCE
 # TEST OF THE CELL ACCOUNT
 # Stage dumps written by hand. Passes only if the account fails the case with a cell of no kind, naming
 # that cell, and the case whose count differs from the tool's, and passes the one that reconciles with
-# its four spare cells (two of them spare islands', one a tie cell) counted as spares.
+# its four spare cells (two of them spare islands', one a tie cell) counted as spares. The metal-only
+# cases follow the reconciled one with a stage that must hold its cells: the account must fail a cell
+# added there and a spare that drives a load with every input still tied, naming each, and pass the
+# case that connects two spares, naming both as used.
 ACCOUNT_CASES := tests/cases/cell_account
 account_case = python3 scripts/cell_account.py --level $(1) --module tiny --netlist $(ACCOUNT_CASES)/netlist.v \
   $(foreach stage,floorplan place cts,--stage $(stage)=$(ACCOUNT_CASES)/$(stage).tsv) --stage repair=$(ACCOUNT_CASES)/$(1).tsv \
   --tool-count $(ACCOUNT_CASES)/repair_vt.rpt --fill-log $(ACCOUNT_CASES)/route.log
+metal_case = python3 scripts/cell_account.py --level $(1) --module tiny --netlist $(ACCOUNT_CASES)/netlist.v \
+  $(foreach stage,floorplan place cts,--stage $(stage)=$(ACCOUNT_CASES)/$(stage).tsv) --stage repair=$(ACCOUNT_CASES)/reconciled.tsv \
+  --stage metal=$(ACCOUNT_CASES)/$(1).tsv --tool-count $(ACCOUNT_CASES)/repair_vt.rpt --fill-log $(ACCOUNT_CASES)/route.log \
+  --same-cells-as repair --spares repair=$(ACCOUNT_CASES)/spares_repair.tsv --spares metal=$(ACCOUNT_CASES)/spares_$(2).tsv
 cell-account-test:
 	@mkdir -p $(BUILD)/cell_account_test
 	@if $(call account_case,unknown_kind) > $(BUILD)/cell_account_test/unknown_kind.log 2>&1; then \
@@ -109,4 +128,22 @@ cell-account-test:
 	  || { cat $(BUILD)/cell_account_test/reconciled.log; echo "cell-account-test: reconciled failed the account"; exit 1; }
 	@grep -qE "^spare cells +0 +0 +4 +0 +0 +4$$" $(BUILD)/cell_account_test/reconciled.log \
 	  || { cat $(BUILD)/cell_account_test/reconciled.log; echo "cell-account-test: reconciled counts other than 4 spare cells"; exit 1; }
+	@if $(call metal_case,metal_added,used) > $(BUILD)/cell_account_test/metal_added.log 2>&1; then \
+	  echo "cell-account-test: metal_added passed the account"; exit 1; fi
+	@grep -q "^    added: eco_cell_9 (INVx1_ASAP7_75t_R)$$" $(BUILD)/cell_account_test/metal_added.log \
+	  || { cat $(BUILD)/cell_account_test/metal_added.log; echo "cell-account-test: metal_added failed without naming its cell"; exit 1; }
+	@echo "cell-account-test: metal_added failed the account and named eco_cell_9, as it should"
+	@if $(call metal_case,metal_used,tied_used) > $(BUILD)/cell_account_test/metal_tied_used.log 2>&1; then \
+	  echo "cell-account-test: metal_tied_used passed the account"; exit 1; fi
+	@grep -q "fault: spare_island_0_0_nand2_0 at metal drives 1 load on eco_n2 with every input still on a tie net" \
+	  $(BUILD)/cell_account_test/metal_tied_used.log \
+	  || { cat $(BUILD)/cell_account_test/metal_tied_used.log; echo "cell-account-test: metal_tied_used failed for another reason"; exit 1; }
+	@echo "cell-account-test: metal_tied_used failed on its tied spare, as it should"
+	@$(call metal_case,metal_used,used) > $(BUILD)/cell_account_test/metal_used.log 2>&1 \
+	  || { cat $(BUILD)/cell_account_test/metal_used.log; echo "cell-account-test: metal_used failed the account"; exit 1; }
+	@grep -q "^  metal .* 4 spare cells: 2 ties, 0 unused, 2 used, 2 of them not used at repair$$" $(BUILD)/cell_account_test/metal_used.log \
+	  && grep -q "^    spare_island_0_0_nand2_0 (NAND2xp5_ASAP7_75t_R, new since repair): A on eco_n1;" $(BUILD)/cell_account_test/metal_used.log \
+	  && grep -q "^    spare_0 (NAND2xp5_ASAP7_75t_R, new since repair): A on n2;" $(BUILD)/cell_account_test/metal_used.log \
+	  || { cat $(BUILD)/cell_account_test/metal_used.log; echo "cell-account-test: metal_used did not name its two used spares"; exit 1; }
+	@echo "cell-account-test: metal_used reconciled with its two spares named as used"
 	@echo "cell-account-test: passed"

@@ -8,6 +8,10 @@ of databases that holds its name up to the routed one; the synthesized netlist c
 
 A stage is given as NAME=PATH. A database (.odb) is dumped by the layout tool through
 flow/cell_account_dump.tcl, once for each content; any other path is read as such a dump.
+
+A metal-only revision adds no cell: --same-cells-as names the stage whose instances and masters the routed
+database must hold, and --spares names the stages whose spare cells are sorted into used and unused from
+the pins that flow/spare_dump.tcl lists. An unused spare has every input on a net that a tie cell drives.
 """
 
 import argparse
@@ -166,17 +170,117 @@ def read_dump(path, masters):
     return instances
 
 
+# SPARE CELLS
+ISLAND_CELL = re.compile(r"spare_island_(\d+)_(\d+)_([a-z0-9]+)_\d+$")
+DIRECTIONS = {"input", "output", "inout"}
+
+
+def plural(count, noun):
+    return f"{count} {noun}" + ("" if count == 1 else "s")
+
+
+def read_spare_dump(path):
+    """Spare cell name to its master and pins, each (pin, direction, net, tied, loads)."""
+    cells = {}
+    count = None
+    lines = 0
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.rstrip("\n").split("\t")
+            if count is not None:
+                raise AccountError(f"{path}:{number}: a line after the end line")
+            if fields[0] == "end" and len(fields) == 2 and fields[1].isdigit():
+                count = int(fields[1])
+                continue
+            if len(fields) != 7 or fields[3] not in DIRECTIONS or fields[5] not in ("0", "1") \
+                    or not fields[6].isdigit() or not fields[0].startswith("spare_"):
+                raise AccountError(f"{path}:{number}: not a spare dump line: {line.rstrip()}")
+            name, master, pin, direction, net, tied, loads = fields
+            cell = cells.setdefault(name, {"master": master, "pins": []})
+            if cell["master"] != master:
+                raise AccountError(f"{path}:{number}: {name} has masters {cell['master']} and {master}")
+            cell["pins"].append((pin, direction, net, tied == "1", int(loads)))
+            lines += 1
+    if count is None:
+        raise AccountError(f"{path}: no end line, so the dump was cut short")
+    if count != lines:
+        raise AccountError(f"{path}: {lines} pins against {count} on the end line")
+    return cells
+
+
+def spare_kind(name, master):
+    found = ISLAND_CELL.match(name)
+    if found:
+        return found.group(3), f"{found.group(1)}_{found.group(2)}"
+    return master.split("_")[0], "ECO sites"
+
+
+def sort_spares(stage, cells, instances, masters):
+    """Used and unused spares of one stage, and the faults of their pins. A spare is used when an input
+    is on a net that no tie cell drives; one that drives a load with every input tied, or has an open
+    input, is a fault."""
+    named = {name for name in instances if name.startswith("spare_")}
+    if set(cells) != named:
+        extra = sorted(set(cells) - named)
+        lacking = sorted(named - set(cells))
+        raise AccountError(f"the spare dump of {stage} and its database differ: "
+                           f"{len(extra)} spares only in the dump{', such as ' + extra[0] if extra else ''}, "
+                           f"{len(lacking)} only in the database{', such as ' + lacking[0] if lacking else ''}")
+    used = {}
+    unused = []
+    ties = []
+    faults = []
+    for name, cell in sorted(cells.items()):
+        if masters.get(instances[name][0], ("", False))[0] in TIE_TYPES:
+            ties.append(name)
+            continue
+        inputs = [pin for pin in cell["pins"] if pin[1] == "input"]
+        outputs = [pin for pin in cell["pins"] if pin[1] != "input"]
+        signals = [(pin, net) for pin, _, net, tied, _ in inputs if net != "-" and not tied]
+        loads = [(pin, net, count) for pin, _, net, _, count in outputs if count]
+        for pin, _, net, _, _ in inputs:
+            if net == "-":
+                faults.append(f"{name}/{pin} at {stage} is open")
+        if loads and not signals:
+            faults.append(f"{name} at {stage} drives {plural(sum(count for _, _, count in loads), 'load')} on "
+                          f"{loads[0][1]} with every input still on a tie net")
+        if signals:
+            used[name] = (cell["master"], signals, loads)
+        else:
+            unused.append(name)
+    return used, unused, ties, faults
+
+
+def compare_cells(routed, frozen):
+    """Names added, removed and with another master in the routed instances against a frozen stage's."""
+    added = sorted(name for name in routed if name not in frozen)
+    removed = sorted(name for name in frozen if name not in routed)
+    remastered = sorted(name for name in routed if name in frozen and routed[name][0] != frozen[name][0])
+    return added, removed, remastered
+
+
 # KIND OF A CELL
+def uncounted_kind(name, master, masters):
+    """Macro, fill or tap, which the counts leave out, else None."""
+    master_type = masters.get(master, ("", False))[0]
+    if name.startswith("spare_"):
+        return None
+    if master_type == "BLOCK":
+        return "macro"
+    if master_type in FILL_TYPES or master.startswith(("FILLER", "DECAP")):
+        return "fill"
+    if master_type in TAP_TYPES:
+        return "tap"
+    return None
+
+
 def kind_of(name, first_stage, first_master, routed_net_type, masters):
     master_type, sequential = masters.get(first_master, ("", False))
     if name.startswith("spare_"):
         return "spare"
-    if master_type == "BLOCK":
-        return "macro"
-    if master_type in FILL_TYPES or first_master.startswith(("FILLER", "DECAP")):
-        return "fill"
-    if master_type in TAP_TYPES:
-        return "tap"
+    uncounted = uncounted_kind(name, first_master, masters)
+    if uncounted:
+        return uncounted
     if first_stage == "synthesis":
         if first_master.startswith("ICG"):
             return "clock_gates"
@@ -233,6 +337,19 @@ def eco_cells_added(path):
     if len(counts) != 1:
         raise AccountError(f"{path}: {len(counts)} cells_added lines, not one")
     return int(counts[0])
+
+
+def reference_account(path, database):
+    """Counted cells of a reconciled account whose last stage is the given database as it is now."""
+    with open(path) as stream:
+        text = stream.read()
+    verdict = re.search(r"^cell account of (\S+): reconciled, (\d+) counted cells$", text, flags=re.M)
+    if not verdict:
+        raise AccountError(f"{path} is not a reconciled cell account")
+    stages = re.findall(r"^  \S+\s+(\S+)\s+\d+ instances(?:\s+sha256 ([0-9a-f]+)\.\.\.)?$", text, flags=re.M)
+    if not stages or stages[-1][0] != database or not sha256_of(database).startswith(stages[-1][1] or "-"):
+        raise AccountError(f"{path} is not the account of {database} as it is now: run that level's account again")
+    return verdict.group(1), int(verdict.group(2))
 
 
 def check_record(record, source):
@@ -299,6 +416,12 @@ def main():
     parser.add_argument("--fill-log", action="append", default=[],
                         help="logs of the stages that placed fill, in flow order")
     parser.add_argument("--eco-summary", help="the ECO stage's summary, with cells_added")
+    parser.add_argument("--same-cells-as", metavar="STAGE",
+                        help="a stage whose instances, by name and master, the routed database must hold alone")
+    parser.add_argument("--reference-account", help="the reconciled account of the --same-cells-as database")
+    parser.add_argument("--spares", action="append", default=[], metavar="STAGE=PATH",
+                        help="saved database or spare dump of a stage, whose spare cells are sorted by use")
+    parser.add_argument("--spare-dump-script", default="flow/spare_dump.tcl")
     parser.add_argument("--report", help="file for the account, besides stdout")
     args = parser.parse_args()
 
@@ -320,6 +443,12 @@ def account(args):
         if not name or not path:
             raise AccountError(f"--stage {entry} is not NAME=PATH")
         stage_paths.append((name, path))
+    spare_paths = []
+    for entry in args.spares:
+        name, _, path = entry.partition("=")
+        if not name or not path:
+            raise AccountError(f"--spares {entry} is not STAGE=PATH")
+        spare_paths.append((name, path))
 
     # Stage records
     for entry in args.record:
@@ -338,6 +467,8 @@ def account(args):
     returned = set()
     previous = netlist
     first_layout = None
+    kept_stages = set(name for name, _ in spare_paths) | ({args.same_cells_as} if args.same_cells_as else set())
+    kept = {}
     for name, path in stage_paths:
         if path.endswith(".odb"):
             if not args.pnr or not args.cache:
@@ -356,10 +487,15 @@ def account(args):
                 runs[instance] = (index, master)
         stages.append(name)
         sources.append((path, digest, len(instances)))
+        if name in kept_stages:
+            kept[name] = instances
         if first_layout is None:
             first_layout = instances
         previous = instances
     routed = previous
+    unknown_stages = sorted(kept_stages - set(kept))
+    if unknown_stages:
+        raise AccountError(f"--spares or --same-cells-as names stage {unknown_stages[0]}, which no --stage gives")
     missing = [name for name in netlist if name not in first_layout]
     if missing:
         raise AccountError(f"{len(missing)} instances of the netlist are not in {stage_paths[0][1]}, "
@@ -401,6 +537,25 @@ def account(args):
     if args.signoff_report:
         checks.append(("the sign-off report's placed_cells", signoff_count(args.signoff_report), counted,
                        f"{args.signoff_report}: every instance but fill, decaps, taps and macros"))
+    if args.same_cells_as:
+        stage = args.same_cells_as
+        frozen_path = sources[stages.index(stage)][0]
+        frozen = compare_cells(routed, kept[stage])
+        frozen_counted = sum(1 for name, (master, _) in kept[stage].items() if not uncounted_kind(name, master, masters))
+        checks.append((f"the counted cells of stage {stage}", frozen_counted, counted, frozen_path))
+        for label, names in zip(("added", "removed", "with another master"), frozen):
+            details = [f"{label}: {name} ({(routed.get(name) or kept[stage][name])[0]})" for name in names[:20]]
+            if len(names) > 20:
+                details.append(f"and {len(names) - 20} more")
+            checks.append((f"cells {label} against stage {stage}", 0, len(names),
+                           f"the instances and masters of {frozen_path} and of the routed database", details))
+    if args.reference_account:
+        if not args.same_cells_as:
+            raise AccountError("--reference-account needs --same-cells-as")
+        frozen_path = sources[stages.index(args.same_cells_as)][0]
+        level, reference_counted = reference_account(args.reference_account, frozen_path)
+        checks.append((f"the counted cells of {level}'s own account", reference_counted, counted,
+                       args.reference_account))
     if not checks:
         raise AccountError("neither the layout tool's count nor a sign-off report to reconcile with")
     if args.fill_log:
@@ -408,6 +563,17 @@ def account(args):
         checks.append(("the fill that the layout tool placed last", placed, fill, f"{log}, 'Placed N filler instances'"))
     if args.eco_summary:
         checks.append(("the ECO stage's cells_added", eco_cells_added(args.eco_summary), eco, args.eco_summary))
+
+    # Spares by use
+    spare_stages = []
+    for stage, path in spare_paths:
+        if path.endswith(".odb"):
+            if not args.pnr or not args.cache:
+                raise AccountError(f"{path} needs --pnr and --cache for its dump")
+            dump = dump_database(path, args.spare_dump_script, args.pnr, args.cache, args.tool_version)
+        else:
+            dump = path
+        spare_stages.append((stage, path) + sort_spares(stage, read_spare_dump(dump), kept[stage], masters))
 
     # Report
     text = [f"Cell account of {args.level}, written by scripts/cell_account.py",
@@ -425,12 +591,50 @@ def account(args):
     text.extend(table(stages, counts))
     text += ["", "reconciliation:"]
     failed = []
-    for label, theirs, ours, where in checks:
+    for label, theirs, ours, where, *details in checks:
         verdict = "equal" if theirs == ours else f"DIFFERS by {ours - theirs:+d}"
         text.append(f"  {label}: {theirs} against {ours} here ({verdict})")
         text.append(f"    from {where}")
+        text += [f"    {line}" for line in (details[0] if details else [])]
         if theirs != ours:
             failed.append(label)
+    if spare_stages:
+        text += ["", "spare cells by use (used: an input on a net that no tie cell drives):"]
+        stage_width = max(len(stage) for stage, *_ in spare_stages)
+        spare_path_width = max(len(path) for _, path, *_ in spare_stages)
+        earlier = None
+        for stage, path, used, unused, ties, faults in spare_stages:
+            since = f", {sum(1 for name in used if name not in earlier)} of them not used at {earlier_stage}" \
+                if earlier is not None else ""
+            text.append(f"  {stage.ljust(stage_width)}  {path.ljust(spare_path_width)}  "
+                        f"{len(used) + len(unused) + len(ties)} spare cells: {len(ties)} ties, {len(unused)} unused, "
+                        f"{len(used)} used{since}")
+            earlier, earlier_stage = used, stage
+        stage, _, used, _, _, _ = spare_stages[-1]
+        if used:
+            kinds = {}
+            islands = {}
+            for name, (master, _, _) in used.items():
+                kind, island = spare_kind(name, master)
+                kinds[kind] = kinds.get(kind, 0) + 1
+                islands[island] = islands.get(island, 0) + 1
+            text.append(f"  used at {stage} by kind (island cells by kind, ECO sites by master): "
+                        + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
+            text.append(f"  used at {stage} by island: "
+                        + ", ".join(f"{island} {count}" for island, count in sorted(islands.items())))
+            text.append(f"  used at {stage}:")
+            previous_used = spare_stages[-2][2] if len(spare_stages) > 1 else {}
+            for name, (master, signals, loads) in sorted(used.items()):
+                driven = "; ".join(f"{pin} drives {plural(count, 'load')} on {net}" for pin, net, count in loads) \
+                    or "drives no load"
+                new = f", new since {spare_stages[-2][0]}" if len(spare_stages) > 1 and name not in previous_used else ""
+                text.append(f"    {name} ({master}{new}): " + ", ".join(f"{pin} on {net}" for pin, net in signals)
+                            + f"; {driven}")
+        for stage, _, _, _, _, faults in spare_stages:
+            for fault in faults:
+                text.append(f"  fault: {fault}")
+            if faults:
+                failed.append(f"the spare pins at {stage} ({plural(len(faults), 'fault')})")
     synthesized_kinds = ", ".join(f"{resized[kind]} {LABELS[kind]}" for kind in ("logic", "flops", "clock_gates", "tie")
                                   if kind in resized) or "none"
     notes = [
@@ -443,7 +647,7 @@ def account(args):
         "(sram_clock_buffer_*) and any buffer or inverter added in layout whose output net is a clock net. Setup "
         "repair cells are repair_timing's rebuffering, splitting, cloning and rebuilt logic (rebuffer*, split*, "
         "clone*, remap*); slew and length buffers are repair_design's (load_slew*, wire*, max_length*). Spare cells are every instance "
-        "named spare_*, used by an ECO or not.",
+        "named spare_*, used by an ECO or not" + (", and those in use are named above." if spare_stages else "."),
         f"Names that left a database and came back, counted at their return: "
         f"{sum(1 for name in returned if name in routed)}.",
     ]

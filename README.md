@@ -133,8 +133,10 @@ checks with their own tests, and the cell account's test.
 | `make eco-LEVEL`, `make eco-count-LEVEL`, `make eco-count-test` | the ECO stage on a routed partition and its cell count |
 | `make equiv-eco-LEVEL`, `make equiv-eco-chain-LEVEL` | an ECO netlist proved against the patched RTL, directly or through the patched synthesis |
 | `make cell-map-LEVEL`, `make congestion-map-LEVEL` | a placed level's cells by kind; the global route's congestion |
-| `make cell-account-LEVEL` | a routed level's cells by kind and by the stage that added them, reconciled with the layout tool's count and the sign-off's placed_cells (also `kvq_lane_eco`, `kvq_ctrl_eco`) |
-| `make cell-account-test` | the cell account shown failing on a cell of no kind and on a count that differs |
+| `make cell-account-LEVEL` | a routed level's cells by kind and by the stage that added them, reconciled with the layout tool's count and the sign-off's placed_cells (also `kvq_lane_eco`, `kvq_ctrl_eco`, and `kvq_ctrl_metal`, which must hold the ECO revision's cells and names the spares that it connected) |
+| `make cell-account-test` | the cell account shown failing on a cell of no kind, on a count that differs, on a cell added by a metal-only change and on a spare that drives a load with every input still tied |
+| `make mask-compare-kvq_ctrl_metal` | every GDS layer of control's third revision against the ECO revision's, flattened: the masks remade, failing on a change outside M1 to M4 and V1 to V3 (build/kvq_ctrl_metal/reports/masks.rpt) |
+| `make mask-compare-test` | the mask comparison shown failing on a missing file, a cut-short file, a layer outside the kit's map and a change on a held layer, and passing a change on M2 and V1 |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC (one a mode and corner) of both revisions; `-j4` runs the SDC sessions side by side |
 | `make handoff-sdc-check`, `make handoff-sdc-check-test` | each delivered SDC against the constraints it was written from, in OpenSTA on the hand-off's files; the check shown failing on changed port budgets |
 | `make integration-notes RUN_NAME=... RUN_COMMIT=... RUN_COMMAND=...`, `make integration-notes-test` | doc/integration_tables.rst from the hand-off, the final DEFs and the named sign-off run's reports; the generator shown listing islands and stopping on limits that are not the run's |

@@ -238,7 +238,7 @@ $(METAL_DIR_kvq_ctrl)/base.sha256: FORCE
 
 $(call stage_stamp,kvq_ctrl_metal,metal): $(METAL_DIR_kvq_ctrl)/base.sha256 FORCE
 	$(call layout_stamp,kvq_ctrl_metal,metal,$(METAL_DIR_kvq_ctrl)/base.sha256 $(METAL_SCRIPTS) $(call layout_settings,kvq_ctrl),NUM_CORES=$(METAL_THREADS) held=$(METAL_HELD_LAYERS) top=$(METAL_TOP_LAYER))
-$(addprefix $(METAL_DIR_kvq_ctrl)/,final.odb final.def final.v reports/scan_chains.rpt reports/metal_summary.rpt) &: \
+$(addprefix $(METAL_DIR_kvq_ctrl)/,final.odb final.def final.v reports/scan_chains.rpt reports/metal_summary.rpt reports/metal_registers.txt) &: \
   $(call stage_stamp,kvq_ctrl_metal,metal)
 	$(call stage_start,kvq_ctrl_metal,metal)
 	$(call metal_step,flow/eco_metal.tcl,metal_edit,BASE_DB=$(BUILD)/kvq_ctrl_eco/final.odb BASE_CHAINS=$(BUILD)/kvq_ctrl/reports/scan_chains.rpt)
@@ -278,11 +278,17 @@ METAL_OUTPUTS := $(addprefix $(METAL_DIR_kvq_ctrl)/,final.odb final.def final.v 
 eco-kvq_ctrl_metal: $(METAL_OUTPUTS)
 
 # EQUIVALENCE WITH THE THIRD REVISION'S RTL
-$(METAL_DIR_kvq_ctrl)/equiv/proof_inputs.sha256: $(METAL_DIR_kvq_ctrl)/final.v $(METAL_DIR_kvq_ctrl)/synth/netlist.v FORCE
-	$(call stamp,$@,$(METAL_DIR_kvq_ctrl)/final.v $(METAL_RTL_kvq_ctrl) $(EQUIV_FILES),$(EQUIV_SETTINGS))
+# The proof reads a copy of the netlist in which the existing IRQ_ENABLE flop and the spare flop carry the
+# names that synthesis gives the patched RTL's two bits (reports/metal_registers.txt, written by the
+# metal stage), since the proof pairs registers by name. Nothing else differs from final.v.
+$(METAL_DIR_kvq_ctrl)/equiv/netlist.v: $(METAL_DIR_kvq_ctrl)/final.v $(METAL_DIR_kvq_ctrl)/reports/metal_registers.txt scripts/metal_def.py
+	@mkdir -p $(@D)
+	@python3 scripts/metal_def.py rename --netlist $< --map $(METAL_DIR_kvq_ctrl)/reports/metal_registers.txt --out $@
+$(METAL_DIR_kvq_ctrl)/equiv/proof_inputs.sha256: $(METAL_DIR_kvq_ctrl)/equiv/netlist.v $(METAL_DIR_kvq_ctrl)/synth/netlist.v FORCE
+	$(call stamp,$@,$(METAL_DIR_kvq_ctrl)/equiv/netlist.v $(METAL_RTL_kvq_ctrl) $(EQUIV_FILES),$(EQUIV_SETTINGS))
 $(METAL_DIR_kvq_ctrl)/equiv/verdict.txt: $(METAL_DIR_kvq_ctrl)/equiv/proof_inputs.sha256
-	@echo "equivalence of $(METAL_DIR_kvq_ctrl)/final.v with the third revision's RTL"
-	$(call prove_equal,kvq_ctrl,$(METAL_DIR_kvq_ctrl)/final.v,$(METAL_DIR_kvq_ctrl)/synth/files.f,$(METAL_DIR_kvq_ctrl)/equiv/run,$(CLOCKS_kvq_ctrl),$(BOXES_kvq_ctrl),$(METAL_DIR_kvq_ctrl)/synth/stages,$@)
+	@echo "equivalence of $(METAL_DIR_kvq_ctrl)/final.v, registers named as in reports/metal_registers.txt, with the third revision's RTL"
+	$(call prove_equal,kvq_ctrl,$(METAL_DIR_kvq_ctrl)/equiv/netlist.v,$(METAL_DIR_kvq_ctrl)/synth/files.f,$(METAL_DIR_kvq_ctrl)/equiv/run,$(CLOCKS_kvq_ctrl),$(BOXES_kvq_ctrl),$(METAL_DIR_kvq_ctrl)/synth/stages,$@)
 equiv-metal-kvq_ctrl: $(METAL_DIR_kvq_ctrl)/equiv/verdict.txt
 	@cat $<
 
@@ -372,3 +378,23 @@ layouts-1.1-check-test:
 	@if grep -v '^#' tests/cases/layouts/changed.sha256 | sed 's|  build/|  $(BUILD)/|' | sha256sum --strict -c - > /dev/null 2>&1; then \
 	  echo "layouts-1.1-check-test: the changed hash passed"; exit 1; fi
 	@echo "layouts-1.1-check-test: the changed hash failed the check, as it should"
+
+# TEST OF THE PROOF
+# The ECO revision's netlist, its IRQ_ENABLE flop named as bit 0, against the third revision's RTL: the
+# proof must not pass, since nothing holds bit 1. The checker ends it unproved (exit 2, no partner for the
+# RTL's bit 1) or unequal (exit 1); the test wants one of those verdicts, not a crash.
+.PHONY: equiv-metal-test
+$(METAL_DIR_kvq_ctrl)/equiv_test/netlist.v: $(BUILD)/kvq_ctrl_eco/final.v $(METAL_DIR_kvq_ctrl)/reports/metal_registers.txt scripts/metal_def.py
+	@mkdir -p $(@D)
+	@head -1 $(METAL_DIR_kvq_ctrl)/reports/metal_registers.txt > $(@D)/registers.txt
+	@python3 scripts/metal_def.py rename --netlist $< --map $(@D)/registers.txt --out $@
+equiv-metal-test: $(METAL_DIR_kvq_ctrl)/equiv_test/netlist.v $(METAL_DIR_kvq_ctrl)/synth/netlist.v
+	@if $(MAKE) --no-print-directory -s equiv-metal-test-run > $(METAL_DIR_kvq_ctrl)/equiv_test/proof.log 2>&1; then \
+	  echo "equiv-metal-test: the ECO revision's netlist passed as the third revision"; exit 1; fi
+	@grep -qE "Verdict: (NOT EQUIVALENT \(exit 1\)|INCONCLUSIVE \(exit 2\))" $(METAL_DIR_kvq_ctrl)/equiv_test/run/eqcheck.out \
+	  || { tail -5 $(METAL_DIR_kvq_ctrl)/equiv_test/proof.log; echo "equiv-metal-test: the proof failed without a difference"; exit 1; }
+	@echo "equiv-metal-test: the ECO revision's netlist is not proved equal to the third revision's RTL, as it should not be:"
+	@grep -h "Verdict:" $(METAL_DIR_kvq_ctrl)/equiv_test/run/eqcheck.out | tail -1 | cut -c1-160
+.PHONY: equiv-metal-test-run
+equiv-metal-test-run:
+	$(call prove_equal,kvq_ctrl,$(METAL_DIR_kvq_ctrl)/equiv_test/netlist.v,$(METAL_DIR_kvq_ctrl)/synth/files.f,$(METAL_DIR_kvq_ctrl)/equiv_test/run,$(CLOCKS_kvq_ctrl),$(BOXES_kvq_ctrl),$(METAL_DIR_kvq_ctrl)/synth/stages,$(METAL_DIR_kvq_ctrl)/equiv_test/verdict.txt)

@@ -391,6 +391,17 @@ puts $out "scan_link [$link_net getName] near [plain [$link_near getName]] far [
 puts $out "nets_changed [dict size $touched]"
 close $out
 
+# The registers that hold IRQ_ENABLE, under the names that synthesis gives the patched RTL's two bits, for
+# the proof: the existing flop is bit 0 and the spare flop bit 1.
+set out [open $REPORTS_DIR/metal_registers.txt w]
+set enable0_name [plain [$enable0 getName]]
+if {![regexp {^(u_core_regs\.irq_enable)(\$.*)$} $enable0_name -> stem suffix]} {
+  fail "$enable0_name is not named as a one-bit register"
+}
+puts $out "$enable0_name $stem\[0\]$suffix"
+puts $out "[$flop getName] $stem\[1\]$suffix"
+close $out
+
 # Control's chain report with the clk chain one flop longer; the first and last flops stay.
 set in [open $::env(BASE_CHAINS)]
 set lines [split [string trimright [read $in] \n] \n]

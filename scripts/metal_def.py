@@ -6,6 +6,8 @@ hold:   writes the routing session's DEF. Every net that the change leaves alone
         them; only the changed nets stay regular, without wires. Fails if a changed net had wires or vias on a
         held layer in the starting DEF, since routing it again whole would change that layer.
 splice: writes the final DEF: the edited DEF with the changed nets' routing taken from the routing session.
+rename: writes a copy of a netlist with the registers that the change built from spares named as synthesis
+        names the patched RTL's registers, for the equivalence proof.
 """
 import argparse
 import re
@@ -373,6 +375,21 @@ def splice(args):
     print(f"metal_def splice: routing of {replaced} changed nets taken into {args.out}")
 
 
+def rename(args):
+    """A copy of a netlist with registers named as the map file says (instance, new name, a pair a line)."""
+    pairs = [line.split() for line in open(args.map) if line.strip() and not line.startswith("#")]
+    text = open(args.netlist).read()
+    for old, new in pairs:
+        pattern = re.compile(r"(?<=\s)" + re.escape(("\\" if re.search(r"[^\w]", old) else "") + old) + r"(?=\s)")
+        replacement = ("\\" if re.search(r"[^\w]", new) else "") + new
+        text, count = pattern.subn(lambda match: replacement, text)
+        if count != 1:
+            fail(f"{old} stands {count} times in {args.netlist}, once expected")
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    print(f"metal_def rename: {len(pairs)} registers renamed into {args.out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -388,8 +405,12 @@ def main():
     command.add_argument("--routed", required=True, help="DEF written by the routing session")
     command.add_argument("--changed", required=True)
     command.add_argument("--out", required=True)
+    command = commands.add_parser("rename")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--map", required=True)
+    command.add_argument("--out", required=True)
     args = parser.parse_args()
-    hold(args) if args.command == "hold" else splice(args)
+    {"hold": hold, "splice": splice, "rename": rename}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -182,7 +182,8 @@ SIGNOFF_ECO_STEPS := eco-sources eco-kvq_lane eco-kvq_ctrl eco-kvq_top \
 SIGNOFF_ECO_CHECKS := scan-shift fourstate $(addprefix fourstate-netlist-,$(LEVELS)) flat-timing \
   $(addprefix check-routed-,$(LEVELS)) $(addprefix check-routed-spares-,$(LEVELS))
 SIGNOFF_METAL_STEPS := layouts-1.1-check layouts-1.1-check-test metal-sources eco-kvq_ctrl_metal eco-kvq_top_metal \
-  equiv-metal-kvq_ctrl metal-count-kvq_ctrl metal-count-test metal-report-kvq_ctrl signoff-kvq_ctrl_metal signoff-kvq_top_metal
+  equiv-metal-kvq_ctrl equiv-metal-test metal-count-kvq_ctrl metal-count-test metal-report-kvq_ctrl mask-compare-kvq_ctrl_metal \
+  mask-compare-test signoff-kvq_ctrl_metal signoff-kvq_top_metal cell-account-kvq_ctrl_eco cell-account-kvq_ctrl_metal
 SIGNOFF_METAL_CHECKS := $(SIGNOFF_ECO_CHECKS) scan-shift-report-test scan-shift-splice-test
 .PHONY: signoff-base signoff-eco signoff-metal
 signoff:

@@ -211,11 +211,12 @@ model:
 # and counts the steps. A bench waits mostly on single simulations and proofs, so the three share the
 # machine well. The lane's checks follow its placement, which they read. The thread counts add up to 15.
 CI_STEPS := $(addprefix bench-,$(LEVELS)) place-kvq_lane equiv-placed-kvq_lane $(addprefix early-,$(LEVELS)) \
-  check-floorplan check-floorplan-tests cell-account-test check-spares-kvq_lane check-spares-test
+  check-floorplan check-floorplan-tests cell-account-test check-spares-kvq_lane check-spares-test mask-compare-test \
+  metal-count-test eco-count-test
 CI_GROUPS    := top lane ctrl layout
 CI_top       := bench-kvq_top
 CI_lane      := bench-kvq_lane early-kvq_top
-CI_ctrl      := bench-kvq_ctrl cell-account-test
+CI_ctrl      := bench-kvq_ctrl cell-account-test mask-compare-test metal-count-test eco-count-test
 CI_layout    := place-kvq_lane equiv-placed-kvq_lane check-floorplan check-spares-kvq_lane early-kvq_lane early-kvq_ctrl \
   check-floorplan-tests check-spares-test
 CI_THREADS_top    := 5

@@ -708,3 +708,18 @@ Using a spare flop in a metal-only change:
   leaf net (its slew, and the arrival of its other sinks in the sign-off command's clock checks); the
   chain's flush (``make scan-shift`` with the new chain lengths and polarity); equivalence with the patched
   RTL; and that only metal changed (the sign-off command's frozen check of the base layers).
+
+The third revision (release 1.2, doc/interface.rst "Third revision: IRQ_ENABLE[1]") makes such a change on
+control's routed ECO layout. flow/eco_metal.tcl finds the registers of the core register block by name and
+the nets of IRQ_ENABLE[0]'s next state, the reset, the write strobe, the index decode and read data bit 1 by
+the gates that drive them, checking each gate's form, and takes the nearest free island cell of each kind:
+the flop, an inverter, an AOI22 and an AOI21 for bit 1's next state, a NOR2 and an AO22 for the interrupt
+term, and a NOR2 and an AO22 for the read-back. The flop's clock joins the nearest leaf of ``clk``; it is
+spliced into control's ``clk`` chain at the link that lengthens the wires least, with its scan enable from
+the far flop's ``scan_en`` leaf. The nets whose pins changed lose their wires; scripts/metal_def.py writes
+a DEF in which every other net is special wiring, flow/metal_route.tcl routes the changed nets on M2 to M4
+in a session of its own, so the router can move no other wire, and the routing is spliced back into the
+edited DEF. A changed net that had a wire or via from V4 up stops the stage, since routing it again would
+change that layer. ``make metal-count-kvq_ctrl`` shows that no cell was added, removed, resized or moved,
+``make mask-compare-kvq_ctrl_metal`` which masks changed, and ``make metal-report-kvq_ctrl`` the timing of
+the clock leaf and the pins that the change touched before and after it (runs/release-1.2.rst).

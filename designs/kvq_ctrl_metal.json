@@ -77,18 +77,18 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload +eco_ctrl",
-      "+test=mixed +eco_ctrl",
-      "+test=race +eco_ctrl",
-      "+test=backpressure +eco_ctrl",
-      "+test=errors +eco_ctrl",
-      "+test=queue +eco_ctrl",
-      "+test=core_reset +eco_ctrl",
-      "+test=fabric_reset +eco_ctrl",
-      "+test=both_resets +eco_ctrl",
-      "+test=random_start +verilator+rand+reset+2 +verilator+seed+5 +eco_ctrl",
-      "+test=race +seed=3 +eco_ctrl",
-      "+test=eco_tracker +eco_ctrl"
+      "+test=workload +eco_ctrl +metal",
+      "+test=mixed +eco_ctrl +metal",
+      "+test=race +eco_ctrl +metal",
+      "+test=backpressure +eco_ctrl +metal",
+      "+test=errors +eco_ctrl +metal",
+      "+test=queue +eco_ctrl +metal",
+      "+test=core_reset +eco_ctrl +metal",
+      "+test=fabric_reset +eco_ctrl +metal",
+      "+test=both_resets +eco_ctrl +metal",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+5 +eco_ctrl +metal",
+      "+test=race +seed=3 +eco_ctrl +metal",
+      "+test=eco_tracker +eco_ctrl +metal"
     ]
   },
   "spec": "doc/interface.rst",

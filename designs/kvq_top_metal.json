@@ -76,18 +76,18 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload +eco",
-      "+test=mixed +eco",
-      "+test=race +eco",
-      "+test=backpressure +eco",
-      "+test=errors +eco",
-      "+test=queue +eco",
-      "+test=core_reset +eco",
-      "+test=fabric_reset +eco",
-      "+test=both_resets +eco",
-      "+test=random_start +verilator+rand+reset+2 +verilator+seed+5 +eco",
-      "+test=eco_residual +eco",
-      "+test=eco_tracker +eco"
+      "+test=workload +eco +metal",
+      "+test=mixed +eco +metal",
+      "+test=race +eco +metal",
+      "+test=backpressure +eco +metal",
+      "+test=errors +eco +metal",
+      "+test=queue +eco +metal",
+      "+test=core_reset +eco +metal",
+      "+test=fabric_reset +eco +metal",
+      "+test=both_resets +eco +metal",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+5 +eco +metal",
+      "+test=eco_residual +eco +metal",
+      "+test=eco_tracker +eco +metal"
     ]
   },
   "spec": "doc/interface.rst",

@@ -95,3 +95,10 @@ tclsh tools/remove_port.tcl $(1) scan_out $(3) $$work/in/netlist.v
 $(call equiv_job,$(4),$(1),$(5),-e "/^coarse_cells:/d" -e "/^hints:/d")
 $(call equiv_run,$(4),$(6))
 endef
+
+# SIMULATION OF THE TESTBENCH
+# $(call simulate_bench,LOG,FILE_LIST,INCLUDE_DIR,PLUSARGS)
+# Compiles and runs kvq_tb in four states; the exit code is the simulator's, 1 after a failed check.
+BENCH_TIMEOUT ?= 600
+simulate_bench = timeout $(BENCH_TIMEOUT) $(SIM) sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) \
+  --timescale 1ns/1ps -I$(3) -f $(2) --top kvq_tb --seed 1 $(4) > $(1) 2>&1

@@ -119,3 +119,46 @@ $(ECO_MODEL_DIR)/%.log: $(ECO_MODEL_DIR)/%.run
 	else \
 	  echo "VERDICT $* FAIL (exit $$rc) without \"$(fails_$*)\""; exit 1; \
 	fi
+
+# THIRD REVISION'S BENCH ON THE ECO REVISION
+# Each metal_ run of tests/cases/metal_bench/failures.txt must pass on the third revision's RTL and stop on
+# the ECO revision's, where IRQ_ENABLE has no bit 1, with the message given there. A run that stops on
+# anything else, or a simulator that cannot run, fails the test.
+METAL_TEST_DIR   := $(BUILD)/metal_bench_test
+METAL_TEST_CASES := tests/cases/metal_bench/failures.txt
+METAL_TEST_BENCH := kvq_ref_pkg kvq_tb_pkg kvq_tb_ahb kvq_tb_axi_mem kvq_tb_lookup kvq_tb_pagetable kvq_tb_tracker \
+  kvq_tb
+
+.PHONY: metal-bench-test
+metal-bench-test: eco-sources metal-sources
+	@rm -rf $(METAL_TEST_DIR) && mkdir -p $(METAL_TEST_DIR)
+	@for revision in eco metal; do \
+	  { ls rtl/models/*.sv; echo $(BUILD)/$$revision/rtl/kvq_pkg.sv; \
+	    for part in common lane ctrl top; do ls $(BUILD)/$$revision/rtl/$$part/*.sv; done; \
+	    printf '$(METAL_DIR)/tb/%s.sv\n' $(METAL_TEST_BENCH); } > $(METAL_TEST_DIR)/$$revision.f; \
+	done
+	@failed=0; count=0; \
+	while read -r run message; do \
+	  count=$$((count + 1)); \
+	  for revision in eco metal; do \
+	    log=$(METAL_TEST_DIR)/$$run.$$revision.log; status=0; \
+	    $(call simulate_bench,$$log,$(METAL_TEST_DIR)/$$revision.f,$(METAL_DIR)/tb,+test=$$run +eco +metal +period_ns=0.888) \
+	      || status=$$?; \
+	    echo "exit $$status" >> $$log; \
+	  done; \
+	  if [ "$$(grep -c '^BENCH PASS' $(METAL_TEST_DIR)/$$run.metal.log)" != 1 ] || \
+	     ! grep -q '^exit 0$$' $(METAL_TEST_DIR)/$$run.metal.log; then \
+	    echo "metal-bench-test: $$run does not pass on the third revision's RTL ($(METAL_TEST_DIR)/$$run.metal.log)"; \
+	    failed=1; \
+	  elif grep -q '^exit 0$$' $(METAL_TEST_DIR)/$$run.eco.log || \
+	       ! grep -qF "BENCH FAIL: $$message" $(METAL_TEST_DIR)/$$run.eco.log; then \
+	    echo "metal-bench-test: $$run does not stop on the ECO revision's RTL with \"$$message\"" \
+	      "($(METAL_TEST_DIR)/$$run.eco.log)"; \
+	    failed=1; \
+	  else \
+	    echo "metal-bench-test: $$run passes on the third revision and stops on the ECO revision:" \
+	      "$$(grep -h '^BENCH FAIL' $(METAL_TEST_DIR)/$$run.eco.log)"; \
+	  fi; \
+	done < <(grep -v '^#' $(METAL_TEST_CASES)); \
+	if [ $$count -eq 0 ]; then echo "metal-bench-test: no case in $(METAL_TEST_CASES)"; exit 1; fi; \
+	exit $$failed

@@ -395,3 +395,135 @@ because its random draws have diverged from the ECO run's by then.
 The whole sign-off runs of the three ECO configurations (runs/release-1.rst) ran the bench, gate simulation,
 coverage and mutants on the patched RTL. The mutants that survived there are the ones argued above for the
 base (lane 8, 12 and 96, control 9), each at the same line of the patched copy.
+
+Third revision
+--------------
+
+The third revision's bench is the ECO revision's with eco/tb_metal.patch, which adds
+``tb/eco/kvq_tb_metal.svh``; ``make metal-sources`` builds it in build/metal/tb beside the patched RTL. The
+plusarg ``+metal`` sets ``+eco_ctrl`` as well, keeps IRQ_ENABLE bits 1:0 in the register model and makes
+six runs go on, after their own sequence, with the IRQ_ENABLE[1] cases of their kind. Both levels already hold
+the twelve runs that the sign-off command allows, so the cases ride on those runs, and every entry of
+designs/kvq_ctrl_metal.json and designs/kvq_top_metal.json carries ``+metal``: without it the ``queue`` run
+stops on the third revision's RTL, where a write of all ones to IRQ_ENABLE reads back 3. Each group also runs
+alone as a ``metal_`` run. Without ``+metal`` the bench behaves as the ECO revision's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run with ``+metal``
+     - alone
+     - cases
+   * - ``queue``
+     - ``metal_registers``
+     - IRQ_ENABLE reset value and read-back of 2, 1, 3, 0 and of words with bits 31:2 set, which must read
+       as their bits 1:0; ``ahb_irq`` stays low without an error flag
+   * - ``errors``
+     - ``metal_errors``
+     - two failures with IRQ_ENABLE 3, then ERR_STATUS[0] cleared alone: ``ahb_irq`` stays high; with
+       IRQ_ENABLE 2 the first failure leaves it low, the second raises it and clearing bit 0 keeps it high;
+       ERR_STATUS[1] cleared beside bit 0 with IRQ_ENABLE 2: it falls; with IRQ_ENABLE 1, clearing bit 0
+       lowers it and setting IRQ_ENABLE[1] raises it again. Each change through bit 1 is then made through
+       bit 0 (enable, disable, clear, and a failure released at the same offset), and both must take the same
+       number of ``hclk`` edges
+   * - ``eco_tracker``
+     - ``metal_same_cycle``
+     - a write of IRQ_ENABLE[1] beside a failure that sets ERR_STATUS[1], swept over the ``clk`` edge of the
+       failure, described below
+   * - ``core_reset``
+     - ``metal_core_reset``
+     - ``rst_n`` alone with pages in flight and ``ahb_irq`` high through bit 1 alone: ``ahb_irq`` falls
+       once, three ``hclk`` edges after the core domain's first edge in reset, every register reads its reset
+       value, and ``ahb_irq`` stays low through IRQ_ENABLE 2 and a first failure until a second one; then an
+       IRQ_ENABLE write 0 to 5 ``hclk`` cycles after ``rst_n`` ends, which must either answer ERROR and leave
+       IRQ_ENABLE at 0 or take effect, and both kinds must occur
+   * - ``fabric_reset``
+     - ``metal_fabric_reset``
+     - ``hrst_n`` alone with pages in flight and ``ahb_irq`` high through bit 1: it falls at the reset's first
+       ``hclk`` edge, stays low through the reset and rises once, five edges after the pin; IRQ_ENABLE and
+       ERR_STATUS keep 2 and 3. Then IRQ_ENABLE[1] written on the first cycle after ``hrst_n`` rises must
+       answer OKAY and raise ``ahb_irq`` by three edges after its data phase
+   * - ``both_resets``
+     - ``metal_both_resets``
+     - both resets with ``ahb_irq`` high through bit 1, in each order of release: it falls at the first
+       ``hclk`` edge, and a write of IRQ_ENABLE on the first cycle after both end answers ERROR with no effect
+       or takes effect
+
+Every change of ``ahb_irq`` must come with an ``hclk`` edge, since it leaves an output register. The core
+domain's own edges cannot be seen at the ports, so the bench takes its references as follows.
+
+- ``rst_n``: the lookup ports are ready only outside the core domain's reset, so the edge at which
+  ``lk0_req_ready`` falls is taken as the core domain's first edge in reset.
+- ``hrst_n``: the interrupt's synchronizer and output register leave reset on control's ``hrst_n``, the
+  synchronized fabric reset, which releases 2 ``hclk`` edges after the pin ("Resets"), so ``ahb_irq`` must be
+  back 2 + 3 edges after the pin rises. The interface note's "three hclk edges after hrst_n rises" is read
+  as control's ``hrst_n``; counted from the macro's pin it would be three.
+- A register write: the core takes it after the address phase and before the data phase ends, so the change
+  must fall from 3 edges after the address phase to 3 edges after the data phase.
+- Bit 1 against bit 0: the two clocks repeat their phase every 111 ``hclk`` and 250 ``clk`` edges (222 ns).
+  Compared cases start at ``hclk`` edges of the same phase against ``clk`` (anchors), so they cross between
+  the clocks alike, and the interface note's "latency and crossing are those of bit 0" becomes an equal edge
+  count. A failure is a page whose last B answers SLVERR, held until a chosen ``clk`` edge after an anchor.
+
+In ``metal_same_cycle`` the write of IRQ_ENABLE[1] at an anchor takes effect at some ``clk`` edge W, and a
+failure released at offset k sets ERR_STATUS[1] at F(k), k plus a fixed delay. At each offset the failure alone
+(with IRQ_ENABLE[1] already set) and the write alone (with ERR_STATUS[1] already set) give one rising edge
+each, and the two together must rise at the later of them. An offset whose failure alone rises before the
+write alone has F(k) < W, and one whose failure alone rises after it has F(k) > W; the sweep starts at -3
+and must meet the first before it stops at the second, so it passes an offset with F(k) = W.
+
+Figures of the sign-off bench (Verilator) at commit 229094a, ``signoff run signoff/kvq_ctrl_metal.toml
+--only lock,design,bench`` and the same for kvq_top_metal, identical at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``hclk`` edges to the change of ``ahb_irq``, bit 1 and bit 0
+   * - IRQ_ENABLE set, from the anchor
+     - 7, 7
+   * - IRQ_ENABLE cleared
+     - 7, 7
+   * - ERR_STATUS bit cleared
+     - 7, 7
+   * - failure released 8 ``clk`` edges after the anchor
+     - 10, 10
+   * - ``rst_n``, from the core domain's first edge in reset
+     - 3
+   * - ``hrst_n``, from the pin's rise
+     - 5
+
+The ``eco_tracker`` run's sweep rose at 7 ``hclk`` edges after the anchor with the write and the failure at
+offsets -3 to 2, and at 8 at offset 3. The failure alone rose at 5 (-3, -2), 6 (-1, 0), 7 (1, 2) and 8 (3),
+and the write alone at 7. IRQ_ENABLE writes after ``rst_n`` answered ERROR 0 to 3 ``hclk`` cycles after it
+ends and OKAY at 4 and 5, and after both resets ERROR on the first cycle.
+
+The cases lengthen six runs, in ``clk`` edges against the ECO level's bench (``signoff run
+signoff/kvq_ctrl_eco.toml --only lock,design,bench`` at 229094a): ``errors`` 103,277 to 120,874,
+``eco_tracker`` 13,750 to 37,446, ``fabric_reset`` 30,849 to 45,633, ``core_reset`` 31,190 to 39,127,
+``both_resets`` 41,485 to 47,340 and ``queue`` 40,734 to 42,171; the twelve runs of control go from 434,537
+to 505,843 edges. Run one after the other on a machine shared with other work, the bench check's simulation
+time was 22.1 s for the ECO level and 29.2 s for kvq_ctrl_metal, within the 40 s of the design descriptions.
+``signoff run signoff/kvq_ctrl_metal.toml --only coverage,mutants`` at 229094a gave 711 of 716 lines and 306
+of 310 branches, as the ECO revision, and caught 28 of 30 mutants over all modules and 20 of 20 in control
+logic. The survivors are mutant 9, control 9 of the table above, and mutant 8: in the decode of the
+IRQ_ENABLE write, bit 0 of the register index is stuck at 1, so the decode also matches index 12, ERR_HI. That
+is unobservable, because the fabric half answers a write to a read-only register with ERROR and starts no
+crossing, so no write with that index reaches the core, and reads load no register (the ``queue`` run reads
+IRQ_ENABLE after writes of other registers and sees the value written to it).
+
+``make metal-bench-test`` runs each ``metal_`` run in the simulator on the third revision's RTL, where it must
+pass, and on the ECO revision's (build/eco/rtl), whose IRQ_ENABLE has no bit 1, where it must stop with the
+message in tests/cases/metal_bench/failures.txt. ``metal_registers`` stops on the read-back of 2,
+``metal_errors`` when clearing ERR_STATUS[0] under IRQ_ENABLE 3 drops ``ahb_irq``, ``metal_same_cycle`` when
+setting IRQ_ENABLE[1] with ERR_STATUS 3 never raises it, and the three reset groups when ``ahb_irq`` stays low
+with IRQ_ENABLE 2 and ERR_STATUS 3 before their reset. Built at 229094a with the sign-off command's Verilator
+command line for kvq_ctrl_metal, build/eco/rtl in place of build/metal/rtl, the twelve entries with ``+metal``
+stop the same way in ``errors``, ``queue``, ``core_reset``, ``fabric_reset``, ``both_resets`` and
+``eco_tracker`` and pass in the other six; the twelve entries of kvq_ctrl_eco, without ``+metal``, pass there
+with the ECO level's edge counts.
+
+Not covered here: the clear of ERR_STATUS[1] in the ``clk`` cycle of a failure that sets it is not swept (the
+outcome depends on the order of the two edges, which the ports do not show within an ``hclk`` period); the
+``clk`` edges at which a write or a failure takes effect are bounded and compared with bit 0, not seen; the
+gate-level runs of the sign-off command were not made on the third revision.

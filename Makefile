@@ -181,7 +181,7 @@ SIGNOFF_ECO_STEPS := eco-sources eco-kvq_lane eco-kvq_ctrl eco-kvq_top \
   signoff-kvq_lane_eco signoff-kvq_ctrl_eco signoff-kvq_top_eco
 SIGNOFF_ECO_CHECKS := scan-shift fourstate $(addprefix fourstate-netlist-,$(LEVELS)) flat-timing \
   $(addprefix check-routed-,$(LEVELS)) $(addprefix check-routed-spares-,$(LEVELS))
-SIGNOFF_METAL_STEPS := layouts-1.1-check layouts-1.1-check-test metal-sources eco-kvq_ctrl_metal eco-kvq_top_metal \
+SIGNOFF_METAL_STEPS := layouts-1.1-check layouts-1.1-check-test metal-sources metal-bench-test eco-kvq_ctrl_metal eco-kvq_top_metal \
   equiv-metal-kvq_ctrl equiv-metal-test metal-count-kvq_ctrl metal-count-test metal-report-kvq_ctrl mask-compare-kvq_ctrl_metal \
   mask-compare-test signoff-kvq_ctrl_metal signoff-kvq_top_metal cell-account-kvq_ctrl_eco cell-account-kvq_ctrl_metal
 SIGNOFF_METAL_CHECKS := $(SIGNOFF_ECO_CHECKS) scan-shift-report-test scan-shift-splice-test
@@ -212,11 +212,11 @@ model:
 # machine well. The lane's checks follow its placement, which they read. The thread counts add up to 15.
 CI_STEPS := $(addprefix bench-,$(LEVELS)) place-kvq_lane equiv-placed-kvq_lane $(addprefix early-,$(LEVELS)) \
   check-floorplan check-floorplan-tests cell-account-test check-spares-kvq_lane check-spares-test mask-compare-test \
-  metal-count-test eco-count-test
+  metal-count-test eco-count-test metal-bench-test
 CI_GROUPS    := top lane ctrl layout
 CI_top       := bench-kvq_top
 CI_lane      := bench-kvq_lane early-kvq_top
-CI_ctrl      := bench-kvq_ctrl cell-account-test mask-compare-test metal-count-test eco-count-test
+CI_ctrl      := bench-kvq_ctrl cell-account-test mask-compare-test metal-count-test eco-count-test metal-bench-test
 CI_layout    := place-kvq_lane equiv-placed-kvq_lane check-floorplan check-spares-kvq_lane early-kvq_lane early-kvq_ctrl \
   check-floorplan-tests check-spares-test
 CI_THREADS_top    := 5

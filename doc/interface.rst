@@ -443,9 +443,11 @@ revision's.
   its first edge in reset; ``ahb_irq`` falls three ``hclk`` edges later and stays low until software enables
   an interrupt again. An IRQ_ENABLE write after the reset is taken as any register write is: with the ERROR
   response while the core domain is still in reset, else with effect.
-- ``hrst_n`` alone leaves IRQ_ENABLE and ERR_STATUS as they are (core registers keep their state); ``ahb_irq``
-  is low while ``hrst_n`` is low, since its synchronizer and output register are reset, and follows the
-  core domain's interrupt again three ``hclk`` edges after ``hrst_n`` rises.
+- ``hrst_n`` alone leaves IRQ_ENABLE and ERR_STATUS as they are (core registers keep their state). Its
+  synchronizer and output register are reset, so ``ahb_irq`` falls at the first ``hclk`` edge after
+  ``hrst_n`` falls and stays low while it is low. It follows the core domain's interrupt again three ``hclk``
+  edges after control's fabric reset rises, which is five edges after the macro's ``hrst_n`` pin rises,
+  since the top's fabric reset synchronizer adds two.
 
 Resets
 ------

@@ -17,6 +17,15 @@ layers = ["V4", "M5", "V5", "M6"]
 except = ["spare_island_0_8_flop_0"]
 reason = "the island flop that holds IRQ_ENABLE[1] becomes a sink of the clock tree: its clock pin is joined by metal to the nearest leaf net of clk"
 
+# REGISTERS WITHOUT THE RTL'S NAMES
+# The metal-only change holds IRQ_ENABLE[1] in island flop spare_island_0_8_flop_0 and keeps bit 0 in the ECO
+# revision's one-bit register, since no cell can be renamed or added; so neither carries the name of the RTL's
+# bit. The equiv check against the resynthesized RTL pairs them, and the project's proof (make
+# equiv-metal-kvq_ctrl) pairs them by the map that the change writes and finds the netlist equivalent.
+[[retimed]]
+registers = ["u_core_regs.irq_enable*"]
+reason = "IRQ_ENABLE[1] is an island flop of the metal-only change, named spare_island_0_8_flop_0, and bit 0 keeps the ECO revision's one-bit name; equiv and the project's proof pair them with the RTL's two bits"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kvq_ctrl.func.sdc"]

@@ -334,8 +334,9 @@ $(METAL_DIR_kvq_ctrl)/reports/metal_timing.rpt: $(METAL_BEFORE)/final.spef $(MET
 
 $(METAL_DIR_kvq_ctrl)/metal.png: $(METAL_DIR_kvq_ctrl)/final.def flow/metal_picture.tcl
 	@DESIGN_NAME=kvq_ctrl PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< CHANGED_NETS=$(METAL_DIR_kvq_ctrl)/metal_nets.txt \
-	  PICTURE_WIDTH=400 PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/metal_picture.tcl \
+	  PICTURE_WIDTH=360 PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/metal_picture.tcl \
 	  > $(METAL_DIR_kvq_ctrl)/logs/metal_picture.log 2>&1 || { tail -20 $(METAL_DIR_kvq_ctrl)/logs/metal_picture.log; exit 1; }
+	@convert $@ -colors 32 -strip PNG8:$@.small && mv $@.small $@
 	@test -s $@ && echo $@
 
 .PHONY: metal-report-kvq_ctrl

@@ -1,6 +1,6 @@
 # PICTURE OF THE METAL-ONLY CHANGE
 # The islands that the change took from and the core registers around them, with the held layers from V4
-# up left out. The area is the spare cells that the change took, with a margin.
+# up, M1, V1 and fill left out. The area is the spare cells that the change took, with a margin.
 set DESIGN_NAME $::env(DESIGN_NAME)
 source [file join [file dirname [info script]] settings $DESIGN_NAME.tcl]
 set PLATFORM_DIR $::env(PLATFORM_DIR)
@@ -34,6 +34,6 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set margin [expr {6 * $dbu}]
 set area [list [expr {double([tcl::mathfunc::min {*}$xs] - $margin) / $dbu}] [expr {double([tcl::mathfunc::min {*}$ys] - $margin) / $dbu}] \
   [expr {double([tcl::mathfunc::max {*}$xs] + $margin) / $dbu}] [expr {double([tcl::mathfunc::max {*}$ys] + $margin) / $dbu}]]
-save_image -area $area -width $::env(PICTURE_WIDTH) \
-  -display_option {Layers/M5 false} -display_option {Layers/M6 false} -display_option {Layers/V4 false} \
+save_image -area $area -width $::env(PICTURE_WIDTH) -display_option {Instances/Physical/* false} \
+  -display_option {Layers/M1 false} -display_option {Layers/V1 false} -display_option {Layers/M5 false} -display_option {Layers/M6 false} -display_option {Layers/V4 false} \
   -display_option {Layers/V5 false} $::env(PICTURE_PNG)

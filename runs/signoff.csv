@@ -31,6 +31,22 @@ kvq_ctrl_eco,setup_slack_ns,0.024437
 kvq_ctrl_eco,synth_cells,31110
 kvq_ctrl_eco,timed_endpoints,24394
 kvq_ctrl_eco,wire_length_um,401166
+kvq_ctrl_metal,bench_channels_per_cycle,8
+kvq_ctrl_metal,bench_cycles_per_page,521
+kvq_ctrl_metal,bench_push_cycles,2
+kvq_ctrl_metal,cell_area_um2,5379.6
+kvq_ctrl_metal,core_area_um2,15530.8
+kvq_ctrl_metal,die_area_um2,16885.7
+kvq_ctrl_metal,excepted_endpoints,1068
+kvq_ctrl_metal,exceptions,10
+kvq_ctrl_metal,hold_slack_ns,0.008711
+kvq_ctrl_metal,max_delays_ns,0.888
+kvq_ctrl_metal,period_ns,0.888
+kvq_ctrl_metal,power_mw,26.239
+kvq_ctrl_metal,setup_slack_ns,0.024461
+kvq_ctrl_metal,synth_cells,31118
+kvq_ctrl_metal,timed_endpoints,24398
+kvq_ctrl_metal,wire_length_um,401353
 kvq_lane,bench_channels_per_cycle,8
 kvq_lane,bench_cycles_per_page,521
 kvq_lane,bench_push_cycles,2
@@ -95,3 +111,20 @@ kvq_top_eco,setup_slack_ns,0.018277
 kvq_top_eco,synth_cells,16595
 kvq_top_eco,timed_endpoints,41914
 kvq_top_eco,wire_length_um,621690
+kvq_top_metal,bench_channels_per_cycle,8
+kvq_top_metal,bench_cycles_per_page,521
+kvq_top_metal,bench_push_cycles,2
+kvq_top_metal,cell_area_um2,5224.17
+kvq_top_metal,core_area_um2,140024
+kvq_top_metal,die_area_um2,143477
+kvq_top_metal,excepted_endpoints,18
+kvq_top_metal,exceptions,8
+kvq_top_metal,hold_slack_ns,0.01046
+kvq_top_metal,lane_page_cycles,260.5
+kvq_top_metal,max_delays_ns,0.888
+kvq_top_metal,period_ns,0.888
+kvq_top_metal,power_mw,38.8358
+kvq_top_metal,setup_slack_ns,0.018277
+kvq_top_metal,synth_cells,16595
+kvq_top_metal,timed_endpoints,41914
+kvq_top_metal,wire_length_um,621690

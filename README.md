@@ -16,6 +16,29 @@ the protocol models in [doc/model.rst](doc/model.rst) and the testbench in
 
 ## Status
 
+Release 1.2 adds a third revision: the ECO revision with IRQ_ENABLE[1] (eco/ctrl_metal.patch,
+doc/interface.rst "Third revision: IRQ_ENABLE[1]"), made as a change in metals only on control's routed
+ECO layout from its spare islands (`make eco-kvq_ctrl_metal`; doc/plan.rst "Spare cells"). Its levels are
+`kvq_ctrl_metal` and `kvq_top_metal`, and `REVISION=metal` runs the project's checks on it.
+@RELEASE_STATUS@
+
+Release 1.2 (runs/release-1.2.rst):
+
+| target | ECO revision (1.1) | third revision (1.2) | run, commit |
+|---|---|---|---|
+| cells added, removed, moved, resized at control | 128 added, 10 moved against the base | 0, 0, 0, 0 against the ECO revision, fill included: met | @RUN@ |
+| spare cells used | none | 8 of 335 (island 0_8: flop, inv, aoi22, aoi21, nor2, mux; island 0_7: nor2, mux) | @RUN@ |
+| masks changed | | M2, M3, M4, V1, V2, V3 (per-layer XOR of the GDS files); V4 and up and every base layer unchanged: met | @RUN@ |
+| proof | EQUIVALENT to the patched RTL | EQUIVALENT to the third revision's RTL; the ECO netlist is not | @RUN@ |
+| control's setup and hold at sign-off | +24.4 / +8.7 ps | +24.5 / +8.7 ps (at least +19.4 / +3.7): met | @RUN@ |
+| top and flat timing | top +18.3 / +10.5 ps; flat +1.72 / +8.75 ps | top +18.3 / +10.5 ps; flat +1.75 / +8.75 ps: met | @RUN@ |
+| scan | control's clk chain 5,260 flops | 5,261 flops, one inversion more; scan shift passes on every chain: met | @RUN@ |
+| the clk leaf that takes the new sink (SS) | 40 sinks, 24.0 fF, slew 35.4 ps, spread 1.5 ps | 41 sinks, 25.2 fF, slew 37.2 ps, spread 2.7 ps | `make metal-report-kvq_ctrl` |
+
+![The islands that the third revision took from, M1 to M4](runs/pictures/kvq_ctrl_metal_islands.png)
+
+### Release 1.1
+
 Release 1.1 is signed off. `make signoff SIGNOFF_ARGS=--release` ran at commit 8d436bb in a clean checkout
 with no build folder and gave SIGNOFF PASS under the release bars at `kvq_lane`, `kvq_ctrl`, `kvq_top`,
 `kvq_lane_eco`, `kvq_ctrl_eco` and `kvq_top_eco`, each figure within 2% of the records in runs/signoff.csv,

@@ -123,7 +123,7 @@ kvq_top_metal,hold_slack_ns,0.01046
 kvq_top_metal,lane_page_cycles,260.5
 kvq_top_metal,max_delays_ns,0.888
 kvq_top_metal,period_ns,0.888
-kvq_top_metal,power_mw,38.8358
+kvq_top_metal,power_mw,174.956
 kvq_top_metal,setup_slack_ns,0.018277
 kvq_top_metal,synth_cells,16595
 kvq_top_metal,timed_endpoints,41914

@@ -1,7 +1,7 @@
 # HAND-OFF TO CHIP INTEGRATION
 HANDOFF_DIR       ?= $(BUILD)/handoff
 HANDOFF_LAYOUTS   ?= $(BUILD)
-HANDOFF_THREADS   ?= 4
+HANDOFF_THREADS   ?= $(TOOL_THREADS)
 HANDOFF_REVISIONS := base eco
 HANDOFF_PARTS     := kvq_lane kvq_ctrl
 HANDOFF_LEVELS    := $(HANDOFF_PARTS) kvq_top
@@ -26,6 +26,9 @@ handoff_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(cor
 # only when one of them changes. A missing file fails the stamp, and so does a partition view that
 # is older than its own layout or newer than the top that was routed on it. A failed stamp removes
 # the revision's checksums list, which marks the revision as incomplete.
+# A view older than its layout still serves where the stage that wrote it recorded the layout's
+# present content (stamps/views_CORNER.done, the LEF with SS): a stage that runs again and writes
+# the same layout byte for byte gives it a new time but keeps its views.
 handoff_views_of = $(if $(filter kvq_top,$(1)),,$(addprefix abstract_routed/$(1),.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)))
 handoff_inputs = $(addprefix $(call handoff_layout,$(1),$(2))/,final.odb final.def final.v $(call handoff_views_of,$(2)))
 handoff_part_views = $(if $(filter kvq_top,$(2)),$(foreach part,$(HANDOFF_PARTS),$(call handoff_layout,base,$(part))/abstract_routed/$(part).lef))
@@ -43,9 +46,13 @@ define handoff_stamp
     rm -f $(HANDOFF_DIR)/$(2)/SHA256SUMS; exit 1; \
   fi; \
 done
-@for file in $(addprefix $(call handoff_layout,$(2),$(3))/,$(call handoff_views_of,$(3))); do \
-  if [ $(call handoff_layout,$(2),$(3))/final.odb -nt $$file ]; then \
-    echo "handoff-$(2): $$file is older than the layout in $(call handoff_layout,$(2),$(3)); write the views again"; \
+@layout=$(call handoff_layout,$(2),$(3)); content=; \
+for file in $(addprefix $(call handoff_layout,$(2),$(3))/,$(call handoff_views_of,$(3))); do \
+  [ $$layout/final.odb -nt $$file ] || continue; \
+  case $$file in *.lef) corner=ss ;; *) corner=$${file##*_}; corner=$${corner%.lib} ;; esac; \
+  [ -n "$$content" ] || content=$$(sha256sum < $$layout/final.odb | cut -d' ' -f1); \
+  if ! grep -q "^$$content  .*/final\.odb$$" $$layout/stamps/views_$$corner.done 2> /dev/null; then \
+    echo "handoff-$(2): $$file is older than the layout in $$layout, and no record of its stage names that layout; write the views again"; \
     rm -f $(HANDOFF_DIR)/$(2)/SHA256SUMS; exit 1; \
   fi; \
 done

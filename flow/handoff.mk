@@ -2,7 +2,7 @@
 HANDOFF_DIR       ?= $(BUILD)/handoff
 HANDOFF_LAYOUTS   ?= $(BUILD)
 HANDOFF_THREADS   ?= $(TOOL_THREADS)
-HANDOFF_REVISIONS := base eco
+HANDOFF_REVISIONS := base eco metal
 HANDOFF_PARTS     := kvq_lane kvq_ctrl
 HANDOFF_LEVELS    := $(HANDOFF_PARTS) kvq_top
 HANDOFF_CORNERS   := ss tt ff
@@ -11,9 +11,12 @@ HANDOFF_MODES     := func shift
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
-# $(call handoff_layout,REVISION,LEVEL): the routed layout folder of a level. The ECO revision keeps
-# the base's top layout, around its own partitions.
-handoff_layout = $(HANDOFF_LAYOUTS)/$(2)$(if $(and $(filter eco,$(1)),$(filter-out kvq_top,$(2))),_eco)
+# $(call handoff_layout,REVISION,LEVEL): the routed layout folder of a level. Every revision keeps the
+# base's top layout, around its own partitions. The third revision, metal, changes control alone in
+# metal on the ECO revision's layout, and takes the ECO revision's lane.
+HANDOFF_LAYOUT_eco   := kvq_lane=kvq_lane_eco kvq_ctrl=kvq_ctrl_eco
+HANDOFF_LAYOUT_metal := kvq_lane=kvq_lane_eco kvq_ctrl=kvq_ctrl_metal
+handoff_layout = $(HANDOFF_LAYOUTS)/$(or $(patsubst $(2)=%,%,$(filter $(2)=%,$(HANDOFF_LAYOUT_$(1)))),$(2))
 
 # $(call handoff_files,LEVEL): what a revision delivers of a level
 handoff_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
@@ -62,13 +65,13 @@ done
     rm -f $(HANDOFF_DIR)/$(2)/SHA256SUMS; exit 1; \
   fi; \
 done
-$(if $(and $(filter eco,$(2)),$(filter kvq_top,$(3))),@for part in $(HANDOFF_PARTS); do \
-  if ! cmp -s <(awk '$(LEF_ROUTING_AWK)' $(HANDOFF_LAYOUTS)/$$part/abstract_routed/$$part.lef) \
-      <(awk '$(LEF_ROUTING_AWK)' $(HANDOFF_LAYOUTS)/$${part}_eco/abstract_routed/$$part.lef); then \
-    echo "handoff-$(2): the ECO changed the pins or routing obstructions of $$part (the top was routed on the base views)"; \
-    rm -f $(HANDOFF_DIR)/$(2)/SHA256SUMS; exit 1; \
-  fi; \
-done)
+$(if $(and $(filter-out base,$(2)),$(filter kvq_top,$(3))),$(foreach part,$(HANDOFF_PARTS),\
+@if ! cmp -s <(awk '$(LEF_ROUTING_AWK)' $(call handoff_layout,base,$(part))/abstract_routed/$(part).lef) \
+    <(awk '$(LEF_ROUTING_AWK)' $(call handoff_layout,$(2),$(part))/abstract_routed/$(part).lef); then \
+  echo "handoff-$(2): $(call handoff_layout,$(2),$(part)) changed the pins or routing obstructions of $(part) (the top was routed on the base views)"; \
+  rm -f $(HANDOFF_DIR)/$(2)/SHA256SUMS; exit 1; \
+fi
+))
 @stat -c '%n %s %Y' $(call handoff_inputs,$(2),$(3)) > $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef

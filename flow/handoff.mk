@@ -7,6 +7,7 @@ HANDOFF_PARTS     := kvq_lane kvq_ctrl
 HANDOFF_LEVELS    := $(HANDOFF_PARTS) kvq_top
 HANDOFF_CORNERS   := ss tt ff
 HANDOFF_MODES     := func shift
+HANDOFF_COMMA     := ,
 
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
@@ -90,11 +91,14 @@ define handoff_session
 endef
 
 # $(call handoff_gds,REVISION,LEVEL,LEFS,MACRO_GDS)
+# The log starts with the partitions' views that the stream is given, each with its file and content.
 define handoff_gds
 @mkdir -p $(HANDOFF_DIR)/$(1)/logs
 @echo "handoff-$(1): GDS of $(2)"
-@$(PYTHON_EXE) flow/gds.py --def $(call handoff_layout,$(1),$(2))/final.def --gds $(HANDOFF_DIR)/$(1)/$(2).gds \
-  --platform $(PLATFORM_DIR) $(addprefix --lef ,$(3)) $(addprefix --macro-gds ,$(4)) \
+@{ $(foreach view,$(3),echo "partition view: lef $(basename $(notdir $(view))) $$(realpath $(view)) sha256 $$(sha256sum < $(view) | cut -d' ' -f1)";) \
+  $(foreach view,$(4),echo "partition view: gds $(basename $(notdir $(view))) $$(realpath $(view)) sha256 $$(sha256sum < $(view) | cut -d' ' -f1)";) \
+  $(PYTHON_EXE) flow/gds.py --def $(call handoff_layout,$(1),$(2))/final.def --gds $(HANDOFF_DIR)/$(1)/$(2).gds \
+  --platform $(PLATFORM_DIR) $(addprefix --lef ,$(3)) $(addprefix --macro-gds ,$(4)); } \
   > $(HANDOFF_DIR)/$(1)/logs/gds_$(2).log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(1)/logs/gds_$(2).log; exit 1; }
 endef
 
@@ -128,7 +132,8 @@ $(HANDOFF_LIB_DIR)/%.lib: $(ASAP7_LIBS)/%.lib scripts/clock_gate_arcs.awk
 define handoff_sta
 @mkdir -p $(dir $(7))
 @DESIGN_NAME=$(2) MODE=$(3) CORNER=$(4) SDC_FILE=$(5) SDC_KIND=$(6) NETLIST=$(HANDOFF_DIR)/$(1)/$(2).v \
-  SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(2).spef LIBERTY_FILES='$(call handoff_libs,$(1),$(2),$(4))' $(8) \
+  SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(2).spef LIBERTY_FILES='$(call handoff_libs,$(1),$(2),$(4))' \
+  $(if $(filter kvq_top,$(2)),PARTITIONS='$(HANDOFF_PARTS)') $(8) \
   /usr/bin/time -f "wall_s %e peak_kb %M" -o $(7:.log=.time) \
   $(STA) -no_splash -exit $(HANDOFF_SDC_SCRIPT) > $(7) 2>&1 \
   || { grep -v '^Warning 1212' $(7) | tail -20; exit 1; }
@@ -174,13 +179,15 @@ endef
 
 # TOP
 # The top's sessions read its layout through a folder of links, where the top's settings find the
-# revision's own partition views beside it. The macro's views are written one corner a session,
-# each with the partitions' views of that corner, and the SS session also writes the LEF.
+# revision's own partition views beside it. The layout holds the partitions' masters that the top
+# was routed on, the base's, so flow/handoff_views.tcl puts every partition instance on the
+# revision's LEF before it extracts or writes a view. The macro's views are written one corner a
+# session, each with the partitions' views of that corner, and the SS session also writes the LEF.
 HANDOFF_PART_LEFS = $(foreach part,$(HANDOFF_PARTS),$(HANDOFF_DIR)/$(1)/$(part).lef)
 HANDOFF_PART_LIBS = $(foreach part,$(HANDOFF_PARTS),$(HANDOFF_DIR)/$(1)/$(part)_$(2).lib)
 handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 handoff_links = $(HANDOFF_DIR)/$(1)/layout/linked
-handoff_view_env = CORNER=$(call handoff_upper,$(2)) \
+handoff_view_env = HANDOFF_STEP=views CORNER=$(call handoff_upper,$(2)) \
   VIEWS_DIR=$(HANDOFF_DIR)/$(1) SPEF_FILE=$(HANDOFF_DIR)/$(1)/kvq_top.spef SDC_FILE=constraints/kvq_top.func.sdc
 
 define handoff_top_view_rule
@@ -202,8 +209,8 @@ $(call handoff_links,$(1)): $(HANDOFF_DIR)/$(1)/stamps/kvq_top.layout $(call HAN
 	done
 	@touch $$@
 
-$(HANDOFF_DIR)/$(1)/kvq_top.spef: $(call handoff_links,$(1)) flow/spef.tcl
-	$$(call handoff_session,$(1),kvq_top,flow/spef.tcl,spef,SPEF_FILE=$$@)
+$(HANDOFF_DIR)/$(1)/kvq_top.spef: $(call handoff_links,$(1)) flow/handoff_views.tcl
+	$$(call handoff_session,$(1),kvq_top,flow/handoff_views.tcl,spef,HANDOFF_STEP=spef VIEWS_DIR=$(HANDOFF_DIR)/$(1) SPEF_FILE=$$@)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view_rule,$(1),$(corner))))
 
@@ -239,6 +246,7 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision_rules,$(r
 # constraint.
 HANDOFF_CHECK_DIR       ?= $(BUILD)/handoff_check
 HANDOFF_SDC_TOLERANCE   := 0.001
+
 HANDOFF_SDC_RUNS        := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
   $(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
 
@@ -264,9 +272,11 @@ define handoff_check_rules
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_figures_rules,$(1),$(level),$(mode),$(corner))))))
 
-handoff-sdc-check-$(1): $(call handoff_figures_pairs,$(1))
-	@python3 scripts/compare_timing_figures.py --tolerance $(HANDOFF_SDC_TOLERANCE) \
-	  --summary $(HANDOFF_CHECK_DIR)/$(1)/summary.txt $$^
+handoff-sdc-check-$(1): $(call handoff_figures_pairs,$(1)) scripts/handoff_views_check.py
+	@status=0; python3 scripts/compare_timing_figures.py --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	  --summary $(HANDOFF_CHECK_DIR)/$(1)/summary.txt $$(filter %.figures,$$^) || status=1; \
+	$$(call handoff_views_check,$(1),$$(call handoff_check_top_sessions,$(1)),$(HANDOFF_CHECK_DIR)/$(1)/views_sdc.txt) \
+	  || status=1; exit $$$$status
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_check_rules,$(revision))))
 
@@ -318,6 +328,80 @@ handoff-sdc-check-test: $(foreach run,$(HANDOFF_SDC_TEST_RUNS),\
 .PHONY: handoff-sdc-test-session
 handoff-sdc-test-session:
 	$(call handoff_sta,base,$(HANDOFF_TEST_LEVEL),$(HANDOFF_TEST_MODE),$(HANDOFF_TEST_CORNER),$(HANDOFF_TEST_SDC),standalone,$(HANDOFF_TEST_FIGURES:.figures=.log),FIGURES_FILE=$(HANDOFF_TEST_FIGURES))
+
+# PARTITION VIEWS OF THE TOP
+# Every session of the top names in its log the partition views that it read, with their files and
+# content, and the master and timing view of each partition instance (flow/handoff_views.tcl,
+# flow/handoff_sdc.tcl, and the GDS rule for its stream). make handoff-views-check-REVISION passes
+# only if each of the hand-off's sessions of the top read every view that it needs from the
+# revision's own folder, each the revision's own: the views of its partitions' layout folders
+# (handoff_layout), and the GDS that the revision streamed. handoff-sdc-check-REVISION checks its
+# own sessions of the top the same way.
+.PHONY: handoff-views-check $(addprefix handoff-views-check-,$(HANDOFF_REVISIONS)) handoff-views-check-test
+handoff-views-check: $(addprefix handoff-views-check-,$(HANDOFF_REVISIONS))
+
+# $(call handoff_views_check,REVISION,LOG=KINDS ...,SUMMARY)
+handoff_views_check = python3 scripts/handoff_views_check.py --revision $(1) --handoff $(HANDOFF_DIR) \
+  $(foreach revision,$(HANDOFF_REVISIONS),$(foreach part,$(HANDOFF_PARTS),\
+  --layout $(revision):$(part)=$(call handoff_layout,$(revision),$(part)))) \
+  $(addprefix --session ,$(2)) $(if $(3),--summary $(3))
+
+# The top's sessions of a revision's hand-off, and of its constraints check, with the views each reads
+handoff_top_sessions = $(HANDOFF_DIR)/$(1)/logs/spef_kvq_top.log=lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/logs/views_$(corner)_kvq_top.log=lef$(HANDOFF_COMMA)liberty_$(corner)) \
+  $(HANDOFF_DIR)/$(1)/logs/gds_kvq_top.log=lef$(HANDOFF_COMMA)gds \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_DIR)/$(1)/logs/sdc_kvq_top.$(mode).$(corner).log=liberty_$(corner)))
+handoff_check_top_sessions = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(foreach kind,constraints standalone,$(HANDOFF_CHECK_DIR)/$(1)/kvq_top.$(mode).$(corner).$(kind).log=liberty_$(corner))))
+
+define handoff_views_rules
+handoff-views-check-$(1): $(HANDOFF_DIR)/$(1)/SHA256SUMS scripts/handoff_views_check.py
+	@$$(call handoff_views_check,$(1),$$(call handoff_top_sessions,$(1)),$(HANDOFF_CHECK_DIR)/$(1)/views.txt)
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_views_rules,$(revision))))
+
+# CHECK TEST
+# Each case in tests/cases/handoff_views/ runs the top's SS view session of a revision on a folder of
+# links to that revision's hand-off, some of them turned to another revision's views ("view FILE
+# REVISION" lines), and checks it: the check's output must hold every "expect" line of the case. A
+# case that turns no view expects the check to pass, so that the others fail on their views alone.
+HANDOFF_VIEWS_TEST_DIR   := $(HANDOFF_CHECK_DIR)/views_test
+HANDOFF_VIEWS_TEST_CASES := $(sort $(wildcard tests/cases/handoff_views/*.case))
+
+handoff-views-check-test: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/SHA256SUMS) \
+  scripts/handoff_views_check.py flow/handoff_views.tcl
+	@rm -rf $(HANDOFF_VIEWS_TEST_DIR) && mkdir -p $(HANDOFF_VIEWS_TEST_DIR)
+	@passed=0; failed=0; \
+	for case in $(HANDOFF_VIEWS_TEST_CASES); do \
+	  name=$$(basename $$case .case); dir=$(HANDOFF_VIEWS_TEST_DIR)/$$name; \
+	  revision=$$(awk '$$1 == "revision" { print $$2 }' $$case); \
+	  if [ -z "$$revision" ] || ! grep -q '^expect ' $$case; then \
+	    echo "FAIL $$name: the case names no revision or nothing to expect"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  mkdir -p $$dir/logs $$dir/layout/kvq_top && ln -s $(abspath $(call handoff_layout,base,kvq_top))/final.odb $$dir/layout/kvq_top/final.odb; \
+	  for part in $(HANDOFF_PARTS); do \
+	    mkdir -p $$dir/layout/$$part/abstract_routed; \
+	    for view in $$part.lef $(foreach corner,$(HANDOFF_CORNERS),$$$${part}_$(corner).lib); do \
+	      from=$$(awk -v view=$$view '$$1 == "view" && $$2 == view { print $$3 }' $$case); \
+	      ln -s $(abspath $(HANDOFF_DIR))/$${from:-$$revision}/$$view $$dir/layout/$$part/abstract_routed/$$view; \
+	    done; \
+	  done; \
+	  DESIGN_NAME=kvq_top RESULTS_DIR=$$dir/layout/kvq_top PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(HANDOFF_THREADS) \
+	    HANDOFF_STEP=views CORNER=SS VIEWS_DIR=$$dir SPEF_FILE=$(HANDOFF_DIR)/$$revision/kvq_top.spef \
+	    SDC_FILE=constraints/kvq_top.func.sdc $(PNR) -exit -no_splash flow/handoff_views.tcl \
+	    > $$dir/logs/views_ss_kvq_top.log 2>&1; \
+	  $(call handoff_views_check,$$revision,$$dir/logs/views_ss_kvq_top.log=lef$(HANDOFF_COMMA)liberty_ss) > $$dir/check.log 2>&1; \
+	  verdict=PASS; \
+	  while read -r word expected; do \
+	    [ "$$word" = expect ] || continue; \
+	    grep -qF -- "$$expected" $$dir/check.log || verdict="FAIL (no line '$$expected'; the check gave: $$(grep -m1 '^\(PASS\|FAIL\)' $$dir/check.log))"; \
+	  done < $$case; \
+	  if [ "$$verdict" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  echo "$$verdict $$name: $$(grep -m1 '^\(PASS\|FAIL\)' $$dir/check.log)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # INTEGRATION NOTES
 # doc/integration_tables.rst, which doc/integration.rst includes: the pins and supply straps of the

@@ -72,6 +72,29 @@ foreach line [split $linked \n] {
   }
 }
 
+# PARTITION VIEWS
+# At the top, the log names the timing view that each partition instance is bound to, with its file
+# and content, for make handoff-views-check.
+if {[info exists ::env(PARTITIONS)]} {
+  set bound {}
+  foreach instance [sta::network_leaf_instances] {
+    set cell [$instance liberty_cell]
+    if {$cell eq "NULL" || [$cell name] ni $::env(PARTITIONS)} continue
+    set file [file normalize [[$cell liberty_library] filename]]
+    while {[file type $file] eq "link"} {
+      set file [file normalize [file join [file dirname $file] [file readlink $file]]]
+    }
+    dict set bound [$cell name] $file
+    puts "partition master: [get_full_name $instance] [$cell name] liberty $file"
+  }
+  foreach part $::env(PARTITIONS) {
+    if {![dict exists $bound $part]} {
+      fail "no instance of $part has a timing view"
+    }
+    puts "partition view: liberty_[string tolower $CORNER] $part [dict get $bound $part] sha256 [lindex [exec sha256sum [dict get $bound $part]] 0]"
+  }
+}
+
 # UNITS
 # Constraints are read and written in the units of the first library, the kit's ps and fF.
 set units {}

@@ -133,7 +133,7 @@ define handoff_sta
 @mkdir -p $(dir $(7))
 @DESIGN_NAME=$(2) MODE=$(3) CORNER=$(4) SDC_FILE=$(5) SDC_KIND=$(6) NETLIST=$(HANDOFF_DIR)/$(1)/$(2).v \
   SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(2).spef LIBERTY_FILES='$(call handoff_libs,$(1),$(2),$(4))' \
-  $(if $(filter kvq_top,$(2)),PARTITIONS='$(HANDOFF_PARTS)') $(8) \
+  $(if $(filter kvq_top,$(2)),PARTITIONS='$(HANDOFF_PARTS)') TYPICAL_ONLY='$(HANDOFF_TYPICAL_ONLY)' $(8) \
   /usr/bin/time -f "wall_s %e peak_kb %M" -o $(7:.log=.time) \
   $(STA) -no_splash -exit $(HANDOFF_SDC_SCRIPT) > $(7) 2>&1 \
   || { grep -v '^Warning 1212' $(7) | tail -20; exit 1; }
@@ -247,6 +247,17 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision_rules,$(r
 HANDOFF_CHECK_DIR       ?= $(BUILD)/handoff_check
 HANDOFF_SDC_TOLERANCE   := 0.001
 
+# VARIATION
+# Each session also records the clocks, uncertainties and derates that it holds, and each file of a
+# pair must hold those of the specification: every clock's uncertainties at least the least that
+# signoff/LEVEL.limits.toml gives, and the 5% OCV derates, early and late, on cell and net delays,
+# with twice that on the cells that have a typical view only, the SRAMs (doc/plan.rst, "Levels";
+# the sign-off command's sdc check asks the same).
+HANDOFF_TYPICAL_ONLY    := fakeram*
+HANDOFF_DERATE          := 0.05
+HANDOFF_TYPICAL_DERATE  := 0.10
+HANDOFF_COMPARE = python3 scripts/compare_timing_figures.py --tolerance $(HANDOFF_SDC_TOLERANCE) \
+  --limits signoff --derate $(HANDOFF_DERATE) --typical-derate $(HANDOFF_TYPICAL_DERATE)
 HANDOFF_SDC_RUNS        := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
   $(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
 
@@ -272,22 +283,25 @@ define handoff_check_rules
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_figures_rules,$(1),$(level),$(mode),$(corner))))))
 
-handoff-sdc-check-$(1): $(call handoff_figures_pairs,$(1)) scripts/handoff_views_check.py
-	@status=0; python3 scripts/compare_timing_figures.py --tolerance $(HANDOFF_SDC_TOLERANCE) \
-	  --summary $(HANDOFF_CHECK_DIR)/$(1)/summary.txt $$(filter %.figures,$$^) || status=1; \
+handoff-sdc-check-$(1): $(call handoff_figures_pairs,$(1)) scripts/compare_timing_figures.py scripts/handoff_views_check.py
+	@status=0; $(HANDOFF_COMPARE) --summary $(HANDOFF_CHECK_DIR)/$(1)/summary.txt $$(filter %.figures,$$^) || status=1; \
 	$$(call handoff_views_check,$(1),$$(call handoff_check_top_sessions,$(1)),$(HANDOFF_CHECK_DIR)/$(1)/views_sdc.txt) \
 	  || status=1; exit $$$$status
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_check_rules,$(revision))))
 
 # CHECK TEST
-# Each case edits one port budget in a copy of a stand-alone SDC of the base revision by a sed script
-# in tests/cases/handoff_sdc/. The test passes only if the edit changes exactly one line and the
-# comparison with the constraints then fails on the expected figure.
+# Each case edits one line, a port budget, a derate or an uncertainty, in a copy of a stand-alone SDC
+# of the base revision by a sed script in tests/cases/handoff_sdc/. The test passes only if the edit
+# changes or removes exactly one line and the comparison with the constraints then fails on the
+# expected figure.
 HANDOFF_SDC_TEST_DIR := $(HANDOFF_CHECK_DIR)/test
 define HANDOFF_SDC_TEST_CASES
 lane_read_bus_setup|kvq_lane.func.ss|setup_slack is
 ctrl_ahb_hold|kvq_ctrl.func.ff|port_hold ahb_hwdata[3] is
+lane_sram_derate|kvq_lane.func.ss|derate cell_delay late lib_cells:fakeram_256x64/fakeram_256x64 is missing from
+lane_net_derate|kvq_lane.func.ss|derate net_delay early design is missing from
+ctrl_hold_uncertainty|kvq_ctrl.func.ff|uncertainty hold hclk is missing from
 endef
 export HANDOFF_SDC_TEST_CASES
 HANDOFF_SDC_TEST_RUNS := kvq_lane.func.ss kvq_ctrl.func.ff
@@ -302,15 +316,15 @@ handoff-sdc-check-test: $(foreach run,$(HANDOFF_SDC_TEST_RUNS),\
 	  sdc=$(HANDOFF_SDC_TEST_DIR)/$$name/$$run.sdc; log=$(HANDOFF_SDC_TEST_DIR)/$$name/compare.log; \
 	  mkdir -p $(HANDOFF_SDC_TEST_DIR)/$$name; \
 	  sed -f tests/cases/handoff_sdc/$$name.sed $(HANDOFF_DIR)/base/$$run.sdc > $$sdc; \
-	  changed=$$(diff $(HANDOFF_DIR)/base/$$run.sdc $$sdc | grep -c '^>' || true); \
-	  if [ "$$changed" != 1 ]; then \
-	    verdict="FAIL (the case changed $$changed lines, not one)"; \
+	  removed=$$(diff $(HANDOFF_DIR)/base/$$run.sdc $$sdc | grep -c '^<' || true); \
+	  added=$$(diff $(HANDOFF_DIR)/base/$$run.sdc $$sdc | grep -c '^>' || true); \
+	  if [ "$$removed" != 1 ] || [ "$$added" -gt 1 ]; then \
+	    verdict="FAIL (the case took out $$removed lines and put in $$added, not one line changed or removed)"; \
 	  elif ! $(MAKE) --no-print-directory -s handoff-sdc-test-session HANDOFF_TEST_LEVEL=$$level \
 	      HANDOFF_TEST_MODE=$$mode HANDOFF_TEST_CORNER=$$corner HANDOFF_TEST_SDC=$$sdc \
 	      HANDOFF_TEST_FIGURES=$(HANDOFF_SDC_TEST_DIR)/$$name/$$run.standalone.figures; then \
 	    verdict="FAIL (the session did not finish)"; \
-	  elif python3 scripts/compare_timing_figures.py --tolerance $(HANDOFF_SDC_TOLERANCE) \
-	      $(HANDOFF_CHECK_DIR)/base/$$run.constraints.figures \
+	  elif $(HANDOFF_COMPARE) $(HANDOFF_CHECK_DIR)/base/$$run.constraints.figures \
 	      $(HANDOFF_SDC_TEST_DIR)/$$name/$$run.standalone.figures > $$log 2>&1; then \
 	    verdict="FAIL (the check passed)"; \
 	  elif grep -qF "  $$message" $$log; then \

@@ -135,6 +135,8 @@ read_spef $SPEF_FILE
 # STAND-ALONE SDC
 # write_sdc gives every port its own delays, with the reference pin that the sign-off tool's SDC
 # procedures picked for this corner. The units line makes a session that loaded other units warn.
+# The derates are early and late ones for on-chip variation, OpenSTA's analysis unless another is
+# set and the one that sign-off sets, so the file sets it too for tools whose default differs.
 if {[info exists ::env(SDC_OUT)]} {
   set out_file $::env(SDC_OUT)
   write_sdc -no_timestamp -digits 6 $out_file.written
@@ -154,6 +156,7 @@ if {[info exists ::env(SDC_OUT)]} {
   puts $out "# Times in [dict get $units time], capacitances in [dict get $units capacitance]. Port budgets count from the clock\
     arrival at their -reference_pin, the register nearest the mean arrival at this corner."
   puts $out "set_units -time [dict get $units time] -capacitance [dict get $units capacitance]"
+  puts $out "set_operating_conditions -analysis_type on_chip_variation"
   puts -nonewline $out $written
   close $out
   file rename -force $out_file.part $out_file
@@ -193,11 +196,89 @@ if {[string trim $constraint_checks] ne ""} {
 }
 lappend figures unconstrained $unconstrained
 
+# CLOCKS AND VARIATION
+# The clocks, their uncertainties and the derates that the session holds, read back from the timer
+# through write_sdc: "clock NAME PERIOD", "uncertainty SIDE CLOCK VALUE" and "derate TYPE EDGE OBJECT
+# VALUE". A derate without -cell_delay, -net_delay or -cell_check covers cell and net delays, one
+# without -early or -late both edges, and an uncertainty without -setup or -hold both sides. The
+# cells that have only a typical view (TYPICAL_ONLY, the SRAMs) are counted, "typical_only CELL
+# INSTANCES", since the specification derates them twice.
+proc variation_figures {file} {
+  write_sdc -no_timestamp -digits 6 $file
+  set in [open $file]
+  set lines [split [read $in] \n]
+  close $in
+  file delete $file
+  set found {}
+  foreach line $lines {
+    if {![regexp {^set_(timing_derate|clock_uncertainty)\s+(.*)$} $line -> command rest]} continue
+    set flags {}
+    set values {}
+    set objects {}
+    set words [regexp -all -inline {\[[^\]]*\]|\S+} $rest]
+    for {set at 0} {$at < [llength $words]} {incr at} {
+      set word [lindex $words $at]
+      if {[regexp {^\[get_(\w+)\s+\{?([^\}\]]*)\}?\]$} $word -> kind names]} {
+        lappend objects [join [lmap name $names { string cat $kind : $name }] ,]
+      } elseif {$word in {-from -to -rise_from -fall_from -rise_to -fall_to}} {
+        incr at
+        lappend objects "[string range $word 1 end]:[string trim [lindex $words $at] {{}}]"
+      } elseif {[string match -* $word]} {
+        lappend flags [string range $word 1 end]
+      } elseif {[string is double -strict $word]} {
+        lappend values $word
+      } else {
+        lappend objects [string trim $word {{}}]
+      }
+    }
+    if {[llength $values] != 1} {
+      fail "report: unparsed constraint '$line'"
+    }
+    set object [expr {[llength $objects] ? [join $objects " "] : "design"}]
+    regsub -all {\s} $object "" object
+    set qualifiers [lmap flag $flags { if {$flag in {rise fall clock data}} { set flag } else continue }]
+    if {$command eq "timing_derate"} {
+      set types [lmap flag $flags { if {$flag in {cell_delay net_delay cell_check}} { set flag } else continue }]
+      set edges [lmap flag $flags { if {$flag in {early late}} { set flag } else continue }]
+      foreach type [expr {[llength $types] ? $types : {cell_delay net_delay}}] {
+        foreach edge [expr {[llength $edges] ? $edges : {early late}}] {
+          lappend found [list derate [join [concat $type $qualifiers] /] $edge $object] $values
+        }
+      }
+    } else {
+      set sides [lmap flag $flags { if {$flag in {setup hold}} { set flag } else continue }]
+      foreach side [expr {[llength $sides] ? $sides : {setup hold}}] {
+        lappend found [list uncertainty [join [concat $side $qualifiers] /] $object] [format %.3f $values]
+      }
+    }
+  }
+  foreach clock [all_clocks] {
+    lappend found [list clock [get_name $clock]] [format %.3f [get_property $clock period]]
+  }
+  if {[info exists ::env(TYPICAL_ONLY)]} {
+    set counts {}
+    foreach instance [sta::network_leaf_instances] {
+      set cell [$instance liberty_cell]
+      if {$cell ne "NULL" && [string match $::env(TYPICAL_ONLY) [$cell name]]} {
+        dict incr counts [$cell name]
+      }
+    }
+    dict for {cell count} $counts {
+      lappend found [list typical_only $cell] $count
+    }
+  }
+  return $found
+}
+
 if {[info exists ::env(FIGURES_FILE)]} {
+  set variation [variation_figures $::env(FIGURES_FILE).sdc]
   set out [open $::env(FIGURES_FILE).part w]
   puts $out "# $LEVEL $MODE [string toupper $CORNER] $SDC_KIND [file tail $SDC_FILE], times in [dict get $units time]"
   foreach {name value} $figures {
     puts $out "$name $value"
+  }
+  foreach {key value} $variation {
+    puts $out "[join $key { }] $value"
   }
   set ports {}
   foreach port [get_ports *] {

@@ -420,19 +420,26 @@ handoff-views-check-test: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)
 # INTEGRATION NOTES
 # doc/integration_tables.rst, which doc/integration.rst includes: the pins and supply straps of the
 # hand-off's LEFs, the top's clock arrivals, the power and drop figures of a named sign-off run and
-# the spare-cell islands of the final DEFs. The run is named on the command line, for instance
+# the spare-cell islands of the final DEFs, and for the third revision the masks that its change
+# remakes, the spares it took and left, and control's scan chains (from control's layout of the third
+# revision, its reports masks.rpt, metal_summary.rpt and scan_chains.rpt, and the ECO revision's
+# layout it was changed on). The run is named on the command line, for instance
 #   make integration-notes RUN_NAME='release 1.1' RUN_COMMIT=0123abc RUN_COMMAND='make signoff SIGNOFF_ARGS=--release'
+# The power tables take the levels of INTEGRATION_SIGNOFF_LEVELS from that run.
 INTEGRATION_SIGNOFF ?= $(BUILD)/signoff
 INTEGRATION_TABLES  := doc/integration_tables.rst
 INTEGRATION_LEVELS  := kvq_lane kvq_ctrl kvq_top
-INTEGRATION_DEFS     = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(if $(filter base,$(revision)),\
+INTEGRATION_SIGNOFF_LEVELS ?= $(INTEGRATION_LEVELS) $(addsuffix _eco,$(INTEGRATION_LEVELS))
+INTEGRATION_DEFS     = $(foreach revision,$(filter base eco,$(HANDOFF_REVISIONS)),$(foreach level,$(if $(filter base,$(revision)),\
   $(HANDOFF_LEVELS),$(HANDOFF_PARTS)),--def $(revision):$(level)=$(call handoff_layout,$(revision),$(level))/final.def))
+INTEGRATION_METAL    = $(if $(filter metal,$(HANDOFF_REVISIONS)),--metal metal:kvq_ctrl=$(call handoff_layout,metal,kvq_ctrl):$(call \
+  handoff_layout,eco,kvq_ctrl):$(call handoff_layout,base,kvq_ctrl)/reports/scan_chains.rpt)
 INTEGRATION_CELL_LEFS := $(foreach vt,R L SL,--cell-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-# $(call integration_tables,OUTPUT,LIMITS,DEFS)
+# $(call integration_tables,OUTPUT,LIMITS,DEFS[,METAL])
 integration_tables = python3 scripts/integration_tables.py --handoff $(HANDOFF_DIR) \
   --revisions $(HANDOFF_REVISIONS) --levels $(HANDOFF_LEVELS) --signoff $(INTEGRATION_SIGNOFF) \
-  --signoff-levels $(INTEGRATION_LEVELS) $(addsuffix _eco,$(INTEGRATION_LEVELS)) --limits $(2) $(3) \
+  --signoff-levels $(INTEGRATION_SIGNOFF_LEVELS) --limits $(2) $(3) $(4) \
   $(INTEGRATION_CELL_LEFS) --run-name '$(RUN_NAME)' --run-commit '$(RUN_COMMIT)' --run-command '$(RUN_COMMAND)' \
   --output $(1)
 
@@ -440,12 +447,17 @@ integration_tables = python3 scripts/integration_tables.py --handoff $(HANDOFF_D
 integration-notes: handoff
 	@[ -n "$(RUN_NAME)" ] && [ -n "$(RUN_COMMIT)" ] && [ -n "$(RUN_COMMAND)" ] \
 	  || { echo "integration-notes: name the sign-off run with RUN_NAME, RUN_COMMIT and RUN_COMMAND"; exit 1; }
-	@$(call integration_tables,$(INTEGRATION_TABLES),signoff,$(INTEGRATION_DEFS))
+	@$(call integration_tables,$(INTEGRATION_TABLES),signoff,$(INTEGRATION_DEFS),$(INTEGRATION_METAL))
 
 # TEST
 # The islands of tests/cases/integration/islands.def must come out as islands.expected, and SRAM
 # additions that are not the named run's (limits.sed on a copy of the limits) must stop the script.
+# The third revision's tables of tests/cases/integration/metal (a control layout before and after a
+# change that takes two spares, with its reports) must come out as metal.expected; without the
+# masks report, or with a summary that leaves out a spare that the DEF uses, the script must stop.
 INTEGRATION_TEST_DIR := $(BUILD)/integration_test
+INTEGRATION_TEST_METAL := tests/cases/integration/metal
+integration_test_metal = --metal test:kvq_ctrl=$(1):$(INTEGRATION_TEST_METAL)/before:$(INTEGRATION_TEST_METAL)/chains_before.rpt
 integration-notes-test: RUN_NAME = test
 integration-notes-test: RUN_COMMIT = none
 integration-notes-test: RUN_COMMAND = integration-notes-test
@@ -474,5 +486,33 @@ integration-notes-test:
 	else \
 	  echo "FAIL limits: another failure: $$(tail -1 $(INTEGRATION_TEST_DIR)/limits.log)"; failed=$$((failed + 1)); \
 	fi; \
+	if $(call integration_tables,$(INTEGRATION_TEST_DIR)/metal.rst,signoff,,$(call integration_test_metal,$(INTEGRATION_TEST_METAL)/after)) \
+	    > $(INTEGRATION_TEST_DIR)/metal.log 2>&1 \
+	  && sed -n '/^\.\. test masks begin/,/^\.\. test chains end/p' $(INTEGRATION_TEST_DIR)/metal.rst \
+	    | diff <(sed 1d tests/cases/integration/metal.expected) - > $(INTEGRATION_TEST_DIR)/metal.diff; then \
+	  echo "PASS metal: masks, the two spares taken and the rest left, and the clk chain one flop longer"; \
+	  passed=$$((passed + 1)); \
+	else \
+	  echo "FAIL metal: $$(tail -1 $(INTEGRATION_TEST_DIR)/metal.log; head -5 $(INTEGRATION_TEST_DIR)/metal.diff 2>/dev/null)"; \
+	  failed=$$((failed + 1)); \
+	fi; \
+	for case in no_masks summary_short; do \
+	  cp -r $(INTEGRATION_TEST_METAL)/after $(INTEGRATION_TEST_DIR)/$$case; \
+	done; \
+	rm $(INTEGRATION_TEST_DIR)/no_masks/reports/masks.rpt; \
+	sed -i -e '/^spare spare_island_0_0_inv_0 /d' -e 's/^spares_used 2$$/spares_used 1/' \
+	  $(INTEGRATION_TEST_DIR)/summary_short/reports/metal_summary.rpt; \
+	for case in "no_masks|masks.rpt: No such file" "summary_short|leaves out ['spare_island_0_0_inv_0']"; do \
+	  name=$${case%%|*}; message=$${case#*|}; \
+	  if $(call integration_tables,$(INTEGRATION_TEST_DIR)/$$name.rst,signoff,,$(call integration_test_metal,$(INTEGRATION_TEST_DIR)/$$name)) \
+	      > $(INTEGRATION_TEST_DIR)/$$name.log 2>&1; then \
+	    echo "FAIL $$name: the script passed"; failed=$$((failed + 1)); \
+	  elif grep -qF "$$message" $(INTEGRATION_TEST_DIR)/$$name.log; then \
+	    echo "PASS $$name: $$(sed 's/^integration tables failed: //' $(INTEGRATION_TEST_DIR)/$$name.log | cut -c1-150)"; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$name: another failure: $$(tail -1 $(INTEGRATION_TEST_DIR)/$$name.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

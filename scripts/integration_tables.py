@@ -3,8 +3,12 @@
 
 The pin and supply tables come from the LEF of each level in the hand-off, the clock arrivals from
 the top's latency files there, the power and drop figures from the sign-off reports of one named
-run, and the spare-cell islands from each level's final DEF. Every input that is missing or does
-not parse stops the script without writing.
+run, and the spare-cell islands from each level's final DEF. A revision made by a metal-only change
+of one partition adds the masks that the change remakes (reports/masks.rpt of its layout), the
+spare cells that it took and those left at each island (reports/metal_summary.rpt, and the final
+DEFs of the layout before and after the change), and its scan chains against those before it
+(reports/scan_chains.rpt). Every input that is missing or does not parse stops the script without
+writing.
 """
 
 import argparse
@@ -18,6 +22,9 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 ISLAND = re.compile(r"^spare_island_(\d+)_(\d+)_")
+SPARE_CELL = re.compile(r"^spare_(?:island_(\d+)_(\d+)_([a-z0-9]+)_\d+|(\d+))$")
+TIE_NET = re.compile(r"^spare.*tie_lo$")
+MASK_STATES = ("changed", "same")
 PARTITION = re.compile(r"^u_(lane\d|ctrl)$")
 SIDES = ("west", "east", "south", "north")
 WIDE_BUS = 16
@@ -290,6 +297,139 @@ def cell_sizes(lef_paths):
     return sizes
 
 
+def cell_pins(lef_paths):
+    """{master: {pin: direction}} of the cell LEFs."""
+    pins = {}
+    for path in lef_paths:
+        try:
+            text = Path(path).read_text(encoding="utf-8")
+        except OSError as error:
+            raise InputError(f"{path}: {error.strerror}") from None
+        for match in re.finditer(r"^MACRO (\S+)\n(.*?)^END \1", text, re.M | re.S):
+            pins[match.group(1)] = {pin.group(1): pin.group(2) for pin in
+                                    re.finditer(r"^\s*PIN (\S+)\n.*?DIRECTION (\w+) ;", match.group(2), re.M | re.S)}
+    require(pins, "no cell pins in the cell LEFs")
+    return pins
+
+
+def spare_connections(path):
+    """{instance: {pin: net}} of every spare instance in a DEF's NETS section."""
+    found = defaultdict(dict)
+    inside = False
+    statement = ""
+    try:
+        handle = open(path, encoding="utf-8")
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}") from None
+    with handle:
+        for line in handle:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            statement += line
+            if not statement.rstrip().endswith(";"):
+                continue
+            words = statement.split()
+            statement = ""
+            require(words[0] == "-" and len(words) >= 2, f"{path}: unparsed net '{' '.join(words[:6])}'")
+            net = words[1].replace("\\", "")
+            at = 2
+            while at + 3 < len(words) and words[at] == "(":
+                instance = words[at + 1].replace("\\", "")
+                if instance.startswith("spare_"):
+                    found[instance][words[at + 2]] = net
+                at += 4
+        else:
+            raise InputError(f"{path}: no NETS section")
+    return found
+
+
+def spare_states(path, pins):
+    """{spare: (group, kind, master, x, y, used)} of a DEF in um. A spare is used when an input is off a tie net."""
+    units, cells = read_components(path, lambda name: bool(SPARE_CELL.match(name)))
+    connections = spare_connections(path)
+    states = {}
+    for name, master, x, y, _ in cells:
+        match = SPARE_CELL.match(name)
+        require(master in pins, f"{path}: spare {name} is a {master}, which no cell LEF describes")
+        inputs = [pin for pin, direction in pins[master].items() if direction == "INPUT"]
+        require(inputs, f"{path}: spare {name} ({master}) has no input pin in the cell LEF")
+        used = any(not TIE_NET.match(connections.get(name, {}).get(pin, "")) for pin in inputs)
+        if match.group(4) is not None:
+            group, kind = "ECO sites", re.sub(r"x\d.*$", "", master).lower()
+        else:
+            group, kind = f"spare_island_{match.group(1)}_{match.group(2)}", match.group(3)
+        states[name] = (group, kind, master, x / units, y / units, used)
+    require(states, f"{path}: no spare cell (no instance named spare_...)")
+    return states
+
+
+def read_masks(path):
+    """[(layer, changed)] from a table of a layer and 'changed' or 'same' a line."""
+    try:
+        lines = Path(path).read_text(encoding="utf-8").splitlines()
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}") from None
+    masks = []
+    for number, line in enumerate(lines, start=1):
+        words = line.split()
+        if not words or words[0].startswith("#") or (not masks and words[0].lower() == "layer"):
+            continue
+        states = [word for word in words[1:] if word in MASK_STATES]
+        require(len(states) == 1, f"{path}:{number}: unparsed line '{line}' (a layer, then changed or same)")
+        require(words[0] not in dict(masks), f"{path}:{number}: layer {words[0]} given twice")
+        masks.append((words[0], states[0] == "changed"))
+    require(masks, f"{path}: no layer")
+    return masks
+
+
+def read_metal_summary(path):
+    """{'spares': [(name, master, x, y, purpose)], 'spares_used': n, ...} of a metal-only change's summary."""
+    try:
+        lines = Path(path).read_text(encoding="utf-8").splitlines()
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}") from None
+    summary = {"spares": []}
+    for number, line in enumerate(lines, start=1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "spare" and len(words) >= 5:
+            try:
+                summary["spares"].append((words[1], words[2], float(words[3]), float(words[4]), " ".join(words[5:])))
+            except ValueError:
+                raise InputError(f"{path}:{number}: unparsed line '{line}'") from None
+        elif words[0] in ("spares_used", "nets_changed") and len(words) == 2 and words[1].isdigit():
+            summary[words[0]] = int(words[1])
+        elif words[0] in ("clock_leaf", "scan_link") and len(words) >= 2:
+            summary[words[0]] = " ".join(words[1:])
+        else:
+            raise InputError(f"{path}:{number}: unparsed line '{line}'")
+    require("spares_used" in summary, f"{path}: no spares_used line")
+    require(summary["spares_used"] == len(summary["spares"]),
+            f"{path}: spares_used {summary['spares_used']} against {len(summary['spares'])} spare lines")
+    return summary
+
+
+def read_chains(path):
+    """{chain: (clock, flops)} of a scan chain report."""
+    try:
+        lines = Path(path).read_text(encoding="utf-8").splitlines()
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}") from None
+    chains = {}
+    for number, line in enumerate(lines, start=1):
+        found = re.match(r"^chain (\d+) clock (\S+) flops (\d+)\b", line)
+        if found:
+            chains[int(found.group(1))] = (found.group(2), int(found.group(3)))
+        elif line.strip() and not line.startswith("scan_en drives "):
+            raise InputError(f"{path}:{number}: unparsed line '{line}'")
+    require(chains, f"{path}: no chain")
+    return chains
+
+
 def islands(def_path, cells, units, sizes):
     """Rows of (island, centre x, centre y, cell kinds) in um, in column and row order."""
     members = defaultdict(list)
@@ -348,6 +488,9 @@ def main():
     parser.add_argument("--def", dest="defs", action="append", default=[], metavar="REVISION:LEVEL=FILE",
                         help="final DEF of a level, for the spare-cell islands")
     parser.add_argument("--cell-lef", action="append", default=[], help="cell LEF, for the islands' sizes")
+    parser.add_argument("--metal", metavar="REVISION:LEVEL=LAYOUT:BEFORE:CHAINS",
+                        help="a revision made by a metal-only change of one level: its layout folder, the layout "
+                             "folder that the change was made on, and the scan chain report of that layout")
     parser.add_argument("--run-name", required=True, help="name of the sign-off run, such as 'release 1.0'")
     parser.add_argument("--run-commit", required=True)
     parser.add_argument("--run-command", required=True)
@@ -469,7 +612,7 @@ def generate(arguments):
         rows.append([f"``{level}``", f"``{power['workload']}``", f"{power['power']:.2f}", f"{power['macros']:.2f}",
                      f"{power['leakage']:.3f}", drops, feed,
                      power["verdict"] + (", release bars" if power["release"] else "")])
-        limits = arguments.limits / f"{re.sub(r'_eco$', '', level)}.limits.toml"
+        limits = arguments.limits / f"{re.sub(r'_(eco|metal)$', '', level)}.limits.toml"
         if not level.startswith("kvq_top"):
             for cell, count, own, extra in sram_draws(arguments.signoff, level, limits, power["macros"]):
                 srams.append([f"``{level}``", f"``{cell}``", str(count), f"{own:.2f}", f"{extra:.2f}",
@@ -514,7 +657,92 @@ def generate(arguments):
     if not arguments.defs:
         body += ["No final DEF was given, so no island is listed.", ""]
     out += section_marks("islands", body)
+
+    if arguments.metal:
+        out += metal_sections(arguments)
     return "\n".join(out).rstrip() + "\n"
+
+
+def metal_sections(arguments):
+    """The masks, spare cells and scan chains of a revision made by a metal-only change."""
+    match = re.fullmatch(r"([^:=]+):([^=]+)=([^:]+):([^:]+):(.+)", arguments.metal)
+    require(match, f"--metal {arguments.metal} is not REVISION:LEVEL=LAYOUT:BEFORE:CHAINS")
+    revision, level, layout, before, chains_before = match.groups()
+    layout, before = Path(layout), Path(before)
+    reports = layout / "reports"
+    out = []
+
+    # MASKS
+    masks = read_masks(reports / "masks.rpt")
+    changed = [layer for layer, remade in masks if remade]
+    body = [f"``{level}`` of the {revision} revision against the layout it was changed on, from "
+            f"``{reports / 'masks.rpt'}`` (SHA-256 {sha256(reports / 'masks.rpt')[:12]}): "
+            f"{len(changed)} of {len(masks)} layers remade"
+            + (f", {', '.join(changed)}." if changed else "."), ""]
+    body += table(["layer", "mask"], [[layer, "remade" if remade else "same"] for layer, remade in masks], [20, 20])
+    out += section_marks(f"{revision} masks", body)
+
+    # SPARE CELLS
+    require(arguments.cell_lef, "--metal needs the cell LEFs (--cell-lef), for the spares' input pins")
+    pins = cell_pins(arguments.cell_lef)
+    summary = read_metal_summary(reports / "metal_summary.rpt")
+    after = spare_states(layout / "final.def", pins)
+    earlier = spare_states(before / "final.def", pins)
+    require(set(after) == set(earlier), f"{layout / 'final.def'} and {before / 'final.def'} hold different spares: "
+            f"{sorted(set(after) ^ set(earlier))[:5]}")
+    taken = {name for name, state in after.items() if state[5] and not earlier[name][5]}
+    named = {entry[0] for entry in summary["spares"]}
+    require(named == taken, f"{reports / 'metal_summary.rpt'} names the spares {sorted(named - taken)[:5]} that "
+            f"{layout / 'final.def'} does not use anew, and leaves out {sorted(taken - named)[:5]}")
+    freed = [name for name, state in after.items() if earlier[name][5] and not state[5]]
+    require(not freed, f"{layout / 'final.def'} frees spares that the layout before used: {sorted(freed)[:5]}")
+    groups = defaultdict(list)
+    for name, state in after.items():
+        groups[state[0]].append((name, *state[1:]))
+    order = sorted(groups, key=lambda group: (group != "ECO sites",
+                                              [int(n) for n in re.findall(r"\d+", group)]))
+    rows = []
+    for group in order:
+        members = groups[group]
+        xs = [member[3] for member in members]
+        ys = [member[4] for member in members]
+        now = [f"``{member[1]}`` (``{member[0]}``)" for member in sorted(members) if member[0] in taken]
+        used_before = Counter(member[1] for member in members if earlier[member[0]][5])
+        left = Counter(member[1] for member in members if not member[5])
+        rows.append([f"``{group}``", f"{um((min(xs) + max(xs)) / 2)}, {um((min(ys) + max(ys)) / 2)}",
+                     "; ".join(now) or "none",
+                     ", ".join(f"{count} {kind}" for kind, count in sorted(used_before.items())) or "none",
+                     ", ".join(f"{count} {kind}" for kind, count in sorted(left.items())) or "none",
+                     str(sum(left.values()))])
+    kinds = Counter(after[name][1] for name in taken)
+    left_total = sum(1 for state in after.values() if not state[5])
+    body = [f"``{level}`` of the {revision} revision took {len(taken)} spare cells"
+            + (f" ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))})" if taken else "")
+            + f"; {left_total} of its {len(after)} spare cells remain free. From ``{reports / 'metal_summary.rpt'}`` "
+            f"and the final DEFs of {layout} and of {before}, the layout it was changed on: a spare is used where "
+            "an input is off its tie net. Positions are the spares' origins, in um from the partition's origin.", ""]
+    body += table(["islands and ECO sites", "centre (um)", f"taken by the {revision} revision", "used before",
+                   "free", "free cells"], rows, [16, 12, 30, 16, 18, 8])
+    purposes = [f"``{name}`` ({master}): {purpose}" for name, master, _x, _y, purpose in summary["spares"] if purpose]
+    if purposes:
+        body += ["What each taken spare does: " + "; ".join(purposes) + ".", ""]
+    out += section_marks(f"{revision} spares", body)
+
+    # SCAN CHAINS
+    old_chains = read_chains(chains_before)
+    new_chains = read_chains(reports / "scan_chains.rpt")
+    require(set(old_chains) == set(new_chains), f"{reports / 'scan_chains.rpt'} and {chains_before} hold different chains")
+    flops = sum(1 for name in taken if after[name][1] == "flop" or after[name][2].startswith(("SDF", "DFF")))
+    grown = sum(new_chains[chain][1] - old_chains[chain][1] for chain in new_chains)
+    require(grown == flops, f"the chains grew by {grown} flops, and the change took {flops} spare flops")
+    rows = [[str(chain), f"``{new_chains[chain][0]}``", f"{old_chains[chain][1]:,}", f"{new_chains[chain][1]:,}"]
+            for chain in sorted(new_chains)]
+    body = [f"Scan chains of ``{level}`` in the {revision} revision, from ``{reports / 'scan_chains.rpt'}``, against "
+            f"``{chains_before}``. A spare flop that the change takes joins a chain, so the tester's pattern of "
+            "that chain is longer by one bit for each.", ""]
+    body += table(["chain", "clock", "flops before", f"flops in the {revision} revision"], rows, [10, 14, 16, 20])
+    out += section_marks(f"{revision} chains", body)
+    return out
 
 
 if __name__ == "__main__":

@@ -80,7 +80,7 @@ if {[info exists ::env(PARTITIONS)]} {
   foreach instance [sta::network_leaf_instances] {
     set cell [$instance liberty_cell]
     if {$cell eq "NULL" || [$cell name] ni $::env(PARTITIONS)} continue
-    set file [file normalize [[$cell liberty_library] filename]]
+    set file [file normalize [get_property [$cell liberty_library] filename]]
     while {[file type $file] eq "link"} {
       set file [file normalize [file join [file dirname $file] [file readlink $file]]]
     }

@@ -8,9 +8,10 @@ every partition instance, from the sessions that place or time them:
     partition master: INSTANCE PART [lef FILE] [liberty FILE]
 A session passes when it names every view of each partition that it is expected to read, each view
 lies in the revision's own hand-off folder, holds what the log says it held, and is the revision's
-own: the partition's view from the revision's layout folder (a GDS: the revision's own stream), and
-when every partition instance is bound to those views. A view that is another revision's is named
-as such. A missing log, a missing or unparsed line, or a view named twice fails the session.
+own: the partition's view from the revision's layout folder (a GDS: the revision's own stream), and,
+but for a GDS stream, when every partition instance is bound to those views. A view that is another
+revision's is named as such. A missing log, a missing or unparsed line, or a view named twice fails
+the session.
 """
 
 import argparse
@@ -107,7 +108,8 @@ def check_session(log, kinds, revision, layouts, handoff_root):
             elif path.parent != own:
                 problems.append(f"read the {kind} view of {part} from {file}, outside the {revision} "
                                 f"revision's folder {handoff_root / revision}")
-    bound_kinds = [kind for kind in kinds if kind != "gds"]
+    # A stream names its files alone; the sessions that place or time the partitions name their instances.
+    bound_kinds = [] if "gds" in kinds else kinds
     if bound_kinds:
         if not masters:
             problems.append("names no partition instance")

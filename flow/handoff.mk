@@ -396,7 +396,7 @@ handoff-views-check-test: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)
 	  mkdir -p $$dir/logs $$dir/layout/kvq_top && ln -s $(abspath $(call handoff_layout,base,kvq_top))/final.odb $$dir/layout/kvq_top/final.odb; \
 	  for part in $(HANDOFF_PARTS); do \
 	    mkdir -p $$dir/layout/$$part/abstract_routed; \
-	    for view in $$part.lef $(foreach corner,$(HANDOFF_CORNERS),$$$${part}_$(corner).lib); do \
+	    for view in $$part.lef $(foreach corner,$(HANDOFF_CORNERS),$${part}_$(corner).lib); do \
 	      from=$$(awk -v view=$$view '$$1 == "view" && $$2 == view { print $$3 }' $$case); \
 	      ln -s $(abspath $(HANDOFF_DIR))/$${from:-$$revision}/$$view $$dir/layout/$$part/abstract_routed/$$view; \
 	    done; \
@@ -404,8 +404,9 @@ handoff-views-check-test: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)
 	  DESIGN_NAME=kvq_top RESULTS_DIR=$$dir/layout/kvq_top PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(HANDOFF_THREADS) \
 	    HANDOFF_STEP=views CORNER=SS VIEWS_DIR=$$dir SPEF_FILE=$(HANDOFF_DIR)/$$revision/kvq_top.spef \
 	    SDC_FILE=constraints/kvq_top.func.sdc $(PNR) -exit -no_splash flow/handoff_views.tcl \
-	    > $$dir/logs/views_ss_kvq_top.log 2>&1; \
-	  $(call handoff_views_check,$$revision,$$dir/logs/views_ss_kvq_top.log=lef$(HANDOFF_COMMA)liberty_ss) > $$dir/check.log 2>&1; \
+	    > $$dir/logs/views_ss_kvq_top.log 2>&1 || true; \
+	  $(call handoff_views_check,$$revision,$$dir/logs/views_ss_kvq_top.log=lef$(HANDOFF_COMMA)liberty_ss) \
+	    > $$dir/check.log 2>&1 || true; \
 	  verdict=PASS; \
 	  while read -r word expected; do \
 	    [ "$$word" = expect ] || continue; \

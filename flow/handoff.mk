@@ -1,19 +1,23 @@
 # HAND-OFF TO CHIP INTEGRATION
 HANDOFF_DIR       ?= $(BUILD)/handoff
 HANDOFF_LAYOUTS   ?= $(BUILD)
-HANDOFF_THREADS   ?= 4
-HANDOFF_REVISIONS := base eco
+HANDOFF_THREADS   ?= $(TOOL_THREADS)
+HANDOFF_REVISIONS := base eco metal
 HANDOFF_PARTS     := kvq_lane kvq_ctrl
 HANDOFF_LEVELS    := $(HANDOFF_PARTS) kvq_top
 HANDOFF_CORNERS   := ss tt ff
 HANDOFF_MODES     := func shift
+HANDOFF_COMMA     := ,
 
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
-# $(call handoff_layout,REVISION,LEVEL): the routed layout folder of a level. The ECO revision keeps
-# the base's top layout, around its own partitions.
-handoff_layout = $(HANDOFF_LAYOUTS)/$(2)$(if $(and $(filter eco,$(1)),$(filter-out kvq_top,$(2))),_eco)
+# $(call handoff_layout,REVISION,LEVEL): the routed layout folder of a level. Every revision keeps the
+# base's top layout, around its own partitions. The third revision, metal, changes control alone in
+# metal on the ECO revision's layout, and takes the ECO revision's lane.
+HANDOFF_LAYOUT_eco   := kvq_lane=kvq_lane_eco kvq_ctrl=kvq_ctrl_eco
+HANDOFF_LAYOUT_metal := kvq_lane=kvq_lane_eco kvq_ctrl=kvq_ctrl_metal
+handoff_layout = $(HANDOFF_LAYOUTS)/$(or $(patsubst $(2)=%,%,$(filter $(2)=%,$(HANDOFF_LAYOUT_$(1)))),$(2))
 
 # $(call handoff_files,LEVEL): what a revision delivers of a level
 handoff_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
@@ -26,6 +30,9 @@ handoff_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(cor
 # only when one of them changes. A missing file fails the stamp, and so does a partition view that
 # is older than its own layout or newer than the top that was routed on it. A failed stamp removes
 # the revision's checksums list, which marks the revision as incomplete.
+# A view older than its layout still serves where the stage that wrote it recorded the layout's
+# present content (stamps/views_CORNER.done, the LEF with SS): a stage that runs again and writes
+# the same layout byte for byte gives it a new time but keeps its views.
 handoff_views_of = $(if $(filter kvq_top,$(1)),,$(addprefix abstract_routed/$(1),.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)))
 handoff_inputs = $(addprefix $(call handoff_layout,$(1),$(2))/,final.odb final.def final.v $(call handoff_views_of,$(2)))
 handoff_part_views = $(if $(filter kvq_top,$(2)),$(foreach part,$(HANDOFF_PARTS),$(call handoff_layout,base,$(part))/abstract_routed/$(part).lef))
@@ -43,9 +50,13 @@ define handoff_stamp
     rm -f $(HANDOFF_DIR)/$(2)/SHA256SUMS; exit 1; \
   fi; \
 done
-@for file in $(addprefix $(call handoff_layout,$(2),$(3))/,$(call handoff_views_of,$(3))); do \
-  if [ $(call handoff_layout,$(2),$(3))/final.odb -nt $$file ]; then \
-    echo "handoff-$(2): $$file is older than the layout in $(call handoff_layout,$(2),$(3)); write the views again"; \
+@layout=$(call handoff_layout,$(2),$(3)); content=; \
+for file in $(addprefix $(call handoff_layout,$(2),$(3))/,$(call handoff_views_of,$(3))); do \
+  [ $$layout/final.odb -nt $$file ] || continue; \
+  case $$file in *.lef) corner=ss ;; *) corner=$${file##*_}; corner=$${corner%.lib} ;; esac; \
+  [ -n "$$content" ] || content=$$(sha256sum < $$layout/final.odb | cut -d' ' -f1); \
+  if ! grep -q "^$$content  .*/final\.odb$$" $$layout/stamps/views_$$corner.done 2> /dev/null; then \
+    echo "handoff-$(2): $$file is older than the layout in $$layout, and no record of its stage names that layout; write the views again"; \
     rm -f $(HANDOFF_DIR)/$(2)/SHA256SUMS; exit 1; \
   fi; \
 done
@@ -55,13 +66,13 @@ done
     rm -f $(HANDOFF_DIR)/$(2)/SHA256SUMS; exit 1; \
   fi; \
 done
-$(if $(and $(filter eco,$(2)),$(filter kvq_top,$(3))),@for part in $(HANDOFF_PARTS); do \
-  if ! cmp -s <(awk '$(LEF_ROUTING_AWK)' $(HANDOFF_LAYOUTS)/$$part/abstract_routed/$$part.lef) \
-      <(awk '$(LEF_ROUTING_AWK)' $(HANDOFF_LAYOUTS)/$${part}_eco/abstract_routed/$$part.lef); then \
-    echo "handoff-$(2): the ECO changed the pins or routing obstructions of $$part (the top was routed on the base views)"; \
-    rm -f $(HANDOFF_DIR)/$(2)/SHA256SUMS; exit 1; \
-  fi; \
-done)
+$(if $(and $(filter-out base,$(2)),$(filter kvq_top,$(3))),$(foreach part,$(HANDOFF_PARTS),\
+@if ! cmp -s <(awk '$(LEF_ROUTING_AWK)' $(call handoff_layout,base,$(part))/abstract_routed/$(part).lef) \
+    <(awk '$(LEF_ROUTING_AWK)' $(call handoff_layout,$(2),$(part))/abstract_routed/$(part).lef); then \
+  echo "handoff-$(2): $(call handoff_layout,$(2),$(part)) changed the pins or routing obstructions of $(part) (the top was routed on the base views)"; \
+  rm -f $(HANDOFF_DIR)/$(2)/SHA256SUMS; exit 1; \
+fi
+))
 @stat -c '%n %s %Y' $(call handoff_inputs,$(2),$(3)) > $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
@@ -80,11 +91,14 @@ define handoff_session
 endef
 
 # $(call handoff_gds,REVISION,LEVEL,LEFS,MACRO_GDS)
+# The log starts with the partitions' views that the stream is given, each with its file and content.
 define handoff_gds
 @mkdir -p $(HANDOFF_DIR)/$(1)/logs
 @echo "handoff-$(1): GDS of $(2)"
-@$(PYTHON_EXE) flow/gds.py --def $(call handoff_layout,$(1),$(2))/final.def --gds $(HANDOFF_DIR)/$(1)/$(2).gds \
-  --platform $(PLATFORM_DIR) $(addprefix --lef ,$(3)) $(addprefix --macro-gds ,$(4)) \
+@{ $(foreach view,$(3),echo "partition view: lef $(basename $(notdir $(view))) $$(realpath $(view)) sha256 $$(sha256sum < $(view) | cut -d' ' -f1)";) \
+  $(foreach view,$(4),echo "partition view: gds $(basename $(notdir $(view))) $$(realpath $(view)) sha256 $$(sha256sum < $(view) | cut -d' ' -f1)";) \
+  $(PYTHON_EXE) flow/gds.py --def $(call handoff_layout,$(1),$(2))/final.def --gds $(HANDOFF_DIR)/$(1)/$(2).gds \
+  --platform $(PLATFORM_DIR) $(addprefix --lef ,$(3)) $(addprefix --macro-gds ,$(4)); } \
   > $(HANDOFF_DIR)/$(1)/logs/gds_$(2).log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(1)/logs/gds_$(2).log; exit 1; }
 endef
 
@@ -118,7 +132,8 @@ $(HANDOFF_LIB_DIR)/%.lib: $(ASAP7_LIBS)/%.lib scripts/clock_gate_arcs.awk
 define handoff_sta
 @mkdir -p $(dir $(7))
 @DESIGN_NAME=$(2) MODE=$(3) CORNER=$(4) SDC_FILE=$(5) SDC_KIND=$(6) NETLIST=$(HANDOFF_DIR)/$(1)/$(2).v \
-  SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(2).spef LIBERTY_FILES='$(call handoff_libs,$(1),$(2),$(4))' $(8) \
+  SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(2).spef LIBERTY_FILES='$(call handoff_libs,$(1),$(2),$(4))' \
+  $(if $(filter kvq_top,$(2)),PARTITIONS='$(HANDOFF_PARTS)') TYPICAL_ONLY='$(HANDOFF_TYPICAL_ONLY)' $(8) \
   /usr/bin/time -f "wall_s %e peak_kb %M" -o $(7:.log=.time) \
   $(STA) -no_splash -exit $(HANDOFF_SDC_SCRIPT) > $(7) 2>&1 \
   || { grep -v '^Warning 1212' $(7) | tail -20; exit 1; }
@@ -164,13 +179,15 @@ endef
 
 # TOP
 # The top's sessions read its layout through a folder of links, where the top's settings find the
-# revision's own partition views beside it. The macro's views are written one corner a session,
-# each with the partitions' views of that corner, and the SS session also writes the LEF.
+# revision's own partition views beside it. The layout holds the partitions' masters that the top
+# was routed on, the base's, so flow/handoff_views.tcl puts every partition instance on the
+# revision's LEF before it extracts or writes a view. The macro's views are written one corner a
+# session, each with the partitions' views of that corner, and the SS session also writes the LEF.
 HANDOFF_PART_LEFS = $(foreach part,$(HANDOFF_PARTS),$(HANDOFF_DIR)/$(1)/$(part).lef)
 HANDOFF_PART_LIBS = $(foreach part,$(HANDOFF_PARTS),$(HANDOFF_DIR)/$(1)/$(part)_$(2).lib)
 handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 handoff_links = $(HANDOFF_DIR)/$(1)/layout/linked
-handoff_view_env = CORNER=$(call handoff_upper,$(2)) \
+handoff_view_env = HANDOFF_STEP=views CORNER=$(call handoff_upper,$(2)) \
   VIEWS_DIR=$(HANDOFF_DIR)/$(1) SPEF_FILE=$(HANDOFF_DIR)/$(1)/kvq_top.spef SDC_FILE=constraints/kvq_top.func.sdc
 
 define handoff_top_view_rule
@@ -192,8 +209,8 @@ $(call handoff_links,$(1)): $(HANDOFF_DIR)/$(1)/stamps/kvq_top.layout $(call HAN
 	done
 	@touch $$@
 
-$(HANDOFF_DIR)/$(1)/kvq_top.spef: $(call handoff_links,$(1)) flow/spef.tcl
-	$$(call handoff_session,$(1),kvq_top,flow/spef.tcl,spef,SPEF_FILE=$$@)
+$(HANDOFF_DIR)/$(1)/kvq_top.spef: $(call handoff_links,$(1)) flow/handoff_views.tcl
+	$$(call handoff_session,$(1),kvq_top,flow/handoff_views.tcl,spef,HANDOFF_STEP=spef VIEWS_DIR=$(HANDOFF_DIR)/$(1) SPEF_FILE=$$@)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view_rule,$(1),$(corner))))
 
@@ -229,6 +246,18 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision_rules,$(r
 # constraint.
 HANDOFF_CHECK_DIR       ?= $(BUILD)/handoff_check
 HANDOFF_SDC_TOLERANCE   := 0.001
+
+# VARIATION
+# Each session also records the clocks, uncertainties and derates that it holds, and each file of a
+# pair must hold those of the specification: every clock's uncertainties at least the least that
+# signoff/LEVEL.limits.toml gives, and the 5% OCV derates, early and late, on cell and net delays,
+# with twice that on the cells that have a typical view only, the SRAMs (doc/plan.rst, "Levels";
+# the sign-off command's sdc check asks the same).
+HANDOFF_TYPICAL_ONLY    := fakeram*
+HANDOFF_DERATE          := 0.05
+HANDOFF_TYPICAL_DERATE  := 0.10
+HANDOFF_COMPARE = python3 scripts/compare_timing_figures.py --tolerance $(HANDOFF_SDC_TOLERANCE) \
+  --limits signoff --derate $(HANDOFF_DERATE) --typical-derate $(HANDOFF_TYPICAL_DERATE)
 HANDOFF_SDC_RUNS        := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
   $(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
 
@@ -254,20 +283,25 @@ define handoff_check_rules
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_figures_rules,$(1),$(level),$(mode),$(corner))))))
 
-handoff-sdc-check-$(1): $(call handoff_figures_pairs,$(1))
-	@python3 scripts/compare_timing_figures.py --tolerance $(HANDOFF_SDC_TOLERANCE) \
-	  --summary $(HANDOFF_CHECK_DIR)/$(1)/summary.txt $$^
+handoff-sdc-check-$(1): $(call handoff_figures_pairs,$(1)) scripts/compare_timing_figures.py scripts/handoff_views_check.py
+	@status=0; $(HANDOFF_COMPARE) --summary $(HANDOFF_CHECK_DIR)/$(1)/summary.txt $$(filter %.figures,$$^) || status=1; \
+	$$(call handoff_views_check,$(1),$$(call handoff_check_top_sessions,$(1)),$(HANDOFF_CHECK_DIR)/$(1)/views_sdc.txt) \
+	  || status=1; exit $$$$status
 endef
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_check_rules,$(revision))))
 
 # CHECK TEST
-# Each case edits one port budget in a copy of a stand-alone SDC of the base revision by a sed script
-# in tests/cases/handoff_sdc/. The test passes only if the edit changes exactly one line and the
-# comparison with the constraints then fails on the expected figure.
+# Each case edits one line, a port budget, a derate or an uncertainty, in a copy of a stand-alone SDC
+# of the base revision by a sed script in tests/cases/handoff_sdc/. The test passes only if the edit
+# changes or removes exactly one line and the comparison with the constraints then fails on the
+# expected figure.
 HANDOFF_SDC_TEST_DIR := $(HANDOFF_CHECK_DIR)/test
 define HANDOFF_SDC_TEST_CASES
 lane_read_bus_setup|kvq_lane.func.ss|setup_slack is
 ctrl_ahb_hold|kvq_ctrl.func.ff|port_hold ahb_hwdata[3] is
+lane_sram_derate|kvq_lane.func.ss|derate cell_delay late lib_cells:fakeram_256x64/fakeram_256x64 is missing from
+lane_net_derate|kvq_lane.func.ss|derate net_delay early design is missing from
+ctrl_hold_uncertainty|kvq_ctrl.func.ff|uncertainty hold hclk is missing from
 endef
 export HANDOFF_SDC_TEST_CASES
 HANDOFF_SDC_TEST_RUNS := kvq_lane.func.ss kvq_ctrl.func.ff
@@ -282,15 +316,15 @@ handoff-sdc-check-test: $(foreach run,$(HANDOFF_SDC_TEST_RUNS),\
 	  sdc=$(HANDOFF_SDC_TEST_DIR)/$$name/$$run.sdc; log=$(HANDOFF_SDC_TEST_DIR)/$$name/compare.log; \
 	  mkdir -p $(HANDOFF_SDC_TEST_DIR)/$$name; \
 	  sed -f tests/cases/handoff_sdc/$$name.sed $(HANDOFF_DIR)/base/$$run.sdc > $$sdc; \
-	  changed=$$(diff $(HANDOFF_DIR)/base/$$run.sdc $$sdc | grep -c '^>' || true); \
-	  if [ "$$changed" != 1 ]; then \
-	    verdict="FAIL (the case changed $$changed lines, not one)"; \
+	  removed=$$(diff $(HANDOFF_DIR)/base/$$run.sdc $$sdc | grep -c '^<' || true); \
+	  added=$$(diff $(HANDOFF_DIR)/base/$$run.sdc $$sdc | grep -c '^>' || true); \
+	  if [ "$$removed" != 1 ] || [ "$$added" -gt 1 ]; then \
+	    verdict="FAIL (the case took out $$removed lines and put in $$added, not one line changed or removed)"; \
 	  elif ! $(MAKE) --no-print-directory -s handoff-sdc-test-session HANDOFF_TEST_LEVEL=$$level \
 	      HANDOFF_TEST_MODE=$$mode HANDOFF_TEST_CORNER=$$corner HANDOFF_TEST_SDC=$$sdc \
 	      HANDOFF_TEST_FIGURES=$(HANDOFF_SDC_TEST_DIR)/$$name/$$run.standalone.figures; then \
 	    verdict="FAIL (the session did not finish)"; \
-	  elif python3 scripts/compare_timing_figures.py --tolerance $(HANDOFF_SDC_TOLERANCE) \
-	      $(HANDOFF_CHECK_DIR)/base/$$run.constraints.figures \
+	  elif $(HANDOFF_COMPARE) $(HANDOFF_CHECK_DIR)/base/$$run.constraints.figures \
 	      $(HANDOFF_SDC_TEST_DIR)/$$name/$$run.standalone.figures > $$log 2>&1; then \
 	    verdict="FAIL (the check passed)"; \
 	  elif grep -qF "  $$message" $$log; then \
@@ -309,22 +343,104 @@ handoff-sdc-check-test: $(foreach run,$(HANDOFF_SDC_TEST_RUNS),\
 handoff-sdc-test-session:
 	$(call handoff_sta,base,$(HANDOFF_TEST_LEVEL),$(HANDOFF_TEST_MODE),$(HANDOFF_TEST_CORNER),$(HANDOFF_TEST_SDC),standalone,$(HANDOFF_TEST_FIGURES:.figures=.log),FIGURES_FILE=$(HANDOFF_TEST_FIGURES))
 
+# PARTITION VIEWS OF THE TOP
+# Every session of the top names in its log the partition views that it read, with their files and
+# content, and the master and timing view of each partition instance (flow/handoff_views.tcl,
+# flow/handoff_sdc.tcl, and the GDS rule for its stream). make handoff-views-check-REVISION passes
+# only if each of the hand-off's sessions of the top read every view that it needs from the
+# revision's own folder, each the revision's own: the views of its partitions' layout folders
+# (handoff_layout), and the GDS that the revision streamed. handoff-sdc-check-REVISION checks its
+# own sessions of the top the same way.
+.PHONY: handoff-views-check $(addprefix handoff-views-check-,$(HANDOFF_REVISIONS)) handoff-views-check-test
+handoff-views-check: $(addprefix handoff-views-check-,$(HANDOFF_REVISIONS))
+
+# $(call handoff_views_check,REVISION,LOG=KINDS ...,SUMMARY)
+handoff_views_check = python3 scripts/handoff_views_check.py --revision $(1) --handoff $(HANDOFF_DIR) \
+  $(foreach revision,$(HANDOFF_REVISIONS),$(foreach part,$(HANDOFF_PARTS),\
+  --layout $(revision):$(part)=$(call handoff_layout,$(revision),$(part)))) \
+  $(addprefix --session ,$(2)) $(if $(3),--summary $(3))
+
+# The top's sessions of a revision's hand-off, and of its constraints check, with the views each reads
+handoff_top_sessions = $(HANDOFF_DIR)/$(1)/logs/spef_kvq_top.log=lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/logs/views_$(corner)_kvq_top.log=lef$(HANDOFF_COMMA)liberty_$(corner)) \
+  $(HANDOFF_DIR)/$(1)/logs/gds_kvq_top.log=lef$(HANDOFF_COMMA)gds \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_DIR)/$(1)/logs/sdc_kvq_top.$(mode).$(corner).log=liberty_$(corner)))
+handoff_check_top_sessions = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(foreach kind,constraints standalone,$(HANDOFF_CHECK_DIR)/$(1)/kvq_top.$(mode).$(corner).$(kind).log=liberty_$(corner))))
+
+define handoff_views_rules
+handoff-views-check-$(1): $(HANDOFF_DIR)/$(1)/SHA256SUMS scripts/handoff_views_check.py
+	@$$(call handoff_views_check,$(1),$$(call handoff_top_sessions,$(1)),$(HANDOFF_CHECK_DIR)/$(1)/views.txt)
+endef
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_views_rules,$(revision))))
+
+# CHECK TEST
+# Each case in tests/cases/handoff_views/ runs the top's SS view session of a revision on a folder of
+# links to that revision's hand-off, some of them turned to another revision's views ("view FILE
+# REVISION" lines), and checks it: the check's output must hold every "expect" line of the case. A
+# case that turns no view expects the check to pass, so that the others fail on their views alone.
+HANDOFF_VIEWS_TEST_DIR   := $(HANDOFF_CHECK_DIR)/views_test
+HANDOFF_VIEWS_TEST_CASES := $(sort $(wildcard tests/cases/handoff_views/*.case))
+
+handoff-views-check-test: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/SHA256SUMS) \
+  scripts/handoff_views_check.py flow/handoff_views.tcl
+	@rm -rf $(HANDOFF_VIEWS_TEST_DIR) && mkdir -p $(HANDOFF_VIEWS_TEST_DIR)
+	@passed=0; failed=0; \
+	for case in $(HANDOFF_VIEWS_TEST_CASES); do \
+	  name=$$(basename $$case .case); dir=$(HANDOFF_VIEWS_TEST_DIR)/$$name; \
+	  revision=$$(awk '$$1 == "revision" { print $$2 }' $$case); \
+	  if [ -z "$$revision" ] || ! grep -q '^expect ' $$case; then \
+	    echo "FAIL $$name: the case names no revision or nothing to expect"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  mkdir -p $$dir/logs $$dir/layout/kvq_top && ln -s $(abspath $(call handoff_layout,base,kvq_top))/final.odb $$dir/layout/kvq_top/final.odb; \
+	  for part in $(HANDOFF_PARTS); do \
+	    mkdir -p $$dir/layout/$$part/abstract_routed; \
+	    for view in $$part.lef $(foreach corner,$(HANDOFF_CORNERS),$${part}_$(corner).lib); do \
+	      from=$$(awk -v view=$$view '$$1 == "view" && $$2 == view { print $$3 }' $$case); \
+	      ln -s $(abspath $(HANDOFF_DIR))/$${from:-$$revision}/$$view $$dir/layout/$$part/abstract_routed/$$view; \
+	    done; \
+	  done; \
+	  DESIGN_NAME=kvq_top RESULTS_DIR=$$dir/layout/kvq_top PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(HANDOFF_THREADS) \
+	    HANDOFF_STEP=views CORNER=SS VIEWS_DIR=$$dir SPEF_FILE=$(HANDOFF_DIR)/$$revision/kvq_top.spef \
+	    SDC_FILE=constraints/kvq_top.func.sdc $(PNR) -exit -no_splash flow/handoff_views.tcl \
+	    > $$dir/logs/views_ss_kvq_top.log 2>&1 || true; \
+	  $(call handoff_views_check,$$revision,$$dir/logs/views_ss_kvq_top.log=lef$(HANDOFF_COMMA)liberty_ss) \
+	    > $$dir/check.log 2>&1 || true; \
+	  verdict=PASS; \
+	  while read -r word expected; do \
+	    [ "$$word" = expect ] || continue; \
+	    grep -qF -- "$$expected" $$dir/check.log || verdict="FAIL (no line '$$expected'; the check gave: $$(grep -m1 '^\(PASS\|FAIL\)' $$dir/check.log))"; \
+	  done < $$case; \
+	  if [ "$$verdict" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  echo "$$verdict $$name: $$(grep -m1 '^\(PASS\|FAIL\)' $$dir/check.log)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
 # INTEGRATION NOTES
 # doc/integration_tables.rst, which doc/integration.rst includes: the pins and supply straps of the
 # hand-off's LEFs, the top's clock arrivals, the power and drop figures of a named sign-off run and
-# the spare-cell islands of the final DEFs. The run is named on the command line, for instance
+# the spare-cell islands of the final DEFs, and for the third revision the masks that its change
+# remakes, the spares it took and left, and control's scan chains (from control's layout of the third
+# revision, its reports masks.rpt, metal_summary.rpt and scan_chains.rpt, and the ECO revision's
+# layout it was changed on). The run is named on the command line, for instance
 #   make integration-notes RUN_NAME='release 1.1' RUN_COMMIT=0123abc RUN_COMMAND='make signoff SIGNOFF_ARGS=--release'
+# The power tables take the levels of INTEGRATION_SIGNOFF_LEVELS from that run.
 INTEGRATION_SIGNOFF ?= $(BUILD)/signoff
 INTEGRATION_TABLES  := doc/integration_tables.rst
 INTEGRATION_LEVELS  := kvq_lane kvq_ctrl kvq_top
-INTEGRATION_DEFS     = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(if $(filter base,$(revision)),\
+INTEGRATION_SIGNOFF_LEVELS ?= $(INTEGRATION_LEVELS) $(addsuffix _eco,$(INTEGRATION_LEVELS))
+INTEGRATION_DEFS     = $(foreach revision,$(filter base eco,$(HANDOFF_REVISIONS)),$(foreach level,$(if $(filter base,$(revision)),\
   $(HANDOFF_LEVELS),$(HANDOFF_PARTS)),--def $(revision):$(level)=$(call handoff_layout,$(revision),$(level))/final.def))
+INTEGRATION_METAL    = $(if $(filter metal,$(HANDOFF_REVISIONS)),--metal metal:kvq_ctrl=$(call handoff_layout,metal,kvq_ctrl):$(call \
+  handoff_layout,eco,kvq_ctrl):$(call handoff_layout,base,kvq_ctrl)/reports/scan_chains.rpt)
 INTEGRATION_CELL_LEFS := $(foreach vt,R L SL,--cell-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-# $(call integration_tables,OUTPUT,LIMITS,DEFS)
+# $(call integration_tables,OUTPUT,LIMITS,DEFS[,METAL])
 integration_tables = python3 scripts/integration_tables.py --handoff $(HANDOFF_DIR) \
   --revisions $(HANDOFF_REVISIONS) --levels $(HANDOFF_LEVELS) --signoff $(INTEGRATION_SIGNOFF) \
-  --signoff-levels $(INTEGRATION_LEVELS) $(addsuffix _eco,$(INTEGRATION_LEVELS)) --limits $(2) $(3) \
+  --signoff-levels $(INTEGRATION_SIGNOFF_LEVELS) --limits $(2) $(3) $(4) \
   $(INTEGRATION_CELL_LEFS) --run-name '$(RUN_NAME)' --run-commit '$(RUN_COMMIT)' --run-command '$(RUN_COMMAND)' \
   --output $(1)
 
@@ -332,12 +448,17 @@ integration_tables = python3 scripts/integration_tables.py --handoff $(HANDOFF_D
 integration-notes: handoff
 	@[ -n "$(RUN_NAME)" ] && [ -n "$(RUN_COMMIT)" ] && [ -n "$(RUN_COMMAND)" ] \
 	  || { echo "integration-notes: name the sign-off run with RUN_NAME, RUN_COMMIT and RUN_COMMAND"; exit 1; }
-	@$(call integration_tables,$(INTEGRATION_TABLES),signoff,$(INTEGRATION_DEFS))
+	@$(call integration_tables,$(INTEGRATION_TABLES),signoff,$(INTEGRATION_DEFS),$(INTEGRATION_METAL))
 
 # TEST
 # The islands of tests/cases/integration/islands.def must come out as islands.expected, and SRAM
 # additions that are not the named run's (limits.sed on a copy of the limits) must stop the script.
+# The third revision's tables of tests/cases/integration/metal (a control layout before and after a
+# change that takes two spares, with its reports) must come out as metal.expected; without the
+# masks report, or with a summary that leaves out a spare that the DEF uses, the script must stop.
 INTEGRATION_TEST_DIR := $(BUILD)/integration_test
+INTEGRATION_TEST_METAL := tests/cases/integration/metal
+integration_test_metal = --metal test:kvq_ctrl=$(1):$(INTEGRATION_TEST_METAL)/before:$(INTEGRATION_TEST_METAL)/chains_before.rpt
 integration-notes-test: RUN_NAME = test
 integration-notes-test: RUN_COMMIT = none
 integration-notes-test: RUN_COMMAND = integration-notes-test
@@ -366,5 +487,33 @@ integration-notes-test:
 	else \
 	  echo "FAIL limits: another failure: $$(tail -1 $(INTEGRATION_TEST_DIR)/limits.log)"; failed=$$((failed + 1)); \
 	fi; \
+	if $(call integration_tables,$(INTEGRATION_TEST_DIR)/metal.rst,signoff,,$(call integration_test_metal,$(INTEGRATION_TEST_METAL)/after)) \
+	    > $(INTEGRATION_TEST_DIR)/metal.log 2>&1 \
+	  && sed -n '/^\.\. test masks begin/,/^\.\. test chains end/p' $(INTEGRATION_TEST_DIR)/metal.rst \
+	    | diff <(sed 1d tests/cases/integration/metal.expected) - > $(INTEGRATION_TEST_DIR)/metal.diff; then \
+	  echo "PASS metal: masks, the two spares taken and the rest left, and the clk chain one flop longer"; \
+	  passed=$$((passed + 1)); \
+	else \
+	  echo "FAIL metal: $$(tail -1 $(INTEGRATION_TEST_DIR)/metal.log; head -5 $(INTEGRATION_TEST_DIR)/metal.diff 2>/dev/null)"; \
+	  failed=$$((failed + 1)); \
+	fi; \
+	for case in no_masks summary_short; do \
+	  cp -r $(INTEGRATION_TEST_METAL)/after $(INTEGRATION_TEST_DIR)/$$case; \
+	done; \
+	rm $(INTEGRATION_TEST_DIR)/no_masks/reports/masks.rpt; \
+	sed -i -e '/^spare spare_island_0_0_inv_0 /d' -e 's/^spares_used 2$$/spares_used 1/' \
+	  $(INTEGRATION_TEST_DIR)/summary_short/reports/metal_summary.rpt; \
+	for case in "no_masks|masks.rpt: No such file" "summary_short|leaves out ['spare_island_0_0_inv_0']"; do \
+	  name=$${case%%|*}; message=$${case#*|}; \
+	  if $(call integration_tables,$(INTEGRATION_TEST_DIR)/$$name.rst,signoff,,$(call integration_test_metal,$(INTEGRATION_TEST_DIR)/$$name)) \
+	      > $(INTEGRATION_TEST_DIR)/$$name.log 2>&1; then \
+	    echo "FAIL $$name: the script passed"; failed=$$((failed + 1)); \
+	  elif grep -qF "$$message" $(INTEGRATION_TEST_DIR)/$$name.log; then \
+	    echo "PASS $$name: $$(sed 's/^integration tables failed: //' $(INTEGRATION_TEST_DIR)/$$name.log | cut -c1-150)"; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$name: another failure: $$(tail -1 $(INTEGRATION_TEST_DIR)/$$name.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

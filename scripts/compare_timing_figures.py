@@ -158,7 +158,10 @@ def compare(reference_path, candidate_path, tolerance, spec=None):
         return name, False, [f"the pair read {reference_kind} and {candidate_kind}, not constraints and standalone"]
     differences = []
     keys = set(reference) | set(candidate)
-    ordered = [name for name in SUMMARY_FIGURES if name in keys] + sorted(keys - set(SUMMARY_FIGURES))
+    # The worst slacks and counts first, then the clocks and variation, then the ports, so that a missing
+    # derate or uncertainty is among the differences shown and not behind the port slacks that it moves.
+    ordered = [name for name in SUMMARY_FIGURES if name in keys] + sorted(
+        keys - set(SUMMARY_FIGURES), key=lambda key: (key.startswith("port_"), key))
     for key in ordered:
         if key not in candidate:
             differences.append(f"{key} is missing from {candidate_path}")

@@ -3,22 +3,51 @@ Purine-KVQ integration notes
 
 Purine-KVQ is delivered as a hard macro (``kvq_top``, 535.68 x 267.84 um in ASAP7) that holds four lanes and a
 control partition in one row. It comes with its GDS, LEF, per-corner Liberty, netlist, SPEF and SDC, and the
-same views of both partitions, in a base and an ECO revision. This note lists what the chip must provide
-around it. Ports, registers and their outcomes are in doc/interface.rst, and the floorplan is derived in
-doc/plan.rst.
+same views of both partitions, in three revisions: the base, the ECO revision and a third revision that
+changes control in metal alone (see Revisions). This note lists what the chip must provide around it. Ports,
+registers and their outcomes are in doc/interface.rst, and the floorplan is derived in doc/plan.rst.
 
 Hand-off
 --------
 
 The hand-off is built by the rules of flow/handoff.mk, which the Makefile includes. ``make handoff`` writes
-both revisions, ``make handoff-base`` or ``make handoff-eco`` one of them. Each revision goes
-to its own folder, ``$(HANDOFF_DIR)/base/`` and ``$(HANDOFF_DIR)/eco/`` (``HANDOFF_DIR`` defaults to
-``build/handoff``). The base is read from the routed layouts in build/kvq_lane/, build/kvq_ctrl/ and
-build/kvq_top/, the ECO from build/kvq_lane_eco/ and build/kvq_ctrl_eco/ around the same top layout, which
-the ECOs leave unchanged. A revision whose layout or partition views are missing, or whose top was routed on
-older partition views than the ones present, fails at its first check, and so does the ECO revision where an
-ECO partition's LEF differs from the base's in its pins or in its metal and via obstructions (the lane ECO's
-SLVT cells add implant shapes only). The failed revision's folder then has no SHA256SUMS file.
+the three revisions, ``make handoff-base``, ``make handoff-eco`` or ``make handoff-metal`` one of them. Each
+revision goes to its own folder, ``$(HANDOFF_DIR)/base/``, ``eco/`` and ``metal/`` (``HANDOFF_DIR`` defaults
+to ``build/handoff``). Every revision keeps the base's top layout, which no change touched, around its own
+partitions (``handoff_layout`` in flow/handoff.mk):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - lane
+     - control
+     - top
+   * - base
+     - build/kvq_lane/
+     - build/kvq_ctrl/
+     - build/kvq_top/
+   * - ECO (``eco``)
+     - build/kvq_lane_eco/
+     - build/kvq_ctrl_eco/
+     - build/kvq_top/
+   * - third (``metal``)
+     - build/kvq_lane_eco/
+     - build/kvq_ctrl_metal/
+     - build/kvq_top/
+
+The files keep the module names in every folder, so the sign-off levels ``kvq_ctrl_metal`` and
+``kvq_top_metal`` are the ``kvq_ctrl`` and ``kvq_top`` files of ``metal/``. The third revision's lane is the
+ECO revision's. It is handed off in full all the same, from the same layout and by the same rules, so that
+each folder is a whole set that the chip reads alone.
+
+A revision whose layout or partition views are missing fails at its first check, and so does one whose top
+was routed on older partition views than the ones present, or whose partition LEF differs from the base's in
+its pins or in its metal and via obstructions, since the top was routed on the base's (the lane ECO's SLVT
+cells add implant shapes only). A partition view older than its layout still serves where the stage that
+wrote it recorded the layout's present content (``stamps/views_CORNER.done``): a stage that runs again and
+writes the same layout byte for byte gives it a new time and keeps its views. The failed revision's folder
+then has no SHA256SUMS file.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +74,38 @@ SLVT cells add implant shapes only). The failed revision's folder then has no SH
 
 The kit ships no layout for the SRAMs, so the partitions' GDS keep them as their LEF views, which a DRC or LVS
 run of the chip must take as black boxes.
+
+Partition views of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sessions read the top's routed database (build/kvq_top/final.odb) with the revision's partition
+views linked beside it, so that the top's SPEF, LEF, models and GDS take the revision's partitions. Loading
+the database replaces every library read before it with those that the database holds, the base's partition
+LEFs that the top was routed on. Up to release 1.1 the ECO revision's top was therefore extracted and
+abstracted on the base's lane and control LEFs, while its models took the ECO partitions' Liberty as they
+should (runs/handoff-2.rst had left this open). The two lane LEFs differ only in the SLVT implant shapes of
+the lane ECO's cells, which neither the extraction nor the top's abstract reads, and the ECO revision's top
+SPEF, LEF, models and clock arrivals written on the ECO LEFs are the same, byte for byte, as those written on
+the base's (runs/handoff-3.rst). flow/handoff_views.tcl, which now writes the top's SPEF as well as its views,
+reads each partition LEF of the revision again after the database, as a library of its own, and moves every
+partition instance onto it before it extracts or writes anything.
+
+Each session of the top names in its log the partition views that it read, one line a view with the file
+and its SHA-256 (``partition view: lef kvq_lane FILE sha256 ...``), and the master and timing view that each
+partition instance is bound to (``partition master: u_lane0 kvq_lane lef FILE liberty FILE``): the SPEF and
+view sessions, the stand-alone SDC sessions (flow/handoff_sdc.tcl) and the GDS stream, whose rule writes the
+LEFs and GDS it passes. ``make handoff-views-check`` (``handoff-views-check-base``, ``-eco``, ``-metal``)
+reads those logs (scripts/handoff_views_check.py). Each session must name every view that it needs (LEF and
+Liberty of its corner for the views, LEF for the SPEF, LEF and GDS for the stream, Liberty for the SDC), each
+from the revision's own folder, unchanged since it was read and with the content of the revision's own view:
+the one in the revision's partition layout folder of the table above, or for a GDS the revision's own
+stream. Every partition instance must be bound to those views. A view with another revision's content is
+named as that revision's. ``make handoff-sdc-check`` checks its own sessions of the top the same way.
+``make handoff-views-check-test`` runs the top's SS view session on folders of links, as the hand-off lays
+them out, some turned to another revision's views by the cases in tests/cases/handoff_views/. The ECO
+revision's own views pass; the base's views of both partitions fail on the lane's LEF and both timing views
+as the base's, and on control's LEF, which is the same file in both revisions, by its folder; the third
+revision handed the base's SS model of the lane fails on that model.
 
 Pins
 ----
@@ -219,7 +280,13 @@ SPEF. Sign-off extracts the layout with its own rules and picked other registers
 reference in a file need not be the one in sign-off's report.
 
 Each file starts with ``set_units -time ps -capacitance fF``: its figures are in the units of the kit's
-libraries, and OpenSTA warns (STA-345) when a session has read libraries of other units first.
+libraries, and OpenSTA warns (STA-345) when a session has read libraries of other units first. The next line
+is ``set_operating_conditions -analysis_type on_chip_variation``. The files carry the specification's
+variation as the constraints give it: 27 ps of setup and 8 ps of hold uncertainty on every clock, and 5%
+derates, early and late, on cell and net delays (``set_timing_derate -early 0.95`` and ``-late 1.05``),
+with 10% on the cell delays of the SRAMs, which have a typical view only. Those derates are early and late
+ones for on-chip variation, the analysis that OpenSTA takes unless told otherwise and that sign-off sets, and
+the line sets it for a chip tool whose default is another.
 
 In scan shift, the kit's clock gates (``ICG*``) time their clock arc only under the condition
 ``(ENA) + (!ENA * SE)``. With ``SE`` held at 1 by case analysis OpenSTA then passes no clock edge through
@@ -229,7 +296,7 @@ libraries without that condition (scripts/clock_gate_arcs.awk, one condition rem
 clock gate cells). A chip session that times scan shift needs the same copies, or the registers behind the
 gates go untimed and a shift file's reference pin may have no clock.
 
-``make handoff-sdc-check`` (``handoff-sdc-check-base``, ``handoff-sdc-check-eco``) shows that each file gives
+``make handoff-sdc-check`` (``handoff-sdc-check-base``, ``-eco``, ``-metal``) shows that each file gives
 the timing of the constraints it was written from. For every level, mode and corner of a revision, one OpenSTA
 session reads the project's constraints and one reads the delivered file, each with nothing but the hand-off's
 netlist, SPEF and Liberty (the kit's cells and SRAMs, and the partitions' views at the top). The two must
@@ -237,17 +304,26 @@ agree on the worst setup and hold slack, the counts of failing, timed and uncons
 worst setup and hold slack at every port: counts exactly and slacks within 0.001 ps. The sessions print slack
 to 0.001 ps and the files carry six decimals of a ps, so two readings of the same constraints agree to the
 last printed digit; every budget is a whole number of ps, so a changed budget moves the figures that it
-reaches by a whole ps or more. A missing file or figure, a line that does not parse, or a session that stops
-fails the check. ``make handoff-sdc-check-test`` shows it failing on two copies of delivered files, each with
-one port budget changed by a sed script in tests/cases/handoff_sdc/: the lane's ``rb_valid`` input budget
-raised from 230 to 830 ps (functional mode at SS), which the worst setup slack shows, and control's
-``ahb_hwdata[3]`` hold budget raised from 0 to 20 ps (functional mode at FF), which only that port's hold
-slack shows.
+reaches by a whole ps or more. Each session also reads back from the timer, through ``write_sdc``, the
+clocks, uncertainties and derates that it holds. The two must hold the same ones, derates within 10^-6, and
+each must hold the specification's: for every clock a setup and hold uncertainty at least the least that
+signoff/LEVEL.limits.toml gives for the clock and mode, derates of cell and net delays of at most 0.95 early
+and at least 1.05 late, and on every SRAM cell that the level uses 0.90 and 1.10 (``HANDOFF_DERATE`` and
+``HANDOFF_TYPICAL_DERATE`` in flow/handoff.mk, the figures that the sign-off command's sdc check asks for). A
+missing derate on an SRAM can leave every slack that the check compares unchanged, which the comparison of
+slacks alone would pass. A missing file or figure, a line that does not parse, or a session that stops fails
+the check. ``make handoff-sdc-check-test`` shows it failing on five copies of delivered files, each with one
+line changed or taken out by a sed script in tests/cases/handoff_sdc/: the lane's ``rb_valid`` input budget
+raised from 230 to 830 ps (functional mode at SS), which the worst setup slack shows; control's
+``ahb_hwdata[3]`` hold budget raised from 0 to 20 ps (functional mode at FF), which only that port's hold slack
+shows; the lane's late derate of its 256x64 SRAMs taken out and its early derate kept on cell delays alone
+(both functional mode at SS); and control's hold uncertainty on ``hclk`` taken out (functional mode at FF).
 
-``make -j4 handoff-sdc-check`` at 06980d4, on the hand-off of release 1.0's layouts (those of ``make signoff
-SIGNOFF_ARGS=--release`` at 9c41575, written by ``make handoff`` at the same commit), found all 36 pairs in
-agreement, with no unconstrained endpoint in any session (runs/handoff-1.rst). Its worst slacks, the same
-for the constraints and the delivered file:
+``make -j4 handoff-sdc-check`` (its sessions at a73ab75, the comparison again at 075440e, flow/handoff_sdc.tcl
+as at 3750de5), on the hand-off of release 1.1's layouts written by ``make handoff`` at 3750de5, found all 18
+pairs of each revision in agreement, each with the specification's uncertainties and derates and with no
+unconstrained endpoint (runs/handoff-3.rst). Its worst slacks, the same for the constraints and the delivered
+file:
 
 .. list-table::
    :header-rows: 1
@@ -261,80 +337,118 @@ for the constraints and the delivered file:
    * - base
      - ``kvq_lane``
      - func
-     - 35.80 / 27.24
-     - 286.65 / 14.71
-     - 368.42 / 8.32
+     - 33.69 / 28.79
+     - 288.61 / 18.21
+     - 375.13 / 8.48
    * - base
      - ``kvq_lane``
      - shift
-     - 6474.56 / 27.24
-     - 6543.74 / 14.71
-     - 6580.42 / 8.32
+     - 6471.94 / 28.79
+     - 6546.63 / 18.21
+     - 6587.13 / 8.48
    * - base
      - ``kvq_ctrl``
      - func
-     - 6.66 / 8.52
-     - 229.09 / 8.93
-     - 271.73 / 3.52
+     - 15.87 / 13.56
+     - 209.71 / 15.40
+     - 266.60 / 10.39
    * - base
      - ``kvq_ctrl``
      - shift
-     - 171.63 / 8.52
-     - 302.78 / 8.93
-     - 377.82 / 3.52
+     - 162.19 / 13.56
+     - 325.65 / 15.40
+     - 413.50 / 10.39
    * - base
      - ``kvq_top``
      - func
-     - 37.86 / 26.68
-     - 178.50 / 16.50
-     - 250.05 / 2.92
+     - 15.28 / 31.77
+     - 161.50 / 18.18
+     - 237.74 / 10.54
    * - base
      - ``kvq_top``
      - shift
-     - 357.77 / 26.68
-     - 496.61 / 16.50
-     - 571.45 / 2.92
+     - 343.62 / 31.77
+     - 488.62 / 18.18
+     - 571.03 / 10.54
    * - eco
      - ``kvq_lane``
      - func
-     - 19.57 / 24.90
-     - 266.09 / 14.63
-     - 367.38 / 8.32
+     - 13.32 / 19.95
+     - 261.06 / 14.89
+     - 375.31 / 8.74
    * - eco
      - ``kvq_lane``
      - shift
-     - 6470.93 / 24.90
-     - 6542.61 / 14.63
-     - 6579.38 / 8.32
+     - 6471.61 / 19.95
+     - 6546.77 / 14.89
+     - 6587.31 / 8.74
    * - eco
      - ``kvq_ctrl``
      - func
-     - 7.20 / 8.93
-     - 219.98 / 8.68
-     - 273.11 / 4.66
+     - 13.10 / 11.64
+     - 209.68 / 15.40
+     - 266.66 / 10.40
    * - eco
      - ``kvq_ctrl``
      - shift
-     - 170.77 / 8.93
-     - 301.27 / 8.68
-     - 377.91 / 4.66
+     - 160.39 / 11.64
+     - 325.71 / 15.40
+     - 413.63 / 10.40
    * - eco
      - ``kvq_top``
      - func
-     - 37.86 / 26.68
-     - 178.50 / 16.50
-     - 250.05 / 2.92
+     - 15.28 / 31.77
+     - 161.50 / 18.18
+     - 237.74 / 10.54
    * - eco
      - ``kvq_top``
      - shift
-     - 357.77 / 26.68
-     - 496.61 / 16.50
-     - 571.45 / 2.92
+     - 343.62 / 31.77
+     - 488.62 / 18.18
+     - 571.03 / 10.54
 
-These sessions time with the hand-off's SPEF, which the layout tool extracted, and sign-off extracts the
-layout again with its own rules, so their slacks are not sign-off's: the lane's worst setup at SS is
-+35.80 ps here and +42.7 ps at sign-off, and the same session on sign-off's SS extraction of the lane gives
-+42.705 ps. The chip's timing of the macro follows the hand-off's SPEF.
+The top's worst slacks are the same in both revisions: they are its own paths, from the AXI handshake inputs
+into the top's registers. Its port slacks that run through a partition differ (433 of the 2,350 port figures
+at SS), since each revision's sessions bind the partitions to that revision's models. The third revision's
+figures of this run are left out: its control was a copy of the ECO revision's layout, standing in for the
+layout of the metal-only change, and gave the ECO revision's figures.
+
+Hand-off and sign-off timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off's worst setup at SS in functional mode is below sign-off's: at release 1.1, lane +33.7 against
++40.4 ps, control +15.9 against +26.9 ps and the top +15.3 against +18.3 ps (the hand-off of runs/handoff-2.rst
+and of runs/handoff-3.rst alike; sign-off in the whole runs with ``--record`` of the lane and control at
+eec6394 and of the top at 359533a, runs/release-1.1.rst). Both sessions read the same constraints with the
+same clocks, the same 27 and 8 ps uncertainties, the same derates (5% early and late on cells and nets, 10%
+on the SRAMs), on-chip variation analysis (sign-off sets it, and it is OpenSTA's own), propagated clocks,
+recovery, removal and clock gating checks, and the SPEF read both before and after the constraints. What
+the sign-off session has that the hand-off's lacks:
+
+- Its own extraction. Sign-off extracts each level afresh with OpenROAD's extractor on a database that it
+  rebuilds from the routed DEF, with the kit's rules and via cut resistances of its own (17.2 ohm for V1 to
+  V3, 11.8 for V4 and V5, 8.2 for V6 and V7; build/signoff/LEVEL/parasitics/SS.tcl). The hand-off's SPEF is
+  the layout tool's extraction of the routed database with the kit's rules alone, whose technology LEF gives
+  no cut resistance (flow/spef.tcl). This is all of the difference in the partitions: the hand-off's
+  constraints session of the base lane and control, run on sign-off's own SS SPEF of the runs above, gives
+  sign-off's worst setup to the last digit, +40.439 and +26.862 ps, and the lane's worst hold at SS too
+  (+30.182 ps).
+- Its own reference pins. The port budgets count from the clock arrival at the register nearest the mean
+  arrival, which the sign-off command's SDC procedures pick in each session. On the same SPEF, sign-off and
+  the hand-off's OpenSTA session pick different registers at the top for ``clk``
+  (``u_axi_write.g_ring[3].g_entry[2].entry_dst[13]$_DFF_P_`` and ``u_axi_write.axw_wdata[83]$_DFFE_PP_``).
+  On sign-off's SPEF the hand-off's session gives the top +15.833 ps where sign-off gives +18.277, both on
+  ``axr_rvalid``, and the next four ``clk`` ports of sign-off's list (``axw_awready``, ``axr_arready``,
+  ``axw_bvalid``, ``axw_wready``) all come out 2.44 to 2.45 ps short of sign-off's slack. The delivered files
+  carry the hand-off's picks, made on the hand-off's SPEF.
+- The layout's database. Sign-off times the database of the routed DEF with its physical cells; the hand-off
+  times the routed netlist, which has the same logic.
+
+Chip integration should budget with the hand-off's figures, the smaller ones: the chip's timing of the macro
+reads the hand-off's SPEF, models and stand-alone SDC, which give those figures, and the models were written
+from the same layout tool's extraction. The sign-off figures judge the macro against its limits on sign-off's
+own extraction and are not a margin that the delivered views show. These figures come from ``make
+handoff-sdc-check`` at 075440e (runs/handoff-3.rst); the sessions on sign-off's SPEF are recorded there too.
 
 Spare-cell islands
 ------------------
@@ -349,16 +463,22 @@ level's final DEF, with each island's centre and cells, once the layouts hold th
 Generated tables
 ----------------
 
-The tables of Pins, Supplies, Clocks and resets and Spare-cell islands are in doc/integration_tables.rst,
-which scripts/integration_tables.py writes and which names the run that its figures come from. ``make
-integration-notes RUN_NAME=... RUN_COMMIT=... RUN_COMMAND=...`` writes it after ``make handoff``, from the
-hand-off's LEFs and latency files, the levels' final DEFs, the sign-off reports of the named run in
-build/signoff/LEVEL/report.json (and each partition's power/instances.tsv there) and the SRAM additions of
-signoff/LEVEL.limits.toml, which it checks against the run's macro power. The power figures are those at
+The tables of Pins, Supplies, Clocks and resets, Spare-cell islands and Third revision are in
+doc/integration_tables.rst, which scripts/integration_tables.py writes and which names the run that its
+figures come from. ``make integration-notes RUN_NAME=... RUN_COMMIT=... RUN_COMMAND=...`` writes it after
+``make handoff``, from the hand-off's LEFs and latency files, the levels' final DEFs, the third revision's
+control layout with its reports (``INTEGRATION_METAL``), the sign-off reports of the named run in
+build/signoff/LEVEL/report.json (and each partition's power/instances.tsv there) for the levels of
+``INTEGRATION_SIGNOFF_LEVELS``, and the SRAM additions of signoff/LEVEL.limits.toml, which it checks against
+the run's macro power. A missing or unparsed input stops it without writing. The power figures are those at
 the power corner that the reports name (``power`` check, ``total`` item), TT for this macro. The committed
-file is release 1.0's: its hand-off and the reports of ``make signoff SIGNOFF_ARGS=--release`` at 9c41575.
-``make integration-notes-test`` shows the script listing the islands of a small test DEF
-(tests/cases/integration/islands.def) and stopping on SRAM additions that are not the run's.
+file is release 1.1's: its hand-off and the reports of ``make signoff SIGNOFF_ARGS=--release`` at 8d436bb,
+before the third revision; its tables are written with the third revision's layout and sign-off run. ``make
+integration-notes-test`` shows the script listing the islands of a small test DEF
+(tests/cases/integration/islands.def), writing the third revision's tables of a small control layout before
+and after a change that takes two spares (tests/cases/integration/metal, expected as metal.expected), and
+stopping on SRAM additions that are not the run's, on a missing masks report and on a summary that leaves out
+a spare that the DEF uses.
 
 Attention engines
 -----------------
@@ -383,11 +503,12 @@ Software
 - A failed page (an R or B error) is not committed; its descriptor is logged in ERR_LO and ERR_HI and raises
   ``ahb_irq`` when IRQ_ENABLE[0] is set.
 
-Base and ECO revisions
-----------------------
+Revisions
+---------
 
-The two revisions have the same ports and the same constraints. Each revision's files form one set: the ECO
-macro's GDS and models hold the ECO partitions, and views of the two revisions must not be mixed.
+The three revisions have the same ports and the same constraints. Each revision's files form one set: the
+ECO and third revisions' macro GDS and models hold their own partitions, and views of two revisions must not
+be mixed.
 
 .. list-table::
    :header-rows: 1
@@ -395,20 +516,57 @@ macro's GDS and models hold the ECO partitions, and views of the two revisions m
    * - level
      - base
      - ECO
+     - third (``metal``)
    * - lane
      - the residual carried from the token before is added as it is
      - on INT2 pages the carried residual is halved (shifted right by one bit, arithmetically) before it is
        added; INT4 pages are unchanged
+     - the ECO revision's
    * - control
      - a lookup for a page whose commit has issued, or issues in the cycle of the compare, answers retry and is
        not counted
      - such a lookup answers miss; a commit is held for one cycle while a lookup for its page is in compare,
        and that lookup is then counted, so the commit waits for its release
+     - the ECO revision's, and IRQ_ENABLE[1], which lets ``ahb_irq`` follow ERR_STATUS[1] (doc/interface.rst,
+       "Third revision: IRQ_ENABLE[1]"); made in metal alone from spare cells on the ECO revision's layout
    * - top
      - unchanged
      - unchanged, with the ECO partitions
+     - unchanged, with the third revision's partitions
 
 The miss of the control ECO sends the engine to the page table, which may still give it the old mapping. The
 page-table client must then know which engines read the old page after a miss, and must not reuse the source
 frame before they are done. With the lane ECO, INT2 pages of the two revisions differ in their codes, and the
 testbench selects the expected results with ``+eco_lane`` and ``+eco_ctrl``.
+
+Third revision
+~~~~~~~~~~~~~~
+
+The third revision changes control's routed ECO layout in metal alone: no cell is added, removed, moved or
+resized, and the new logic is built from spare cells. The tables below are generated
+(doc/integration_tables.rst, see Generated tables) from control's layout of the third revision, its reports
+``masks.rpt`` (the masks that the change remakes, against the ECO revision's layout), ``metal_summary.rpt``
+(the spares that the change took) and ``scan_chains.rpt``, and from the final DEFs of that layout and of the
+ECO revision's control. The masks to order again are those marked remade; every other mask of the macro is the
+ECO revision's.
+
+.. include:: integration_tables.rst
+   :start-after: .. metal masks begin
+   :end-before: .. metal masks end
+
+A spare is used where one of its inputs is off its tie net (``spare_tie_lo`` at the ECO sites,
+``spare_island_<column>_<row>_tie_lo`` at an island). The spares that the third revision took must be the
+ones that the change's summary names, and none that the ECO revision used is freed, or the generator stops.
+The cells left free at each island are those that a later change in metal can take.
+
+.. include:: integration_tables.rst
+   :start-after: .. metal spares begin
+   :end-before: .. metal spares end
+
+The spare flop that holds IRQ_ENABLE[1] joins control's ``clk`` chain, so that chain is one flop longer in the
+third revision and its scan patterns one bit longer. The generator
+stops unless the chains together grew by the spare flops that the change took.
+
+.. include:: integration_tables.rst
+   :start-after: .. metal chains begin
+   :end-before: .. metal chains end

@@ -135,9 +135,10 @@ checks with their own tests, and the cell account's test.
 | `make cell-map-LEVEL`, `make congestion-map-LEVEL` | a placed level's cells by kind; the global route's congestion |
 | `make cell-account-LEVEL` | a routed level's cells by kind and by the stage that added them, reconciled with the layout tool's count and the sign-off's placed_cells (also `kvq_lane_eco`, `kvq_ctrl_eco`) |
 | `make cell-account-test` | the cell account shown failing on a cell of no kind and on a count that differs |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC (one a mode and corner) of both revisions; `-j4` runs the SDC sessions side by side |
-| `make handoff-sdc-check`, `make handoff-sdc-check-test` | each delivered SDC against the constraints it was written from, in OpenSTA on the hand-off's files; the check shown failing on changed port budgets |
-| `make integration-notes RUN_NAME=... RUN_COMMIT=... RUN_COMMAND=...`, `make integration-notes-test` | doc/integration_tables.rst from the hand-off, the final DEFs and the named sign-off run's reports; the generator shown listing islands and stopping on limits that are not the run's |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC (one a mode and corner) of the three revisions, base, eco and metal (`make handoff-REVISION` for one); `-j4` runs the SDC sessions side by side |
+| `make handoff-sdc-check`, `make handoff-sdc-check-test` | each delivered SDC against the constraints it was written from, in OpenSTA on the hand-off's files, with the specification's uncertainties and OCV derates; the check shown failing on changed port budgets, a missing derate and a missing uncertainty |
+| `make handoff-views-check`, `make handoff-views-check-test` | the partition views that each session of a revision's top read, named in its log, against the revision's own; the check shown failing on the top handed another revision's views |
+| `make integration-notes RUN_NAME=... RUN_COMMIT=... RUN_COMMAND=...`, `make integration-notes-test` | doc/integration_tables.rst from the hand-off, the final DEFs, the third revision's reports and the named sign-off run's reports; the generator shown listing islands and the third revision's masks, spares and chains, and stopping on limits that are not the run's, a missing report and a summary that leaves out a used spare |
 
 Required tools: the machine's `signoff` command (the project's sign-off, configured in signoff/), the
 OpenROAD-compatible layout tools and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`,

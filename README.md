@@ -161,9 +161,14 @@ checks with their own tests, and the cell account's test.
 | `make cell-account-test` | the cell account shown failing on a cell of no kind, on a count that differs, on a cell added by a metal-only change and on a spare that drives a load with every input still tied |
 | `make mask-compare-kvq_ctrl_metal` | every GDS layer of control's third revision against the ECO revision's, flattened: the masks remade, failing on a change outside M1 to M4 and V1 to V3 (build/kvq_ctrl_metal/reports/masks.rpt) |
 | `make mask-compare-test` | the mask comparison shown failing on a missing file, a cut-short file, a layer outside the kit's map and a change on a held layer, and passing a change on M2 and V1 |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC (one a mode and corner) of both revisions; `-j4` runs the SDC sessions side by side |
-| `make handoff-sdc-check`, `make handoff-sdc-check-test` | each delivered SDC against the constraints it was written from, in OpenSTA on the hand-off's files; the check shown failing on changed port budgets |
-| `make integration-notes RUN_NAME=... RUN_COMMIT=... RUN_COMMAND=...`, `make integration-notes-test` | doc/integration_tables.rst from the hand-off, the final DEFs and the named sign-off run's reports; the generator shown listing islands and stopping on limits that are not the run's |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and stand-alone SDC (one a mode and corner) of the three revisions, base, eco and metal (`make handoff-REVISION` for one); `-j4` runs the SDC sessions side by side |
+| `make handoff-sdc-check`, `make handoff-sdc-check-test` | each delivered SDC against the constraints it was written from, in OpenSTA on the hand-off's files, with the specification's uncertainties and OCV derates; the check shown failing on changed port budgets, a missing derate and a missing uncertainty |
+| `make handoff-views-check`, `make handoff-views-check-test` | the partition views that each session of a revision's top read, named in its log, against the revision's own; the check shown failing on the top handed another revision's views |
+| `make integration-notes RUN_NAME=... RUN_COMMIT=... RUN_COMMAND=...`, `make integration-notes-test` | doc/integration_tables.rst from the hand-off, the final DEFs, the third revision's reports and the named sign-off run's reports; the generator shown listing islands and the third revision's masks, spares and chains, and stopping on limits that are not the run's, a missing report and a summary that leaves out a used spare |
+| `make eco-kvq_ctrl_metal`, `make eco-kvq_top_metal` | the third revision: the metal-only stage on control's routed ECO layout, its GDS, SPEF and views, and the top merged with it |
+| `make equiv-metal-kvq_ctrl`, `make equiv-metal-test` | control's third revision proved against its RTL; the ECO revision's netlist shown not proved against it |
+| `make metal-count-kvq_ctrl`, `make metal-count-test`, `make metal-report-kvq_ctrl` | no cell added, removed, resized or moved against the ECO revision, fill included; the count shown failing; timing of the clock leaf and the pins that the change touched, before and after, and its picture |
+| `make layouts-1.1-check`, `make layouts-1.1-check-test` | the base and ECO revisions' routed DEFs and netlists against release 1.1's hashes (runs/layouts-1.1.sha256); the check shown failing on a changed hash |
 
 Required tools: the machine's `signoff` command (the project's sign-off, configured in signoff/), the
 OpenROAD-compatible layout tools and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`,

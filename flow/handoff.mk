@@ -37,9 +37,10 @@ handoff_views_of = $(if $(filter kvq_top,$(1)),,$(addprefix abstract_routed/$(1)
 handoff_inputs = $(addprefix $(call handoff_layout,$(1),$(2))/,final.odb final.def final.v $(call handoff_views_of,$(2)))
 handoff_part_views = $(if $(filter kvq_top,$(2)),$(foreach part,$(HANDOFF_PARTS),$(call handoff_layout,base,$(part))/abstract_routed/$(part).lef))
 
-# The pins, outline and routing obstructions of a LEF: every line but the shapes on layers other than
-# metals and vias (such as the threshold implants, which an ECO's new cells can add)
-LEF_ROUTING_AWK := /^ *LAYER / { keep = ($$2 ~ /^(M[0-9]|V[0-9])/) } !/^ *(LAYER|RECT) / || keep
+# The pins and routing obstructions of a LEF are compared by scripts/lef_routing.py: every pin and
+# obstruction block without the shapes on layers other than metals and vias (such as the threshold
+# implants, which an ECO's new cells can add), the blocks sorted, since the third revision's views, written
+# from a database read from DEF, list the supply pins first.
 
 # $(call handoff_stamp,STAMP,REVISION,LEVEL)
 define handoff_stamp
@@ -67,8 +68,8 @@ done
   fi; \
 done
 $(if $(and $(filter-out base,$(2)),$(filter kvq_top,$(3))),$(foreach part,$(HANDOFF_PARTS),\
-@if ! cmp -s <(awk '$(LEF_ROUTING_AWK)' $(call handoff_layout,base,$(part))/abstract_routed/$(part).lef) \
-    <(awk '$(LEF_ROUTING_AWK)' $(call handoff_layout,$(2),$(part))/abstract_routed/$(part).lef); then \
+@if ! cmp -s <(python3 scripts/lef_routing.py $(call handoff_layout,base,$(part))/abstract_routed/$(part).lef) \
+    <(python3 scripts/lef_routing.py $(call handoff_layout,$(2),$(part))/abstract_routed/$(part).lef); then \
   echo "handoff-$(2): $(call handoff_layout,$(2),$(part)) changed the pins or routing obstructions of $(part) (the top was routed on the base views)"; \
   rm -f $(HANDOFF_DIR)/$(2)/SHA256SUMS; exit 1; \
 fi

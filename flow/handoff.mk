@@ -431,7 +431,7 @@ handoff-views-check-test: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)
 INTEGRATION_SIGNOFF ?= $(BUILD)/signoff
 INTEGRATION_TABLES  := doc/integration_tables.rst
 INTEGRATION_LEVELS  := kvq_lane kvq_ctrl kvq_top
-INTEGRATION_SIGNOFF_LEVELS ?= $(INTEGRATION_LEVELS) $(addsuffix _eco,$(INTEGRATION_LEVELS))
+INTEGRATION_SIGNOFF_LEVELS ?= $(INTEGRATION_LEVELS) $(addsuffix _eco,$(INTEGRATION_LEVELS)) kvq_ctrl_metal kvq_top_metal
 INTEGRATION_DEFS     = $(foreach revision,$(filter base eco,$(HANDOFF_REVISIONS)),$(foreach level,$(if $(filter base,$(revision)),\
   $(HANDOFF_LEVELS),$(HANDOFF_PARTS)),--def $(revision):$(level)=$(call handoff_layout,$(revision),$(level))/final.def))
 INTEGRATION_METAL    = $(if $(filter metal,$(HANDOFF_REVISIONS)),--metal metal:kvq_ctrl=$(call handoff_layout,metal,kvq_ctrl):$(call \

@@ -367,12 +367,30 @@ def spare_states(path, pins):
 
 
 def read_masks(path):
-    """[(layer, changed)] from a table of a layer and 'changed' or 'same' a line."""
+    """[(mask, changed)] from scripts/gds_masks.py's report (its table of layer/datatype pairs, a mask
+    changed where any of its pairs changed), or from a table of a layer and 'changed' or 'same' a line."""
     try:
         lines = Path(path).read_text(encoding="utf-8").splitlines()
     except OSError as error:
         raise InputError(f"{path}: {error.strerror}") from None
     masks = []
+    if lines and lines[0].startswith("Mask comparison of"):
+        changed = {}
+        remade = None
+        for number, line in enumerate(lines, start=1):
+            words = line.split()
+            if words and re.fullmatch(r"\d+/\d+", words[0]):
+                states = [index for index, word in enumerate(words) if word in MASK_STATES]
+                require(len(states) == 1 and states[0] >= 4, f"{path}:{number}: unparsed line '{line}'")
+                mask = words[states[0] - 3]
+                changed[mask] = changed.get(mask, False) or words[states[0]] == "changed"
+            elif line.startswith("masks remade:"):
+                remade = sorted(words[2:]) if words[2:] != ["none"] else []
+        require(changed, f"{path}: no layer")
+        require(remade is not None, f"{path}: no 'masks remade' line")
+        require(remade == sorted(mask for mask, state in changed.items() if state),
+                f"{path}: the masks remade ({' '.join(remade)}) are not the changed rows' masks")
+        return list(changed.items())
     for number, line in enumerate(lines, start=1):
         words = line.split()
         if not words or words[0].startswith("#") or (not masks and words[0].lower() == "layer"):
@@ -424,6 +442,8 @@ def read_chains(path):
         found = re.match(r"^chain (\d+) clock (\S+) flops (\d+)\b", line)
         if found:
             chains[int(found.group(1))] = (found.group(2), int(found.group(3)))
+        elif re.match(r"^spliced chain (\d+) clock \S+ flop \S+ after \S+ before \S+ inversions \d+$", line):
+            continue
         elif line.strip() and not line.startswith("scan_en drives "):
             raise InputError(f"{path}:{number}: unparsed line '{line}'")
     require(chains, f"{path}: no chain")

@@ -128,3 +128,15 @@ limits, metal, no_masks, summary_short). Both read the power reports of the whol
 (``INTEGRATION_SIGNOFF=/var/cache/purine-kvq/build/signoff``) for the levels whose reports were whole at the
 time (``INTEGRATION_SIGNOFF_LEVELS`` without ``kvq_lane_eco``, which a later run was rewriting), and wrote to
 the build folder; doc/integration_tables.rst stays release 1.1's.
+
+On the release run's layouts
+----------------------------
+
+The figures above for the third revision are the stand-in's. The hand-off of all three revisions was
+built again in the clone of the release run at fc461f7, on that run's layouts, with the third revision's
+real control: 42 files in each revision, ``make -j2 handoff-sdc-check-REVISION`` 18 of 18 pairs agreeing
+in each, ``make handoff-views-check`` passing with the third revision's top reading kvq_ctrl from
+build/kvq_ctrl_metal and kvq_lane from build/kvq_lane_eco. Two faults that only the real layout showed
+were mended on the way (runs/release-1.2.rst, Hand-off): the view comparison against the views that the
+top was routed on (now scripts/lef_routing.py), and the integration tables' reading of the mask and chain
+reports.

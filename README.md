@@ -20,19 +20,46 @@ Release 1.2 adds a third revision: the ECO revision with IRQ_ENABLE[1] (eco/ctrl
 doc/interface.rst "Third revision: IRQ_ENABLE[1]"), made as a change in metals only on control's routed
 ECO layout from its spare islands (`make eco-kvq_ctrl_metal`; doc/plan.rst "Spare cells"). Its levels are
 `kvq_ctrl_metal` and `kvq_top_metal`, and `REVISION=metal` runs the project's checks on it.
-@RELEASE_STATUS@
+Release 1.2 is signed off. `make signoff SIGNOFF_ARGS=--release` ran at commit fc461f7 in a clean clone
+with no build folder and gave SIGNOFF PASS under the release bars at all eight levels (`kvq_lane`,
+`kvq_ctrl`, `kvq_top`, the three ECO levels, `kvq_ctrl_metal` and `kvq_top_metal`), each figure within 2%
+of runs/signoff.csv, and the project's checks passed on all three revisions; it took 167 minutes. The
+hand-off of all three revisions was built from that run (runs/handoff-3.rst gives the hand-off's checks, first run on stand-in layouts,
+and runs/release-1.2.rst their figures on the release run's), and
+doc/integration_tables.rst was generated from it. The base and ECO revisions' routed DEFs and netlists
+built at 1.2's commit are byte for byte release 1.1's (`make layouts-1.1-check`, runs/layouts-1.1.sha256);
+releases 1.0 and 1.1 build from 9c41575 and 8d436bb. The commits after fc461f7 change only the hand-off's
+comparison of partition views, the integration tables' reading of the mask and chain reports, and the
+records; no layout or sign-off input. Since 1.2, GDS files are written without time stamps,
+so one DEF always streams to the same bytes.
+
+Open, as listed in signoff/pending, and unchanged from release 1.1: the top's setup target (+18.3 ps
+against +34.8) and the top's spare islands (every cell within 30 um, 3.9% of its cells). No target of
+release 1.2 is missed.
+
+Known weaknesses of release 1.2: the metal-only script recognises only the ECO revision's gate forms
+around IRQ_ENABLE (an AO33 next state, an OR3 hold term, an AO32 read-data select) and stops on any
+other; the project's proof pairs the island flop with the RTL's bit 1 through a renamed copy of the
+netlist, and the sign-off command's rtl check takes IRQ_ENABLE's registers as retimed, since no cell can
+be renamed in metal; the change's least slack is `core_irq`'s input from `rst_n` (+14.4 ps at SS in the
+flow's extraction, +158 before), where the reset tree's last inverter now also drives the island's AO22;
+the flow's extraction (with the platform's via resistances) gives control +13.0 ps of setup where the
+sign-off command's gives +24.5, and the hand-off's SPEF follows the flow's (doc/integration.rst); the
+bench reads `ahb_irq`'s return after `hrst_n` against control's synchronized fabric reset, and does not
+sweep a clear of ERR_STATUS[1] in the cycle of a failure that sets it; the mask comparison has no case of
+a layer that the map names but cannot read.
 
 Release 1.2 (runs/release-1.2.rst):
 
 | target | ECO revision (1.1) | third revision (1.2) | run, commit |
 |---|---|---|---|
-| cells added, removed, moved, resized at control | 128 added, 10 moved against the base | 0, 0, 0, 0 against the ECO revision, fill included: met | @RUN@ |
-| spare cells used | none | 8 of 335 (island 0_8: flop, inv, aoi22, aoi21, nor2, mux; island 0_7: nor2, mux) | @RUN@ |
-| masks changed | | M2, M3, M4, V1, V2, V3 (per-layer XOR of the GDS files); V4 and up and every base layer unchanged: met | @RUN@ |
-| proof | EQUIVALENT to the patched RTL | EQUIVALENT to the third revision's RTL; the ECO netlist is not | @RUN@ |
-| control's setup and hold at sign-off | +24.4 / +8.7 ps | +24.5 / +8.7 ps (at least +19.4 / +3.7): met | @RUN@ |
-| top and flat timing | top +18.3 / +10.5 ps; flat +1.72 / +8.75 ps | top +18.3 / +10.5 ps; flat +1.75 / +8.75 ps: met | @RUN@ |
-| scan | control's clk chain 5,260 flops | 5,261 flops, one inversion more; scan shift passes on every chain: met | @RUN@ |
+| cells added, removed, moved, resized at control | 128 added, 10 moved against the base | 0, 0, 0, 0 against the ECO revision, fill included: met | release run at fc461f7 |
+| spare cells used | none | 8 of 335 (island 0_8: flop, inv, aoi22, aoi21, nor2, mux; island 0_7: nor2, mux) | release run at fc461f7 |
+| masks changed | | M2, M3, M4, V1, V2, V3 (per-layer XOR of the GDS files); V4 and up and every base layer unchanged: met | release run at fc461f7 |
+| proof | EQUIVALENT to the patched RTL | EQUIVALENT to the third revision's RTL; the ECO netlist is not | release run at fc461f7 |
+| control's setup and hold at sign-off | +24.4 / +8.7 ps | +24.5 / +8.7 ps (at least +19.4 / +3.7): met | release run at fc461f7 |
+| top and flat timing | top +18.3 / +10.5 ps; flat +1.72 / +8.75 ps | top +18.3 / +10.5 ps; flat +1.75 / +8.75 ps: met | release run at fc461f7 |
+| scan | control's clk chain 5,260 flops | 5,261 flops, one inversion more; scan shift passes on every chain: met | release run at fc461f7 |
 | the clk leaf that takes the new sink (SS) | 40 sinks, 24.0 fF, slew 35.4 ps, spread 1.5 ps | 41 sinks, 25.2 fF, slew 37.2 ps, spread 2.7 ps | `make metal-report-kvq_ctrl` |
 
 ![The islands that the third revision took from, M1 to M4](runs/pictures/kvq_ctrl_metal_islands.png)

@@ -164,3 +164,9 @@ pin and obstruction blocks sorted (scripts/lef_routing.py). ``make -j2 handoff-s
 (the third revision's top: kvq_ctrl from build/kvq_ctrl_metal, kvq_lane from build/kvq_lane_eco).
 doc/integration_tables.rst was generated from the hand-off and the run's reports (``make
 integration-notes``).
+
+Continuous integration
+----------------------
+
+``.ci/run`` from a clean clone of 6fb1ae9 with an empty HOME: 17 steps passed, 0 failed, 447 s (the mask
+comparison, ECO and metal cell counts and the third revision's bench groups among them).

@@ -53,16 +53,23 @@ ECO_EDITS_kvq_ctrl := flow/eco_ctrl.tcl
 $(BUILD)/%_eco/base.sha256: FORCE
 	$(call stamp,$@,$(BUILD)/$*/final.odb $(BUILD)/$*/final.v $(BUILD)/$*/final.def,base)
 
+# $(call level_session,FOLDER,LEVEL,SCRIPT,LOG,VARIABLES,THREADS)
+# One layout tool session with FOLDER for its results and LEVEL's settings; its wall time and peak memory
+# go to FOLDER/logs/LOG.time.
+define level_session
+@mkdir -p $(1)/logs $(1)/reports
+@DESIGN_NAME=$(2) RESULTS_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(6) \
+  SDC_FILE=constraints/$(2).func.sdc $(5) \
+  /usr/bin/time -f "wall_s %e peak_kb %M" -o $(1)/logs/$(4).time \
+  $(PNR) -exit -no_splash $(3) > $(1)/logs/$(4).log 2>&1 \
+  || { tail -30 $(1)/logs/$(4).log; exit 1; }
+endef
+
 # $(call eco_step,LEVEL,SCRIPT,LOG,EXTRA_VARIABLES)
 # As layout_step, with the ECO level's folder for results and the base level's settings.
 define eco_step
-@mkdir -p $(BUILD)/$(1)_eco/logs $(BUILD)/$(1)_eco/reports
 @echo "$(3) of $(1)_eco"
-@DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1)_eco PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(ECO_THREADS) \
-  SDC_FILE=constraints/$(1).func.sdc $(4) \
-  /usr/bin/time -f "wall_s %e peak_kb %M" -o $(BUILD)/$(1)_eco/logs/$(3).time \
-  $(PNR) -exit -no_splash $(2) > $(BUILD)/$(1)_eco/logs/$(3).log 2>&1 \
-  || { tail -30 $(BUILD)/$(1)_eco/logs/$(3).log; exit 1; }
+$(call level_session,$(BUILD)/$(1)_eco,$(1),$(2),$(3),$(4),$(ECO_THREADS))
 @cat $(BUILD)/$(1)_eco/logs/$(3).time
 endef
 
@@ -212,13 +219,8 @@ METAL_TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # $(call metal_step,SCRIPT,LOG,VARIABLES): one layout tool session in control's third revision folder
 define metal_step
-@mkdir -p $(METAL_DIR_kvq_ctrl)/logs $(METAL_DIR_kvq_ctrl)/reports
 @echo "$(2) of kvq_ctrl_metal"
-@DESIGN_NAME=kvq_ctrl RESULTS_DIR=$(METAL_DIR_kvq_ctrl) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(METAL_THREADS) \
-  SDC_FILE=constraints/kvq_ctrl.func.sdc $(3) \
-  /usr/bin/time -f "wall_s %e peak_kb %M" -o $(METAL_DIR_kvq_ctrl)/logs/$(2).time \
-  $(PNR) -exit -no_splash $(1) > $(METAL_DIR_kvq_ctrl)/logs/$(2).log 2>&1 \
-  || { tail -30 $(METAL_DIR_kvq_ctrl)/logs/$(2).log; exit 1; }
+$(call level_session,$(METAL_DIR_kvq_ctrl),kvq_ctrl,$(1),$(2),$(3),$(METAL_THREADS))
 endef
 
 # SYNTHESIS OF THE THIRD REVISION'S RTL

@@ -305,7 +305,8 @@ def hold(args):
     specials = edited.statements("SPECIALNETS", "END SPECIALNETS")
     regular = []
     converted = []
-    for name, text in edited.statements("NETS", "END NETS"):
+    nets = edited.statements("NETS", "END NETS")
+    for name, text in nets:
         if plain(name) in changed:
             regular.append(text)
             continue
@@ -330,7 +331,7 @@ def hold(args):
         if wiring:
             body += "\n      + ROUTED " + "\n      NEW ".join(wiring)
         converted.append(body + " ;")
-    missing = changed - {plain(name) for name, _ in edited.statements("NETS", "END NETS")}
+    missing = changed - {plain(name) for name, _ in nets}
     if missing:
         fail(f"changed nets not in {args.edited}: {', '.join(sorted(missing))}")
 

@@ -29,8 +29,9 @@ and runs/release-1.2.rst their figures on the release run's), and
 doc/integration_tables.rst was generated from it. The base and ECO revisions' routed DEFs and netlists
 built at 1.2's commit are byte for byte release 1.1's (`make layouts-1.1-check`, runs/layouts-1.1.sha256);
 releases 1.0 and 1.1 build from 9c41575 and 8d436bb. The commits after fc461f7 change only the hand-off's
-comparison of partition views, the integration tables' reading of the mask and chain reports, and the
-records; no layout or sign-off input. Since 1.2, GDS files are written without time stamps,
+comparison of partition views, the integration tables' reading of the mask and chain reports, the
+records, and one make macro shared by the ECO and metal-only stages (the same commands; the metal stage
+rerun at 3092e12 gave the same DEF, netlist and GDS); no layout or sign-off input. Since 1.2, GDS files are written without time stamps,
 so one DEF always streams to the same bytes.
 
 Open, as listed in signoff/pending, and unchanged from release 1.1: the top's setup target (+18.3 ps

@@ -41,6 +41,31 @@ $(error REVISION=$(REVISION) reads the patched RTL in $(RTL_DIR), which make $(R
 endif
 endif
 
+# VARIANT
+# VARIANT=kvq16 builds the 16-channel derivative: the base revision's RTL with LANE_CHANNELS = 16
+# (build/kvq16/rtl, written by make kvq16-sources), laid out into build/kvq16 with the same stages and
+# each level's settings from flow/settings/kvq16 on top of its own. Its levels are signed off as
+# kvq16_lane, kvq16_ctrl and kvq16_top. The revision checks serve only the base variant.
+VARIANT  ?= base
+VARIANTS := base kvq16
+ifeq ($(filter $(VARIANTS),$(VARIANT)),)
+$(error VARIANT is one of $(VARIANTS), not $(VARIANT))
+else ifneq ($(VARIANT),base)
+ifneq ($(REVISION),base)
+$(error VARIANT=$(VARIANT) builds the base revision only)
+endif
+override BUILD := $(BUILD)/$(VARIANT)
+RTL_DIR := $(BUILD)/rtl
+export FLOW_VARIANT := $(VARIANT)
+ifeq ($(wildcard $(RTL_DIR)/.patched),)
+ifneq ($(filter-out %-sources,$(or $(MAKECMDGOALS),all)),)
+$(error VARIANT=$(VARIANT) reads the derivative's RTL in $(RTL_DIR), which make $(VARIANT)-sources writes first)
+endif
+endif
+endif
+# $(call level_config,LEVEL): the sign-off configuration of LEVEL in the variant being built
+level_config = signoff/$(if $(filter kvq16,$(VARIANT)),$(patsubst kvq_%,kvq16_%,$(1)),$(1)).toml
+
 include tools/tools.mk
 include tools/fourstate.mk
 include tools/scan_shift.mk
@@ -50,6 +75,7 @@ include tools/scan_shift.mk
 -include flow/checks.mk
 -include flow/handoff.mk
 include eco/eco.mk
+include derivative/derivative.mk
 -include flow/eco.mk
 -include flow/masks.mk
 
@@ -152,13 +178,13 @@ early: $(addprefix early-,$(LEVELS))
 early_input = $(or $(wildcard $(PLACED_DEF_$(1))),$(BUILD)/$(1)/synth/netlist.v)
 $(addprefix early-,$(LEVELS)): early-%: FORCE
 	@$(if $(wildcard $(PLACED_DEF_$*)),true,$(MAKE) --no-print-directory synth-$*)
-	$(SIGNOFF) run signoff/$*.toml $(signoff_cores) --early $(call early_input,$*)
+	$(SIGNOFF) run $(call level_config,$*) $(signoff_cores) --early $(call early_input,$*)
 
 # The mutation check repeats the bench on each mutant, so it comes with the bench once the bench passes.
 # Coverage joins them from the RTL freeze on.
 bench: $(addprefix bench-,$(LEVELS))
 $(addprefix bench-,$(LEVELS)): bench-%: FORCE
-	$(SIGNOFF) run signoff/$*.toml $(signoff_cores) --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run $(call level_config,$*) $(signoff_cores) --only lock,design,bench,mutants,coverage
 
 # SIGN-OFF OF EVERY LEVEL
 # Every level is rebuilt to GDS and signed off, the partitions ahead of the top, and then the project's

@@ -19,7 +19,8 @@ PLACED_NETLIST_kvq_lane := $(BUILD)/kvq_lane/place.v
 # keeps for the later stages.
 is_top          = $(filter kvq_top,$(1))
 layout_settings = flow/settings/$(1).tcl $(if $(call is_top,$(1)),$(PNR_HOOKS),flow/settings/partition.tcl) \
-  flow/settings/common.tcl $(wildcard flow/settings/bands.tcl flow/settings/islands.tcl)
+  flow/settings/common.tcl $(wildcard flow/settings/bands.tcl flow/settings/islands.tcl) \
+  $(if $(FLOW_VARIANT),flow/settings/$(FLOW_VARIANT)/$(1).tcl)
 supplies_script = $(wildcard flow/supplies.tcl)
 layout_sdc      = constraints/$(1).func.sdc $(SDC_HELPER)
 routed_views    = $(addprefix $(BUILD)/$(1)/abstract_routed/$(1),.lef _ss.lib _tt.lib _ff.lib)

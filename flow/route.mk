@@ -92,7 +92,7 @@ $(foreach part,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call vie
 
 # SIGN-OFF
 $(addprefix signoff-,$(ROUTED_LEVELS)): signoff-%: gds-% FORCE
-	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF) run $(call level_config,$*) $(SIGNOFF_ARGS)
 $(addprefix signoff-,$(VIEW_LEVELS)): signoff-%: views-%
 
 # PICTURE OF THE ROUTED LEVEL

@@ -80,3 +80,9 @@ set ROUTED_PORT_HOLD_MARGIN 6
 # Detailed routing took ten read bus nets past the 0.32 ns slew limit at SS (worst 0.459 ns), which
 # the repair on global routes did not see.
 set ELECTRICAL_REPAIR 1
+
+# 16-CHANNEL DERIVATIVE
+# The derivative's layouts (FLOW_VARIANT=kvq16) take these settings with its own on top.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source [file join [file dirname [info script]] $::env(FLOW_VARIANT) [file tail [info script]]]
+}

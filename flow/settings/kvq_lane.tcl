@@ -60,3 +60,9 @@ set SPARE_CELLS {
   OAI21x1_ASAP7_75t_R 4
   BUFx2_ASAP7_75t_R 2
 }
+
+# 16-CHANNEL DERIVATIVE
+# The derivative's layouts (FLOW_VARIANT=kvq16) take these settings with its own on top.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source [file join [file dirname [info script]] $::env(FLOW_VARIANT) [file tail [info script]]]
+}

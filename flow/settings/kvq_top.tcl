@@ -146,3 +146,9 @@ set PARTITION_MASTERS {kvq_lane kvq_ctrl}
 # 60 ps (AXI write ready inputs into the credit counters, and the read bus from the halfway stage
 # into control); those paths are listed as open.
 set ROUTE_SETUP_LIMIT 70
+
+# 16-CHANNEL DERIVATIVE
+# The derivative's layouts (FLOW_VARIANT=kvq16) take these settings with its own on top.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source [file join [file dirname [info script]] $::env(FLOW_VARIANT) [file tail [info script]]]
+}

@@ -1,0 +1,1 @@
+# 16-channel derivative, top

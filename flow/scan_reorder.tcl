@@ -113,9 +113,9 @@ proc chain_driver {iterm} {
     if {[string match $::PORT_BUFFER $master] && [string match input* [$inst getName]]} {
       return [list port $net $buffers]
     }
-    if {[string match INV* $master]} {
+    if {[regexp {^(CK)?INV} $master]} {
       set inverted [expr {!$inverted}]
-    } elseif {![string match BUF* $master]} {
+    } elseif {![regexp {^(CK)?BUF} $master]} {
       error "scan reorder: [[$iterm getInst] getName] SI reached [$inst getName] ($master)"
     }
     lappend buffers $inst
@@ -160,14 +160,14 @@ proc scan_output_path {net {inverted 0}} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV)} $master]} {
+    if {![regexp {^(CK)?(BUF|INV)} $master]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} {
       continue
     }
-    set parity [expr {[string match INV* $master] ? !$inverted : $inverted}]
+    set parity [expr {[regexp {^(CK)?INV} $master] ? !$inverted : $inverted}]
     foreach bterm [$output getBTerms] {
       if {[string match scan_out* [$bterm getName]]} {
         return [list $iterm $parity]
@@ -290,7 +290,7 @@ dict for {head head_net} $heads {
     $tail_load disconnect
     $tail_load connect $net
     foreach term [$old_net getITerms] {
-      if {[$term isOutputSignal] && [regexp {^(BUF|INV)} [[[$term getInst] getMaster] getName]]} {
+      if {[$term isOutputSignal] && [regexp {^(CK)?(BUF|INV)} [[[$term getInst] getMaster] getName]]} {
         lappend chain_buffers [$term getInst]
       }
     }

@@ -44,3 +44,79 @@ $(KVQ16_ECO_DIR)/tb/.patched: $(KVQ16_ECO_DIR)/tb.sha256
 # BENCH OF EACH DERIVATIVE LEVEL
 $(addprefix bench-,$(KVQ16_LEVELS)): bench-%: kvq16-sources
 	$(SIGNOFF) run signoff/$*.toml $(signoff_cores) --only lock,design,bench,mutants,coverage
+
+# ECO BENCH AT 16 CHANNELS
+# Every run of the ECO levels' benches (the plusargs of designs/kvq_lane_eco.json, kvq_ctrl_eco.json and
+# kvq_top_eco.json), each distinct run once, on the derivative's ECO copies. A level's files are its
+# design's with build/eco read from $(KVQ16_ECO_DIR) and rtl/ from the derivative's base copy: the lane's
+# runs thus meet base control, as +eco_lane expects, and control's runs the base lane.
+KVQ16_ECO_BENCH_DIR     := $(KVQ16_ECO_DIR)/bench
+KVQ16_ECO_BENCH_DESIGNS := $(addprefix designs/,kvq_lane_eco.json kvq_ctrl_eco.json kvq_top_eco.json)
+KVQ16_ECO_BENCH_MAPS    := build/eco/rtl=$(KVQ16_ECO_DIR)/rtl build/eco/tb=$(KVQ16_ECO_DIR)/tb rtl=$(KVQ16_DIR)/rtl
+KVQ16_ECO_BENCH_JOBS    ?= 3
+KVQ16_CHANNELS          := 16
+
+# $(call bench_runs,FOLDER,DESIGNS,MAPS,CHANNELS)
+# Runs every bench run of DESIGNS, JOBS at a time, then judges them all. A run passes on exit 0 with one
+# BENCH PASS line, and a workload run only if it also reads CHANNELS from CAPABILITY[7:0].
+define bench_runs
+@rm -rf $(1) && mkdir -p $(1)
+@python3 scripts/bench_runs.py $(addprefix --design ,$(2)) $(addprefix --map ,$(3)) \
+  $$(printf -- '--extra %s ' $(KVQ16_ECO_DIR)/rtl/models/*.sv) --out $(1)
+@start=$$(date +%s); \
+while IFS=$$'\t' read -r run level plusargs; do \
+  while [ "$$(jobs -rp | wc -l)" -ge $(KVQ16_ECO_BENCH_JOBS) ]; do wait -n; done; \
+  { began=$$(date +%s.%N); status=0; \
+    $(call simulate_bench,$(1)/$$run.log,$(1)/$$level.f,$$(cat $(1)/$$level.inc),$$plusargs) || status=$$?; \
+    awk -v status=$$status -v began=$$began -v ended=$$(date +%s.%N) \
+      'BEGIN { printf "exit %d after %.1f s\n", status, ended - began }' > $(1)/$$run.status; } & \
+done < $(1)/runs.tsv; wait; \
+echo "$$(wc -l < $(1)/runs.tsv) runs in $$(( $$(date +%s) - start )) s, $(KVQ16_ECO_BENCH_JOBS) at a time" > $(1)/wall.txt
+@while IFS=$$'\t' read -r run level plusargs; do \
+  log=$(1)/$$run.log; verdict=PASS; reason=""; \
+  channels=$$(sed -n 's/^FIGURE channels_per_cycle \([0-9]*\)$$/\1/p' $$log 2>/dev/null | head -1 || true); \
+  if [ ! -s $(1)/$$run.status ]; then verdict=FAIL; reason="no exit status"; \
+  elif ! grep -q '^exit 0 ' $(1)/$$run.status; then verdict=FAIL; reason=$$(grep -m1 '^BENCH FAIL' $$log || tail -1 $$log || echo "no log"); \
+  elif [ "$$(grep -c '^BENCH PASS' $$log)" != 1 ]; then verdict=FAIL; reason="no BENCH PASS line"; \
+  elif [[ " $$plusargs " == *" +test=workload "* && "$$channels" != $(4) ]]; then \
+    verdict=FAIL; reason="CAPABILITY reads $${channels:-no} channels, not $(4)"; \
+  fi; \
+  [ -z "$$channels" ] || [ -n "$$reason" ] || reason="CAPABILITY $$channels channels"; \
+  printf '%-4s %-16s %-24s %s%s\n' $$verdict "$$run" "$$(cat $(1)/$$run.status 2>/dev/null)" "$$plusargs" \
+    "$${reason:+ ($$reason)}"; \
+done < $(1)/runs.tsv > $(1)/summary.txt; \
+cat $(1)/summary.txt $(1)/wall.txt; \
+failed=$$(grep -c '^FAIL ' $(1)/summary.txt || true); count=$$(wc -l < $(1)/summary.txt); \
+if [ $$count -eq 0 ]; then echo "bench runs: no run in $(1)/runs.tsv"; exit 1; fi; \
+if [ $$failed -ne 0 ]; then echo "bench runs: $$failed of $$count runs failed ($(1))"; exit 1; fi; \
+echo "bench runs: all $$count runs passed ($(1))"
+endef
+
+kvq16-eco-bench: kvq16-sources kvq16-eco-sources
+	$(call bench_runs,$(KVQ16_ECO_BENCH_DIR),$(KVQ16_ECO_BENCH_DESIGNS),$(KVQ16_ECO_BENCH_MAPS),$(KVQ16_CHANNELS))
+
+# TEST OF THE ECO BENCH
+# Each case of tests/cases/kvq16_eco_bench must fail the judgement with the message given in failures.txt:
+# a lane without the lane ECO, the repository's 8-channel package, and a file that does not exist.
+KVQ16_BENCH_TEST_DIR   := $(KVQ16_ECO_DIR)/bench_test
+KVQ16_BENCH_TEST_CASES := tests/cases/kvq16_eco_bench
+KVQ16_BENCH_TEST_MAPS  := $(KVQ16_ECO_BENCH_MAPS) rtl8=rtl
+
+.PHONY: kvq16-eco-bench-test kvq16-eco-bench-case
+kvq16-eco-bench-test: kvq16-sources kvq16-eco-sources
+	@count=0; failed=0; \
+	while IFS=$$'\t' read -r case message; do \
+	  count=$$((count + 1)); mkdir -p $(KVQ16_BENCH_TEST_DIR); log=$(KVQ16_BENCH_TEST_DIR)/$$case.out; \
+	  if $(MAKE) --no-print-directory -s kvq16-eco-bench-case BENCH_CASE=$$case > $$log 2>&1; then \
+	    echo "kvq16-eco-bench-test: $$case passed the bench runs ($$log)"; failed=1; \
+	  elif ! grep -qF -- "$$message" $$log; then \
+	    echo "kvq16-eco-bench-test: $$case failed without \"$$message\" ($$log)"; tail -3 $$log; failed=1; \
+	  else \
+	    echo "kvq16-eco-bench-test: $$case failed, as it must: $$(grep -m1 -F -- "$$message" $$log | cut -c1-150)"; \
+	  fi; \
+	done < <(grep -v '^#' $(KVQ16_BENCH_TEST_CASES)/failures.txt); \
+	if [ $$count -eq 0 ]; then echo "kvq16-eco-bench-test: no case in $(KVQ16_BENCH_TEST_CASES)/failures.txt"; exit 1; fi; \
+	exit $$failed
+
+kvq16-eco-bench-case:
+	$(call bench_runs,$(KVQ16_BENCH_TEST_DIR)/$(BENCH_CASE),$(KVQ16_BENCH_TEST_CASES)/$(BENCH_CASE).json,$(KVQ16_BENCH_TEST_MAPS),$(KVQ16_CHANNELS))

@@ -56,13 +56,13 @@ KVQ16_ECO_BENCH_MAPS    := build/eco/rtl=$(KVQ16_ECO_DIR)/rtl build/eco/tb=$(KVQ
 KVQ16_ECO_BENCH_JOBS    ?= 3
 KVQ16_CHANNELS          := 16
 
-# $(call bench_runs,FOLDER,DESIGNS,MAPS,CHANNELS)
+# $(call bench_runs,FOLDER,DESIGNS,MAPS,CHANNELS[,RUNS])
 # Runs every bench run of DESIGNS, JOBS at a time, then judges them all. A run passes on exit 0 with one
 # BENCH PASS line, and a workload run only if it also reads CHANNELS from CAPABILITY[7:0].
 define bench_runs
 @rm -rf $(1) && mkdir -p $(1)
 @python3 scripts/bench_runs.py $(addprefix --design ,$(2)) $(addprefix --map ,$(3)) \
-  $$(printf -- '--extra %s ' $(KVQ16_ECO_DIR)/rtl/models/*.sv) --out $(1)
+  $$(printf -- '--extra %s ' $(KVQ16_DIR)/rtl/models/*.sv) --out $(1) $(foreach run,$(5),--keep '$(subst _, ,$(run))')
 @start=$$(date +%s); \
 while IFS=$$'\t' read -r run level plusargs; do \
   while [ "$$(jobs -rp | wc -l)" -ge $(KVQ16_ECO_BENCH_JOBS) ]; do wait -n; done; \
@@ -120,3 +120,11 @@ kvq16-eco-bench-test: kvq16-sources kvq16-eco-sources
 
 kvq16-eco-bench-case:
 	$(call bench_runs,$(KVQ16_BENCH_TEST_DIR)/$(BENCH_CASE),$(KVQ16_BENCH_TEST_CASES)/$(BENCH_CASE).json,$(KVQ16_BENCH_TEST_MAPS),$(KVQ16_CHANNELS))
+
+# SHORT BENCH AT 16 CHANNELS
+# The derivative bench's workload and mixed-format runs on its own RTL, for CI: the workload reads
+# CAPABILITY 16 and prints the figure, the mixed run takes both formats under back-pressure.
+KVQ16_SHORT_RUNS := +test=workload +test=mixed
+
+kvq16-bench-short: kvq16-sources
+	$(call bench_runs,$(KVQ16_DIR)/bench_short,designs/kvq16_top.json,build/kvq16=$(KVQ16_DIR) rtl=rtl,$(KVQ16_CHANNELS),$(KVQ16_SHORT_RUNS))

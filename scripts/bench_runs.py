@@ -26,7 +26,10 @@ def main():
                         help="folder of the designs' paths and the folder that replaces it")
     parser.add_argument("--extra", action="append", default=[], help="file added to every list (models)")
     parser.add_argument("--out", required=True, help="folder for LEVEL.f, LEVEL.inc and runs.tsv")
+    parser.add_argument("--keep", action="append", default=[], metavar="PLUSARGS",
+                        help="keep only runs whose plusargs are exactly these (all runs if none is given)")
     arguments = parser.parse_args()
+    kept = {" ".join(plusargs.split()) for plusargs in arguments.keep}
 
     prefixes = []
     for item in arguments.map:
@@ -81,6 +84,8 @@ def main():
             problems.append(f"{design_path}: no clock period")
             continue
         for index, plusargs in enumerate(bench["plusargs"], start=1):
+            if kept and " ".join(plusargs.split()) not in kept:
+                continue
             key = (level, " ".join(plusargs.split() + [f"+period_ns={period}"]))
             if key in seen:
                 continue
@@ -89,6 +94,8 @@ def main():
 
     for problem in problems:
         print(f"bench_runs: {problem}", file=sys.stderr)
+    if kept and not runs:
+        problems.append(f"no run of the designs has the plusargs {sorted(kept)}")
     if problems:
         return 1
     with open(os.path.join(arguments.out, "runs.tsv"), "w") as handle:

@@ -382,6 +382,21 @@ layouts-1.1-check-test:
 	  echo "layouts-1.1-check-test: the changed hash passed"; exit 1; fi
 	@echo "layouts-1.1-check-test: the changed hash failed the check, as it should"
 
+# LAYOUTS OF RELEASE 1.2
+# The routed DEFs, netlists and GDS of the base, ECO and third revisions, built at this commit, against
+# release 1.2's (runs/layouts-1.2.sha256, from the release run's build). GDS files have been written
+# without time stamps since 1.2, so they are compared too. The test hands the check one changed hash.
+LAYOUTS_1_2 := runs/layouts-1.2.sha256
+.PHONY: layouts-1.2-check layouts-1.2-check-test
+layouts-1.2-check:
+	@grep -v '^#' $(LAYOUTS_1_2) | sed 's|  build/|  $(BUILD)/|' | sha256sum --strict -c - \
+	  || { echo "layouts-1.2-check: a layout differs from release 1.2's"; exit 1; }
+	@echo "layouts-1.2-check: $$(grep -vc '^#' $(LAYOUTS_1_2)) files equal release 1.2's"
+layouts-1.2-check-test:
+	@if grep -v '^#' tests/cases/layouts/changed-1.2.sha256 | sed 's|  build/|  $(BUILD)/|' | sha256sum --strict -c - > /dev/null 2>&1; then \
+	  echo "layouts-1.2-check-test: the changed hash passed"; exit 1; fi
+	@echo "layouts-1.2-check-test: the changed hash failed the check, as it should"
+
 # TEST OF THE PROOF
 # The ECO revision's netlist, its IRQ_ENABLE flop named as bit 0, against the third revision's RTL: the
 # proof must not pass, since nothing holds bit 1. The checker ends it unproved (exit 2, no partner for the

@@ -63,8 +63,11 @@ $(error VARIANT=$(VARIANT) reads the derivative's RTL in $(RTL_DIR), which make 
 endif
 endif
 endif
-# $(call level_config,LEVEL): the sign-off configuration of LEVEL in the variant being built
-level_config = signoff/$(if $(filter kvq16,$(VARIANT)),$(patsubst kvq_%,kvq16_%,$(1)),$(1)).toml
+# $(call signoff_name,LEVEL): the sign-off name of LEVEL in the variant being built, with its
+# configuration (level_config) and its whole run's folder under SIGNOFF_OUT
+signoff_name = $(if $(filter kvq16,$(VARIANT)),$(patsubst kvq_%,kvq16_%,$(1)),$(1))
+level_config = signoff/$(call signoff_name,$(1)).toml
+SIGNOFF_OUT  = $(if $(filter-out base,$(VARIANT)),$(patsubst %/$(VARIANT),%,$(BUILD)),$(BUILD))/signoff
 
 include tools/tools.mk
 include tools/fourstate.mk

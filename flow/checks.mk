@@ -78,7 +78,7 @@ account_arguments = --level $(1) --module $(2) --netlist $(BUILD)/$(2)/synth/net
   $(if $(filter $(1),$(2)),$(account_base_arguments),$(if $(filter %_metal,$(1)),$(account_metal_arguments),$(account_eco_arguments)))
 account_base_arguments = --tool-count $(BUILD)/$(2)/reports/repair_vt.rpt \
   --fill-log $(BUILD)/$(2)/logs/route.log --fill-log $(BUILD)/$(2)/logs/repair.log \
-  $(addprefix --signoff-report ,$(wildcard $(BUILD)/signoff/$(1)/report.json))
+  $(addprefix --signoff-report ,$(wildcard $(SIGNOFF_OUT)/$(call signoff_name,$(1))/report.json))
 account_eco_arguments = --stage eco=$(BUILD)/$(1)/final.odb \
   --record $(BUILD)/$(1)/stamps/eco.done=$(BUILD)/$(1)/base.sha256 --record $(BUILD)/$(1)/base.sha256=$(BUILD)/$(2)/final.odb \
   --fill-log $(BUILD)/$(1)/logs/eco.log --eco-summary $(BUILD)/$(1)/reports/eco_summary.rpt \

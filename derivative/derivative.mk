@@ -44,3 +44,88 @@ $(KVQ16_ECO_DIR)/tb/.patched: $(KVQ16_ECO_DIR)/tb.sha256
 # BENCH OF EACH DERIVATIVE LEVEL
 $(addprefix bench-,$(KVQ16_LEVELS)): bench-%: kvq16-sources
 	$(SIGNOFF) run signoff/$*.toml $(signoff_cores) --only lock,design,bench,mutants,coverage
+
+# HELD READ LATENCIES OF THE DERIVATIVE
+# The workload at 16 channels from a copy of the derivative's bench with both held-latency limits raised
+# far above any latency, so that the run passes whatever the RTL gives, and the two latencies it measures
+# beside the limits of derivative/tb16.patch. A run that fails or prints no latency fails the report.
+KVQ16_REPORT_DIR := $(KVQ16_DIR)/latency_report
+KVQ16_BENCH      := kvq_ref_pkg kvq_tb_pkg kvq_tb_ahb kvq_tb_axi_mem kvq_tb_lookup kvq_tb_pagetable kvq_tb_tracker kvq_tb
+KVQ16_LIMITS     := INT4_LATENCY INT2_LATENCY
+KVQ16_WORKLOAD   := +test=workload +period_ns=0.888
+
+# $(call kvq16_files,RTL_FOLDER,BENCH_FOLDER): the simulator's file list of the macro and the bench
+kvq16_files = { ls rtl/models/*.sv; echo $(1)/kvq_pkg.sv; for part in common lane ctrl top; do ls $(1)/$$part/*.sv; \
+  done; printf "$(2)/%s.sv\n" $(KVQ16_BENCH); }
+
+# $(call kvq16_limit,BENCH_FILE,NAME): the value of limit NAME, empty unless it is set exactly once
+kvq16_limit = $$(count=$$(grep -c "localparam longint unsigned $(2) = [0-9]*;" $(1)); \
+  if [ "$$count" = 1 ]; then sed -n "s/.*localparam longint unsigned $(2) = \([0-9]*\);.*/\1/p" $(1); fi)
+
+.PHONY: kvq16-latency-report kvq16-bench-test
+kvq16-latency-report: kvq16-sources
+	@rm -rf $(KVQ16_REPORT_DIR) && mkdir -p $(KVQ16_REPORT_DIR) && cp -r $(KVQ16_DIR)/tb $(KVQ16_REPORT_DIR)/tb
+	@for name in $(KVQ16_LIMITS); do \
+	  limit=$(call kvq16_limit,$(KVQ16_REPORT_DIR)/tb/kvq_tb.sv,$$name); \
+	  if [ -z "$$limit" ]; then echo "kvq16-latency-report: $$name is not set once in $(KVQ16_DIR)/tb/kvq_tb.sv"; exit 1; fi; \
+	  sed -i "s/localparam longint unsigned $$name = $$limit;/localparam longint unsigned $$name = 1000000;/" \
+	    $(KVQ16_REPORT_DIR)/tb/kvq_tb.sv; \
+	done
+	@$(call kvq16_files,$(KVQ16_DIR)/rtl,$(KVQ16_REPORT_DIR)/tb) > $(KVQ16_REPORT_DIR)/files.f
+	@log=$(KVQ16_REPORT_DIR)/workload.log; status=0; \
+	$(call simulate_bench,$$log,$(KVQ16_REPORT_DIR)/files.f,$(KVQ16_REPORT_DIR)/tb,$(KVQ16_WORKLOAD)) || status=$$?; \
+	if [ $$status -ne 0 ] || [ "$$(grep -c '^BENCH PASS' $$log)" != 1 ]; then \
+	  echo "kvq16-latency-report: the workload did not pass with the limits raised (exit $$status, $$log)"; exit 1; \
+	fi; \
+	for format in INT4 INT2; do \
+	  measured=$$(sed -n "s/^held latency: $$format \([0-9]*\) .*/\1/p" $$log); \
+	  limit=$(call kvq16_limit,$(KVQ16_DIR)/tb/kvq_tb.sv,$${format}_LATENCY); \
+	  if [ -z "$$measured" ] || [ -z "$$limit" ]; then echo "kvq16-latency-report: no $$format latency in $$log"; exit 1; fi; \
+	  if [ "$$measured" = "$$limit" ]; then verdict="the limit of derivative/tb16.patch"; \
+	  else verdict="derivative/tb16.patch holds $$limit: set $${format}_LATENCY to $$measured"; fi; \
+	  echo "kvq16-latency-report: $$format page offered $$measured edges after R resumes, $$verdict"; \
+	  grep -A1 "^held latency: $$format " $$log | sed -n 's/^held page: /kvq16-latency-report:   /p'; \
+	done; \
+	sed -n 's/^FIGURE cycles_per_page /kvq16-latency-report: workload cycles_per_page /p; s/^steady window: /kvq16-latency-report: workload steady window: /p' $$log
+
+# DERIVATIVE'S BENCH ON BAD INPUTS
+# The workload from the derivative's bench must pass, and stop with the message of each case of
+# tests/cases/kvq16_bench/failures.txt: a held-latency limit one edge lower, or the 8-channel RTL. A run
+# that stops on anything else, or a simulator that cannot run, fails the test.
+KVQ16_TEST_DIR   := $(KVQ16_DIR)/bench_test
+KVQ16_TEST_CASES := tests/cases/kvq16_bench/failures.txt
+
+kvq16-bench-test: kvq16-sources
+	@rm -rf $(KVQ16_TEST_DIR) && mkdir -p $(KVQ16_TEST_DIR)
+	@$(call kvq16_files,$(KVQ16_DIR)/rtl,$(KVQ16_DIR)/tb) > $(KVQ16_TEST_DIR)/bench.f
+	@log=$(KVQ16_TEST_DIR)/bench.log; status=0; \
+	$(call simulate_bench,$$log,$(KVQ16_TEST_DIR)/bench.f,$(KVQ16_DIR)/tb,$(KVQ16_WORKLOAD)) || status=$$?; \
+	if [ $$status -ne 0 ] || [ "$$(grep -c '^BENCH PASS' $$log)" != 1 ]; then \
+	  echo "kvq16-bench-test: the workload does not pass on the derivative's bench (exit $$status, $$log)"; exit 1; \
+	fi; \
+	echo "kvq16-bench-test: the workload passes: $$(grep -h '^held latency' $$log | paste -sd ' ')"
+	@failed=0; count=0; \
+	while read -r name limit_name rtl message; do \
+	  count=$$((count + 1)); dir=$(KVQ16_TEST_DIR)/$$name; mkdir -p $$dir; cp -r $(KVQ16_DIR)/tb $$dir/tb; \
+	  if [ "$$limit_name" != - ]; then \
+	    limit=$(call kvq16_limit,$$dir/tb/kvq_tb.sv,$$limit_name); \
+	    if [ -z "$$limit" ]; then echo "kvq16-bench-test: $$name: $$limit_name is not set once in the bench"; failed=1; continue; fi; \
+	    less=$$((limit - 1)); \
+	    sed -i "s/localparam longint unsigned $$limit_name = $$limit;/localparam longint unsigned $$limit_name = $$less;/" \
+	      $$dir/tb/kvq_tb.sv; \
+	    message=$$(echo "$$message" | sed -e "s/LIMIT/$$limit/g" -e "s/LESS/$$less/g"); \
+	  fi; \
+	  case $$rtl in kvq16) folder=$(KVQ16_DIR)/rtl ;; base) folder=rtl ;; *) folder=missing ;; esac; \
+	  if [ ! -f $$folder/kvq_pkg.sv ]; then echo "kvq16-bench-test: $$name: no RTL named $$rtl"; failed=1; continue; fi; \
+	  $(call kvq16_files,$$folder,$$dir/tb) > $$dir/bench.f; \
+	  log=$$dir/bench.log; status=0; \
+	  $(call simulate_bench,$$log,$$dir/bench.f,$$dir/tb,$(KVQ16_WORKLOAD)) || status=$$?; \
+	  echo "exit $$status" >> $$log; \
+	  if grep -q '^exit 0$$' $$log || ! grep '^BENCH FAIL: ' $$log | grep -F "$$message" > /dev/null; then \
+	    echo "kvq16-bench-test: $$name does not stop with \"$$message\" ($$log)"; failed=1; \
+	  else \
+	    echo "kvq16-bench-test: $$name stops: $$(grep -h '^BENCH FAIL' $$log)"; \
+	  fi; \
+	done < <(grep -v '^#' $(KVQ16_TEST_CASES) | grep -v '^ *$$'); \
+	if [ $$count -eq 0 ]; then echo "kvq16-bench-test: no case in $(KVQ16_TEST_CASES)"; exit 1; fi; \
+	exit $$failed

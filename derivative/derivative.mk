@@ -46,12 +46,13 @@ $(addprefix bench-,$(KVQ16_LEVELS)): bench-%: kvq16-sources
 	$(SIGNOFF) run signoff/$*.toml $(signoff_cores) --only lock,design,bench,mutants,coverage
 
 # HELD READ LATENCIES OF THE DERIVATIVE
-# The workload at 16 channels from a copy of the derivative's bench with both held-latency limits raised
-# far above any latency, so that the run passes whatever the RTL gives, and the two latencies it measures
-# beside the limits of derivative/tb16.patch. A run that fails or prints no latency fails the report.
+# The workload at 16 channels from a copy of the derivative's bench with its timing limits raised far
+# above any figure, so that the run passes whatever the RTL gives: the two held read latencies and the
+# back-to-back page period it measures, beside the limits of derivative/tb16.patch. A run that fails or
+# prints no figure fails the report.
 KVQ16_REPORT_DIR := $(KVQ16_DIR)/latency_report
 KVQ16_BENCH      := kvq_ref_pkg kvq_tb_pkg kvq_tb_ahb kvq_tb_axi_mem kvq_tb_lookup kvq_tb_pagetable kvq_tb_tracker kvq_tb
-KVQ16_LIMITS     := INT4_LATENCY INT2_LATENCY
+KVQ16_LIMITS     := INT4_LATENCY INT2_LATENCY PAGE_PERIOD
 KVQ16_WORKLOAD   := +test=workload +period_ns=0.888
 
 # $(call kvq16_files,RTL_FOLDER,BENCH_FOLDER): the simulator's file list of the macro and the bench
@@ -86,6 +87,12 @@ kvq16-latency-report: kvq16-sources
 	  echo "kvq16-latency-report: $$format page offered $$measured edges after R resumes, $$verdict"; \
 	  grep -A1 "^held latency: $$format " $$log | sed -n 's/^held page: /kvq16-latency-report:   /p'; \
 	done; \
+	measured=$$(sed -n 's/^back to back: \([0-9]*\) edges .*/\1/p' $$log | sort -n | tail -1); \
+	limit=$(call kvq16_limit,$(KVQ16_DIR)/tb/kvq_tb.sv,PAGE_PERIOD); \
+	if [ -z "$$measured" ] || [ -z "$$limit" ]; then echo "kvq16-latency-report: no back-to-back period in $$log"; exit 1; fi; \
+	if [ "$$measured" = "$$limit" ]; then verdict="the limit of derivative/tb16.patch"; \
+	else verdict="derivative/tb16.patch holds $$limit: set PAGE_PERIOD to $$measured"; fi; \
+	echo "kvq16-latency-report: a lane's fourth page's first data burst at most $$measured edges after its third's, $$verdict"; \
 	sed -n 's/^FIGURE cycles_per_page /kvq16-latency-report: workload cycles_per_page /p; s/^steady window: /kvq16-latency-report: workload steady window: /p' $$log
 
 # DERIVATIVE'S BENCH ON BAD INPUTS
@@ -103,7 +110,7 @@ kvq16-bench-test: kvq16-sources
 	if [ $$status -ne 0 ] || [ "$$(grep -c '^BENCH PASS' $$log)" != 1 ]; then \
 	  echo "kvq16-bench-test: the workload does not pass on the derivative's bench (exit $$status, $$log)"; exit 1; \
 	fi; \
-	echo "kvq16-bench-test: the workload passes: $$(grep -h '^held latency' $$log | paste -sd ' ')"
+	echo "kvq16-bench-test: the workload passes: $$(grep -h '^held latency\|^back to back' $$log | cut -d' ' -f1-7 | paste -sd ';' | sed 's/;/; /g')"
 	@failed=0; count=0; \
 	while read -r name limit_name rtl message; do \
 	  count=$$((count + 1)); dir=$(KVQ16_TEST_DIR)/$$name; mkdir -p $$dir; cp -r $(KVQ16_DIR)/tb $$dir/tb; \

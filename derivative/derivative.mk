@@ -45,7 +45,7 @@ $(KVQ16_ECO_DIR)/tb/.patched: $(KVQ16_ECO_DIR)/tb.sha256
 $(addprefix bench-,$(KVQ16_LEVELS)): bench-%: kvq16-sources
 	$(SIGNOFF) run signoff/$*.toml $(signoff_cores) --only lock,design,bench,mutants,coverage
 
-# HELD READ LATENCIES OF THE DERIVATIVE
+# TIMING FIGURES OF THE DERIVATIVE'S BENCH
 # The workload at 16 channels from a copy of the derivative's bench with its timing limits raised far
 # above any figure, so that the run passes whatever the RTL gives: the two held read latencies and the
 # back-to-back page period it measures, beside the limits of derivative/tb16.patch. A run that fails or
@@ -97,7 +97,7 @@ kvq16-latency-report: kvq16-sources
 
 # DERIVATIVE'S BENCH ON BAD INPUTS
 # The workload from the derivative's bench must pass, and stop with the message of each case of
-# tests/cases/kvq16_bench/failures.txt: a held-latency limit one edge lower, or the 8-channel RTL. A run
+# tests/cases/kvq16_bench/failures.txt: a timing limit one edge lower, or the 8-channel RTL. A run
 # that stops on anything else, or a simulator that cannot run, fails the test.
 KVQ16_TEST_DIR   := $(KVQ16_DIR)/bench_test
 KVQ16_TEST_CASES := tests/cases/kvq16_bench/failures.txt

@@ -538,3 +538,168 @@ Not covered here: the clear of ERR_STATUS[1] in the ``clk`` cycle of a failure t
 outcome depends on the order of the two edges, which the ports do not show within an ``hclk`` period); the
 ``clk`` edges at which a write or a failure takes effect are bounded and compared with bit 0, not seen; the
 gate-level runs of the sign-off command were not made on the third revision.
+
+16-channel derivative
+---------------------
+
+The derivative's bench is tb/ with derivative/tb16.patch, applied to a copy by ``make kvq16-sources``
+(build/kvq16/tb, beside the derivative's RTL in build/kvq16/rtl); ``make kvq16-eco-sources`` applies it on top
+of eco/tb.patch for the ECO copies. tb/ itself is unchanged, so the 8-channel bench runs as released. The patch
+removes and weakens no check. In tb/kvq_tb.sv it
+
+- makes the channel byte of ``CAPABILITY_VALUE`` 16 rather than ``kvq_pkg::LANE_CHANNELS``, so that the
+  reset check of every run fails unless CAPABILITY reads ``00200410``; the workload also prints it as ``FIGURE
+  channels_per_cycle``;
+- sets the held read latencies to the derivative's exact ones, ``INT4_LATENCY`` 802 and ``INT2_LATENCY`` 674,
+  derived stage by stage in doc/derivative_latency.rst;
+- ends the workload with a new case, back-to-back pages: four pages a lane (INT4, INT2, INT2, INT4) with W
+  held until the first three of every lane are read, after which each lane's fourth page's first data
+  burst must follow its third's by at most ``PAGE_PERIOD``, 257 edges, the figure of the RTL
+  (doc/derivative_latency.rst, "Back-to-back pages");
+- prints, in the workload, the steady window's cycles without a W beat and its R beats, each held page's
+  latency with its limit and its port edges (last data beat on R, first data burst on AW, last W beat, last
+  B), and each lane's back-to-back period with its limit.
+
+The new case rides on the workload run, because the design descriptions already hold the twelve runs that
+the sign-off command allows; it lengthens the run from 6,946 to 9,413 edges in Verilator.
+
+Checks with a figure of the channel count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every check of tb/ was read for a figure that follows ``LANE_CHANNELS``, ``GROUPS`` or ``4096 /
+LANE_CHANNELS``. Two hold one, and the patch makes both exact for 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 8 channels
+     - 16 channels
+   * - held read latency, INT4 and INT2 (``workload``)
+     - 1,074 and 946 edges
+     - 802 and 674 edges: 16 scale steps and 256 requantization cycles, 272 fewer
+   * - CAPABILITY at reset (every run)
+     - channel byte from the package, 8
+     - 16, fixed in the bench
+
+The sustained throughput, ``FIGURE cycles_per_page``, is printed and not checked by the bench; the goal
+``lane_page_cycles`` of signoff/kvq16_top judges it against 272. The other checks were judged independent of
+the channel count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - checks
+     - why they hold at 16 channels
+   * - deadlines: ``drain`` (8,000 to 80,000 edges), ``wait_commits`` (20,000), ``wait_active`` (4,000), 2,000
+       edges for the 33 read bursts of a held page, the watchdog's 400,000, and the four-state benches'
+       page and run limits
+     - bounds on progress, not the design's figures. A page takes fewer cycles at 16 channels and none
+       more, so each bound leaves more room; the longest run, ``errors``, takes 102,235 edges
+   * - burst and beat counts: 33 read bursts, 34 or 18 write bursts and B responses, the written-burst masks,
+       1,024 or 2,048 packed bytes, 256 or 128 stream words and 32 maxima words in the lane's four-state bench
+     - they follow the page's format and the 64-bit stream and 32-bit maxima links, not the channels a cycle
+   * - lookup latency 4, ready 16 edges after ``rst_n``, the reset grace of 8 edges, the count limit 15,
+       STATUS and QUEUE_FREE figures, 32 tracker entries
+     - control and the ports, which the derivative does not change
+   * - AHB-Lite: a push within 8 cycles, a refused push within 4, 2 wait states after ``hrst_n``, the
+       2,000-cycle wait limit, ``ahb_irq`` within 6 ``hclk`` edges; reset lengths of 32 ``clk`` and 8
+       ``hclk`` edges
+     - the fabric side and the resets
+   * - ``fabric_reset``: a commit while ``hrst_n`` is low (its 8 ``hclk`` edges and 160 ``clk`` edges)
+     - commits come faster at 16 channels
+   * - ``eco_tracker`` (ECO copies): offsets from a commit delay that the run measures itself; ``eco_residual``
+       case counts, computed from the pages in memory
+     - measured in the run, not held
+   * - scan shift: 876 pattern bits past each chain's traced length
+     - the lengths come from the netlist
+   * - the reference arithmetic (tb/kvq_ref_pkg.sv)
+     - per channel, the same at any channel count
+
+Three directed cases depend on timing without a check of their own, so they were probed at 16 channels
+with a scratch copy of the bench, not committed, on the RTL of ecbf7d8 (Poppy, seed 1). In ``backpressure``
+with the second scale beat 120 edges late, each lane's scale steps waited on the old scales for 232 to 238
+cycles over its pages (216 to 222 at 8 channels): a step reaches channel 64 eight steps after the first at 16
+channels, sixteen at 8, so the late beat still comes after it. In its throttled W phase the scale engine
+picked a lane out of turn 6 times in 24 picks, as at 8 channels. In ``core_reset`` the scale sender held a
+full word with no stream credits when ``rst_n`` fell, as at 8 channels. The mutants below agree: the one that
+takes the upper old scales as present is killed by ``backpressure``.
+
+Runs and figures
+~~~~~~~~~~~~~~~~
+
+``make kvq16-bench-test`` runs the workload from the derivative's bench, which must pass, and from copies
+with one fault each (tests/cases/kvq16_bench/failures.txt), which must stop with the message given there:
+``INT4_LATENCY``, ``INT2_LATENCY`` or ``PAGE_PERIOD`` one edge lower, and the bench on the 8-channel RTL of rtl/.
+At 742d8e9 they stop with ``page 810815 (INT4) offered 802 edges after R resumed, more than 801``, ``page
+81083a (INT2) offered 674 edges after R resumed, more than 673``, ``back to back: 257 edges, more than 256``
+and ``register 000 reads 00200408, expected 00200410``. The three limits are therefore exact in Poppy. The
+three copies with a lower limit were also built in Verilator with the sign-off command's options, in a
+scratch folder, and stop there on the same lines. ``make kvq16-latency-report`` runs the workload with the three limits raised and prints
+the measured figures beside the patch's, for re-reading them after a change of the RTL.
+
+Figures of the workload at 16 channels, in Poppy (``make kvq16-latency-report`` at 742d8e9) and in Verilator
+(the bench check of ``signoff run signoff/kvq16_lane.toml --only lock,design,bench,coverage,mutants`` at
+742d8e9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - Poppy
+     - Verilator
+   * - ``FIGURE channels_per_cycle``
+     - 16
+     - 16
+   * - ``FIGURE cycles_per_page``
+     - 273.00
+     - 274.12
+   * - steady window: cycles, cycles without a W beat, R beats
+     - 2,184, 8, 2,058 (94.2% of the read bus)
+     - 2,193, 8, 2,058 (93.8%)
+   * - held latency INT4, INT2
+     - 802, 674
+     - 802, 674
+   * - back-to-back period, each lane
+     - 257
+     - 257
+
+The two simulators give the steady window 2,184 and 2,193 edges; the difference was not traced. Both
+throughput figures are above the goal's 272: in the window the write bus idles for 8 cycles, and the goal is
+not met by the derivative's present write path.
+
+The sign-off command at 742d8e9, each level in its own output folder at ``-j 4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``signoff run signoff/kvq16_lane.toml --only lock,design,bench,coverage,mutants``
+     - all five pass in 306 s. The twelve runs pass with 395,980 edges together and 13.8 s of simulation,
+       within the 40 s of the design descriptions. Coverage 471 of 471 lines and 185 of 185 branches.
+       Mutants: 29 of 30 caught over all modules (one more proved equivalent, one set aside by rule) and 19
+       of 20 in control logic
+   * - ``signoff run signoff/kvq16_ctrl.toml --only design,bench``
+     - both pass in 65 s; 11.7 s of simulation
+   * - ``signoff run signoff/kvq16_top.toml --only design,bench,coverage``
+     - all three pass in 113 s. Coverage 1,487 of 1,492 lines and 642 of 646 branches; the four branches left
+       are in control's AHB-Lite slave and core registers, which the derivative does not change
+
+The first run of the same lane command, at 59f62b1 before the back-to-back case, caught 28 of 30 and 19 of
+20, with the same coverage. Its third survivor, a packed buffer freed at the other buffer's last code (lane
+12 above), is observable at 16 channels only and is now killed by ``workload``: the fourth page's first data
+burst comes 260 edges after the third's (doc/derivative_latency.rst, "Back-to-back pages"). The mutant that
+sticks bit 1 of the count of final maxima groups at 0 (lane 21 above) is killed by ``workload`` as at 8
+channels: the held INT4 page is offered at 803 edges instead of 802 (Poppy, a scratch copy of the RTL with
+that change).
+
+The two survivors are lane 8 and lane 96 of the table above, at the same lines of the derivative's copy.
+Lane 8's argument does not depend on the channel count. Lane 96's holds with 256 cycles in place of 512:
+another format reaches a buffer's entry only after the following page has ended, at least 256 cycles after
+that page started, and the buffer's own drain, which reads the entry, starts within a few cycles of that
+start.
+
+Not covered here: the gate-level runs of the sign-off command at any derivative level, and control's
+mutants and coverage (``kvq16_ctrl`` ran design and bench only); the ECO copies of the derivative
+(build/kvq16_eco) were built but not run; the goals check, which holds ``lane_page_cycles``, was not run.

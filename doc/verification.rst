@@ -702,4 +702,5 @@ start.
 
 Not covered here: the gate-level runs of the sign-off command at any derivative level, and control's
 mutants and coverage (``kvq16_ctrl`` ran design and bench only); the ECO copies of the derivative
-(build/kvq16_eco) were built but not run; the goals check, which holds ``lane_page_cycles``, was not run.
+(build/kvq16_eco) ran only the workload with ``+eco``, in Poppy at 742d8e9, where it passes with the same
+latencies and periods; the goals check, which holds ``lane_page_cycles``, was not run.

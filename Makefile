@@ -241,7 +241,7 @@ model:
 # machine well. The lane's checks follow its placement, which they read. The thread counts add up to 15.
 CI_STEPS := $(addprefix bench-,$(LEVELS)) place-kvq_lane equiv-placed-kvq_lane $(addprefix early-,$(LEVELS)) \
   check-floorplan check-floorplan-tests cell-account-test check-spares-kvq_lane check-spares-test mask-compare-test \
-  metal-count-test eco-count-test metal-bench-test kvq16-bench-short kvq16-eco-bench kvq16-eco-bench-test
+  metal-count-test eco-count-test metal-bench-test kvq16-bench-short kvq16-bench-test kvq16-eco-bench kvq16-eco-bench-test
 CI_GROUPS    := top lane ctrl layout
 CI_top       := bench-kvq_top
 CI_lane      := bench-kvq_lane early-kvq_top

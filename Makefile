@@ -246,7 +246,7 @@ CI_GROUPS    := top lane ctrl layout
 CI_top       := bench-kvq_top
 CI_lane      := bench-kvq_lane early-kvq_top
 CI_ctrl      := bench-kvq_ctrl cell-account-test mask-compare-test metal-count-test eco-count-test metal-bench-test \
-  kvq16-bench-short kvq16-eco-bench kvq16-eco-bench-test
+  kvq16-bench-short kvq16-bench-test kvq16-eco-bench kvq16-eco-bench-test
 CI_layout    := place-kvq_lane equiv-placed-kvq_lane check-floorplan check-spares-kvq_lane early-kvq_lane early-kvq_ctrl \
   check-floorplan-tests check-spares-test
 CI_THREADS_top    := 5

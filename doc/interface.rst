@@ -535,7 +535,7 @@ Lane (``kvq_lane``)
    * - ``ws_credit``
      - in
      - 1
-     - one word of gather space freed; the lane starts with 16
+     - one word of gather space freed; the lane starts with 16 (32 at 16 channels)
    * - ``mx_req``
      - in
      - 1

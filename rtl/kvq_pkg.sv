@@ -17,6 +17,7 @@ package kvq_pkg;
   localparam int RDATA_W       = 512;
   localparam int WDATA_W       = 256;
   localparam int STREAM_W      = 64;                 // lane write stream and scale stream
+  localparam int GATHER_WORDS  = (LANE_CHANNELS > 8) ? 32 : 16;  // lane stream's gather buffer, one credit a word
   localparam int MAXIMA_W      = 32;                 // lane maxima report
   localparam int STAGE_BEATS   = 6;                  // lane landing buffer, one read credit each
   localparam int PAGES_PER_LANE = 4;                 // pages a lane may hold between job and last B

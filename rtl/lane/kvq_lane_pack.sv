@@ -32,7 +32,8 @@ module kvq_lane_pack
 
   localparam int INT4_WORDS = TOKENS * CHANNELS * 4 / STREAM_W;
   localparam int INT2_WORDS = TOKENS * CHANNELS * 2 / STREAM_W;
-  localparam int CREDITS    = 16;
+  localparam int CREDITS    = GATHER_WORDS;
+  localparam int CREDIT_W   = $clog2(CREDITS + 1);
   localparam int INT4_W     = 4 * LANE_CHANNELS;
   localparam int INT2_W     = 2 * LANE_CHANNELS;
   localparam int INT4_PARTS = STREAM_W / INT4_W;   // lane cycles a packed word takes
@@ -96,13 +97,13 @@ module kvq_lane_pack
   logic       drain_next;
   logic [7:0] drain_count;
   logic [7:0] drain_last;
-  logic [4:0] credits;
+  logic [CREDIT_W-1:0] credits;
   logic       drain_start;
   logic       drain_read;
   logic [8:0] drain_remaining;
 
   assign drain_start     = !drain_active && full[drain_next];
-  assign drain_read      = drain_active && credits != 5'd0;
+  assign drain_read      = drain_active && credits != '0;
   assign drain_remaining = {1'b0, drain_last} - {1'b0, drain_count} + 9'd1;
 
   always_ff @(posedge clk) begin
@@ -111,7 +112,7 @@ module kvq_lane_pack
       full         <= 2'b00;
       drain_active <= 1'b0;
       drain_next   <= 1'b0;
-      credits      <= 5'(CREDITS);
+      credits      <= CREDIT_W'(CREDITS);
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (claim && claim_buffer == 1'(b)) begin
@@ -134,7 +135,7 @@ module kvq_lane_pack
         drain_active <= 1'b0;
       end
 
-      credits <= credits + 5'(stream_credit) - 5'(drain_read);
+      credits <= credits + CREDIT_W'(stream_credit) - CREDIT_W'(drain_read);
     end
   end
 
@@ -159,7 +160,7 @@ module kvq_lane_pack
     for (int b = 0; b < 2; b++) begin
       buffer_free[b] = !writing[b] && !full[b] &&
                        (!(drain_active && drain_buffer == 1'(b)) ||
-                        (drain_remaining <= 9'd4 && {4'd0, credits} >= drain_remaining));
+                        (drain_remaining <= 9'd4 && 9'(credits) >= drain_remaining));
     end
   end
 

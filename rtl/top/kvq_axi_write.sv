@@ -48,7 +48,13 @@ module kvq_axi_write
   localparam int SCALES      = LANES;               // source number of control's scale stream
   localparam int SOURCE_W    = $clog2(SOURCES);
   localparam int BURST_WORDS = 2 * WDATA_W / STREAM_W;
-  localparam int FILL_W      = 5;                   // words in a gather buffer, 0 to 16
+  localparam int BURST_SHIFT = $clog2(BURST_WORDS);
+  localparam int BEAT_WORDS  = WDATA_W / STREAM_W;
+  localparam int SCALE_WORDS = 16;                  // scale stream's gather buffer, control's credits
+  localparam int SCALE_W     = $clog2(SCALE_WORDS);
+  localparam int SPACES      = GATHER_WORDS / BURST_WORDS;  // bursts in a lane's gather buffer
+  localparam int SPACE_W     = $clog2(SPACES);
+  localparam int FILL_W      = $clog2(GATHER_WORDS + 1);    // words in a gather buffer, 0 to GATHER_WORDS
   localparam int ORDER       = 4;                   // bursts scheduled and not yet past both AW and W
   localparam int ORDER_W     = $clog2(ORDER);
   localparam int TAGS        = 64;                  // bursts awaiting B, covers 128 cycles of write latency
@@ -90,28 +96,42 @@ module kvq_axi_write
   end
 
   // GATHER BUFFERS
-  logic [SOURCES-1:0][3:0]              write_pointer;
-  logic [SOURCES-1:0][3:0][WDATA_W-1:0] beats;
+  logic [SOURCES-1:0][SPACE_W+BURST_SHIFT-1:0]   write_pointer;
+  logic [SOURCES-1:0][2*SPACES-1:0][WDATA_W-1:0] beats;
 
   for (genvar source = 0; source < SOURCES; source++) begin : g_gather
-    kvq_gather u_gather (
+    localparam int WORDS = (source == SCALES) ? SCALE_WORDS : GATHER_WORDS;
+    localparam int BEATS = WORDS / BEAT_WORDS;
+
+    kvq_gather #(
+      .WORDS (WORDS)
+    ) u_gather (
       .clk           (clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
       .write_valid   (in_valid[source]),
       .write_data    (in_data[source]),
-      .write_pointer (write_pointer[source]),
-      .beats         (beats[source])
+      .write_pointer (write_pointer[source][$clog2(WORDS)-1:0]),
+      .beats         (beats[source][BEATS-1:0])
     );
+
+    // The scale buffer is smaller at 16 channels. It repeats in the upper beats, so that its burst
+    // slot may count as far as a lane's and wrap there.
+    if (WORDS < GATHER_WORDS) begin : g_repeat
+      assign write_pointer[source][SPACE_W+BURST_SHIFT-1:$clog2(WORDS)] = '0;
+      for (genvar beat = BEATS; beat < 2 * SPACES; beat++) begin : g_beat
+        assign beats[source][beat] = beats[source][beat % BEATS];
+      end
+    end
   end
 
   // Control sends a page's 16 scale words without another page between them, so each eight-word burst
   // of the scale stream belongs to one lane, which is taken from its first word.
-  logic [1:0][1:0] scale_slot_lane;
+  logic [SCALE_WORDS/BURST_WORDS-1:0][1:0] scale_slot_lane;
 
   always_ff @(posedge clk) begin
-    if (in_valid[SCALES] && (write_pointer[SCALES][2:0] == '0)) begin
-      scale_slot_lane[write_pointer[SCALES][3]] <= in_scale_lane;
+    if (in_valid[SCALES] && (write_pointer[SCALES][BURST_SHIFT-1:0] == '0)) begin
+      scale_slot_lane[write_pointer[SCALES][SCALE_W-1:BURST_SHIFT]] <= in_scale_lane;
     end
   end
 
@@ -131,12 +151,12 @@ module kvq_axi_write
   logic [LANES-1:0][SLOTS-1:0]                 response_full;
 
   // BURST READINESS
-  logic [SOURCES-1:0][FILL_W-1:0] unscheduled;      // words written and not yet in a scheduled burst
-  logic [SOURCES-1:0]             schedule_slot;    // which half of the buffer holds the next burst
-  logic [SOURCES-1:0]             ready;
-  logic [1:0]                     scale_lane;
+  logic [SOURCES-1:0][FILL_W-1:0]  unscheduled;    // words written and not yet in a scheduled burst
+  logic [SOURCES-1:0][SPACE_W-1:0] schedule_slot;  // burst space of the buffer that holds the next burst
+  logic [SOURCES-1:0]              ready;
+  logic [1:0]                      scale_lane;
 
-  assign scale_lane = scale_slot_lane[schedule_slot[SCALES]];
+  assign scale_lane = scale_slot_lane[schedule_slot[SCALES][SCALE_W-BURST_SHIFT-1:0]];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_ready
     assign ready[lane] = (unscheduled[lane] >= FILL_W'(BURST_WORDS))
@@ -202,7 +222,7 @@ module kvq_axi_write
   // Scheduled bursts in issue order; AW and W each keep their own pointer, so W may lead AW. An entry
   // names its page by lane and ring slot, because the ring keeps the page until its last B response.
   logic [ORDER-1:0][SOURCE_W-1:0] order_source;
-  logic [ORDER-1:0]               order_buffer_slot;
+  logic [ORDER-1:0][SPACE_W-1:0]  order_buffer_slot;
   logic [ORDER-1:0][1:0]          order_lane;
   logic [ORDER-1:0][SLOT_W-1:0]   order_page_slot;
   logic [ORDER-1:0][OFFSET_W-1:0] order_offset;
@@ -221,7 +241,7 @@ module kvq_axi_write
     end
   end
 
-  logic pick_slot;
+  logic [SPACE_W-1:0] pick_slot;
 
   always_comb begin
     pick_slot = 1'b0;
@@ -258,7 +278,7 @@ module kvq_axi_write
         unscheduled[source] <= unscheduled[source] + FILL_W'(in_valid[source])
                              - (taken ? FILL_W'(BURST_WORDS) : '0);
         if (taken) begin
-          schedule_slot[source] <= !schedule_slot[source];
+          schedule_slot[source] <= schedule_slot[source] + 1'b1;
         end
       end
     end
@@ -370,7 +390,7 @@ module kvq_axi_write
   logic                w_beat;
   logic [ORDER_W-1:0]  w_entry;
   logic [SOURCE_W-1:0] w_source;
-  logic [1:0]          w_slot;
+  logic [SPACE_W:0]    w_slot;
   logic [WDATA_W-1:0]  w_data;
 
   assign w_entry  = w_pointer[ORDER_W-1:0];

@@ -1,17 +1,18 @@
-// Gather buffer of one write source: sixteen 64-bit words, read as four 256-bit beats.
+// Gather buffer of one write source: 64-bit words, four to a 256-bit beat.
 module kvq_gather
   import kvq_pkg::*;
+#(
+  parameter int WORDS = GATHER_WORDS
+)
 (
-  input  logic                        clk,
-  input  logic                        rst_n,
-  input  logic                        scan_en,
-  input  logic                        write_valid,
-  input  logic [STREAM_W-1:0]         write_data,
-  output logic [3:0]                  write_pointer,
-  output logic [3:0][WDATA_W-1:0]     beats
+  input  logic                                           clk,
+  input  logic                                           rst_n,
+  input  logic                                           scan_en,
+  input  logic                                           write_valid,
+  input  logic [STREAM_W-1:0]                            write_data,
+  output logic [$clog2(WORDS)-1:0]                       write_pointer,
+  output logic [WORDS*STREAM_W/WDATA_W-1:0][WDATA_W-1:0] beats
 );
-
-  localparam int WORDS = 16;
 
   // WRITE POINTER
   always_ff @(posedge clk) begin
@@ -23,7 +24,7 @@ module kvq_gather
   end
 
   // WORDS
-  // One clock gate a word in place of a load multiplexer on each of the 1,024 bits. The words are held
+  // One clock gate a word in place of a load multiplexer on each of its 64 bits. The words are held
   // inverted, so that they load straight from the inverting output of the stream register.
   logic [WORDS-1:0][STREAM_W-1:0] words;
 

@@ -34,6 +34,7 @@ module kvq_lane_pack
   localparam int INT2_WORDS = TOKENS * CHANNELS * 2 / STREAM_W;
   localparam int CREDITS    = GATHER_WORDS;
   localparam int CREDIT_W   = $clog2(CREDITS + 1);
+  localparam bit CHAINED    = LANE_CHANNELS > 8;   // next drain starts in the last read of the one before
   localparam int INT4_W     = 4 * LANE_CHANNELS;
   localparam int INT2_W     = 2 * LANE_CHANNELS;
   localparam int INT4_PARTS = STREAM_W / INT4_W;   // lane cycles a packed word takes
@@ -102,7 +103,10 @@ module kvq_lane_pack
   logic       drain_read;
   logic [8:0] drain_remaining;
 
-  assign drain_start     = !drain_active && full[drain_next];
+  // At 16 channels the write bus is full and a lost word is a lost beat, so the next page's drain
+  // starts in the cycle of the last read rather than one cycle after it.
+  assign drain_start     = (!drain_active || (CHAINED && drain_read && drain_count == drain_last))
+                        && full[drain_next];
   assign drain_read      = drain_active && credits != '0;
   assign drain_remaining = {1'b0, drain_last} - {1'b0, drain_count} + 9'd1;
 

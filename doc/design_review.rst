@@ -152,3 +152,56 @@ testbench (``+test=NAME``) unless marked as a layout run or a model.
      - minor
      - WLAST is reset low with WVALID.
      - four-state simulation of the top
+
+16-channel derivative
+---------------------
+
+Before the derivative's first full pass, one reader looked for faults against its budgets (throughput,
+timing, cells, outline, power, the locked bench) in the plan, the RTL, the bench and the scripts of
+release 1.2. Rows D1 to D4 are its findings; doc/plan.rst, "16-channel derivative", gives each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - All-INT4 workload, four lanes, two-beat bursts: 4 x (64 + 4) = 272 W beats per 272 cycles (100%),
+       4 x 66 = 264 R beats (97%). One idle W cycle in the steady window, or a commit held by a lookup at the
+       window's end, puts ``cycles_per_page`` over 272.
+     - serious
+     - The derivative's bench prints the steady window's idle W cycles and R beats; each bubble is fixed at
+       its cause (the lane's drain loses no word between pages at 16 channels). A figure over 272 with no
+       idle W cycle is listed with that count and cause; the limit stands.
+     - ``workload`` at 16 channels (272.00, no idle W cycle in the window); doc/derivative_throughput.rst
+   * - D2
+     - 16 credits per lane against a credit return of about 16 cycles with no queuing, while each lane sends
+       256 words in 272 cycles on a full bus where the four lanes' bursts and the scale bursts queue; a
+       register added on the stream or credit wire lengthens the loop.
+     - serious
+     - The loop's budget in the plan (16 cycles with no queuing, 32 on a full bus); 32 credits and 32-word
+       gather buffers a lane at 16 channels, selected by ``LANE_CHANNELS`` (16 at 8, netlists unchanged);
+       the top's added cells counted.
+     - ``workload`` at 16 channels; the 8-channel netlists compared byte for byte; ``make
+       layouts-1.2-check``
+   * - D3
+     - The lane ECO script adds about eight cells per channel (80 at 8 channels); at 16 the same structure
+       needs about 160 against the limit of 150 added cells.
+     - serious
+     - The plan counts it by the script's structure (173 on the routed derivative lane, about 175 with a
+       reader the script does not handle) and gives a structure of about 141: the format select shared by
+       four channels and island cells taken as spares. The closure shows it on the routed derivative lane.
+     - doc/derivative_eco.rst (scratch runs of the script on the routed derivative lane); open until the
+       closure's ECO run
+   * - D4
+     - The held read latencies (1,074 cycles INT4, 946 INT2) are exact at 8 channels; at 16 channels the
+       pages are offered 272 cycles sooner and the check passes with that much to spare.
+     - serious
+     - derivative/tb16.patch holds the derivative's exact latencies, 802 and 674, derived in
+       doc/derivative_latency.rst, and a back-to-back page period of 257 edges; CAPABILITY is checked
+       against 16. No other check of the bench holds a figure of the channel count.
+     - ``make kvq16-bench-test`` (each limit one edge lower stops the run; the 8-channel RTL stops it)

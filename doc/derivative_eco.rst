@@ -3,8 +3,7 @@ The ECOs on the 16-channel derivative
 
 This note covers the two ECO patches (eco/lane.patch, eco/ctrl.patch) on the 16-channel derivative: their
 bench at 16 channels, and the size of the lane ECO when the derivative's lane is edited as the released lane
-was. It is written to be folded into doc/plan.rst ("Spare cells" and the lane ECO's paragraph under
-"Requantization"). Nothing here changes an 8-channel file: flow/eco_lane.tcl, flow/eco.tcl,
+was. doc/plan.rst ("16-channel derivative") gives its summary. Nothing here changes an 8-channel file: flow/eco_lane.tcl, flow/eco.tcl,
 scripts/eco_nets.py and the 8-channel settings are as released.
 
 Bench at 16 channels
@@ -80,7 +79,7 @@ At 8 channels
 ~~~~~~~~~~~~~
 
 This is release 1.1's lane ECO (runs/route-6.rst, "The lane's ECO"; the ECO layout of the release run at
-8d436bb; the main build folder's final.def and final.v match runs/layouts-1.1.sha256). Its gates are listed in order of creation from the
+8d436bb; the build folder's final.def and final.v match runs/layouts-1.1.sha256). Its gates are listed in order of creation from the
 ``eco_cell_``/``eco_net_`` indices of build/kvq_lane_eco/final.def, and the spares used are found by their
 pins:
 
@@ -120,7 +119,7 @@ synthesized adder, and the other two sections depend on what repair built on the
 At 16 channels
 ~~~~~~~~~~~~~~
 
-The derivative's routed lane was taken from the main build folder (build/kvq16/kvq_lane, built by
+The derivative's routed lane of the first pass (runs/derivative-1.rst, attempt A: build/kvq16/kvq_lane, built by
 ``make VARIANT=kvq16`` at ecbf7d8; final.odb sha256 3037a908..., setup +67.7 ps and hold +5.15 ps in its
 route summary; die 88.128 by 250.56 um). It was edited in a scratch folder by flow/eco.tcl with copies of
 the two scripts that are not committed:

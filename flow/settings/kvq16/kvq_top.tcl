@@ -9,3 +9,10 @@ set PDN_M7_PITCH 12.312
 # SPARE ISLANDS
 # Columns every quarter of the lane pitch, every fourth on a channel's centre
 dict set ISLAND_GRID kvq_top {24.624 51.624 81.216 4.86}
+
+# CLOCK TREE
+# The read bus register's early leaves came out 16 ps further ahead on the routed layout than the tree
+# stage's estimate (at most 29.6 ps estimated, 46.1 ps at sign-off against the port skew limit of 44.4;
+# runs/derivative-1.rst, attempt B), against about 5 ps further on release 1.1's top: the estimate here
+# keeps 20.
+set EARLY_LEAD_LIMIT 20

@@ -206,3 +206,109 @@ No other check failed: equivalence, the RTL match, gate-level simulation, DRC, L
 rules, clocks, constraints and exceptions passed at all three levels.
 
 Pictures: runs/pictures/kvq16_lane_route.png and runs/pictures/kvq16_top_route.png (routed, attempt A).
+
+Attempt B
+---------
+
+Inputs. The write path's two fixes (doc/derivative_throughput.rst: the lane's drain chained from page to
+page, 32 credits and 32-word gathers a lane at 16 channels), merged at 6c3da5e; layout inputs unchanged
+from there to d3a1a6c. The lane was laid out again; control's netlist came out the same as attempt A's, so
+its layout stood. The top was first synthesized in the same make as the lane's new layout, before the lane's
+new views existed, and so against attempt A's lane views; a second make (started for flat timing) then
+synthesized it again and laid it out at the same time as a third, in the same folder. Both were stopped,
+and the top's stages rerun from the floorplan alone on the netlist synthesized against the new views.
+``make kvq16-layouts`` now builds the partitions and the top in makes of their own. Whole runs with
+``--record``, which wrote the rows of runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - placed, worst setup (ps)
+     - routed in the flow: setup, hold (ps)
+     - counted cells (``make VARIANT=kvq16 cell-account-LEVEL``)
+   * - lane
+     - 36,633 (12,420 flops)
+     - 41,630, +44.6
+     - +29.5, +8.6, 0 violations
+     - 45,607 (hold buffers 5,553: 2,950 tree, 2,598 global route)
+   * - control
+     - 31,118, the same netlist
+     - attempt A's layout
+     - +28.7, +5.0
+     - 38,639
+   * - top
+     - 22,801 (12,920 flops)
+     - 42,557, -20.8 (``u_ctrl`` to ``u_lane2/mx_req``)
+     - -46.5, +5.4, 0 violations
+     - 34,946 (sign-off's placed_cells)
+
+The top's outline grew to 542.592 x 267.84 um: the AXI unit with the larger gathers has 4,757.2 um2 of cells at
+the floorplan and a guide of 67.70 um, so the row and the unit set the width (AXI strip 72.58 um), above the
+535.68 um of 2:1. The lane's congestion map at global route: 9,113 of 67,606 gcells over their room on some
+layer, fullest 213%; M2 50.3%, M3 41.1%, M4 37.1%, M5 29.4%, M6 48.1% used (release 1.2's lane: M6 49.1%).
+
+Sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup, hold (ps)
+     - power (mW), IR drop
+     - other figures
+   * - ``kvq16_lane``
+     - SIGNOFF PASS (record written)
+     - +28.4, +8.0
+     - 35.93 (SRAMs 25.84), 0.61% of its 2%
+     - coverage 100/100%, mutants 29/30 and 19/20; clock slew 26.6 ps, skew 30 ps; M6 19,401 um
+   * - ``kvq16_ctrl``
+     - SIGNOFF PASS (record written)
+     - +26.8, +10.8
+     - 26.74, 0.89%
+     - coverage 99.3/98.7%, mutants 28/30 and 20/20
+   * - ``kvq16_top``
+     - FAIL on ``slack``, ``clocks``, ``levels``
+     - -36.1, +2.7
+     - 16.01 of its own (the partitions not counted, see levels), 0.52%
+     - ``lane_page_cycles`` 272: goals pass; port skew 46.1 ps
+
+Excerpts of the top's report::
+
+   FAIL  slack        41 of 42 items passed, 640 s
+           fail setup/func/SS: -0.036102 ns (at least 0), axr_arready to u_dispatch.page_valid[1]$_DFF_P_/D; 17 of 28801 endpoints miss, by 0.1773 ns in all
+   FAIL  clocks       9 of 10 items passed, 1269 s
+           fail port_skew/func/SS/clk: 0.046092 ns (at most 0.0444), u_axi_read.bus_data[46]$_DFF_P_/CLK at 0.387, mean 0.4331; 17 of 1569 port registers over
+   FAIL  levels       0 of 2 items passed, 0 s
+           fail kvq_lane: no run of its own has judged this GDS; see 'signoff help levels'
+           fail kvq_ctrl: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL kvq16_top (not signed off): 26 passed; failed: slack, clocks, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing (``make VARIANT=kvq16 flat-timing``)::
+
+   mode=func corner=SS check=setup worst=-34.85 wns=-34.85 tns=-374.82 endpoints=140216 failing=30
+   mode=func corner=FF check=hold worst=5.44 wns=0.00 tns=0.00 endpoints=140216 failing=0
+   mode=shift corner=SS check=setup worst=275.73 wns=0.00 tns=0.00 endpoints=140216 failing=0
+   mode=shift corner=FF check=hold worst=5.44 wns=0.00 tns=0.00 endpoints=140216 failing=0
+
+Scan shift (``make VARIANT=kvq16 scan-shift``): every chain of the lane (2), control (2) and the top (11,
+flat) shifts its patterns through with the traced length and polarity (PASS at each level).
+
+Failures by class:
+
+- Setup at the top, three classes, 17 endpoints: the AXI handshake inputs (``axr_arready``, ``axr_rvalid``)
+  into the dispatch and the read manager's counters, -36.1 ps, as in attempt A; control's ``mx_req`` to
+  lane 2, -34.4 ps, where control's view gives 745 ps from its clock pin to the port and twelve inverters
+  carry it 220 um east (the lanes are 10.4 um wider, so lane 2's pin is 20.7 um further than at 8
+  channels); and the write manager's W data select, ``u_axi_write.w_pointer`` to ``axw_wdata``, -21.0 ps,
+  which now selects among 8 beats a lane in place of 4. The first two are the flow's (hold repair on the
+  handshake's shared logic; a long partition-to-partition wire), the third comes from the larger gathers.
+  Placed timing stays within 5% of the period at every level (lane +44.6, top -20.8 ps).
+- Port skew at the top: the read bus register's early leaves 46.1 ps ahead of the mean at sign-off, against
+  29.6 ps at most estimated at the tree stage. Attempt C holds the estimate to 20 ps.
+- ``levels``: the partitions' whole runs passed, on the same GDS and RTL as the top names (each input's hash
+  in their reports equals the file's), yet the check found no run of its own for either. The partitions'
+  runs were made with ``--record``; attempt A's, without it, were found. They are run again without it.

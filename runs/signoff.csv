@@ -1,4 +1,52 @@
 name,figure,value
+kvq16_ctrl,bench_channels_per_cycle,16
+kvq16_ctrl,bench_cycles_per_page,272
+kvq16_ctrl,bench_push_cycles,2
+kvq16_ctrl,cell_area_um2,5400.45
+kvq16_ctrl,core_area_um2,15530.8
+kvq16_ctrl,die_area_um2,16885.7
+kvq16_ctrl,excepted_endpoints,1064
+kvq16_ctrl,exceptions,10
+kvq16_ctrl,hold_slack_ns,0.010847
+kvq16_ctrl,max_delays_ns,0.888
+kvq16_ctrl,period_ns,0.888
+kvq16_ctrl,power_mw,26.7415
+kvq16_ctrl,setup_slack_ns,0.026801
+kvq16_ctrl,synth_cells,31118
+kvq16_ctrl,timed_endpoints,24394
+kvq16_ctrl,wire_length_um,400742
+kvq16_lane,bench_channels_per_cycle,16
+kvq16_lane,bench_cycles_per_page,272
+kvq16_lane,bench_push_cycles,2
+kvq16_lane,cell_area_um2,8143.48
+kvq16_lane,core_area_um2,20636.9
+kvq16_lane,die_area_um2,22081.4
+kvq16_lane,excepted_endpoints,0
+kvq16_lane,exceptions,2
+kvq16_lane,hold_slack_ns,0.007967
+kvq16_lane,period_ns,0.888
+kvq16_lane,power_mw,35.9288
+kvq16_lane,setup_slack_ns,0.02836
+kvq16_lane,synth_cells,36633
+kvq16_lane,timed_endpoints,50826
+kvq16_lane,wire_length_um,337346
+kvq16_top,bench_channels_per_cycle,16
+kvq16_top,bench_cycles_per_page,272
+kvq16_top,bench_push_cycles,2
+kvq16_top,cell_area_um2,7395.85
+kvq16_top,core_area_um2,141845
+kvq16_top,die_area_um2,145328
+kvq16_top,excepted_endpoints,18
+kvq16_top,exceptions,8
+kvq16_top,hold_slack_ns,0.002724
+kvq16_top,lane_page_cycles,272
+kvq16_top,max_delays_ns,0.888
+kvq16_top,period_ns,0.888
+kvq16_top,power_mw,16.0113
+kvq16_top,setup_slack_ns,-0.036102
+kvq16_top,synth_cells,22801
+kvq16_top,timed_endpoints,58518
+kvq16_top,wire_length_um,768601
 kvq_ctrl,bench_channels_per_cycle,8
 kvq_ctrl,bench_cycles_per_page,521
 kvq_ctrl,bench_push_cycles,2

@@ -106,13 +106,14 @@ kvq16-eco-bench: kvq16-sources kvq16-eco-sources
 
 # TEST OF THE ECO BENCH
 # Each case of tests/cases/kvq16_eco_bench must fail the judgement with the message given in failures.txt:
-# a lane without the lane ECO, the repository's 8-channel package, and a file that does not exist.
+# a lane without the lane ECO, the repository's 8-channel package under the derivative's bench and under the
+# released ECO bench, and a file that does not exist.
 KVQ16_BENCH_TEST_DIR   := $(KVQ16_ECO_DIR)/bench_test
 KVQ16_BENCH_TEST_CASES := tests/cases/kvq16_eco_bench
-KVQ16_BENCH_TEST_MAPS  := $(KVQ16_ECO_BENCH_MAPS) rtl8=rtl
+KVQ16_BENCH_TEST_MAPS  := $(KVQ16_ECO_BENCH_MAPS) rtl8=rtl tb8eco=$(ECO_DIR)/tb
 
 .PHONY: kvq16-eco-bench-test kvq16-eco-bench-case
-kvq16-eco-bench-test: kvq16-sources kvq16-eco-sources
+kvq16-eco-bench-test: kvq16-sources kvq16-eco-sources eco-sources
 	@count=0; failed=0; \
 	while IFS=$$'\t' read -r case message; do \
 	  count=$$((count + 1)); mkdir -p $(KVQ16_BENCH_TEST_DIR); log=$(KVQ16_BENCH_TEST_DIR)/$$case.out; \

@@ -25,7 +25,12 @@ must also print ``FIGURE channels_per_cycle 16``, which the bench reads from CAP
 
 ``make kvq16-eco-bench-test`` shows the judgement failing on the cases in tests/cases/kvq16_eco_bench: the
 lane level with the derivative's requantizer without eco/lane.patch (``BENCH FAIL`` in ``eco_residual``), the
-top with the repository's 8-channel package (CAPABILITY reads 8), and a design that names a missing file.
+top with the repository's 8-channel package, under the derivative's bench (which stops at its reset check,
+``register 000 reads 00200408, expected 00200410``) and under the released 8-channel ECO bench (which passes,
+so that the judgement's own rule fails it: CAPABILITY reads 8), and a design that names a missing file. The
+second case expected the judgement's message until the derivative's bench gained its reset check of
+CAPABILITY, after which CI's run at b6cf80f failed the test on the changed message; the case now expects the
+bench's message and the third case holds the judgement's rule.
 
 Run at commit c4a67b7: ``make kvq16-eco-bench LAYOUT_THREADS=4 ROUTE_THREADS=4 TOOL_THREADS=4`` after
 ``rm -rf build/kvq16 build/kvq16_eco``, 26.8 s wall (patching included; the 36 runs took 25 s). All 36 runs

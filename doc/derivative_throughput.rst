@@ -202,8 +202,8 @@ Cost at the top
 
 The top's own logic grows by 5,965 cells and 4,119 flops: 4,096 are the 16 more words of each lane's
 gather buffer, each with its clock gate; the rest is the wider selection of the W data (8 beats a lane in
-place of 4) and the wider pointers. The cells sit in the AXI strip; the derivative top has not been laid
-out with them.
+place of 4) and the wider pointers. The cells sit in the AXI strip, which they widen (doc/plan.rst,
+"16-channel derivative", Outlines).
 
 INT2 pages, lookups and B responses
 -----------------------------------
@@ -263,9 +263,10 @@ cycles, and the figure is 305.50 to 308.75.
 Not done
 --------
 
-* The derivative top is not laid out with the larger gather buffers, so their timing and the need for a
-  register on the stream or the credit wires are not known; the budget above gives what such a register
-  costs.
+* The derivative top was laid out with the larger gather buffers after this was written (runs/derivative-1.rst,
+  attempt B): no path on the stream or credit wires failed there, and the W data select, now among 8 beats
+  a lane, missed setup at sign-off by 21.0 ps. No register was added on the stream or the credit wires; the
+  budget above gives what one would cost.
 * The worst-case wait of 16 cycles is an analysis of the scheduler and the order queue; the bench reached
   14 (a wait of 15 against 1 with no queuing).
 * The bench's figure depends on the window's ends; it has no measure of the write bus alone other than the

@@ -665,8 +665,11 @@ Figures of the workload at 16 channels, in Poppy (``make kvq16-latency-report`` 
      - 257
 
 The two simulators give the steady window 2,184 and 2,193 edges; the difference was not traced. Both
-throughput figures are above the goal's 272: in the window the write bus idles for 8 cycles, and the goal is
-not met by the derivative's present write path.
+throughput figures were above the goal's 272 at 742d8e9: in the window the write bus idled for 8 cycles. The
+write path's two fixes (doc/derivative_throughput.rst) removed those cycles: at 6c3da5e the workload gives
+271.88 in Poppy (``make kvq16-latency-report``; window 2,175 cycles, none without a W beat, 2,061 R beats)
+and 272 in Verilator (the whole sign-off runs of runs/derivative-1.rst, attempt B), and the held latencies and
+the back-to-back period stay 802, 674 and 257.
 
 The sign-off command at 742d8e9, each level in its own output folder at ``-j 4``:
 
@@ -700,7 +703,11 @@ another format reaches a buffer's entry only after the following page has ended,
 that page started, and the buffer's own drain, which reads the entry, starts within a few cycles of that
 start.
 
-Not covered here: the gate-level runs of the sign-off command at any derivative level, and control's
-mutants and coverage (``kvq16_ctrl`` ran design and bench only); the ECO copies of the derivative
-(build/kvq16_eco) ran only the workload with ``+eco``, in Poppy at 742d8e9, where it passes with the same
-latencies and periods; the goals check, which holds ``lane_page_cycles``, was not run.
+The whole sign-off runs of the first pass (runs/derivative-1.rst) then ran every group at the three levels,
+gate-level simulation included. Attempt B, on the RTL and bench of 6c3da5e: ``kvq16_lane`` coverage 100% of
+lines and branches, mutants 29 of 30 and 19 of 20; ``kvq16_ctrl`` coverage 99.3% and 98.7%, mutants 28 of 30
+and 20 of 20; gate-level runs passing on the synthesized and final netlists at all three levels; the goal
+``lane_page_cycles`` at the top from the bench's 272.
+
+Not covered here: the ECO copies of the derivative (build/kvq16_eco) ran the whole ECO bench in Poppy only
+(``make kvq16-eco-bench``, 36 runs), not the sign-off command's groups, since the derivative has no ECO level.

@@ -272,7 +272,7 @@ Sign-off:
    * - ``kvq16_top``
      - FAIL on ``slack``, ``clocks``, ``levels``
      - -36.1, +2.7
-     - 16.01 of its own (the partitions not counted, see levels), 0.52%
+     - 16.01 of its own (the partitions are counted only where levels finds their runs), 0.52%
      - ``lane_page_cycles`` 272: goals pass; port skew 46.1 ps
 
 Excerpts of the top's report::
@@ -310,5 +310,50 @@ Failures by class:
 - Port skew at the top: the read bus register's early leaves 46.1 ps ahead of the mean at sign-off, against
   29.6 ps at most estimated at the tree stage. Attempt C holds the estimate to 20 ps.
 - ``levels``: the partitions' whole runs passed, on the same GDS and RTL as the top names (each input's hash
-  in their reports equals the file's), yet the check found no run of its own for either. The partitions'
-  runs were made with ``--record``; attempt A's, without it, were found. They are run again without it.
+  in their reports equals the file's), yet the check found no run of its own for either. The top's run had
+  started while the partitions' were still running, with their folders emptied; a whole run takes the
+  levels' reports as they stand when it starts (attempt C shows it: a run of ``--only levels`` after the
+  partitions' runs had ended passed both, where the whole run started before them had failed both).
+
+Attempt C
+---------
+
+The top alone, laid out again with its early leaves held to 20 ps at the tree stage
+(``EARLY_LEAD_LIMIT`` in flow/settings/kvq16/kvq_top.tcl, commit 868dfe2; at most 19.9 ps
+estimated) on attempt B's netlist and partitions. The partitions' whole runs were made again without
+``--record`` on attempt B's layouts, and both gave SIGNOFF PASS with the record compared (28 passed each).
+
+The top in the flow: routed setup -43.0 ps (``u_ctrl`` to ``u_lane2/mx_req``), hold -0.4 ps; 35,437 counted
+cells (hold buffers 2,152, setup repair cells 3,809). Its whole run (``--record``), started while the
+partitions' runs were still going::
+
+   FAIL  electrical   11 of 13 items passed, 593 s
+           fail slew/func/SS: 3 pins over; worst u_axi_write.in_data[248]$_DFF_P_/D 0.3333 ns (at most 0.32), hold13389/Y 0.33 ns (at most 0.32)
+           fail slew/shift/SS: 3 pins over; worst u_axi_write.in_data[248]$_DFF_P_/D 0.3333 ns (at most 0.32), hold13389/Y 0.33 ns (at most 0.32)
+   FAIL  slack        41 of 42 items passed, 596 s
+           fail setup/func/SS: -0.048846 ns (at least 0), u_ctrl/mx_req[2] to u_lane2/mx_req; 2 of 28801 endpoints miss, by 0.05527 ns in all
+   PASS  clocks       10 of 10 items passed, 1330 s
+   FAIL  levels       0 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL kvq16_top (not signed off): 26 passed; failed: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Then ``signoff run signoff/kvq16_top.toml --only levels`` on the same files: ``PASS  levels  2 of 2 items
+passed``. Hold +10.3 ps, port skew 40.9 ps (limit 44.4): clocks pass. IR drop 0.53%.
+
+Flat timing (``make VARIANT=kvq16 flat-timing``)::
+
+   mode=func corner=SS check=setup worst=-41.82 wns=-41.82 tns=-73.20 endpoints=140216 failing=7
+   mode=func corner=FF check=hold worst=8.62 wns=0.00 tns=0.00 endpoints=140216 failing=0
+   mode=shift corner=SS check=setup worst=275.73 wns=0.00 tns=0.00 endpoints=140216 failing=0
+   mode=shift corner=FF check=hold worst=8.62 wns=0.00 tns=0.00 endpoints=140216 failing=0
+
+Failures by class:
+
+- Setup at the top: control's ``mx_req[2]`` to lane 2, -48.8 ps, 2 endpoints. The AXI handshakes and the W
+  data select, which failed in attempt B, met in this layout. Control's view gives 745 ps from its clock pin
+  to ``mx_req``, the lane's clock pin stands about 50 ps ahead of control's (the top balances each clock pin
+  against its partition's internal latency), and the wire crosses 220 um; a register stage for the request
+  in the top's channels, or a later lane clock pin, are the closure's choices.
+- Slew at the top: three pins of the write stream's capture register, behind a hold buffer (``hold13389``),
+  0.333 ns against 0.32. The flow's electrical repair on the routed layout (``ELECTRICAL_REPAIR``) is on at
+  control alone, off at the top.

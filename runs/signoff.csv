@@ -33,20 +33,20 @@ kvq16_lane,wire_length_um,337346
 kvq16_top,bench_channels_per_cycle,16
 kvq16_top,bench_cycles_per_page,272
 kvq16_top,bench_push_cycles,2
-kvq16_top,cell_area_um2,7395.85
+kvq16_top,cell_area_um2,7408.83
 kvq16_top,core_area_um2,141845
 kvq16_top,die_area_um2,145328
 kvq16_top,excepted_endpoints,18
 kvq16_top,exceptions,8
-kvq16_top,hold_slack_ns,0.002724
+kvq16_top,hold_slack_ns,0.01025
 kvq16_top,lane_page_cycles,272
 kvq16_top,max_delays_ns,0.888
 kvq16_top,period_ns,0.888
-kvq16_top,power_mw,16.0113
-kvq16_top,setup_slack_ns,-0.036102
+kvq16_top,power_mw,15.9692
+kvq16_top,setup_slack_ns,-0.048846
 kvq16_top,synth_cells,22801
 kvq16_top,timed_endpoints,58518
-kvq16_top,wire_length_um,768601
+kvq16_top,wire_length_um,780126
 kvq_ctrl,bench_channels_per_cycle,8
 kvq_ctrl,bench_cycles_per_page,521
 kvq_ctrl,bench_push_cycles,2

@@ -129,7 +129,7 @@ port edges (last data beat on R, first data burst on AW, last W beat, last B). W
      - 665
      - 667
 
-Poppy gave these at commit 742d8e9 with ``make kvq16-latency-report``, and Verilator the same in the bench
+The project's simulator gave these at commit 742d8e9 with ``make kvq16-latency-report``, and Verilator the same in the bench
 check of ``signoff run signoff/kvq16_lane.toml --only lock,design,bench,coverage,mutants`` at 742d8e9
 (run ``workload``). The edges inside the lane and the write manager in the table of stages were read from the
 RTL's signals with a probe in a scratch copy of the bench, not committed, on the RTL of ecbf7d8 (unchanged

@@ -723,3 +723,254 @@ edited DEF. A changed net that had a wire or via from V4 up stops the stage, sin
 change that layer. ``make metal-count-kvq_ctrl`` shows that no cell was added, removed, resized or moved,
 ``make mask-compare-kvq_ctrl_metal`` which masks changed, and ``make metal-report-kvq_ctrl`` the timing of
 the clock leaf and the pins that the change touched before and after it (runs/release-1.2.rst).
+
+16-channel derivative
+---------------------
+
+The derivative is the product that the specification planned from the start: the same macro at 16 channels a
+lane cycle, one page per 272 cycles per lane, twice release 1.2's throughput per HBM stack. Its function is
+the base revision's, with ``LANE_CHANNELS`` = 16. Releases 1.0 to 1.2 stay as released.
+
+Levels and sources
+~~~~~~~~~~~~~~~~~~
+
+derivative/kvq16.patch sets ``LANE_CHANNELS`` to 16 in a copy of the RTL, and derivative/tb16.patch makes
+the bench's figures of the channel count exact for 16 (doc/verification.rst, "16-channel derivative");
+``make kvq16-sources`` writes both copies into build/kvq16. ``make VARIANT=kvq16 TARGET`` runs any layout,
+timing or sign-off target on the derivative, with the same stages and scripts, into build/kvq16, and each
+level's settings take flow/settings/kvq16/LEVEL.tcl on top of their own. The levels are ``kvq16_lane`` (four
+copies of ``kvq_lane``), ``kvq16_ctrl`` and ``kvq16_top`` (designs/kvq16_*.json, signoff/kvq16_*.toml with
+the specification's limits of the same names). Every change that only the derivative needs is selected by
+``LANE_CHANNELS``, so that the 8-channel RTL elaborates as before: the routed DEFs, netlists and GDS of
+release 1.2's three revisions are rebuilt at the derivative's commits and compared byte for byte
+(``make layouts-1.2-check``, runs/layouts-1.2.sha256).
+
+Size at the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the derivative at commit ecbf7d8 (``make VARIANT=kvq16 synth-LEVEL``), beside release 1.2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - 8 channels (release 1.2)
+     - 16 channels
+     - over the estimate
+   * - lane (each of 4)
+     - 24,000
+     - 27,843
+     - 36,613 (12,419 flops)
+     - 53%
+   * - control
+     - 20,000
+     - 31,111
+     - 31,118
+     - 56%
+   * - top, own logic
+     - 10,000
+     - 16,592
+     - 16,598
+     - 66%
+   * - macro
+     - 126,000
+     - 159,075
+     - 194,168
+     - 54%
+
+The lane grows by 8,770 cells, not twice: its arrays (128 residuals, 2 x 128 maxima), the landing buffer,
+the stager and the drain keep their widths, and only the requantizer's channels, the scale units
+(``LANE_CHANNELS / 2`` a cycle) and the packer double. Control differs only in the CAPABILITY constant. The
+top's own logic is the 8-channel top's until the write stream's gathers grow (below): 22,767 cells then.
+
+Outlines
+~~~~~~~~
+
+The floorplan stage derives a partition's width from its netlist when the settings give no outline: the cell
+area as it stands after the scan swap, divided by the starting utilization, plus each SRAM with its halo
+(2.16 um on three sides), over the core height of 246.24 um, plus the 2.16 um core margins, rounded up to the
+1.728 um grid. Every partition keeps the height of 250.56 um, so the reserved M6 bands, the bus pins in them
+and the top's bus channel and north margin stay as they are.
+
+- Lane: 7,270.2 um2 of cells after the scan swap (6,052.4 at 8 channels) / 0.47 = 15,468.5 um2, plus
+  5,084.0 um2 of SRAMs and halos (two 256x128 at 18.88 x 88.32, two 256x64 at 18.88 x 46.32) = 20,552.5 um2;
+  / 246.24 = 83.47 um of core, 87.79 um of die, rounded up to 88.128 um (51 grid steps). The outline is
+  88.128 x 250.56 um, against release 1.2's 77.76 x 250.56 um.
+- Control: 4,691.4 um2 of cells after the scan swap (4,672.5 at 8 channels), 0.4% more, at the same 45%;
+  the derivation gives the same width as at 8 channels, and control keeps release 1.2's frozen outline of
+  67.392 x 250.56 um (flow/settings/kvq_ctrl.tcl, where the width was chosen one step wider than derived
+  for its two macro columns).
+- Top: the row, from west to east, is the port strip (8.64 um), control (67.392), a channel (10.368), four
+  lanes of 88.128 with three channels between them, up to x = 470.016 um. The AXI unit, with the
+  derivative's larger write gathers (below), has 4,757.2 um2 of cells at the floorplan; grown by 1.5 for the
+  scan swap and repair and placed at 40%, its guide needs 67.70 um over the core height of 263.52 um, so the
+  row, a halo, the guide and the core margin close at 540.96 um, 542.592 um on the grid. That is more than
+  the 535.68 um that 2:1 asks, so the die is 542.592 x 267.84 um (2.03:1) and the AXI strip 72.58 um wide,
+  against release 1.2's 535.68 x 267.84 um and 107.14 um. With the first pass's gathers of 16 words the
+  unit needed 46.27 um and the 2:1 width won (runs/derivative-1.rst, attempt A). The lane pitch is 98.496
+  um, so the top's M7 strap pitch (an eighth of it) is 12.312 um and its island columns (a quarter) 24.624
+  um apart (flow/settings/kvq16/kvq_top.tcl).
+
+``make VARIANT=kvq16 check-floorplan-LEVEL`` checks each outline as for the released levels; it passed at
+all three (runs/derivative-1.rst).
+
+Throughput and the write stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 16 channels the write bus is exactly full (section Throughput): a W beat must leave in every cycle of the
+steady window. derivative/tb16.patch prints the workload window's cycles without a W beat and its R beats.
+The first pass (runs/derivative-1.rst, attempt A) measured 274.12 cycles a page, with 8 idle W cycles in a
+window of 2,193 and 2,058 R beats (93.8%). doc/derivative_throughput.rst traces them; two causes, both
+fixed in the RTL and selected by ``LANE_CHANNELS``:
+
+- The lane's drain lost a stream word at each page boundary: the next packed page's drain started in the
+  cycle after the last read of the one before. Four lanes lose one W beat in 272 cycles. At 16 channels the
+  next drain now starts in the cycle of the last read (``CHAINED`` in kvq_lane_pack).
+- The write stream's credit loop had no slack: 16 credits against a loop of 16 cycles with no queuing.
+  With 32 credits and 32-word gather buffers a lane (``GATHER_WORDS`` in kvq_pkg, 16 at 8 channels), the
+  gathers hold the backlog while the bursts of four lanes and the scale stream queue on the full bus.
+
+After both, the workload gives 272.00 cycles a page in the sign-off bench with no idle W cycle in a window of
+2,176 and 2,062 R beats (94.8%). INT2 pages keep the figure within 272 (264 with one page in two INT2, where
+the read bus is the full one); lookups held longer than the workload's and B responses that come late move
+the window's ends (a commit waits for its last B and for every counted hit), and with them the figure, with
+the write bus still busy in every cycle: 274.25 on another seed of the workload, 279 to 292 with 15 to 45%
+of lookups held up to 30 cycles. doc/derivative_throughput.rst gives each run.
+
+The credit loop, cycle by cycle from the lane's credit counter to the credit's return: 4 cycles in the lane
+(counter, SRAM read, stream register, credit port register), 5 in the top (capture, gather, W register,
+pending credits, credit register), and 7 for the burst's assembly and its credits' pacing, one a cycle:
+16 cycles with no queuing, at 8 and at 16 channels. On a full bus a complete burst may wait up to 16 cycles
+behind the order queue and one burst of each other source, so the loop's budget is 32 cycles at 16
+channels, which 32 credits cover. A register added on the stream or the credit wire for timing adds a cycle
+each; the lane's buffer and credits would then grow by a burst, to 40 words. At 8 channels a lane needs
+0.49 words a cycle and 16 credits in 32 cycles give 0.5, so the released sizes stand. The scale stream keeps
+16 words and control's 16 credits (it needs 0.24 words a cycle). The cost is at the top: its own logic goes
+from 16,598 to 22,767 synthesized cells (4,119 more flops, 4,096 of them the gathers' words).
+
+Held read latency
+~~~~~~~~~~~~~~~~~
+
+A page alone on an idle lane, its R beats held until all 33 bursts are requested, is offered for commit
+802 edges (INT4) and 674 (INT2) after R resumes at 16 channels, against 1,074 and 946 at 8:
+``274 + 256 / LANE_CHANNELS + 4096 / LANE_CHANNELS + words``, with 256 words for INT4 and 128 for INT2. The
+derivative is 272 edges faster, 256 in requantization and 16 in the scale steps. derivative/tb16.patch holds
+both figures exactly, and a back-to-back page period of 257 edges; doc/derivative_latency.rst derives them
+stage by stage and ``make kvq16-bench-test`` shows each check stopping one edge lower. The two changes above
+leave all three figures as they were (``make kvq16-latency-report`` at 6c3da5e).
+
+The lane's datapath
+~~~~~~~~~~~~~~~~~~~
+
+The residual and maximum arrays are read and written 16 channels at a time between the four SRAMs. The
+lane keeps release 1.2's floorplan, now 10.4 um wider: the two INT8 buffers mirrored against the west edge
+with their pins facing east, the two packed buffers against the east edge facing west, the requantizer
+and its arrays in the column between them, the read bus, job, credit and write stream pins on the east
+edge in the reserved M6 bands and the maxima link on the west. The INT8 words come in from the east pins
+and go west to the INT8 buffers, the requantizer reads them back eastwards 16 channels a cycle, and the
+packed words go on east to the packed buffers and the stream pins, so each datapath crosses the column once.
+Each channel's residual loop stays 8 cycles (8 groups of 16 channels), and the lookup response 4 cycles.
+
+At global route the derivative lane's congestion map (runs/pictures/kvq16_lane_congestion.png) has 8,897 of
+67,606 gcells over their room on some layer, the fullest at 233%, against 8,102 of 59,704 and 256% for
+release 1.2's lane; M6 is 48.1% used (the reserved bands counted as used) with no gcell over, and the lane
+routed with no violation. Placed timing at SS, with scan flops, clock gates, 5% derates and 27 ps of
+uncertainty, was +46.4 and +44.6 ps at the lane (attempts A and B of runs/derivative-1.rst), +45.0 at
+control and -18.9 and -20.8 at the top, all within 5% of the period, so the first pass called for no change
+of the RTL for timing. Attempt B's lane map (9,113 gcells over, fullest 213%, M6 48.1%) matches attempt A's.
+
+Power
+~~~~~
+
+The lane's grid is release 1.2's: rails on M1 and M2, M5 straps 5.4 um apart, M6 strap pairs between the
+reserved bands, the supply pins on the M6 pairs, and M5 straps over every SRAM to its M4 pins. The lane
+draws more at 16 channels, but most of its current is the SRAMs' (25.8 of 35.9 mW at bench activity, at the
+[power] figures of 4 and 2.5 mW a macro), so the drop rises little: the sign-off command's static analysis
+gives 0.61% at the lane (0.56% at 8 channels) and 0.89% at control, against their 2%, and 0.62% at the top
+against its 1% (runs/derivative-1.rst). No grid changed.
+
+At bench activity (the workload run of each level's whole sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - derivative
+   * - lane (each), control (mW)
+     - 33.94, 26.23
+     - 35.93, 26.74
+   * - macro (mW)
+     - 174.60
+     - 186.43
+   * - workload: simulated time, pages committed, energy
+     - 9,320.9 ns, 50 pages, 1,627.4 nJ
+     - 8,327.2 ns, 66 pages, 1,552.4 nJ
+   * - energy per committed page
+     - 32.5 nJ
+     - 23.5 nJ
+
+The derivative's workload also runs the back-to-back case (16 pages more) and idles less between its held
+pages, so the two runs are not the same mix; the energy per page compares them as run.
+
+Control
+~~~~~~~
+
+``kvq16_ctrl`` is a new layout of control's RTL with the derivative's package, on control's outline and with
+its settings unchanged. Release 1.2's control layout could not be changed instead: synthesis folds the
+CAPABILITY constant into the read data select, so the netlist differs from release 1.2's (31,118 cells
+against 31,111), and release 1.2's routed control is the third revision, with the ECO and the metal-only
+change, while the derivative is the base revision's function. A new run of the same stages costs eight
+minutes. The throughput changes leave control's netlist as it was (its scale stream keeps 16 words).
+
+The lane ECO at 16 channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+flow/eco_lane.tcl adds per channel a format-select buffer and inverter and six AO22 multiplexers with
+their polarity inverters, and a few cells for the residual read and terms. doc/derivative_eco.rst counts
+it section by section on the routed derivative lane (attempt A), with scratch copies of the script at 16
+channels: 173 added cells with the released structure (32 format select, 117 multiplexers and inverters,
+3 residual read, 21 residual terms), and about 175 once a reader that the script does not handle yet (an
+AND3 whose A and C pins it groups apart) is taken in, against 80 at 8 channels and the limit of 150. A
+structure of about 141 brings it within the limit: one format-select buffer and inverter for four
+channels (BUFx4 and INVx3 at the group's adders, about 26 AO22 pins each), and the lane's island cells
+taken as spares within 15 um. The closure makes the script take the channel count and these changes, and
+shows the count on the routed derivative lane; the figures above are estimates from scratch runs. The two
+ECO patches apply to the derivative's RTL, and the ECO bench passes on it at 16 channels
+(``make kvq16-eco-bench``, 36 runs).
+
+RTL freeze and outlines
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of commit 6c3da5e is the derivative's RTL freeze; a later change is made only for a cause that a
+run shows, and is recorded with it. Its outlines, for the limits' outline goals that follow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - area (um2)
+     - synthesized cells
+   * - ``kvq16_lane``
+     - 88.128 x 250.56
+     - 22,081
+     - 36,633
+   * - ``kvq16_ctrl``
+     - 67.392 x 250.56
+     - 16,886
+     - 31,118
+   * - ``kvq16_top``
+     - 542.592 x 267.84 (2.03:1)
+     - 145,327
+     - 22,801 of its own
+
+The first pass's runs call for no further change of the RTL by this plan's measure: placed timing at SS is
+within 5% of the period at every level (lane +44.6, control +45.0, top -20.8 ps). Sign-off leaves the top to
+the closure (runs/derivative-1.rst, attempts B and C): control's ``mx_req`` to lane 2 (-48.8 ps in attempt
+C), three slew pins of the write stream's capture register behind a hold buffer, and, in attempt B's layout,
+the AXI handshake inputs and the W data select, which the larger gathers widened. The handshakes and the
+request are the flow's (hold repair on shared logic; a partition-to-partition wire whose capture clock pin
+stands ahead); the W data select is the one path whose fix may be in the RTL (a W data register loaded a
+cycle ahead), should it fail again.

@@ -617,7 +617,7 @@ the channel count:
      - per channel, the same at any channel count
 
 Three directed cases depend on timing without a check of their own, so they were probed at 16 channels
-with a scratch copy of the bench, not committed, on the RTL of ecbf7d8 (Poppy, seed 1). In ``backpressure``
+with a scratch copy of the bench, not committed, on the RTL of ecbf7d8 (the project's simulator, seed 1). In ``backpressure``
 with the second scale beat 120 edges late, each lane's scale steps waited on the old scales for 232 to 238
 cycles over its pages (216 to 222 at 8 channels): a step reaches channel 64 eight steps after the first at 16
 channels, sixteen at 8, so the late beat still comes after it. In its throttled W phase the scale engine
@@ -633,12 +633,12 @@ with one fault each (tests/cases/kvq16_bench/failures.txt), which must stop with
 ``INT4_LATENCY``, ``INT2_LATENCY`` or ``PAGE_PERIOD`` one edge lower, and the bench on the 8-channel RTL of rtl/.
 At 742d8e9 they stop with ``page 810815 (INT4) offered 802 edges after R resumed, more than 801``, ``page
 81083a (INT2) offered 674 edges after R resumed, more than 673``, ``back to back: 257 edges, more than 256``
-and ``register 000 reads 00200408, expected 00200410``. The three limits are therefore exact in Poppy. The
+and ``register 000 reads 00200408, expected 00200410``. The three limits are therefore exact in the project's simulator (tools/README.rst). The
 three copies with a lower limit were also built in Verilator with the sign-off command's options, in a
 scratch folder, and stop there on the same lines. ``make kvq16-latency-report`` runs the workload with the three limits raised and prints
 the measured figures beside the patch's, for re-reading them after a change of the RTL.
 
-Figures of the workload at 16 channels, in Poppy (``make kvq16-latency-report`` at 742d8e9) and in Verilator
+Figures of the workload at 16 channels, in the project's simulator (``make kvq16-latency-report`` at 742d8e9) and in Verilator
 (the bench check of ``signoff run signoff/kvq16_lane.toml --only lock,design,bench,coverage,mutants`` at
 742d8e9):
 
@@ -646,7 +646,7 @@ Figures of the workload at 16 channels, in Poppy (``make kvq16-latency-report`` 
    :header-rows: 1
 
    * - figure
-     - Poppy
+     - project's simulator
      - Verilator
    * - ``FIGURE channels_per_cycle``
      - 16
@@ -667,7 +667,7 @@ Figures of the workload at 16 channels, in Poppy (``make kvq16-latency-report`` 
 The two simulators give the steady window 2,184 and 2,193 edges; the difference was not traced. Both
 throughput figures were above the goal's 272 at 742d8e9: in the window the write bus idled for 8 cycles. The
 write path's two fixes (doc/derivative_throughput.rst) removed those cycles: at 6c3da5e the workload gives
-271.88 in Poppy (``make kvq16-latency-report``; window 2,175 cycles, none without a W beat, 2,061 R beats)
+271.88 in the project's simulator (``make kvq16-latency-report``; window 2,175 cycles, none without a W beat, 2,061 R beats)
 and 272 in Verilator (the whole sign-off runs of runs/derivative-1.rst, attempt B), and the held latencies and
 the back-to-back period stay 802, 674 and 257.
 
@@ -694,7 +694,7 @@ The first run of the same lane command, at 59f62b1 before the back-to-back case,
 12 above), is observable at 16 channels only and is now killed by ``workload``: the fourth page's first data
 burst comes 260 edges after the third's (doc/derivative_latency.rst, "Back-to-back pages"). The mutant that
 sticks bit 1 of the count of final maxima groups at 0 (lane 21 above) is killed by ``workload`` as at 8
-channels: the held INT4 page is offered at 803 edges instead of 802 (Poppy, a scratch copy of the RTL with
+channels: the held INT4 page is offered at 803 edges instead of 802 (the project's simulator, a scratch copy of the RTL with
 that change).
 
 The two survivors are lane 8 and lane 96 of the table above, at the same lines of the derivative's copy.
@@ -709,5 +709,5 @@ lines and branches, mutants 29 of 30 and 19 of 20; ``kvq16_ctrl`` coverage 99.3%
 and 20 of 20; gate-level runs passing on the synthesized and final netlists at all three levels; the goal
 ``lane_page_cycles`` at the top from the bench's 272.
 
-Not covered here: the ECO copies of the derivative (build/kvq16_eco) ran the whole ECO bench in Poppy only
+Not covered here: the ECO copies of the derivative (build/kvq16_eco) ran the whole ECO bench in the project's simulator only
 (``make kvq16-eco-bench``, 36 runs), not the sign-off command's groups, since the derivative has no ECO level.

@@ -357,3 +357,19 @@ Failures by class:
 - Slew at the top: three pins of the write stream's capture register, behind a hold buffer (``hold13389``),
   0.333 ns against 0.32. The flow's electrical repair on the routed layout (``ELECTRICAL_REPAIR``) is on at
   control alone, off at the top.
+
+The top's whole run again once the partitions' runs had ended (``signoff run signoff/kvq16_top.toml -j 12
+--record``, on the same files; it wrote the top's rows of runs/signoff.csv)::
+
+   FAIL  electrical   11 of 13 items passed, 443 s
+   FAIL  slack        41 of 42 items passed, 448 s
+   PASS  levels
+   PASS  goals
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL kvq16_top (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup -48.8 ps, hold +10.3 ps, port skew 40.9 ps, IR drop 0.62%, 35,437 placed cells (the cell account
+reconciles: runs/cell-account/kvq16/kvq_top.txt), 200,399 cells over all levels. The macro draws 186.43 mW at
+bench activity (the four lanes and control by their own runs, 170.46 mW of it), 1,552.4 nJ over the
+workload's 8,327.2 ns and 66 committed pages, 23.5 nJ a page (release 1.2's top: 174.60 mW, 1,627.4 nJ over
+9,320.9 ns and 50 pages, 32.5 nJ).

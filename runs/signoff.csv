@@ -42,7 +42,7 @@ kvq16_top,hold_slack_ns,0.01025
 kvq16_top,lane_page_cycles,272
 kvq16_top,max_delays_ns,0.888
 kvq16_top,period_ns,0.888
-kvq16_top,power_mw,15.9692
+kvq16_top,power_mw,186.426
 kvq16_top,setup_slack_ns,-0.048846
 kvq16_top,synth_cells,22801
 kvq16_top,timed_endpoints,58518

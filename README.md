@@ -16,6 +16,62 @@ the protocol models in [doc/model.rst](doc/model.rst) and the testbench in
 
 ## Status
 
+### 16-channel derivative: first full pass
+
+The derivative is the product that the specification planned: the base revision's function at
+`LANE_CHANNELS` = 16, one page per 272 cycles per lane, twice release 1.2's throughput (doc/plan.rst,
+"16-channel derivative"). Its levels are `kvq16_lane` (four copies), `kvq16_ctrl` and `kvq16_top`
+(designs/kvq16_*.json, signoff/kvq16_*.toml). `make kvq16-sources` writes its RTL and bench into
+build/kvq16 (derivative/kvq16.patch, derivative/tb16.patch), `make kvq16-layouts` lays out the three
+levels into build/kvq16, and `make VARIANT=kvq16 TARGET` runs any layout, timing or sign-off target on it.
+This is its first full pass, not a release; runs/derivative-1.rst records its three attempts.
+
+Figures of the first pass (runs/derivative-1.rst; attempt B for the partitions, attempt C for the top, on
+the RTL of 6c3da5e, the derivative's RTL freeze):
+
+| target | derivative | release 1.2 (8 channels) | run |
+|---|---|---|---|
+| `lane_page_cycles` at most 272, `bench_channels_per_cycle` at least 16 | 272, 16: met; no idle W cycle in the workload's steady window (274.12 with 8 idle at attempt A) | 521, 8 | whole run of `kvq16_top`, attempt C |
+| lane: SIGNOFF | PASS; setup +28.4, hold +8.0 ps | PASS; +40.4, +6.9 ps | whole run of `kvq16_lane` on attempt B's layout, repeated in attempt C with the record compared |
+| control: SIGNOFF | PASS; setup +26.8, hold +10.8 ps | PASS; +26.9, +9.1 ps (base) | whole run of `kvq16_ctrl`, as for the lane |
+| top: SIGNOFF | FAIL on `slack` (-48.8 ps, control's `mx_req` to lane 2, 2 endpoints) and `electrical` (3 slew pins of the write stream's capture register, 0.333 against 0.32 ns); the other 27 checks pass, `levels` and `goals` included; hold +10.3 ps | PASS; +18.3, +10.5 ps | whole run of `kvq16_top`, attempt C |
+| flat timing, func SS setup and FF hold | -41.82 ps (7 endpoints), +8.62 ps; shift passes | +1.75, +8.75 ps | `make VARIANT=kvq16 flat-timing`, attempt C |
+| synthesized cells: lane, control, top's own | 36,633, 31,118, 22,801 (estimates 24,000, 20,000, 10,000) | 27,843, 31,111, 16,595 | attempt B |
+| routed cells: lane, control, top's own | 45,607, 38,639, 35,437 | 35,622, 37,977, 26,979 | `make VARIANT=kvq16 cell-account-LEVEL`, runs/cell-account/kvq16 |
+| outlines (um) | lane 88.128 x 250.56, control 67.392 x 250.56, top 542.592 x 267.84 (2.03:1) | 77.76, 67.392 and 535.68 wide | doc/plan.rst, "16-channel derivative" |
+| IR drop: lane, control, top (shares 2, 2, 1%) | 0.61, 0.89, 0.62% | 0.56, 0.89, 0.93% | whole runs |
+| macro power at bench activity, energy per committed page | 186.4 mW, 23.5 nJ (1,552.4 nJ over the workload's 66 pages; its mix differs from 1.2's) | 174.6 mW, 32.5 nJ | whole runs of the tops |
+
+Closed in this pass: the derivative's levels, sources and bench (`make kvq16-sources`, derivative/tb16.patch with
+the held latencies exact at 802 and 674 edges, `make kvq16-bench-test`), the write path's two fixes at 16
+channels (the lane's drain chained from page to page; 32 credits and 32-word gathers a lane), placed timing
+within 5% of the period at every level, the outlines, the three levels placed, clock-tree built, routed
+with scan chains (scan shift passes at every level) and streamed to GDS, whole sign-off runs in every mode
+at all three levels, flat timing, the ECO patches on the derivative's RTL with the ECO bench passing at
+16 channels (`make kvq16-eco-bench`), and the design review's rows D1 to D4.
+
+Open, for the derivative's closure: the top's setup at sign-off (control's `mx_req` to lane 2, -48.8 ps) and three slew pins, and flat timing (-41.82 ps, 7 endpoints); the lane ECO's count on the routed derivative lane (the
+released script's structure would add about 173 cells against 150; doc/derivative_eco.rst gives a structure
+of about 141, not yet run); the derivative's hand-off. The derivative has no release and no
+signoff/pending rows of its own yet: its failures are those of a first pass, listed by class in
+runs/derivative-1.rst.
+
+Known weaknesses of the first pass: the bench's figure is taken between the 8th and 40th commits, so lookups
+that hold a commit at the window's ends move it (274.25 on another seed of the workload with no idle W
+cycle, doc/derivative_throughput.rst), and the project's simulator and Verilator give windows 9 edges apart (not traced); the
+32 credits cover the loop's worst case only without a register on the stream or credit wires; the lane
+ECO's count of about 141 comes from scratch runs of the script, not from an ECO layout; the top's synthesis
+reads the partitions' views that exist when its make starts (`make kvq16-layouts` keeps the order), and a
+whole sign-off run reads the partitions' reports as they stand when it starts, so the top's run must
+follow theirs.
+
+Releases 1.0 to 1.2 stay as released. Every change that the derivative needs is selected by
+`LANE_CHANNELS`; a clean build of the three revisions at d498a1a gave routed DEFs, netlists and GDS byte for
+byte release 1.2's (`make layouts-1.2-check`: 24 files, runs/layouts-1.2.sha256), and the 8-channel bench
+passes as before.
+
+### Release 1.2
+
 Release 1.2 adds a third revision: the ECO revision with IRQ_ENABLE[1] (eco/ctrl_metal.patch,
 doc/interface.rst "Third revision: IRQ_ENABLE[1]"), made as a change in metals only on control's routed
 ECO layout from its spare islands (`make eco-kvq_ctrl_metal`; doc/plan.rst "Spare cells"). Its levels are
@@ -162,7 +218,8 @@ none.
 The test command is `make ci`; `.ci/run` runs its steps in groups side by side at pinned thread counts and prints a count. It runs the sign-off
 command's lock, design, bench, mutation and coverage checks on every level, takes the lane through placement,
 proves that netlist equal to the RTL, runs the early sign-off on every level, the floorplan and spare
-checks with their own tests, and the cell account's test.
+checks with their own tests, and the cell account's test, and runs the 16-channel derivative's short bench,
+its bench test and its ECO bench.
 
 | target | what it does |
 |---|---|
@@ -197,6 +254,12 @@ checks with their own tests, and the cell account's test.
 | `make equiv-metal-kvq_ctrl`, `make equiv-metal-test` | control's third revision proved against its RTL; the ECO revision's netlist shown not proved against it |
 | `make metal-count-kvq_ctrl`, `make metal-count-test`, `make metal-report-kvq_ctrl` | no cell added, removed, resized or moved against the ECO revision, fill included; the count shown failing; timing of the clock leaf and the pins that the change touched, before and after, and its picture |
 | `make layouts-1.1-check`, `make layouts-1.1-check-test` | the base and ECO revisions' routed DEFs and netlists against release 1.1's hashes (runs/layouts-1.1.sha256); the check shown failing on a changed hash |
+| `make layouts-1.2-check`, `make layouts-1.2-check-test` | the three revisions' routed DEFs, netlists and GDS against release 1.2's hashes (runs/layouts-1.2.sha256); the check shown failing on a changed hash |
+| `make kvq16-sources`, `make kvq16-eco-sources` | the 16-channel derivative's RTL and bench (derivative/kvq16.patch, derivative/tb16.patch) in build/kvq16, and with the two ECO patches in build/kvq16_eco |
+| `make kvq16-layouts`, `make VARIANT=kvq16 TARGET` | the derivative's partitions to GDS and views, then its top; any layout, timing, check or sign-off target of the table run on the derivative into build/kvq16 (`signoff-LEVEL` runs signoff/kvq16_LEVEL.toml) |
+| `make bench-kvq16_lane` (also `kvq16_ctrl`, `kvq16_top`) | the sign-off command's lock, design, bench, mutation and coverage checks on a derivative level |
+| `make kvq16-bench-short`, `make kvq16-bench-test`, `make kvq16-latency-report` | the derivative bench's workload and mixed runs at 16 channels; the bench shown stopping with each timing limit one edge lower and on the 8-channel RTL; the measured held latencies and back-to-back period beside the bench's limits |
+| `make kvq16-eco-bench`, `make kvq16-eco-bench-test` | every run of the ECO levels' benches on the derivative's ECO copies at 16 channels; the judgement shown failing on a lane without the lane ECO, the 8-channel package and a missing file |
 
 Required tools: the machine's `signoff` command (the project's sign-off, configured in signoff/), the
 OpenROAD-compatible layout tools and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`,

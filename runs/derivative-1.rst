@@ -373,3 +373,15 @@ reconciles: runs/cell-account/kvq16/kvq_top.txt), 200,399 cells over all levels.
 bench activity (the four lanes and control by their own runs, 170.46 mW of it), 1,552.4 nJ over the
 workload's 8,327.2 ns and 66 committed pages, 23.5 nJ a page (release 1.2's top: 174.60 mW, 1,627.4 nJ over
 9,320.9 ns and 50 pages, 32.5 nJ).
+
+Releases as released
+--------------------
+
+In a clone of the project beside it with an empty build folder, at 0d90e49: the partitions of the three
+revisions to GDS and views, then the top, the ECO stages and the metal-only stages (default thread counts),
+and ``make layouts-1.2-check``: 24 files equal release 1.2's. The first try of the check failed on
+build/kvq_top/final.gds alone, because the top had been synthesized in the partitions' make, against no
+views, and streamed; laid out again in a make of its own, its DEF, netlist and GDS equalled 1.2's. The clone
+was then brought to d498a1a (the write path's fixes in the RTL): the 8-channel synthesis of every level and
+of both patched copies ran again and gave the same netlists, so no layout stage ran, and the check passed
+again with 24 files.

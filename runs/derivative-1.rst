@@ -380,8 +380,9 @@ Releases as released
 In a clone of the project beside it with an empty build folder, at 0d90e49: the partitions of the three
 revisions to GDS and views, then the top, the ECO stages and the metal-only stages (default thread counts),
 and ``make layouts-1.2-check``: 24 files equal release 1.2's. The first try of the check failed on
-build/kvq_top/final.gds alone, because the top had been synthesized in the partitions' make, against no
-views, and streamed; laid out again in a make of its own, its DEF, netlist and GDS equalled 1.2's. The clone
+build/kvq_top/final.gds alone: the first make had synthesized the top before the partitions' views existed
+and streamed that layout, and the second, which synthesized and laid it out again against the views, was
+not asked for its GDS. Streamed again, the top's DEF, netlist and GDS equalled 1.2's. The clone
 was then brought to d498a1a (the write path's fixes in the RTL): the 8-channel synthesis of every level and
 of both patched copies ran again and gave the same netlists, so no layout stage ran, and the check passed
 again with 24 files.

@@ -377,9 +377,8 @@ workload's 8,327.2 ns and 66 committed pages, 23.5 nJ a page (release 1.2's top:
 Releases as released
 --------------------
 
-In a clone of the project beside it with an empty build folder, at 0d90e49: the partitions of the three
-revisions to GDS and views, then the top, the ECO stages and the metal-only stages (default thread counts),
-and ``make layouts-1.2-check``: 24 files equal release 1.2's. The first try of the check failed on
+In a clone of the project beside it with an empty build folder, at 0d90e49: ``make gds-kvq_top``, the
+ECO stages and the metal-only stages (default thread counts), and ``make layouts-1.2-check``: 24 files equal release 1.2's. The first try of the check failed on
 build/kvq_top/final.gds alone: the first make had synthesized the top before the partitions' views existed
 and streamed that layout, and the second, which synthesized and laid it out again against the views, was
 not asked for its GDS. Streamed again, the top's DEF, netlist and GDS equalled 1.2's. The clone

@@ -24,7 +24,8 @@ The derivative is the product that the specification planned: the base revision'
 (designs/kvq16_*.json, signoff/kvq16_*.toml). `make kvq16-sources` writes its RTL and bench into
 build/kvq16 (derivative/kvq16.patch, derivative/tb16.patch), `make kvq16-layouts` lays out the three
 levels into build/kvq16, and `make VARIANT=kvq16 TARGET` runs any layout, timing or sign-off target on it.
-This is its first full pass, not a release; runs/derivative-1.rst records its three attempts.
+This is its first full pass, not a release; runs/derivative-1.rst records its three attempts. CI (`.ci/run`
+from a clean clone with an empty HOME) passed 21 steps in 381 s at a813104, the derivative's benches among them.
 
 Figures of the first pass (runs/derivative-1.rst; attempt B for the partitions, attempt C for the top, on
 the RTL of 6c3da5e, the derivative's RTL freeze):

@@ -44,10 +44,11 @@ $(KVQ16_ECO_DIR)/tb/.patched: $(KVQ16_ECO_DIR)/tb.sha256
 # LAYOUTS OF THE DERIVATIVE
 # The partitions to GDS and routed views first, then the top in a make of its own: the top's synthesis
 # reads the partitions' routed views that exist when its make starts, so a top started in the same make
-# as a partition's new layout would be synthesized against the partition's old views.
+# as a partition's new layout would be synthesized against the partition's old views. The partitions' list
+# and the order are those of make signoff-base.
 .PHONY: kvq16-layouts
 kvq16-layouts: kvq16-sources
-	$(MAKE) --no-print-directory VARIANT=kvq16 -j2 gds-kvq_lane views-kvq_lane gds-kvq_ctrl views-kvq_ctrl
+	$(MAKE) --no-print-directory VARIANT=kvq16 -j2 $(SIGNOFF_PART_LAYOUTS)
 	$(MAKE) --no-print-directory VARIANT=kvq16 gds-kvq_top
 
 # BENCH OF EACH DERIVATIVE LEVEL

@@ -27,8 +27,8 @@ levels into build/kvq16, and `make VARIANT=kvq16 TARGET` runs any layout, timing
 This is its first full pass, not a release; runs/derivative-1.rst records its three attempts. CI (`.ci/run`
 from a clean clone with an empty HOME) passed 21 steps in 381 s at a813104, the derivative's benches among them.
 
-Figures of the first pass (runs/derivative-1.rst; attempt B for the partitions, attempt C for the top, on
-the RTL of 6c3da5e, the derivative's RTL freeze):
+Figures of the first pass (runs/derivative-1.rst; attempt B for the partitions, laid out at 6c3da5e, and
+attempt C for the top, laid out at 868dfe2, both on the RTL of 6c3da5e, the derivative's RTL freeze):
 
 | target | derivative | release 1.2 (8 channels) | run |
 |---|---|---|---|
@@ -53,9 +53,9 @@ at all three levels, flat timing, the ECO patches on the derivative's RTL with t
 
 Open, for the derivative's closure: the top's setup at sign-off (control's `mx_req` to lane 2, -48.8 ps) and three slew pins, and flat timing (-41.82 ps, 7 endpoints); the lane ECO's count on the routed derivative lane (the
 released script's structure would add about 173 cells against 150; doc/derivative_eco.rst gives a structure
-of about 141, not yet run); the derivative's hand-off. The derivative has no release and no
-signoff/pending rows of its own yet: its failures are those of a first pass, listed by class in
-runs/derivative-1.rst.
+of about 141, not yet run); the derivative's hand-off. These misses stand in signoff/pending with their
+figures (setup-kvq16_top, slew-kvq16_top, flat-timing-kvq16, eco-cells-kvq16_lane), and
+runs/derivative-1.rst lists every failure of the pass by class. The derivative is no release.
 
 Known weaknesses of the first pass: the bench's figure is taken between the 8th and 40th commits, so lookups
 that hold a commit at the window's ends move it (274.25 on another seed of the workload with no idle W

@@ -294,6 +294,8 @@ Flat timing (``make VARIANT=kvq16 flat-timing``)::
    mode=shift corner=SS check=setup worst=275.73 wns=0.00 tns=0.00 endpoints=140216 failing=0
    mode=shift corner=FF check=hold worst=5.44 wns=0.00 tns=0.00 endpoints=140216 failing=0
 
+Picture of attempt B's routed lane: runs/pictures/kvq16_lane_route_b.png.
+
 Scan shift (``make VARIANT=kvq16 scan-shift``): every chain of the lane (2), control (2) and the top (11,
 flat) shifts its patterns through with the traced length and polarity (PASS at each level).
 
@@ -339,6 +341,8 @@ partitions' runs were still going::
 
 Then ``signoff run signoff/kvq16_top.toml --only levels`` on the same files: ``PASS  levels  2 of 2 items
 passed``. Hold +10.3 ps, port skew 40.9 ps (limit 44.4): clocks pass. IR drop 0.53%.
+
+Picture of attempt C's routed top: runs/pictures/kvq16_top_route_c.png.
 
 Flat timing (``make VARIANT=kvq16 flat-timing``)::
 

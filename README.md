@@ -43,6 +43,8 @@ attempt C for the top, laid out at 868dfe2, both on the RTL of 6c3da5e, the deri
 | IR drop: lane, control, top (shares 2, 2, 1%) | 0.61, 0.89, 0.62% | 0.56, 0.89, 0.93% | whole runs |
 | macro power at bench activity, energy per committed page | 186.4 mW, 23.5 nJ (1,552.4 nJ over the workload's 66 pages; its mix differs from 1.2's) | 174.6 mW, 32.5 nJ | whole runs of the tops |
 
+![Routed top of the derivative (attempt C, 868dfe2): control and lanes 0 to 3 from west to east, the AXI strip on the east edge](runs/pictures/kvq16_top_route_c.png)
+
 Closed in this pass: the derivative's levels, sources and bench (`make kvq16-sources`, derivative/tb16.patch with
 the held latencies exact at 802 and 674 edges, `make kvq16-bench-test`), the write path's two fixes at 16
 channels (the lane's drain chained from page to page; 32 credits and 32-word gathers a lane), placed timing

@@ -25,7 +25,7 @@ The derivative is the product that the specification planned: the base revision'
 build/kvq16 (derivative/kvq16.patch, derivative/tb16.patch), `make kvq16-layouts` lays out the three
 levels into build/kvq16, and `make VARIANT=kvq16 TARGET` runs any layout, timing or sign-off target on it.
 This is its first full pass, not a release; runs/derivative-1.rst records its three attempts. CI (`.ci/run`
-from a clean clone with an empty HOME) passed 21 steps in 381 s at a813104, the derivative's benches among them.
+from a clean clone with an empty HOME) passed 21 steps in 366 s at 53063fd, the derivative's benches among them.
 
 Figures of the first pass (runs/derivative-1.rst; attempt B for the partitions, laid out at 6c3da5e, and
 attempt C for the top, laid out at 868dfe2, both on the RTL of 6c3da5e, the derivative's RTL freeze):

@@ -197,7 +197,7 @@ module kvq_ahb_slave
 
   // QUEUE SPACE AND FIFO ROOM
   logic [8:0] push_count;       // pushes since the crossing was last cleared
-  logic [2:0] fifo_write;
+  logic [2:0] fifo_write;       // the write pointer in binary, decoded from its Gray register
   logic [2:0] fifo_write_next;
   logic       push_pending;     // a push in its data phase
   logic       lo_pending;       // a DESC_LO write in its data phase
@@ -207,6 +207,8 @@ module kvq_ahb_slave
   logic       queue_space;
   logic       fifo_room;
 
+  assign fifo_write      = {fifo_write_gray[2], fifo_write_gray[2] ^ fifo_write_gray[1],
+                            fifo_write_gray[2] ^ fifo_write_gray[1] ^ fifo_write_gray[0]};
   assign fifo_write_next = fifo_write + 1'b1;
   assign queue_free     = gray_to_binary(credit_sync) - push_count;
   assign queue_free_now = queue_free - 9'(push_pending);
@@ -367,7 +369,9 @@ module kvq_ahb_slave
 
   // REGISTER CROSSING
   // The index, direction and data are loaded one cycle before the request rises and are never reset,
-  // so the core half can only ever capture a stable access.
+  // so the core half can only ever capture a stable access. The fabric reset may cut the edge that loads
+  // them, but it then stays low at the next edge, where the request would rise: the request, one flop,
+  // alone decides whether an access is made.
   always_ff @(posedge hclk) begin
     if (cross_clear) begin
       cross_request <= 1'b0;
@@ -390,22 +394,25 @@ module kvq_ahb_slave
   end
 
   // DESCRIPTOR FIFO
-  // A push is written when its data phase completes. The write pointer and the push count are
-  // cleared only by the reset handshake, so a completed push survives hrst_n and is drained once.
+  // The fabric reset asserts asynchronously to hclk, so an edge that it cuts can find some of these flops
+  // in reset and the rest not. A push is therefore decided by one flop alone: the bit of the Gray write
+  // pointer that it changes. The pointer has no binary copy, and the slot is written on every push, reset
+  // or not, at the place that the Gray pointer gives; a push that the pointer takes always finds its own
+  // descriptor there, and one that it leaves lands beyond the pointer, where the core half never reads.
+  // The pointer and the push count are cleared only by the reset handshake, so a completed push survives
+  // hrst_n and is drained once. The push count is read only while the crossing runs, after that clear.
   always_ff @(posedge hclk) begin
     if (cross_clear) begin
-      fifo_write      <= '0;
       fifo_write_gray <= '0;
       push_count      <= '0;
     end else if (hrst_n && push_pending) begin
-      fifo_write      <= fifo_write_next;
       fifo_write_gray <= fifo_write_next ^ (fifo_write_next >> 1);
       push_count      <= push_count + 1'b1;
     end
   end
 
   always_ff @(posedge hclk) begin
-    if (hrst_n && push_pending) begin
+    if (push_pending) begin
       fifo_words[fifo_write[1:0]] <= {ahb_hwdata, desc_lo};
     end
   end

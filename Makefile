@@ -79,6 +79,7 @@ include tools/scan_shift.mk
 -include flow/handoff.mk
 include eco/eco.mk
 include derivative/derivative.mk
+include tests/fabric_tear/fabric_tear.mk
 -include flow/eco.mk
 -include flow/masks.mk
 

@@ -44,7 +44,11 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
-# Resets from the top's distribution register and fabric synchronizer
+# Resets. rst_n comes from the top's distribution register. hrst_n comes straight from the top's fabric
+# synchronizer: its release leaves the synchronizer's second stage on an hclk edge and is timed here; its
+# assertion comes at any time with respect to hclk, and the fabric half's flops take it as a synchronous
+# reset, with no state that outlives it decided by more than one of them (doc/plan.rst, "Clocks, resets
+# and modes").
 set_input_delay {*}$core -max 140 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$fabric -max 140 [get_ports hrst_n]

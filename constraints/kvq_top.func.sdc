@@ -7,7 +7,11 @@ set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 # RESET SYNCHRONIZERS
 # rst_n and hrst_n are asynchronous at the pins and reach only the clear pins of their two-flop
 # synchronizers, so the release is bounded by one core period instead of a recovery check against a
-# launching edge that does not exist.
+# launching edge that does not exist. The core synchronizer feeds the distribution registers below. The
+# fabric synchronizer drives control's hrst_n itself: its assertion passes the synchronizer's clear arc
+# and reaches control's hclk flops at any time with respect to hclk, within the same bound, and control's
+# fabric half decides no state that outlives the reset by more than one flop (doc/plan.rst, "Clocks,
+# resets and modes"); its release leaves the second stage on an hclk edge and is timed as an hclk path.
 set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n hrst_n}]
 # An asynchronous pin has no launching edge for a hold check.
 set_false_path -hold -from [get_ports {rst_n hrst_n}]

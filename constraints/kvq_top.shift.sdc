@@ -11,7 +11,8 @@ set_case_analysis 1 [get_ports scan_en]
 # RESET SYNCHRONIZERS
 # rst_n and hrst_n are asynchronous at the pins and reach only the clear pins of their two-flop
 # synchronizers, so the release is bounded by one core period instead of a recovery check against a
-# launching edge that does not exist.
+# launching edge that does not exist. The fabric synchronizer's assertion also passes its clear arc into
+# control's hclk flops, within the same bound.
 set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n hrst_n}]
 # An asynchronous pin has no launching edge for a hold check.
 set_false_path -hold -from [get_ports {rst_n hrst_n}]

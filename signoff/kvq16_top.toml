@@ -60,7 +60,7 @@ output_ns = [0.0, 0.1]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hrst_n"]
-reason = "asynchronous resets at the pins, each into its own two-flop synchronizer with asynchronous assertion and synchronous release"
+reason = "asynchronous resets at the pins, each into its own two-flop synchronizer with asynchronous assertion and synchronous release; the core reset then passes the distribution registers, and the fabric synchronizer drives control's fabric half, whose flops take its assertion at any time and decide no state that outlives the reset by more than one flop"
 
 # Inside control the fabric half takes this reset only through its own two-flop synchronizer, which
 # control's own crossing check verifies; the inside of a hardened block is not judged here.

@@ -242,12 +242,13 @@ model:
 # machine well. The lane's checks follow its placement, which they read. The thread counts add up to 15.
 CI_STEPS := $(addprefix bench-,$(LEVELS)) place-kvq_lane equiv-placed-kvq_lane $(addprefix early-,$(LEVELS)) \
   check-floorplan check-floorplan-tests cell-account-test check-spares-kvq_lane check-spares-test mask-compare-test \
-  metal-count-test eco-count-test metal-bench-test kvq16-bench-short kvq16-bench-test kvq16-eco-bench kvq16-eco-bench-test
+  metal-count-test eco-count-test metal-bench-test kvq16-bench-short kvq16-bench-test kvq16-eco-bench kvq16-eco-bench-test \
+  fabric-tear-bench fabric-tear-bench-test
 CI_GROUPS    := top lane ctrl layout
 CI_top       := bench-kvq_top
 CI_lane      := bench-kvq_lane early-kvq_top
 CI_ctrl      := bench-kvq_ctrl cell-account-test mask-compare-test metal-count-test eco-count-test metal-bench-test \
-  kvq16-bench-short kvq16-bench-test kvq16-eco-bench kvq16-eco-bench-test
+  kvq16-bench-short kvq16-bench-test kvq16-eco-bench kvq16-eco-bench-test fabric-tear-bench fabric-tear-bench-test
 CI_layout    := place-kvq_lane equiv-placed-kvq_lane check-floorplan check-spares-kvq_lane early-kvq_lane early-kvq_ctrl \
   check-floorplan-tests check-spares-test
 CI_THREADS_top    := 5

@@ -478,7 +478,8 @@ waits until the register crossing runs again (about 14 ns). After ``hrst_n`` alo
 synchronized reset is still low, is held with wait states and then carried out, never dropped. The slave holds
 such a transfer for at most 4 ``hclk`` cycles of its synchronized reset (the synchronizer releases 2 cycles after
 the pin), so whatever state the slave powers up in, HREADYOUT is high and HRESP is OKAY by the end of a reset of
-the minimum length. A register write cut by ``hrst_n`` takes effect once with its own data or not at all.
+the minimum length. A register write or a descriptor push cut by ``hrst_n`` takes effect once with its own
+data or not at all.
 
 ``rst_n`` must also reset the lookup clients and the page-table client of the attention engines, which abandon
 every hit and every outstanding lookup before the reset ends (doc/integration.rst).

@@ -242,7 +242,14 @@ The modes are ``func`` and ``shift``; in ``shift``, ``scan_en`` is held at 1. Un
 and 8 ps for hold on every clock in every mode. Each reset has one synchronizer at the top, with asynchronous
 assertion and synchronous release. The synchronized core reset reaches the top's own logic and every partition
 through the same number of registers, so every level leaves reset in the same cycle; all other flops use a
-synchronous reset, because ASAP7's scan flops have no asynchronous reset. Clock gates (ICG cells behind
+synchronous reset, because ASAP7's scan flops have no asynchronous reset. The synchronized fabric reset goes
+straight to control's fabric half, so that it stops a register write whose request would rise at the next
+``hclk`` edge; its assertion therefore reaches those flops at any time with respect to ``hclk``, and an edge
+that it cuts can find some of them in reset and the rest not. No state that outlives the fabric reset is
+decided by more than one of them: a push by the one bit of the descriptor FIFO's Gray write pointer that it
+changes (the slot is written on every push, at the place that pointer gives), a register write by the
+crossing's request (its address and data are loaded an edge earlier), and the push count is cleared by the
+reset handshake before it is read again. Clock gates (ICG cells behind
 ``kvq_clock_gate``, test enable on ``scan_en``) gate the lane's residual and maximum arrays and its datapath
 between pages.
 

@@ -151,6 +151,22 @@ The plusargs ``+eco_lane`` and ``+eco_ctrl`` (``+eco`` for both) switch the refe
 the halved INT2 residual and the control ECO's answers. ``$test$plusargs`` matches by prefix, so the
 testbench reads ``+eco`` only when neither ``+eco_lane`` nor ``+eco_ctrl`` is given.
 
+Fabric reset on a torn edge
+---------------------------
+
+``hrst_n`` reaches control's fabric half asynchronously, so an edge that it cuts can find some flops in reset
+and the rest not; a simulation with zero delays never shows that. ``make fabric-tear-bench`` runs a patched
+copy of the bench (tests/fabric_tear/tear.patch) with one more run, ``fabric_tear``: six rounds each fill the
+descriptor FIFO's four slots with pages that then commit, and cut the next push's DESC_HI data phase with
+``hrst_n`` at 0.3, 1.0 or 1.7 ns into it. In every other round the bench sets the FIFO's Gray write pointer,
+just after the cut edge, to the value that it would have taken, as if its flops had seen the reset an
+``hclk`` edge after the slot's. The push may be taken or dropped; a slot that still held a committed page
+would make the bench read a page that is not in flight. ``make fabric-tear-bench-test`` runs it on the RTL
+before the fabric reset's mend (tests/cases/fabric_tear/unmended.patch), where it must stop on such a read.
+Both run in CI. The case emulates the one split that decides a push; other splits of the same edge (the
+crossing's address and data against its request) are argued in doc/plan.rst, "Clocks, resets and modes",
+not simulated.
+
 Four-state simulation
 ---------------------
 

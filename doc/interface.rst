@@ -194,7 +194,8 @@ Lookup ports (``lk0_`` to ``lk3_``)
    * - ``lkN_req_valid``, ``lkN_req_ready``
      - in, out
      - 1
-     - request handshake; ready is low while the core domain is in reset, high otherwise
+     - request handshake; ready is low from the third ``clk`` edge after ``rst_n`` falls until the fifth after it
+       rises, high otherwise
    * - ``lkN_req_op``
      - in
      - 1
@@ -251,9 +252,8 @@ request every cycle.
 A tracker entry allocated in a cycle answers lookups accepted at the edge that ends that cycle. The entry is freed at
 the edge after the one that accepts the commit, so a lookup whose compare falls in the cycle after the
 acceptance still sees the commit as issued. A failed
-page is retired only once its count is 0 and no lookup for it is in compare. When several pages are ready, the
-lowest tracker entry commits first, and a commit is offered only while ``pt_valid`` is low, so commits leave at
-most every other cycle.
+page is retired only once its count is 0 and no lookup for it is in compare. A commit is offered only while
+``pt_valid`` is low, so commits leave at most every other cycle.
 
 Requests in one cycle for one page: the releases are applied first, then the lookups in port order 0 to 3,
 each counted while the count is below 15. With several releases on count ``c``, the first ``c`` in port order
@@ -362,12 +362,13 @@ Every register is 32 bits; unused bits read 0.
      - [15:0] age from which a page becomes INT2
    * - 0x014
      - DESC_LO
-     - WO
+     - WO, reads 0
      - 0
-     - [23:0] source page, [31:24] destination page bits 7:0
+     - [23:0] source page, [31:24] destination page bits 7:0; held on the fabric side: ``hrst_n`` clears it,
+       ``rst_n`` alone keeps it
    * - 0x018
      - DESC_HI
-     - WO
+     - WO, reads 0
      - 0
      - [15:0] destination page bits 23:8, [31:16] birth stamp; a write pushes the descriptor
    * - 0x01C
@@ -378,7 +379,7 @@ Every register is 32 bits; unused bits read 0.
    * - 0x020
      - STATUS
      - RO
-     - 0
+     - ``0x0001_0000``
      - [5:0] tracker entries in use, [16] idle (queue empty and no entry in use)
    * - 0x024
      - COMMITS
@@ -412,11 +413,16 @@ is at least INT2_AGE, else INT4 if it is at least INT4_AGE; otherwise the head w
 order.
 
 A push (a write of DESC_HI) when QUEUE_FREE is 0 gets the ERROR response and the descriptor is discarded;
-HREADYOUT is never held low for a page's age. DESC_LO and DESC_HI writes take one data phase each; every other
-register access crosses to the core domain with wait states.
+HREADYOUT is never held low for a page's age. DESC_LO and DESC_HI writes and QUEUE_FREE reads take one data
+phase each; every other register access crosses to the core domain with wait states. QUEUE_FREE counts a push
+at once and a descriptor taken by the scheduler within 4 ``hclk`` cycles. A push gets ERROR when QUEUE_FREE,
+at the push's address phase, is 0.
 
-A failed page (R or B error) is retired without a commit once its count is 0. The first one is logged in
-ERR_LO and ERR_HI with ERR_STATUS[0]; later ones set ERR_STATUS[1] until software clears bit 0.
+A failed page (R or B error) is retired without a commit once its count is 0. A page with an R error still
+writes every burst of its destination frame, with undefined data, and retires after its last B response. A
+failed page is logged when it retires. The first one is logged in ERR_LO and ERR_HI with ERR_STATUS[0]; later
+ones set ERR_STATUS[1] until software clears bit 0. Clearing ERR_STATUS[0] leaves ERR_LO and ERR_HI until the
+next failure is logged.
 
 Third revision: IRQ_ENABLE[1]
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -461,7 +467,8 @@ Resets
    * - ``rst_n`` alone
      - 32 ``clk`` and 8 ``hclk`` cycles
      - core registers, descriptor queue and tracker are cleared; lookups in flight get no response;
-       ``lkN_req_ready``, ``axr_rready``, ``axw_bready`` and the valid outputs are low during reset; AHB-Lite
+       ``lkN_req_ready``, ``axr_rready``, ``axw_bready`` and the valid outputs are low from the third ``clk``
+       edge after ``rst_n`` falls; AHB-Lite
        accesses get ERROR; both sides of the register crossing are reset
    * - ``hrst_n`` alone
      - 8 ``hclk`` and 32 ``clk`` cycles
@@ -471,10 +478,17 @@ Resets
      - the longer of the two
      - everything is cleared
 
-The fabric side sees a core reset through a synchronizer, so AHB-Lite transfers may still answer OKAY for up to
-3 ``hclk`` cycles after ``rst_n`` falls, and ERROR for up to 3 ``hclk`` cycles after it rises; after that an access
-waits until the register crossing runs again (about 14 ns). After ``hrst_n`` alone, an access waits up to about
-18 ns. A transfer that the master starts in the first cycles after ``hrst_n`` rises, while the slave's
+The windows below are counted from the pin to the ``hclk`` edge that takes the transfer's address phase. The
+fabric side sees a core reset through a synchronizer, so AHB-Lite transfers may still answer OKAY for up to
+3 ``hclk`` cycles after ``rst_n`` falls, and ERROR for up to 4 ``hclk`` cycles after it rises. The first
+transfer after that ERROR window waits at most 11 ``hclk`` cycles in all: the rest of the reset handshake (the
+core half's release through the fabric half's two-flop synchronizer, and 4 cycles for the crossing to
+settle) and then its own crossing. After ``hrst_n`` alone, a transfer taken at the first ``hclk`` edge after
+the pin rises waits at most 10 cycles for DESC_LO, DESC_HI and QUEUE_FREE and at most 15 for a register that
+crosses: 2 cycles of the synchronized reset, 1 to clear the crossing, 2 for the core half's release to reach
+the fabric half, 4 to settle, and then 1 for a local access or up to 6 for one that crosses (the request, the
+core half's synchronizer and acknowledge, and the acknowledge's return through two flops). A transfer taken
+later waits less. A transfer that the master starts in the first cycles after ``hrst_n`` rises, while the slave's
 synchronized reset is still low, is held with wait states and then carried out, never dropped. The slave holds
 such a transfer for at most 4 ``hclk`` cycles of its synchronized reset (the synchronizer releases 2 cycles after
 the pin), so whatever state the slave powers up in, HREADYOUT is high and HRESP is OKAY by the end of a reset of

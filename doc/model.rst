@@ -114,7 +114,8 @@ request into the capture register.
   page is in compare. One entry retires a cycle, and ``retire_valid`` for a commit comes one cycle after ``pt_ready``, in a cycle
   in which no failed page retires.
 - ``head_busy`` is registered and also counts an allocation of ``head_page`` in the same cycle.
-- ``lk_req_ready`` is a register, low during reset and in the first cycle after it.
+- ``lk_req_ready`` is a register, low from the third ``clk`` edge after ``rst_n`` falls until the fifth after it
+  rises.
 
 The miss answer of the ECO relies on the page-table client: an engine that reads the old mapping after a miss
 must be known to it, and the client must not reuse the source frame before that engine is done. With that rule

@@ -611,7 +611,7 @@ The register crossing in control and the reset synchronizers at the top are the 
 and has no hold check, because the four-phase handshake holds address and data stable until the
 acknowledge returns and every control bit passes a two-flop synchronizer. ``rst_n`` and ``hrst_n`` reach
 only the clear pins of their synchronizers, and their release is bounded the same way. ``scan_en`` is timed
-to ``clk`` and bounded the same way into control's ``hclk`` flops, since it is static outside shift.
+to ``hclk`` and bounded the same way into the ``clk`` flops of every level, since it is static outside shift.
 
 Spare cells
 -----------

@@ -70,10 +70,21 @@ proc present {entry} {
   return [list [gate $master $location $pins Y] 1]
 }
 
+# commit_select of an entry, rebuilt from its ready term and its candidate register where synthesis
+# merged it into the gate of the entry's count block
+proc select {entry} {
+  if {[signal_exists commit_select\[$entry\]]} {
+    return [signal commit_select\[$entry\]]
+  }
+  set pins [list A [polar_base [signal commit_ready\[$entry\]] 1] B [polar_base [signal commit_candidate\[$entry\]] 1]]
+  puts "ECO: commit_select\[$entry\] rebuilt from its ready term and candidate register"
+  return [list [gate {AND2x2_ASAP7_75t_R} {} $pins Y] 1]
+}
+
 # Inverse of commit_select & lookup_present, a gate an entry
 set held {}
 for {set entry 0} {$entry < $entries} {incr entry} {
-  set select [signal commit_select\[$entry\]]
+  set select [select $entry]
   set lookup [present $entry]
   if {[lindex $lookup 1]} {
     set term [gate {NAND2x2_ASAP7_75t_R} {} [list A [polar_base $select 1] B [lindex $lookup 0]] Y]
@@ -315,6 +326,7 @@ proc select_count_sinks {net net_true entry} {
 
 set select_ties 0
 for {set entry 0} {$entry < $entries} {incr entry} {
+  if {![signal_exists commit_select\[$entry\]]} { continue }
   foreach item [signal_nets commit_select\[$entry\]] {
     lassign $item net net_true
     foreach tie [select_count_sinks $net $net_true $entry] {

@@ -292,8 +292,14 @@ def ctrl_model():
             issued = register(prefix + "issued_q")
             ready = valid & register(prefix + "done_q") & ~register(prefix + "error_q") & ~issued & count_zero & MASK
             fail_any |= valid & register(prefix + "done_q") & register(prefix + "error_q") & count_zero
-            select = register(f"u_tracker.commit_candidate_q[{index}]") & ready
+            candidate = register(f"u_tracker.commit_candidate_q[{index}]")
+            select = candidate & ready
             wanted[f"commit_select[{index}]"] = select
+            # Where synthesis merged an entry's select into the gate of its count block, the ECO
+            # rebuilds it from the entry's ready term and its candidate register.
+            wanted[f"commit_ready[{index}]"] = ready
+            wanted[f"commit_candidate[{index}]"] = candidate
+            optional.update({f"commit_select[{index}]", f"commit_ready[{index}]", f"commit_candidate[{index}]"})
             wanted[f"issued[{index}]"] = issued
             selects.append(select)
             select_any |= select

@@ -175,8 +175,18 @@ if {[llength $decode] != 2} {
 # CORE_IRQ'S NEXT STATE AND READ DATA BIT 1
 set interrupt_next [pin_net $interrupt D]
 set failed1_low    [pin_net $failed1 QN]
+# Synthesis gives the read data select either as an AO32 whose A2 and A3 carry the value (the ECO
+# revision of release 1.2), or as an inverter after an OA332 whose A2 and A3 carry the value inverted
+# (the ECO revision since the fabric reset's mend).
 set read_next_gate [driver [pin_net $read_bit1 D]]
-expect_master $read_next_gate AO32*
+if {[string match INV* [master_of $read_next_gate]]} {
+  set read_form or_and
+  set read_next_gate [driver [pin_net $read_next_gate A]]
+  expect_master $read_next_gate OA332*
+} else {
+  set read_form and_or
+  expect_master $read_next_gate AO32*
+}
 set read_value [pin_net $read_next_gate A2]
 if {[pin_net $read_next_gate A3] ne $read_value} {
   fail "[$read_next_gate getName]: A2 and A3 differ, the value of read data bit 1 expected on both"
@@ -272,20 +282,29 @@ set enable1_next [spare_gate AOI21x1* $near_enable \
 join_pin $flop D $enable1_next
 
 # CORE_IRQ
-set failed1_enabled [spare_gate NOR2x1* $near_enable [list A $failed1_low B $enable1_low] Y failed1_enabled]
+# ERR_STATUS[1] out of reset, from the reset's own polarity before the inverter that drives the
+# AO33, since that inverter's net may be wired above M4, where the layers are held
+set failed1_running [spare_gate NOR2x1* $near_enable [list A $failed1_low B $reset_high] Y failed1_running]
 set interrupt_new [spare_gate AO22x1* $near_enable \
-  [list A1 $failed1_enabled A2 $reset_low B1 $interrupt_next B2 $interrupt_next] Y core_irq_next]
+  [list A1 $failed1_running A2 $enable1 B1 $interrupt_next B2 $interrupt_next] Y core_irq_next]
 join_pin $interrupt D $interrupt_new
 
 # READ DATA BIT 1
 set index_irq [spare_gate NOR2x1* $near_read [list A [lindex $decode 0] B [lindex $decode 1]] Y index_irq_enable]
-set read_value_new [spare_gate AO22x1* $near_read \
-  [list A1 $index_irq A2 $enable1 B1 $read_value B2 $read_value] Y read_data1_value]
+if {$read_form eq "and_or"} {
+  set read_value_new [spare_gate AO22x1* $near_read \
+    [list A1 $index_irq A2 $enable1 B1 $read_value B2 $read_value] Y read_data1_value]
+} else {
+  set read_value_true [spare_gate INVx1* $near_read [list A $read_value] Y read_data1_value_old]
+  set read_value_new [spare_gate AOI21x1* $near_read \
+    [list A1 $index_irq A2 $enable1 B $read_value_true] Y read_data1_value_n]
+}
 join_pin $read_next_gate A2 $read_value_new
 join_pin $read_next_gate A3 $read_value_new
 
 # CLOCK
-# The nearest leaf of clk: a net of the tree that drives only clock pins of registers and clock gates.
+# The nearest leaf of clk: a net of the tree that drives only clock pins of registers and clock gates,
+# wired on M1 to M4 alone.
 proc is_clk_leaf {net} {
   if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_*_clk [$net getName]]} { return 0 }
   foreach iterm [$net getITerms] {
@@ -294,10 +313,22 @@ proc is_clk_leaf {net} {
   }
   return 1
 }
+# A leaf with a wire or via above M4 cannot take a new sink, since those layers are held.
+proc below_m5 {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 1 }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getName] ni {M1 M2 M3 M4}} { return 0 }
+  }
+  return 1
+}
 set flop_point [location $flop]
 set leaf ""
 foreach net [$block getNets] {
-  if {![is_clk_leaf $net]} { continue }
+  if {![is_clk_leaf $net] || ![below_m5 $net]} { continue }
   set d [distance [location [driver $net]] $flop_point]
   if {$leaf eq "" || $d < $leaf_distance} {
     set leaf $net
@@ -311,6 +342,7 @@ join_pin $flop CLK $leaf
 # SCAN
 # The link between two flops of the clk chain that the spare lengthens least: the near flop's QN goes to
 # the spare's SI and the spare's QN to the far flop's SI. The spare's SE joins the far flop's scan enable.
+# The link and the far flop's scan enable must be wired on M1 to M4 alone.
 proc on_clk {inst} {
   set net [[$inst findITerm CLK] getNet]
   expr {$net ne "NULL" && [string match clknet_*_clk [$net getName]]}
@@ -328,6 +360,7 @@ foreach net [$block getNets] {
   }
   if {$near eq "" || [llength $far] != 1 || ![on_clk $near] || ![on_clk [lindex $far 0]]} { continue }
   set far [lindex $far 0]
+  if {![below_m5 $net] || ![below_m5 [pin_net $far SE]]} { continue }
   set cost [expr {[distance [location $near] $flop_point] + [distance $flop_point [location $far]]
     - [distance [location $near] [location $far]]}]
   if {$link eq "" || $cost < $link_cost} {

@@ -198,7 +198,7 @@ $(addprefix bench-,$(LEVELS)): bench-%: FORCE
 # any failure fails the whole.
 # The ECO revision follows: both ECO stages on the routed base partitions, their proofs and cell
 # counts, the whole runs of the three ECO levels, and the project's checks with REVISION=eco.
-# The third revision comes last: the base and ECO layouts checked against release 1.1's, its patched RTL, the metal-only stage on control's routed ECO layout
+# The third revision comes last: its patched RTL, the metal-only stage on control's routed ECO layout
 # and the top merged with it, control's proof and cell count, the whole runs of its two levels, and
 # the project's checks with REVISION=metal, with the scan shift's cases of a wrong chain report and
 # of a spare flop spliced into a chain.
@@ -211,7 +211,7 @@ SIGNOFF_ECO_STEPS := eco-sources eco-kvq_lane eco-kvq_ctrl eco-kvq_top \
   signoff-kvq_lane_eco signoff-kvq_ctrl_eco signoff-kvq_top_eco
 SIGNOFF_ECO_CHECKS := scan-shift fourstate $(addprefix fourstate-netlist-,$(LEVELS)) flat-timing \
   $(addprefix check-routed-,$(LEVELS)) $(addprefix check-routed-spares-,$(LEVELS))
-SIGNOFF_METAL_STEPS := layouts-1.1-check layouts-1.1-check-test metal-sources metal-bench-test eco-kvq_ctrl_metal eco-kvq_top_metal \
+SIGNOFF_METAL_STEPS := metal-sources metal-bench-test eco-kvq_ctrl_metal eco-kvq_top_metal \
   equiv-metal-kvq_ctrl equiv-metal-test metal-count-kvq_ctrl metal-count-test metal-report-kvq_ctrl mask-compare-kvq_ctrl_metal \
   mask-compare-test signoff-kvq_ctrl_metal signoff-kvq_top_metal cell-account-kvq_ctrl_eco cell-account-kvq_ctrl_metal
 SIGNOFF_METAL_CHECKS := $(SIGNOFF_ECO_CHECKS) scan-shift-report-test scan-shift-splice-test

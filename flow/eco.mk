@@ -367,8 +367,12 @@ eco-kvq_top_metal: $(BUILD)/kvq_top_metal/final.gds $(addprefix $(BUILD)/kvq_top
 signoff-kvq_ctrl_metal signoff-kvq_top_metal: signoff-%_metal: metal-sources eco-%_metal FORCE
 	$(SIGNOFF) run signoff/$*_metal.toml $(SIGNOFF_ARGS)
 
-# LAYOUTS OF RELEASE 1.1
-# The base and ECO revisions' routed DEFs and netlists, built at this commit, against release 1.1's
+# LAYOUTS OF RELEASES 1.1 AND 1.2
+# Since the fabric reset's mend in control, every revision's control and top are laid out anew, so these
+# two checks pass only on a build of a commit before it: release 1.2's layouts build at d498a1a, where
+# layouts-1.2-check passed in a clean clone, and release 1.1's at fc461f7, the release 1.2 run's commit.
+# make signoff leaves them out; they stay for those builds.
+# The base and ECO revisions' routed DEFs and netlists against release 1.1's
 # (runs/layouts-1.1.sha256). The GDS is streamed from the DEF and left out, since 1.1's GDS files carried
 # time stamps. The test hands the check one changed hash and expects it to fail.
 LAYOUTS_1_1 := runs/layouts-1.1.sha256
@@ -382,8 +386,7 @@ layouts-1.1-check-test:
 	  echo "layouts-1.1-check-test: the changed hash passed"; exit 1; fi
 	@echo "layouts-1.1-check-test: the changed hash failed the check, as it should"
 
-# LAYOUTS OF RELEASE 1.2
-# The routed DEFs, netlists and GDS of the base, ECO and third revisions, built at this commit, against
+# The routed DEFs, netlists and GDS of the base, ECO and third revisions against
 # release 1.2's (runs/layouts-1.2.sha256, from the release run's build). GDS files have been written
 # without time stamps since 1.2, so they are compared too. The test hands the check one changed hash.
 LAYOUTS_1_2 := runs/layouts-1.2.sha256

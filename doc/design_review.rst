@@ -152,6 +152,18 @@ testbench (``+test=NAME``) unless marked as a layout run or a model.
      - minor
      - WLAST is reset low with WVALID.
      - four-state simulation of the top
+   * - R21
+     - Found after release 1.2 by reading: the synchronized fabric reset asserts into control's fabric half at
+       any time with respect to ``hclk``, and the descriptor FIFO's slot and write pointer were separate flops
+       each loaded only out of reset. An edge that the reset cut could advance the pointer and keep the slot,
+       so the core half drained the descriptor pushed four pushes earlier and committed a page that software
+       had not named. Zero-delay simulation cannot show it.
+     - serious
+     - The slot is written on every push at the place that the Gray write pointer gives, and the pointer has
+       no binary copy, so the one pointer bit that a push changes decides it alone (doc/plan.rst, "Clocks,
+       resets and modes").
+     - ``make fabric-tear-bench`` (the write pointer made to see the reset an edge after its slot), failing on
+       the RTL before the fix
 
 16-channel derivative
 ---------------------

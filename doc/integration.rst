@@ -252,7 +252,8 @@ tells how they are written and checked. The macro's budgets at its pins:
      - BUFx4, 5 fF
 
 ``rst_n`` and ``hrst_n`` reach only their synchronizers, and their release is bounded by one core period. The
-chip must not time them against a clock edge.
+fabric synchronizer's assertion also reaches control's ``hclk`` flops through its clear arc, within the same
+bound. The chip must not time them against a clock edge.
 
 Stand-alone constraints
 -----------------------

@@ -149,6 +149,66 @@ proc slvt_share {block} {
   list $slvt $cells
 }
 
+# SETUP ON THE ROUTED LAYOUT
+# A level that sets ROUTED_SETUP_REPAIR gets one round of setup repair on the extracted wires, to
+# ROUTED_SETUP_MARGIN, with the constraints of ROUTED_SDC (if set) read on top of its own for that
+# round alone; hold is held to ROUTED_HOLD_MARGIN in the same round, and the changed nets are routed
+# again. The threshold recovery below then keeps the slack that the round left.
+if {![info exists ROUTED_SETUP_REPAIR]} {
+  set ROUTED_SETUP_REPAIR 0
+}
+if {$ROUTED_SETUP_REPAIR} {
+  if {[info exists ROUTED_SDC]} {
+    read_sdc $ROUTED_SDC
+    set_propagated_clock [all_clocks]
+  }
+  set setup [worst_setup]
+  puts "Routed setup repair: worst setup $setup ps before, margin $ROUTED_SETUP_MARGIN ps"
+  if {$setup < $ROUTED_SETUP_MARGIN} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $ROUTED_SETUP_MARGIN
+    if {[worst_hold] < $ROUTED_HOLD_MARGIN} {
+      repair_hold $ROUTED_HOLD_MARGIN
+    }
+    detailed_placement
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed [$net getName] $net
+          }
+        }
+      }
+    }
+    dict for {name net} $changed {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    if {[dict size $changed] > 0} {
+      detailed_route -output_drc $REPORTS_DIR/repair_setup_drc.rpt -verbose 1
+    }
+    filler_placement $FILL_CELLS
+    global_connect
+    extract
+    puts "Routed setup repair: [dict size $changed] nets routed again, worst setup [worst_setup] ps, worst hold [worst_hold] ps"
+  }
+  if {[info exists ROUTED_SDC]} {
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+  }
+}
+
 set db [ord::get_db]
 set vt_report [open $REPORTS_DIR/repair_vt.rpt w]
 lassign [slvt_share $block] slvt cells

@@ -41,7 +41,7 @@ $(BUILD)/%/route.odb: $(BUILD)/%/stamps/route.sha256
 
 # REPAIR ON THE ROUTED LAYOUT
 repair_inputs = $(BUILD)/$(1)/route.odb flow/repair.tcl flow/corners.tcl $(supplies_script) $(call layout_settings,$(1)) \
-  $(call layout_sdc,$(1)) $(call part_views,$(1))
+  $(call layout_sdc,$(1)) $(wildcard constraints/$(1).routed.sdc) $(call part_views,$(1))
 repair_variables = NUM_CORES=$(ROUTE_THREADS)
 
 $(BUILD)/%/stamps/repair.sha256: $$(call repair_inputs,$$*) FORCE

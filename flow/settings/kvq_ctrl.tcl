@@ -67,8 +67,10 @@ set SLVT_STAGES {place cts route repair}
 # ROUTING
 # The tracker's lookup compares into the reader counts miss by up to 31 ps at global route, where
 # the estimate has run 20 to 45 ps below the routed and extracted slack on every earlier layout of
-# this partition; the repair stage on the routed layout follows.
-set ROUTE_SETUP_LIMIT 40
+# this partition; the repair stage on the routed layout follows. The layouts of the fabric reset's mend
+# left the scale engine's select_old paths 50 to 60 ps short at global route (maxima_count to
+# select_old, one or two endpoints), which the routed repair closed on the derivative's control.
+set ROUTE_SETUP_LIMIT 60
 # Control's read bus inputs already take hold buffers at the tree, and a further 20 ps on every
 # input took 2,900 more in release 1.0, which crowded the global route into a full reroute and
 # missed setup. The repair on the extracted routed layout now keeps ROUTED_HOLD_MARGIN, so no port
@@ -80,6 +82,13 @@ set ROUTED_PORT_HOLD_MARGIN 6
 # Detailed routing took ten read bus nets past the 0.32 ns slew limit at SS (worst 0.459 ns), which
 # the repair on global routes did not see.
 set ELECTRICAL_REPAIR 1
+
+# SETUP ON THE ROUTED LAYOUT
+# One round of setup repair on the extracted wires, with the maxima requests held to the top's need
+# (constraints/kvq_ctrl.routed.sdc).
+set ROUTED_SETUP_REPAIR 1
+set ROUTED_SETUP_MARGIN 0
+set ROUTED_SDC constraints/kvq_ctrl.routed.sdc
 
 # 16-CHANNEL DERIVATIVE
 # The derivative's layouts (FLOW_VARIANT=kvq16) take these settings with its own on top.

@@ -147,6 +147,12 @@ set PARTITION_MASTERS {kvq_lane kvq_ctrl}
 # into control); those paths are listed as open.
 set ROUTE_SETUP_LIMIT 70
 
+# SETUP ON THE ROUTED LAYOUT
+# One round of setup repair on the extracted wires: the layouts of the fabric reset's mend left the
+# AXI handshake inputs' paths 3 to 5 ps short in flat timing after the routed layout's repair.
+set ROUTED_SETUP_REPAIR 1
+set ROUTED_SETUP_MARGIN 10
+
 # 16-CHANNEL DERIVATIVE
 # The derivative's layouts (FLOW_VARIANT=kvq16) take these settings with its own on top.
 if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {

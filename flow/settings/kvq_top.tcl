@@ -125,9 +125,10 @@ set SCAN_REORDER 1
 # held 1,943 of the top's 2,790 hold cells.
 set EARLY_REGISTERS {u_axi_read.bus_data*}
 # With the limit at 38 ps the furthest group's lead grew to 45.7 ps on the routed layout, over the
-# port skew limit of 44.4 (whole run at c3b96a2): the estimate here keeps 30, and a group whose feed
-# brings it further takes a weaker buffer on that feed.
-set EARLY_LEAD_LIMIT 30
+# port skew limit of 44.4 (whole run at c3b96a2), and at 30 it grew to 45.7 ps again on the top of the
+# fabric reset's mend (whole run at 5c0de12): the estimate here keeps 20, as the derivative's top does
+# (40.9 ps routed), and a group whose feed brings it further takes a weaker buffer on that feed.
+set EARLY_LEAD_LIMIT 20
 set EARLY_BUFFERS {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
 # SPARE ISLANDS

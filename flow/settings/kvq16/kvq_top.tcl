@@ -16,3 +16,8 @@ dict set ISLAND_GRID kvq_top {24.624 51.624 81.216 4.86}
 # runs/derivative-1.rst, attempt B), against about 5 ps further on release 1.1's top: the estimate here
 # keeps 20.
 set EARLY_LEAD_LIMIT 20
+
+# REPAIR ON THE ROUTED LAYOUT
+# Slew repair on the extracted wires: a hold buffer before the write stream's capture register in the
+# AXI strip reached 0.3355 ns of slew at SS on the routed layouts, against 0.32.
+set ELECTRICAL_REPAIR 1

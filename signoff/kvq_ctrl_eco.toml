@@ -13,9 +13,8 @@ gds = "build/kvq_ctrl_eco/final.gds"
 [frozen]
 start = "build/kvq_ctrl/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_32121_", "_32123_", "_37121_", "_37122_", "_53768_", "hold6331", "rebuffer1704", "rebuffer7308",
-  "rebuffer9835", "u_tracker.pt_valid_q$_SDFFE_PP0P_"]
-reason = "the commit hold and the miss answer add gates on the tracker's commit issue and answer select; the ECO stage takes spares where it finds them and places the rest as new cells between the locked ones. Its timing repair resized cells in place, and legalization moved the ten listed by at most 1.26 um (make eco-count-kvq_ctrl lists them)"
+except = ["_33802_", "_37159_"]
+reason = "the commit hold and the miss answer add gates on the tracker's commit issue and answer select; the ECO stage takes spares where it finds them and places the rest as new cells between the locked ones. Its timing repair resized cells in place, and legalization moved the two listed by 0.054 um (make eco-count-kvq_ctrl lists them)"
 
 [[mode]]
 name = "func"

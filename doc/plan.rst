@@ -980,4 +980,6 @@ C), three slew pins of the write stream's capture register behind a hold buffer,
 the AXI handshake inputs and the W data select, which the larger gathers widened. The handshakes and the
 request are the flow's (hold repair on shared logic; a partition-to-partition wire whose capture clock pin
 stands ahead); the W data select is the one path whose fix may be in the RTL (a W data register loaded a
-cycle ahead), should it fail again.
+cycle ahead), should it fail again. The layouts of the fabric reset's mend close the request's path with a
+round of setup repair on control's routed layout (requests held to 440 ps there) and the slew pins with the
+top's routed electrical repair: slack, electrical and flat timing pass on them (runs/fabric-reset.rst).

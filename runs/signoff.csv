@@ -50,51 +50,51 @@ kvq16_top,wire_length_um,780126
 kvq_ctrl,bench_channels_per_cycle,8
 kvq_ctrl,bench_cycles_per_page,521
 kvq_ctrl,bench_push_cycles,2
-kvq_ctrl,cell_area_um2,5364.03
+kvq_ctrl,cell_area_um2,5323.2
 kvq_ctrl,core_area_um2,15530.8
 kvq_ctrl,die_area_um2,16885.7
 kvq_ctrl,excepted_endpoints,1064
 kvq_ctrl,exceptions,10
-kvq_ctrl,hold_slack_ns,0.009083
+kvq_ctrl,hold_slack_ns,0.01006
 kvq_ctrl,max_delays_ns,0.888
 kvq_ctrl,period_ns,0.888
-kvq_ctrl,power_mw,26.2299
-kvq_ctrl,setup_slack_ns,0.026862
-kvq_ctrl,synth_cells,31111
-kvq_ctrl,timed_endpoints,24394
-kvq_ctrl,wire_length_um,399135
+kvq_ctrl,power_mw,26.1816
+kvq_ctrl,setup_slack_ns,0.015308
+kvq_ctrl,synth_cells,31082
+kvq_ctrl,timed_endpoints,24382
+kvq_ctrl,wire_length_um,391242
 kvq_ctrl_eco,bench_channels_per_cycle,8
 kvq_ctrl_eco,bench_cycles_per_page,521
 kvq_ctrl_eco,bench_push_cycles,2
-kvq_ctrl_eco,cell_area_um2,5379.6
+kvq_ctrl_eco,cell_area_um2,5339.25
 kvq_ctrl_eco,core_area_um2,15530.8
 kvq_ctrl_eco,die_area_um2,16885.7
 kvq_ctrl_eco,excepted_endpoints,1064
 kvq_ctrl_eco,exceptions,10
-kvq_ctrl_eco,hold_slack_ns,0.008711
+kvq_ctrl_eco,hold_slack_ns,0.010062
 kvq_ctrl_eco,max_delays_ns,0.888
 kvq_ctrl_eco,period_ns,0.888
-kvq_ctrl_eco,power_mw,26.2365
-kvq_ctrl_eco,setup_slack_ns,0.024437
-kvq_ctrl_eco,synth_cells,31110
-kvq_ctrl_eco,timed_endpoints,24394
-kvq_ctrl_eco,wire_length_um,401166
+kvq_ctrl_eco,power_mw,26.1864
+kvq_ctrl_eco,setup_slack_ns,0.01825
+kvq_ctrl_eco,synth_cells,31123
+kvq_ctrl_eco,timed_endpoints,24382
+kvq_ctrl_eco,wire_length_um,393138
 kvq_ctrl_metal,bench_channels_per_cycle,8
 kvq_ctrl_metal,bench_cycles_per_page,521
 kvq_ctrl_metal,bench_push_cycles,2
-kvq_ctrl_metal,cell_area_um2,5379.6
+kvq_ctrl_metal,cell_area_um2,5339.25
 kvq_ctrl_metal,core_area_um2,15530.8
 kvq_ctrl_metal,die_area_um2,16885.7
 kvq_ctrl_metal,excepted_endpoints,1068
 kvq_ctrl_metal,exceptions,10
-kvq_ctrl_metal,hold_slack_ns,0.008711
+kvq_ctrl_metal,hold_slack_ns,0.010062
 kvq_ctrl_metal,max_delays_ns,0.888
 kvq_ctrl_metal,period_ns,0.888
-kvq_ctrl_metal,power_mw,26.239
-kvq_ctrl_metal,setup_slack_ns,0.024461
-kvq_ctrl_metal,synth_cells,31118
-kvq_ctrl_metal,timed_endpoints,24398
-kvq_ctrl_metal,wire_length_um,401353
+kvq_ctrl_metal,power_mw,26.1897
+kvq_ctrl_metal,setup_slack_ns,0.01825
+kvq_ctrl_metal,synth_cells,30949
+kvq_ctrl_metal,timed_endpoints,24386
+kvq_ctrl_metal,wire_length_um,393315
 kvq_lane,bench_channels_per_cycle,8
 kvq_lane,bench_cycles_per_page,521
 kvq_lane,bench_push_cycles,2
@@ -128,37 +128,37 @@ kvq_lane_eco,wire_length_um,315663
 kvq_top,bench_channels_per_cycle,8
 kvq_top,bench_cycles_per_page,521
 kvq_top,bench_push_cycles,2
-kvq_top,cell_area_um2,5224.17
+kvq_top,cell_area_um2,5268.4
 kvq_top,core_area_um2,140024
 kvq_top,die_area_um2,143477
 kvq_top,excepted_endpoints,18
 kvq_top,exceptions,8
-kvq_top,hold_slack_ns,0.01046
+kvq_top,hold_slack_ns,0.008276
 kvq_top,lane_page_cycles,260.5
 kvq_top,max_delays_ns,0.888
 kvq_top,period_ns,0.888
-kvq_top,power_mw,174.598
-kvq_top,setup_slack_ns,0.018277
-kvq_top,synth_cells,16595
+kvq_top,power_mw,174.429
+kvq_top,setup_slack_ns,0.021357
+kvq_top,synth_cells,16601
 kvq_top,timed_endpoints,41914
-kvq_top,wire_length_um,621690
+kvq_top,wire_length_um,626132
 kvq_top_eco,bench_channels_per_cycle,8
 kvq_top_eco,bench_cycles_per_page,521
 kvq_top_eco,bench_push_cycles,2
-kvq_top_eco,cell_area_um2,5224.17
+kvq_top_eco,cell_area_um2,5268.4
 kvq_top_eco,core_area_um2,140024
 kvq_top_eco,die_area_um2,143477
 kvq_top_eco,excepted_endpoints,18
 kvq_top_eco,exceptions,8
-kvq_top_eco,hold_slack_ns,0.01046
+kvq_top_eco,hold_slack_ns,0.008276
 kvq_top_eco,lane_page_cycles,260.5
 kvq_top_eco,max_delays_ns,0.888
 kvq_top_eco,period_ns,0.888
-kvq_top_eco,power_mw,174.954
-kvq_top_eco,setup_slack_ns,0.018277
-kvq_top_eco,synth_cells,16595
+kvq_top_eco,power_mw,174.783
+kvq_top_eco,setup_slack_ns,0.021357
+kvq_top_eco,synth_cells,16601
 kvq_top_eco,timed_endpoints,41914
-kvq_top_eco,wire_length_um,621690
+kvq_top_eco,wire_length_um,626132
 kvq_top_metal,bench_channels_per_cycle,8
 kvq_top_metal,bench_cycles_per_page,521
 kvq_top_metal,bench_push_cycles,2

@@ -162,17 +162,17 @@ kvq_top_eco,wire_length_um,626132
 kvq_top_metal,bench_channels_per_cycle,8
 kvq_top_metal,bench_cycles_per_page,521
 kvq_top_metal,bench_push_cycles,2
-kvq_top_metal,cell_area_um2,5224.17
+kvq_top_metal,cell_area_um2,5268.4
 kvq_top_metal,core_area_um2,140024
 kvq_top_metal,die_area_um2,143477
 kvq_top_metal,excepted_endpoints,18
 kvq_top_metal,exceptions,8
-kvq_top_metal,hold_slack_ns,0.01046
+kvq_top_metal,hold_slack_ns,0.008276
 kvq_top_metal,lane_page_cycles,260.5
 kvq_top_metal,max_delays_ns,0.888
 kvq_top_metal,period_ns,0.888
-kvq_top_metal,power_mw,174.956
-kvq_top_metal,setup_slack_ns,0.018277
-kvq_top_metal,synth_cells,16595
+kvq_top_metal,power_mw,174.786
+kvq_top_metal,setup_slack_ns,0.021357
+kvq_top_metal,synth_cells,16601
 kvq_top_metal,timed_endpoints,41914
-kvq_top_metal,wire_length_um,621690
+kvq_top_metal,wire_length_um,626132

@@ -16,6 +16,68 @@ the protocol models in [doc/model.rst](doc/model.rst) and the testbench in
 
 ## Status
 
+### Fabric reset mend: every revision laid out again
+
+The synchronized fabric reset asserts into control's fabric half at any time with respect to `hclk`, and an
+edge that it cut could advance the descriptor FIFO's write pointer and keep its slot, so that the core half
+drained a descriptor pushed four pushes earlier (doc/design_review.rst, R21). Control's FIFO now writes its
+slot on every push at the place that the Gray write pointer gives, and the pointer has no binary copy, so
+the one pointer bit that a push changes decides it alone (doc/plan.rst, "Clocks, resets and modes"). The
+register crossing needed no change: its request, one flop, decides an access. No figure of
+doc/interface.rst moved, and the locked bench passes unchanged. `make fabric-tear-bench` simulates the torn
+edge (the write pointer seeing the reset an `hclk` edge after its slot) and `make fabric-tear-bench-test`
+shows it failing on the RTL before the mend; both run in CI.
+
+Every revision carries the change. Control and the top of the base revision and of the derivative are new
+layouts, built from commit 15772b7; the ECO revision is the ECO stage on the new base control (144 cells
+added, 2 moved, against 150 and 500), and the third revision the metal-only stage on the new ECO control
+(no cell added, removed or moved; masks M2 to M4 and V1 to V3 remade). Both ECO scripts had to learn the new
+base's gate forms (36e064f, 436d033), and a routed round of setup repair holds control's maxima requests to
+the top's need (5c0de12), and the top's early leaves keep 20 ps of lead (15772b7). The lanes' layouts are byte for byte release 1.2's. runs/fabric-reset.rst records
+the four attempts, the fix that was not taken and the figures.
+
+| level | layout | sign-off | setup, hold (ps) | power | run |
+|---|---|---|---|---|---|
+| `kvq_lane` | release 1.2's, byte for byte | PASS | +40.4, +6.9 | 33.94 mW | whole run on the build of 7219bfb |
+| `kvq_ctrl` | new | PASS | +15.3, +10.1 | 26.18 mW | whole run, layout of 5c0de12 |
+| `kvq_top` | new | PASS | +21.4, +8.3; port skew 31.0 (at most 44.4) | macro 174.43 mW; IR 0.93% | whole run, 15772b7 |
+| `kvq_lane_eco` | release 1.2's, byte for byte | PASS | +29.4, +7.4 | 34.03 mW | whole run, 5c0de12 |
+| `kvq_ctrl_eco` | ECO stage on the new base: 144 added, 2 moved | PASS | +18.3, +10.1 | 26.19 mW | whole run, ab8e748 |
+| `kvq_top_eco` | the new top with the ECO partitions | PASS | +21.4, +8.3 | macro 174.78 mW | whole run, ab8e748 |
+| `kvq_ctrl_metal` | metal-only stage on the new ECO control: 0 added, removed or moved; masks M2 to M4, V1 to V3 | PASS | +18.3, +10.1 (the ECO revision's control: +18.3, +10.1) | 26.19 mW | whole run, 15772b7 |
+| `kvq_top_metal` | the new top with the third revision's control | PASS | +21.4, +8.3 | macro 174.79 mW | whole run, db21639 |
+| `kvq16_ctrl`, `kvq16_top` | new (the derivative's lane unchanged since its first pass) | no whole run; `--only slack,electrical` passes at both | control +30.7, +10.1; top +18.6, +9.7 | | `signoff run ... --only slack,electrical`, layouts of 15772b7 |
+
+Flat timing across the levels (func SS setup, FF hold; shift passes): base +2.85, +8.49 ps; ECO and third
+revisions +5.54, +8.75 ps; derivative +13.07, +8.62 ps (its first pass: -41.82 ps). Scan shift passes on
+every chain of the three revisions and the derivative; the four-state simulations, routed layout checks and
+spare checks pass on the three revisions. The proofs pass: control's ECO netlist against the patched RTL,
+the third revision's against its RTL. The top keeps 1,056 spares (3.87% of its 27,267 cells, every cell
+within 27.6 um). CI (`.ci/run` in a clean clone with an empty HOME) passed 23 steps in 560 s at db21639,
+beside a sign-off run (the commits after it change the README and the run record alone).
+
+![Routed macro of 15772b7: control and lanes 0 to 3 from west to east, the AXI strip on the east edge](runs/pictures/kvq_top_route_fabric.png)
+
+Closed: the mend and its test; the constraints' and sign-off configurations' reset text; doc/interface.rst,
+doc/plan.rst and doc/integration.rst made true of the result (and the register and reset sentences
+corrected and completed); new layouts of control and the top for the base revision and the derivative; the
+ECO stage and the metal-only stage run again on them, with their proofs, counts and mask comparison; the
+whole sign-off runs listed above; flat timing, scan shift and the routed checks of the three revisions.
+
+Open: the whole sign-off runs of the derivative's levels on these layouts (its pending rows above);
+the release run (`make signoff SIGNOFF_ARGS=--release` in a clean clone) and the hand-off of these layouts,
+so that doc/integration_tables.rst and the hand-off still describe release 1.2's layouts; and, unchanged, the
+top's setup target of +34.8 ps (+21.4 here) and its spare islands (signoff/pending).
+
+Known weaknesses of this pass: the torn-edge bench emulates the one split that decides a push (the write
+pointer a cycle late), not every split of the cut edge, and the crossing's case rests on the argument in
+doc/plan.rst; control's ECO adds 144 cells against 150, and the ECO and metal-only scripts still recognise the
+gate forms of the bases that they have met (the read select as an AO32 or as an inverter after an OA332, an
+entry's commit select as its own net or folded into its count block) and stop on any other; the routed
+round holds control's maxima requests to 440 ps in the layout alone, while sign-off keeps the budget of
+220 ps, so the top's margin on them rests on the layout flow; the layouts moved by up to 60 ps at global
+route from small changes of the netlist (runs/fabric-reset.rst, attempts 1 to 4).
+
 ### 16-channel derivative: first full pass
 
 The derivative is the product that the specification planned: the base revision's function at
@@ -24,7 +86,9 @@ The derivative is the product that the specification planned: the base revision'
 (designs/kvq16_*.json, signoff/kvq16_*.toml). `make kvq16-sources` writes its RTL and bench into
 build/kvq16 (derivative/kvq16.patch, derivative/tb16.patch), `make kvq16-layouts` lays out the three
 levels into build/kvq16, and `make VARIANT=kvq16 TARGET` runs any layout, timing or sign-off target on it.
-This is its first full pass, not a release; runs/derivative-1.rst records its three attempts. CI (`.ci/run`
+This is its first full pass, not a release; runs/derivative-1.rst records its three attempts. Its control
+and top were laid out again with the fabric reset's mend (section above); the table below gives the first
+pass. CI (`.ci/run`
 from a clean clone with an empty HOME) passed 21 steps in 366 s at 53063fd, the derivative's benches among them.
 
 Figures of the first pass (runs/derivative-1.rst; attempt B for the partitions, laid out at 6c3da5e, and
@@ -53,11 +117,13 @@ with scan chains (scan shift passes at every level) and streamed to GDS, whole s
 at all three levels, flat timing, the ECO patches on the derivative's RTL with the ECO bench passing at
 16 channels (`make kvq16-eco-bench`), and the design review's rows D1 to D4.
 
-Open, for the derivative's closure: the top's setup at sign-off (control's `mx_req` to lane 2, -48.8 ps) and three slew pins, and flat timing (-41.82 ps, 7 endpoints); the lane ECO's count on the routed derivative lane (the
-released script's structure would add about 173 cells against 150; doc/derivative_eco.rst gives a structure
-of about 141, not yet run); the derivative's hand-off. These misses stand in signoff/pending with their
-figures (setup-kvq16_top, slew-kvq16_top, flat-timing-kvq16, eco-cells-kvq16_lane), and
-runs/derivative-1.rst lists every failure of the pass by class. The derivative is no release.
+Open, for the derivative's closure: whole sign-off runs of its levels on the layouts of the fabric reset's
+mend (15772b7), whose control and top pass `--only slack,electrical` (the first pass's setup miss at the top,
+-48.8 ps, and its slew pins are gone there) and whose flat timing passes (+13.07, +8.62 ps); the lane ECO's
+count on the routed derivative lane (the released script's structure would add about 173 cells against 150;
+doc/derivative_eco.rst gives a structure of about 141, not yet run); the derivative's hand-off. These stand
+in signoff/pending (setup-kvq16_top, slew-kvq16_top, eco-cells-kvq16_lane), and runs/derivative-1.rst lists
+every failure of the first pass by class. The derivative is no release.
 
 Known weaknesses of the first pass: the bench's figure is taken between the 8th and 40th commits, so lookups
 that hold a commit at the window's ends move it (274.25 on another seed of the workload with no idle W
@@ -68,10 +134,10 @@ reads the partitions' views that exist when its make starts (`make kvq16-layouts
 whole sign-off run reads the partitions' reports as they stand when it starts, so the top's run must
 follow theirs.
 
-Releases 1.0 to 1.2 stay as released. Every change that the derivative needs is selected by
-`LANE_CHANNELS`; a clean build of the three revisions at d498a1a gave routed DEFs, netlists and GDS byte for
-byte release 1.2's (`make layouts-1.2-check`: 24 files, runs/layouts-1.2.sha256), and the 8-channel bench
-passes as before.
+Every change that the derivative needs is selected by `LANE_CHANNELS`; a clean build of the three
+revisions at d498a1a gave routed DEFs, netlists and GDS byte for byte release 1.2's (`make layouts-1.2-check`:
+24 files, runs/layouts-1.2.sha256). Releases 1.0 to 1.2 build from their commits (9c41575, 8d436bb,
+d498a1a); since the fabric reset's mend, control and the top of every revision are laid out anew.
 
 ### Release 1.2
 
@@ -221,8 +287,8 @@ none.
 The test command is `make ci`; `.ci/run` runs its steps in groups side by side at pinned thread counts and prints a count. It runs the sign-off
 command's lock, design, bench, mutation and coverage checks on every level, takes the lane through placement,
 proves that netlist equal to the RTL, runs the early sign-off on every level, the floorplan and spare
-checks with their own tests, and the cell account's test, and runs the 16-channel derivative's short bench,
-its bench test and its ECO bench.
+checks with their own tests, and the cell account's test, runs the 16-channel derivative's short bench,
+its bench test and its ECO bench, and runs the bench's fabric reset case on a torn edge with its test.
 
 | target | what it does |
 |---|---|
@@ -256,8 +322,9 @@ its bench test and its ECO bench.
 | `make eco-kvq_ctrl_metal`, `make eco-kvq_top_metal` | the third revision: the metal-only stage on control's routed ECO layout, its GDS, SPEF and views, and the top merged with it |
 | `make equiv-metal-kvq_ctrl`, `make equiv-metal-test` | control's third revision proved against its RTL; the ECO revision's netlist shown not proved against it |
 | `make metal-count-kvq_ctrl`, `make metal-count-test`, `make metal-report-kvq_ctrl` | no cell added, removed, resized or moved against the ECO revision, fill included; the count shown failing; timing of the clock leaf and the pins that the change touched, before and after, and its picture |
-| `make layouts-1.1-check`, `make layouts-1.1-check-test` | the base and ECO revisions' routed DEFs and netlists against release 1.1's hashes (runs/layouts-1.1.sha256); the check shown failing on a changed hash |
-| `make layouts-1.2-check`, `make layouts-1.2-check-test` | the three revisions' routed DEFs, netlists and GDS against release 1.2's hashes (runs/layouts-1.2.sha256); the check shown failing on a changed hash |
+| `make layouts-1.1-check`, `make layouts-1.1-check-test` | the base and ECO revisions' routed DEFs and netlists against release 1.1's hashes (runs/layouts-1.1.sha256); the check shown failing on a changed hash. It passes on a build of fc461f7 or earlier; `make signoff` no longer runs it |
+| `make layouts-1.2-check`, `make layouts-1.2-check-test` | the three revisions' routed DEFs, netlists and GDS against release 1.2's hashes (runs/layouts-1.2.sha256); the check shown failing on a changed hash. It passes on a build of d498a1a (clean clone); later commits lay out control and the top anew |
+| `make fabric-tear-bench`, `make fabric-tear-bench-test` | the bench with the run `fabric_tear` (tests/fabric_tear/tear.patch): pushes cut by `hrst_n`, half with the descriptor FIFO's write pointer a cycle late; the run shown failing on the RTL before the fabric reset's mend |
 | `make kvq16-sources`, `make kvq16-eco-sources` | the 16-channel derivative's RTL and bench (derivative/kvq16.patch, derivative/tb16.patch) in build/kvq16, and with the two ECO patches in build/kvq16_eco |
 | `make kvq16-layouts`, `make VARIANT=kvq16 TARGET` | the derivative's partitions to GDS and views, then its top; any layout, timing, check or sign-off target of the table run on the derivative into build/kvq16 (`signoff-LEVEL` runs signoff/kvq16_LEVEL.toml) |
 | `make bench-kvq16_lane` (also `kvq16_ctrl`, `kvq16_top`) | the sign-off command's lock, design, bench, mutation and coverage checks on a derivative level |

@@ -105,7 +105,8 @@ the three revisions (``make scan-shift fourstate ... check-routed-spares-LEVEL``
 Sign-off
 --------
 
-Whole runs, one at a time, with ``--record`` (runs/signoff.csv holds their figures). The lanes' runs read
+Whole runs, one at a time, with ``--record`` (runs/signoff.csv holds their figures), but for the base lane's,
+whose figures equal the rows already recorded. The lanes' runs read
 layouts equal to release 1.2's. Attempt 4's top first failed on port skew alone (45.7 ps against 44.4, 31 of
 1,564 port registers: the read bus register's early leaves gained 16 ps from the tree's estimate); with
 their lead kept to 20 ps (15772b7) the top was laid out again, and that is the top below. Control's ECO

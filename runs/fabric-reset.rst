@@ -165,7 +165,9 @@ Cell accounts of the new layouts (``make cell-account-LEVEL``): the top has 27,2
 spares and 1,774 hold buffers (953 at the tree, 821 at global route), within release 1.1's bounds of 26,807
 cells without spares and 2,186 hold buffers; control has 1,537 hold buffers.
 
-The derivative's levels had no whole run on these layouts. ``signoff run signoff/kvq16_top.toml --only
+The derivative's lane and control signed off whole on these layouts (e78fd14): ``SIGNOFF PASS kvq16_lane: 27
+passed`` (+28.4, +8.0 ps, 35.93 mW) and ``SIGNOFF PASS kvq16_ctrl: 27 passed`` (+30.7, +10.1 ps, 26.65 mW).
+Its top had no whole run. ``signoff run signoff/kvq16_top.toml --only
 slack,electrical`` on the top of 5c0de12 passed slack (+18.7, +9.7 ps) and failed electrical (4 pins, worst
 ``u_axi_write.in_data[253]`` at 0.3355 ns against 0.32); on the top of 15772b7, with the routed layout's
 electrical repair on, both passed (+18.6, +9.7 ps). The same run of kvq16_ctrl passed (+30.7, +10.1 ps).

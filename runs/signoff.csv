@@ -2,19 +2,19 @@ name,figure,value
 kvq16_ctrl,bench_channels_per_cycle,16
 kvq16_ctrl,bench_cycles_per_page,272
 kvq16_ctrl,bench_push_cycles,2
-kvq16_ctrl,cell_area_um2,5400.45
+kvq16_ctrl,cell_area_um2,5339.24
 kvq16_ctrl,core_area_um2,15530.8
 kvq16_ctrl,die_area_um2,16885.7
 kvq16_ctrl,excepted_endpoints,1064
 kvq16_ctrl,exceptions,10
-kvq16_ctrl,hold_slack_ns,0.010847
+kvq16_ctrl,hold_slack_ns,0.010142
 kvq16_ctrl,max_delays_ns,0.888
 kvq16_ctrl,period_ns,0.888
-kvq16_ctrl,power_mw,26.7415
-kvq16_ctrl,setup_slack_ns,0.026801
-kvq16_ctrl,synth_cells,31118
-kvq16_ctrl,timed_endpoints,24394
-kvq16_ctrl,wire_length_um,400742
+kvq16_ctrl,power_mw,26.6528
+kvq16_ctrl,setup_slack_ns,0.030734
+kvq16_ctrl,synth_cells,31184
+kvq16_ctrl,timed_endpoints,24382
+kvq16_ctrl,wire_length_um,395590
 kvq16_lane,bench_channels_per_cycle,16
 kvq16_lane,bench_cycles_per_page,272
 kvq16_lane,bench_push_cycles,2

@@ -46,7 +46,9 @@ the four attempts, the fix that was not taken and the figures.
 | `kvq_top_eco` | the new top with the ECO partitions | PASS | +21.4, +8.3 | macro 174.78 mW | whole run, ab8e748 |
 | `kvq_ctrl_metal` | metal-only stage on the new ECO control: 0 added, removed or moved; masks M2 to M4, V1 to V3 | PASS | +18.3, +10.1 (the ECO revision's control: +18.3, +10.1) | 26.19 mW | whole run, 15772b7 |
 | `kvq_top_metal` | the new top with the third revision's control | PASS | +21.4, +8.3 | macro 174.79 mW | whole run, db21639 |
-| `kvq16_ctrl`, `kvq16_top` | new (the derivative's lane unchanged since its first pass) | no whole run; `--only slack,electrical` passes at both | control +30.7, +10.1; top +18.6, +9.7 | | `signoff run ... --only slack,electrical`, layouts of 15772b7 |
+| `kvq16_lane` | unchanged since the derivative's first pass | PASS | +28.4, +8.0 | 35.93 mW | whole run, e78fd14 |
+| `kvq16_ctrl` | new | PASS | +30.7, +10.1 | 26.65 mW | whole run, e78fd14 |
+| `kvq16_top` | new | no whole run; `--only slack,electrical` passes | +18.6, +9.7 | | `signoff run signoff/kvq16_top.toml --only slack,electrical`, 15772b7 |
 
 Flat timing across the levels (func SS setup, FF hold; shift passes): base +2.85, +8.49 ps; ECO and third
 revisions +5.54, +8.75 ps; derivative +13.07, +8.62 ps (its first pass: -41.82 ps). Scan shift passes on
@@ -64,7 +66,7 @@ corrected and completed); new layouts of control and the top for the base revisi
 ECO stage and the metal-only stage run again on them, with their proofs, counts and mask comparison; the
 whole sign-off runs listed above; flat timing, scan shift and the routed checks of the three revisions.
 
-Open: the whole sign-off runs of the derivative's levels on these layouts (its pending rows above);
+Open: the derivative top's whole sign-off run on these layouts (its pending rows);
 the release run (`make signoff SIGNOFF_ARGS=--release` in a clean clone) and the hand-off of these layouts,
 so that doc/integration_tables.rst and the hand-off still describe release 1.2's layouts; and, unchanged, the
 top's setup target of +34.8 ps (+21.4 here) and its spare islands (signoff/pending).
@@ -117,8 +119,8 @@ with scan chains (scan shift passes at every level) and streamed to GDS, whole s
 at all three levels, flat timing, the ECO patches on the derivative's RTL with the ECO bench passing at
 16 channels (`make kvq16-eco-bench`), and the design review's rows D1 to D4.
 
-Open, for the derivative's closure: whole sign-off runs of its levels on the layouts of the fabric reset's
-mend (15772b7), whose control and top pass `--only slack,electrical` (the first pass's setup miss at the top,
+Open, for the derivative's closure: the top's whole sign-off run on the layouts of the fabric reset's mend
+(15772b7), where `kvq16_lane` and `kvq16_ctrl` sign off and the top passes `--only slack,electrical` (the first pass's setup miss at the top,
 -48.8 ps, and its slew pins are gone there) and whose flat timing passes (+13.07, +8.62 ps); the lane ECO's
 count on the routed derivative lane (the released script's structure would add about 173 cells against 150;
 doc/derivative_eco.rst gives a structure of about 141, not yet run); the derivative's hand-off. These stand

@@ -61,29 +61,20 @@ proc lower_input_hold_delays {margin path} {
   file delete $path
 }
 
-if {![info exists ROUTED_PORT_HOLD_MARGIN]} {
-  set ROUTED_PORT_HOLD_MARGIN 0
-}
-extract
-if {$ROUTED_PORT_HOLD_MARGIN > 0} {
-  lower_input_hold_delays $ROUTED_PORT_HOLD_MARGIN $REPORTS_DIR/repair_port_delays.sdc
-}
-set count [violators $REPORTS_DIR/repair_before.rpt]
-set hold [worst_hold]
-puts "Repair: $count limit violations and worst hold $hold ps before repair"
-for {set round 1} {(($ELECTRICAL_REPAIR && $count > 0) || $hold < $ROUTED_HOLD_MARGIN) && $round <= 2} {incr round} {
+# Masters of every instance, before a round of repair changes them
+proc instance_masters {} {
+  global block
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  remove_fillers
-  global_route -start_incremental
-  if {$ELECTRICAL_REPAIR && $count > 0} {
-    repair_design
-  }
-  if {$hold < $ROUTED_HOLD_MARGIN} {
-    repair_hold $ROUTED_HOLD_MARGIN
-  }
+  return $masters
+}
+
+# After a round's repair: legalizes, routes again every net on a cell that is new or has another master
+# than in masters, and returns the count of those nets.
+proc route_changed {masters drc_report} {
+  global block
   detailed_placement
   set changed [dict create]
   foreach inst [$block getInsts] {
@@ -105,14 +96,38 @@ for {set round 1} {(($ELECTRICAL_REPAIR && $count > 0) || $hold < $ROUTED_HOLD_M
   }
   global_route -end_incremental
   if {[dict size $changed] > 0} {
-    detailed_route -output_drc $REPORTS_DIR/repair_drc.rpt -verbose 1
+    detailed_route -output_drc $drc_report -verbose 1
   }
+  return [dict size $changed]
+}
+
+if {![info exists ROUTED_PORT_HOLD_MARGIN]} {
+  set ROUTED_PORT_HOLD_MARGIN 0
+}
+extract
+if {$ROUTED_PORT_HOLD_MARGIN > 0} {
+  lower_input_hold_delays $ROUTED_PORT_HOLD_MARGIN $REPORTS_DIR/repair_port_delays.sdc
+}
+set count [violators $REPORTS_DIR/repair_before.rpt]
+set hold [worst_hold]
+puts "Repair: $count limit violations and worst hold $hold ps before repair"
+for {set round 1} {(($ELECTRICAL_REPAIR && $count > 0) || $hold < $ROUTED_HOLD_MARGIN) && $round <= 2} {incr round} {
+  set masters [instance_masters]
+  remove_fillers
+  global_route -start_incremental
+  if {$ELECTRICAL_REPAIR && $count > 0} {
+    repair_design
+  }
+  if {$hold < $ROUTED_HOLD_MARGIN} {
+    repair_hold $ROUTED_HOLD_MARGIN
+  }
+  set changed [route_changed $masters $REPORTS_DIR/repair_drc.rpt]
   filler_placement $FILL_CELLS
   global_connect
   extract
   set count [violators $REPORTS_DIR/repair_round$round.rpt]
   set hold [worst_hold]
-  puts "Repair round $round: [dict size $changed] nets routed again, $count limit violations and worst hold $hold ps left"
+  puts "Repair round $round: $changed nets routed again, $count limit violations and worst hold $hold ps left"
 }
 
 # THRESHOLD RECOVERY
@@ -165,43 +180,18 @@ if {$ROUTED_SETUP_REPAIR} {
   set setup [worst_setup]
   puts "Routed setup repair: worst setup $setup ps before, margin $ROUTED_SETUP_MARGIN ps"
   if {$setup < $ROUTED_SETUP_MARGIN} {
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-      dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
+    set masters [instance_masters]
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -setup_margin $ROUTED_SETUP_MARGIN
     if {[worst_hold] < $ROUTED_HOLD_MARGIN} {
       repair_hold $ROUTED_HOLD_MARGIN
     }
-    detailed_placement
-    set changed [dict create]
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set changed [$net getName] $net
-          }
-        }
-      }
-    }
-    dict for {name net} $changed {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
-    if {[dict size $changed] > 0} {
-      detailed_route -output_drc $REPORTS_DIR/repair_setup_drc.rpt -verbose 1
-    }
+    set changed [route_changed $masters $REPORTS_DIR/repair_setup_drc.rpt]
     filler_placement $FILL_CELLS
     global_connect
     extract
-    puts "Routed setup repair: [dict size $changed] nets routed again, worst setup [worst_setup] ps, worst hold [worst_hold] ps"
+    puts "Routed setup repair: $changed nets routed again, worst setup [worst_setup] ps, worst hold [worst_hold] ps"
   }
   if {[info exists ROUTED_SDC]} {
     read_sdc $::env(SDC_FILE)

@@ -56,7 +56,9 @@ every chain of the three revisions and the derivative; the four-state simulation
 spare checks pass on the three revisions. The proofs pass: control's ECO netlist against the patched RTL,
 the third revision's against its RTL. The top keeps 1,056 spares (3.87% of its 27,267 cells, every cell
 within 27.6 um). CI (`.ci/run` in a clean clone with an empty HOME) passed 23 steps in 560 s at db21639,
-beside a sign-off run (the commits after it change the README and the run record alone).
+beside a sign-off run (the commits after it change the README, the run record, signoff/pending, the figures file
+and how flow/repair.tcl is written; the repair stage rerun after that last change gave every level's routed DEF
+byte for byte).
 
 ![Routed macro of 15772b7: control and lanes 0 to 3 from west to east, the AXI strip on the east edge](runs/pictures/kvq_top_route_fabric.png)
 
@@ -124,7 +126,7 @@ Open, for the derivative's closure: the top's whole sign-off run on the layouts 
 -48.8 ps, and its slew pins are gone there) and whose flat timing passes (+13.07, +8.62 ps); the lane ECO's
 count on the routed derivative lane (the released script's structure would add about 173 cells against 150;
 doc/derivative_eco.rst gives a structure of about 141, not yet run); the derivative's hand-off. These stand
-in signoff/pending (setup-kvq16_top, slew-kvq16_top, eco-cells-kvq16_lane), and runs/derivative-1.rst lists
+in signoff/pending (setup-kvq16_top, eco-cells-kvq16_lane), and runs/derivative-1.rst lists
 every failure of the first pass by class. The derivative is no release.
 
 Known weaknesses of the first pass: the bench's figure is taken between the 8th and 40th commits, so lookups

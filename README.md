@@ -55,10 +55,7 @@ revisions +5.54, +8.75 ps; derivative +13.07, +8.62 ps (its first pass: -41.82 p
 every chain of the three revisions and the derivative; the four-state simulations, routed layout checks and
 spare checks pass on the three revisions. The proofs pass: control's ECO netlist against the patched RTL,
 the third revision's against its RTL. The top keeps 1,056 spares (3.87% of its 27,267 cells, every cell
-within 27.6 um). CI (`.ci/run` in a clean clone with an empty HOME) passed 23 steps in 560 s at db21639,
-beside a sign-off run (the commits after it change the README, the run record, signoff/pending, the figures file
-and how flow/repair.tcl is written; the repair stage rerun after that last change gave every level's routed DEF
-byte for byte).
+within 27.6 um). CI (`.ci/run` in a clean clone with an empty HOME) passed 23 steps in 415 s at 68847d2.
 
 ![Routed macro of 15772b7: control and lanes 0 to 3 from west to east, the AXI strip on the east edge](runs/pictures/kvq_top_route_fabric.png)
 

@@ -413,7 +413,7 @@ is at least INT2_AGE, else INT4 if it is at least INT4_AGE; otherwise the head w
 order.
 
 A push (a write of DESC_HI) when QUEUE_FREE is 0 gets the ERROR response and the descriptor is discarded;
-HREADYOUT is never held low for a page's age. DESC_LO and DESC_HI writes and QUEUE_FREE reads take one data
+HREADYOUT is never held low for a page's age. DESC_LO and DESC_HI accesses and QUEUE_FREE reads take one data
 phase each; every other register access crosses to the core domain with wait states. QUEUE_FREE counts a push
 at once and a descriptor taken by the scheduler within 4 ``hclk`` cycles. A push gets ERROR when QUEUE_FREE,
 at the push's address phase, is 0.
@@ -484,11 +484,13 @@ fabric side sees a core reset through a synchronizer, so AHB-Lite transfers may 
 transfer after that ERROR window waits at most 11 ``hclk`` cycles in all: the rest of the reset handshake (the
 core half's release through the fabric half's two-flop synchronizer, and 4 cycles for the crossing to
 settle) and then its own crossing. After ``hrst_n`` alone, a transfer taken at the first ``hclk`` edge after
-the pin rises waits at most 10 cycles for DESC_LO, DESC_HI and QUEUE_FREE and at most 15 for a register that
-crosses: 2 cycles of the synchronized reset, 1 to clear the crossing, 2 for the core half's release to reach
-the fabric half, 4 to settle, and then 1 for a local access or up to 6 for one that crosses (the request, the
-core half's synchronizer and acknowledge, and the acknowledge's return through two flops). A transfer taken
-later waits less. A transfer that the master starts in the first cycles after ``hrst_n`` rises, while the slave's
+the pin rises waits at most 11 cycles for DESC_LO, DESC_HI and QUEUE_FREE and at most 16 for a register that
+crosses: 2 cycles of the synchronized reset, 1 to clear the crossing, 3 for the core half's release to reach
+the fabric half (the core half's two-flop synchronizer and state register take up to three ``clk`` edges, and
+the fabric half's two-flop synchronizer two ``hclk`` edges more), 4 to settle, and then 1 for a local access
+or up to 6 for one that crosses (the request, the core half's synchronizer and acknowledge, and the
+acknowledge's return through two flops). A transfer taken later waits less: at most 10 and 15 at the second
+edge. A transfer that the master starts in the first cycles after ``hrst_n`` rises, while the slave's
 synchronized reset is still low, is held with wait states and then carried out, never dropped. The slave holds
 such a transfer for at most 4 ``hclk`` cycles of its synchronized reset (the synchronizer releases 2 cycles after
 the pin), so whatever state the slave powers up in, HREADYOUT is high and HRESP is OKAY by the end of a reset of

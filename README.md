@@ -16,6 +16,16 @@ the protocol models in [doc/model.rst](doc/model.rst) and the testbench in
 
 ## Status
 
+### Interface: wait states after the fabric reset, and descriptor register reads
+
+doc/interface.rst now says that after `hrst_n` alone a transfer taken at the first `hclk` edge waits at most
+11 cycles for DESC_LO, DESC_HI and QUEUE_FREE and at most 16 for a register that crosses (10 and 15 at the
+second edge), with the core half's release taking 3 cycles of the sum; and that DESC_LO and DESC_HI
+accesses, reads included, take one data phase. The RTL is unchanged. runs/interface-waits.rst gives the
+reading of the reset handshake and a scratch measurement at 441ee7f (200 transfers in a copy of the bench:
+at most 16 and 11 wait states at the first edge, 15 and 10 at the second). Closed: both sentences. Open:
+nothing of this change; the items listed below stay as they are.
+
 ### Fabric reset mend: every revision laid out again
 
 The synchronized fabric reset asserts into control's fabric half at any time with respect to `hclk`, and an

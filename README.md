@@ -24,7 +24,8 @@ second edge), with the core half's release taking 3 cycles of the sum; and that 
 accesses, reads included, take one data phase. The RTL is unchanged. runs/interface-waits.rst gives the
 reading of the reset handshake and a scratch measurement at 441ee7f (200 transfers in a copy of the bench:
 at most 16 and 11 wait states at the first edge, 15 and 10 at the second). Closed: both sentences. Open:
-nothing of this change; the items listed below stay as they are.
+nothing of this change; the items listed below stay as they are. CI (`.ci/run` in a clean clone with an
+empty HOME) passed 23 steps in 405 s at 7de7728.
 
 ### Fabric reset mend: every revision laid out again
 

@@ -16,7 +16,7 @@ macro's ``hrst_n`` pin rises:
 - E1, E2: the top's fabric reset synchronizer; control's ``hrst_n`` is high after E2.
 - E3: HOLD goes to RELEASE (the core half has long reported ``core_hold``); ``fabric_clear`` is registered.
 - The core half's two-flop synchronizer and its state register drop ``core_hold`` at the third ``clk`` edge
-  after E3, up to 2.66 ns (3 x 888 ps) later, so between E4 and E5; the fabric half's two-flop synchronizer
+  after E3, up to 2.66 ns (3 x 888 ps) later, so before E5; the fabric half's two-flop synchronizer
   sees the drop at the second ``hclk`` edge after it, E6 at the latest. This is 3 ``hclk`` cycles, not 2.
 - E7: SETTLE; the settle count reaches 3 at E10 and the crossing runs from E11.
 - Then 1 data-phase cycle for a local access (DESC_LO, DESC_HI, QUEUE_FREE) or up to 6 for one that crosses.

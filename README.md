@@ -25,7 +25,7 @@ accesses, reads included, take one data phase. The RTL is unchanged. runs/interf
 reading of the reset handshake and a scratch measurement at 441ee7f (200 transfers in a copy of the bench:
 at most 16 and 11 wait states at the first edge, 15 and 10 at the second). Closed: both sentences. Open:
 nothing of this change; the items listed below stay as they are. CI (`.ci/run` in a clean clone with an
-empty HOME) passed 23 steps in 405 s at 7de7728.
+empty HOME) passed 23 steps in 403 s at 768cf35.
 
 ### Fabric reset mend: every revision laid out again
 
